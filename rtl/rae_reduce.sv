@@ -1,0 +1,77 @@
+// Sum reduction: column pairs in the channel, then a two-level tree to the 27-bit total
+module rae_reduce (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic [7:0]      sum_valid,
+  input  logic [7:0][3:0] sum_hyp,
+  input  logic [7:0][23:0] sum_value,
+
+  output logic            total_valid,
+  output logic [3:0]      total_hyp,
+  output logic [26:0]     total
+);
+
+  // The eight partitions answer in the same cycles, so partition 0 carries the beat framing
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (sum_valid == 8'h00 || sum_valid == 8'hff)
+        else $error("sum beats out of step: sum_valid %b", sum_valid);
+      for (int part = 1; part < 8; part++) begin
+        assert (!sum_valid[0] || sum_hyp[part] == sum_hyp[0])
+          else $error("sum beats out of step: partition %0d hypothesis %0d", part, sum_hyp[part]);
+      end
+    end
+  end
+
+  // Column pairs
+  logic [3:0][24:0] column_sum;
+  logic             column_valid;
+  logic [3:0]       column_hyp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_sum <= '0;
+      column_valid <= 1'b0;
+      column_hyp <= '0;
+    end else begin
+      column_valid <= sum_valid[0];
+      column_hyp <= sum_hyp[0];
+      for (int column = 0; column < 4; column++) begin
+        column_sum[column] <= {1'b0, sum_value[column]} + {1'b0, sum_value[column + 4]};
+      end
+    end
+  end
+
+  // Column pair sums
+  logic [1:0][25:0] half_sum;
+  logic             half_valid;
+  logic [3:0]       half_hyp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_sum <= '0;
+      half_valid <= 1'b0;
+      half_hyp <= '0;
+    end else begin
+      half_valid <= column_valid;
+      half_hyp <= column_hyp;
+      half_sum[0] <= {1'b0, column_sum[0]} + {1'b0, column_sum[1]};
+      half_sum[1] <= {1'b0, column_sum[2]} + {1'b0, column_sum[3]};
+    end
+  end
+
+  // Total
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total <= '0;
+      total_valid <= 1'b0;
+      total_hyp <= '0;
+    end else begin
+      total_valid <= half_valid;
+      total_hyp <= half_hyp;
+      total <= {1'b0, half_sum[0]} + {1'b0, half_sum[1]};
+    end
+  end
+
+endmodule
