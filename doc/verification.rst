@@ -1,0 +1,250 @@
+============
+Verification
+============
+
+The top-level testbench, ``tb/rae_top_tb.sv``, drives ``rae_top`` the way its neighbours do: the
+estimator on the estimate link, the link-adaptation unit on the report link and software on APB. It
+was written from the specification and the interface document, not from the RTL. Every RF command,
+every report beat and the status registers are compared with the grid-level model, and the link
+rules are checked in every cycle. The expected values come from vector files that
+``model/gen_vectors.py`` writes with ``model/rae_model.py``.
+
+Running it
+==========
+
+The vectors are committed. After a change to a model or a scenario they are written again with::
+
+   python3 model/gen_vectors.py
+
+The bench is built with Verilator and run once per test from the project root::
+
+   verilator --binary --timing -j 4 -Wno-fatal --top-module rae_top_tb -Mdir build/unit/tb/obj \
+       tb/rae_top_tb.sv rtl/*.sv tb/models/*.sv -o tb
+   build/unit/tb/obj/tb +test=workload +period_ns=1.25
+
+A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops at the first mismatch, which keeps the
+runs short when a design fault is present. ``+max_errors=N`` lets it go on to the Nth. The model has
+its own tests::
+
+   python3 -m pytest model/test_model.py
+
+Model
+=====
+
+``rae_model.py`` models the ``clk`` domain of the block at grid level. It takes a list of segments,
+each a list of estimate words (data and sideband) with the active configuration for any grid that
+starts in it. A segment can also say that ``rst_n`` comes before it, or that ``rst_n`` cuts the walk
+of the grid that its last word completes. The ingress check, totals, throughput, decision, hysteresis
+filter and report layout are those of ``rae_top_model.py``, and the partition sums are those of
+``rae_part_model.partition_sums``, so the bench holds the RTL to the same bit-exact arithmetic as
+the unit benches. For each segment the model gives whether a grid completed, its RF command and 17
+report beats, the ``DECISION`` register and the grid and reject counts.
+
+``test_model.py`` checks the model against cases worked from the specification, with a stand-in
+for the partitions where the sums themselves do not matter: the sideband rules for each kind of
+damage, a restart in mid-grid, the snapshot used for the check, throughput saturation, eligibility,
+ties, a margin of ``2^32 - 1``, the hysteresis filter at counts 0 to 3 and the report and register
+fields. One test runs a small grid through the real partition model.
+
+Vector files
+============
+
+Each run ``NAME`` reads three files from ``tests/cases/top/``, each starting with a comment line
+that names the generator.
+
+=========================  ====================================================================
+file                       contents
+=========================  ====================================================================
+``NAME_words.hex``         one estimate word a line: sideband (4 hex digits), then the data
+``NAME_segments.hex``      a header of 16 words (segments, words, reports, watchdog cycles),
+                           then 16 words a segment
+``NAME_reports.hex``       17 beats for each grid that completes, in order
+=========================  ====================================================================
+
+==========  ============================================================================
+word        segment field
+==========  ============================================================================
+0, 1        first word and word count (segments may share words)
+2           flags: bit 0 a grid completes, bit 1 its decision is cut by ``rst_n``
+3 to 6      ``CFG_GRID``, ``CFG_SCALE``, ``CFG_MARGIN``, ``CFG_HYST`` of the active set
+7           expected RF command: branch enables in ``[3:0]``, rank cap in ``[6:4]``
+8           report number
+9 to 11     ``DECISION``, ``GRID_COUNT`` and ``REJECT_COUNT`` after the segment
+12          first word that is not taken into a grid, or ``0xFFFF_FFFF``
+==========  ============================================================================
+
+Channels are complex Gaussian with a gain per branch and per port, in units of the noise. A
+scenario picks the gains and ``MARGIN`` so that the grid has the winner it needs, and the generator
+stops with an error if the model disagrees. A margin of ``2^28`` lets the best pair win, a margin of
+0 the full set. Other channels copy one port onto another (correlated), silence ports or
+branches (rank-deficient and zero) or put every component at full scale.
+
+Bench
+=====
+
+``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 10.007 ns, so that its phase against
+``clk`` drifts through a whole ``clk`` period every 1.8 us and the crossings are hit at every
+alignment. Both resets are asserted from time zero, and no output is judged until both have been
+released.
+
+The bench changes the design's inputs on falling clock edges only and samples its outputs on rising
+edges. Verilator lets a process resumed at a rising edge write an input before the design has
+sampled it at that same edge, so a driver working on rising edges races the design.
+
+The checks below run in every ``clk`` cycle of every run.
+
+============================  =========================================================================
+check                         rule
+============================  =========================================================================
+RF command                    Each ``rf_valid`` carries the next expected command, and
+                              ``rf_branch_en`` and ``rf_rank_cap`` hold their value between strobes.
+report                        Every beat and ``rpt_last`` equal the model. No beat comes before the
+                              grid's ``rf_valid``, and the first comes within 4 cycles of it when the
+                              buffer is free. A beat stays unchanged while ``rpt_ready`` is low.
+grid end                      ``est_ready`` is low from the cycle after a complete grid's last word up
+                              to ``rf_valid``.
+grid start                    ``est_ready`` is low in the cycle after a grid's first word and back
+                              within 64 cycles while ``presetn`` stays high.
+failed grid                   ``est_ready`` stays high after the failing word.
+``rst_n``                     From the third rising edge with ``rst_n`` low, ``est_ready``,
+                              ``rpt_valid`` and ``rf_valid`` are low and the RF command is 1111 at rank
+                              4. What was expected is given up.
+APB                           ``pready`` is low for at most 6 cycles, and only after ``presetn``.
+status                        ``DECISION`` and the counts are read 20 ``pclk`` cycles after the event.
+unknown outputs               No output is X once both resets have acted.
+decision latency              The cycles from the last word's handshake to ``rf_valid`` are counted,
+                              and the worst case is printed as ``FIGURE decision_cycles``.
+============================  =========================================================================
+
+At the first two rising edges with ``rst_n`` low the ports may either go on as before or close at
+once, as the specification only fixes the third edge. A beat that moves at those edges is checked
+as usual.
+
+Runs
+====
+
+Each run is one ``+test=NAME``. The design review findings are those of :doc:`design_review`.
+
+================  =====================================================================  ============
+run               what it does                                                           findings
+================  =====================================================================  ============
+``workload``      Two full grids (3 carriers, 4 ports) back to back at the reset         DR-3, DR-10
+                  configuration, with ``est_valid`` and ``rpt_ready`` always high. It
+                  prints ``FIGURE decision_cycles`` and ``FIGURE cycles`` and gives the
+                  activity for power.
+``small_grids``   Eight grids from 3 carriers and 1 port down to 1 carrier, so that      DR-8, DR-9
+                  each partition's count leaves old samples behind it. A pair wins
+                  three grids at ``HYST_COUNT`` 3 and the command stays full set rank
+                  4 until the third. Counts of 1 and 0 switch at once, and a winner
+                  that alternates never switches at a count of 2.
+``sideband``      A good grid, then a repeated word, a missing word, a wrong carrier,    DR-2, PR-1
+                  a wrong port (cut short after the error), an early ``last``, a good
+                  grid cut short, a good grid that must be accepted, three stray words
+                  ending in ``last`` and a good grid. ``REJECT_COUNT`` and
+                  ``DECISION`` are read after each.
+``back_to_back``  Three grids with ``est_valid`` held high from each grid's last word    DR-3
+                  into the next.
+``config``        All four configuration registers are written and committed during a    DR-4, PR-2,
+                  grid's words, then during a walk. One staging write comes before a     PR-4
+                  grid's first word and two after it. A new port count follows with
+                  words back to back from the first word, and a margin of
+                  ``2^32 - 1`` is used once.
+``stalls``        ``rpt_ready`` goes low after five beats of the first report and stays  DR-7
+                  low across the next decision (report dropped, ``DROP_COUNT`` 1, RF
+                  command sent). Random gaps on both links follow.
+``resets``        ``rst_n`` alone in mid-grid and in a walk, ``presetn`` alone in        DR-1, DR-8
+                  mid-grid after an odd and an even number of writes, both together
+                  at a random point of a walk and ``rst_n`` during a stalled report,
+                  all at their minimum length. A grid word is offered in the first
+                  cycle after ``rst_n`` and an APB write in the first cycle after
+                  ``presetn``. A full grid that starts during ``presetn`` runs on the
+                  reset values, and a 1-carrier grid after ``presetn`` is rejected.
+``reset_sweep``   The snapshot transfer at a grid start is measured, then ``rst_n``,     DR-1, PR-2
+                  ``presetn`` or both land in each cycle of it and a few beyond. After
+                  each, a grid under another port count must be accepted, and every
+                  24th is decided and checked in full.
+``ranks``         2, 3 and 1 ports, with ranks above the port count reported as zero.    PR-3
+                  Identical branches with a silent port 1 make all pairs tie and rank
+                  2 tie rank 1. A scale of 0 makes every throughput tie.
+``correlated``    Ports 0 and 1 with the same full-scale channel, then with nearly the   DR-5
+                  same strong channel, four equal ports at full scale and a zero
+                  channel.
+``apb``           Reset values, staging and active sets, ``COMMIT``, every legal grid
+                  setting, reserved bits, illegal grid values, writes to read-only
+                  registers, unmapped and unaligned addresses, and ``presetn``.
+================  =====================================================================  ============
+
+The SRAM wrapper's own assertion that a read and a write never share a cycle (DR-3) is active in
+every run.
+
+What is not covered
+===================
+
+* Partition 7's count of 203 (DR-9) shows only if its addresses 203 and 204 hold something other
+  than zero, which no legal grid writes. The RTL simulation starts the SRAMs at zero, so only the
+  gate-level runs, which start from random memory contents, can catch a count of 205 there. The
+  counts of partitions 2 and 5 and of empty partitions are covered in RTL, because larger grids
+  leave old samples behind them.
+* A decision in the very cycle of the last beat's handshake (the buffer counts as busy) is not
+  aimed at, because the ports do not show the decision cycle. The bench covers a handshake well
+  before and well after the decision.
+* ``COMMIT`` in the same ``pclk`` cycle as a snapshot capture has a free outcome and is avoided.
+* Scan shift and ``test_mode`` are left to the scan simulation. Only ``GRAM_MULTS`` = 10 is run.
+
+Results
+=======
+
+All eleven runs were run with ``signoff run --only design,bench`` on the RTL as it stood at the end
+of the first pass, through a configuration kept in the build folder. Every run passed. The CPU times
+are those that Verilator reported, on a machine that was also running other jobs (load average
+about 8), so they are upper figures. The sum was 24.2 s against the 40 s allowed for all runs.
+
+================  ======  ===========  =======  ======
+run               result  clk cycles   grids    CPU s
+================  ======  ===========  =======  ======
+``workload``      pass    19,618       2        1.9
+``small_grids``   pass    37,505       8        3.1
+``sideband``      pass    18,329       3        1.4
+``back_to_back``  pass    12,653       3        1.3
+``config``        pass    19,754       4        1.7
+``stalls``        pass    14,374       3        1.1
+``resets``        pass    52,004       10       4.4
+``reset_sweep``   pass    66,528       4        4.8
+``ranks``         pass    27,449       6        2.3
+``correlated``    pass    19,834       4        1.9
+``apb``           pass    3,902        0        0.2
+================  ======  ===========  =======  ======
+
+The grids column counts the decisions that were checked. The workload run printed::
+
+   FIGURE decision_cycles 2793
+   FIGURE cycles 18845
+
+so the decision latency is 2,793 cycles against the goal of 2,985. The snapshot transfer at a grid
+start measured 24 ``clk`` cycles in ``reset_sweep``.
+
+``test_model.py`` passes (29 tests).
+
+Each kind of check was seen to fail once. Report beats failed on a vector file with one bit flipped,
+and the RF command, report drop and link checks failed on copies of the RTL with one edit each (the
+hysteresis candidate ignored, ``est_ready`` reopened before ``rf_valid``, ``est_ready`` kept high at a
+grid start, the snapshot never returning, ``est_ready`` dropped in a failed grid, the RF command and
+report buffer left out of ``rst_n``, and ``GRID_COUNT`` read one too high). ``test_model.py`` failed on
+copies of the model with the reject count or the eligibility rule broken. The files were restored
+afterwards.
+
+The mutants check drew 30 mutants over all modules and 20 in control logic. The benches caught 25 of
+the 30 and 17 of the 20, so the first bar (26 of 30) was missed by one. The five survivors were:
+
+* the sign of a reciprocal's input, which is never negative because ``A`` is positive definite,
+* a lost reset on a solver register that is always written before it is read,
+* the test enable of a clock gate, which only matters with ``scan_en`` high,
+* one slot decode of the solver schedule,
+* one stage of the float adder's leading-one encoder, which the operands seen did not reach.
+
+Two further grids aimed at the last one (graded correlation down to 2^-15 and a wide level range)
+did not catch it either. The graded one was kept in ``correlated`` for its DR-5 coverage. The three
+survivors in control logic are two clock-gate enables and one valid bit of a reciprocal pipeline.
+The same figures came out again after the last change to the bench.
+
+Gate-level runs, coverage and the scan shift simulation were not run, as no netlist was available.
