@@ -186,6 +186,11 @@ The flow's own synthesis step (Kogge-Stone adders, ABC speed script, 1.25 ns) of
 flop costs about three cells, because the flops in use have an inverted output and every register
 has a reset gate, and an adder of 33 bits costs about 200 cells.
 
+The same synthesis step of the whole partition at ``GRAM_MULTS`` = 8 gave 117,472 cells with the
+solver on its 11-slot schedule (85,772 of them in the solver) and 97,627 cells with the solver on its
+16-slot schedule (65,836 in the solver). The 16-slot schedule only serves ``GRAM_MULTS`` = 8, and the
+flow builds the partition at the default of 10 unless the parameter is set.
+
 Timing
 ======
 
@@ -212,20 +217,21 @@ With ``L`` the solver's latency from ``in_valid`` to ``out_valid``, a walk of ``
    walk_done - walk_start = (C + 6) + (N - 1) * C + L + 12 = N * C + L + 18
 
 and ``walk_done`` comes two cycles after ``walk_start`` when ``N`` is 0. The testbench measured, with
-the solver RTL of its run (``L = 5 * C + 11``):
+the solver RTL of its run (``L = 5 * C + 11`` on the solver's 11-slot schedule, 80 on its 16-slot
+schedule at ``C`` = 16):
 
 ============  ====  ====  =======  =======  =======  ======
 GRAM_MULTS    C     L     N = 205  N = 203  N = 136  drain
 ============  ====  ====  =======  =======  =======  ======
-8             16    91    3389     3357     2285     109
+8             16    80    3378     3346     2274     98
 10            13    76    2759     2733     1862     94
 12            11    66    2339     2317     1580     84
 ============  ====  ====  =======  =======  =======  ======
 
 The drain is what the partition adds to the walk of ``N * C`` cycles, ``L + 18``. It is the
 partition's part of the 320 cycles that the specification allows after the walk, together with the
-readout, 18 cycles from ``sum_read`` to the last beat. At ``GRAM_MULTS`` = 8 the two take 127
-cycles, which leaves 193 for the top's path to ``rf_valid``.
+readout, 18 cycles from ``sum_read`` to the last beat. At ``GRAM_MULTS`` = 8 the two take 116
+cycles, which leaves 204 for the top's path to ``rf_valid``.
 
 Verification
 ============

@@ -1,0 +1,223 @@
+// Pipelined reciprocal of a solver float, or of 1 + g for a Q8 Gram entry g; one result per cycle.
+//
+// The input is normalised first (an integer input needs a leading-one search). Bits 22:18 of the
+// mantissa pick a linear segment of the seed table and bits 17:8 the position in it, which gives a
+// 16-bit seed y0 of 1/f to about 2^-12. One Newton step y0 + y0 * (1 - f * y0) then reaches about
+// 2^-23. The refined value always has its leading one at bit 24, so the exponent is -e - 1.
+module rae_recip (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        advance,
+  input  logic        go,
+  input  logic        int_mode,
+  input  logic [32:0] x,
+  input  logic [24:0] g,
+  output logic [32:0] y
+);
+
+  logic        run_en;
+  logic        run_clk;
+  logic        out_en;
+  logic        out_clk;
+
+  logic [24:0] g_one;
+  logic [4:0]  g_top;
+  logic [24:0] g_norm;
+
+  logic [4:0]  valid;
+  logic        zero_a;
+  logic        sign_a;
+  logic [7:0]  exp_a;
+  logic [23:0] mant_a;
+
+  logic [15:0] seed_base;
+  logic [10:0] seed_slope;
+  logic [20:0] slope_prod;
+  logic        zero_b;
+  logic        sign_b;
+  logic [7:0]  exp_b;
+  logic [23:0] mant_b;
+  logic [15:0] seed_b;
+
+  logic        zero_c;
+  logic        sign_c;
+  logic [7:0]  exp_c;
+  logic [15:0] seed_c;
+  logic [27:0] fy_c;
+
+  logic [27:0] miss;
+  logic        zero_d;
+  logic        sign_d;
+  logic [7:0]  exp_d;
+  logic [15:0] seed_d;
+  logic [15:0] error_d;
+
+  logic        zero_e;
+  logic        sign_e;
+  logic [7:0]  exp_e;
+  logic [15:0] seed_e;
+  logic [31:0] correction;
+  logic [13:0] corr_e;
+
+  logic [25:0] refined;
+
+  assign run_en = advance | ~rst_n;
+
+  rae_clock_gate u_run_gate (
+    .clk     (clk),
+    .en      (run_en),
+    .scan_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  // normalise; 1 + g is at least 1.0, so an integer input is never zero
+  assign g_one = g + 25'd256;
+
+  always_comb begin
+    g_top = 5'd0;
+    for (int i = 0; i < 25; i++) begin
+      if (g_one[i]) begin
+        g_top = 5'(i);
+      end
+    end
+  end
+
+  assign g_norm = g_one << (5'd24 - g_top);
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      valid[0] <= 1'b0;
+      zero_a   <= 1'b0;
+      sign_a   <= 1'b0;
+      exp_a    <= '0;
+      mant_a   <= '0;
+    end else if (int_mode) begin
+      valid[0] <= go;
+      zero_a   <= 1'b0;
+      sign_a   <= 1'b0;
+      exp_a    <= 8'(g_top) - 8'd8;
+      mant_a   <= g_norm[24:1];
+    end else begin
+      valid[0] <= go;
+      zero_a   <= ~x[23];
+      sign_a   <= x[32];
+      exp_a    <= x[31:24];
+      mant_a   <= x[23:0];
+    end
+  end
+
+  // seed from the segment line
+  rae_recip_seed u_seed (
+    .index (mant_a[22:18]),
+    .base  (seed_base),
+    .slope (seed_slope)
+  );
+
+  assign slope_prod = seed_slope * mant_a[17:8];
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      valid[1] <= 1'b0;
+      zero_b   <= 1'b0;
+      sign_b   <= 1'b0;
+      exp_b    <= '0;
+      mant_b   <= '0;
+      seed_b   <= '0;
+    end else begin
+      valid[1] <= valid[0];
+      zero_b   <= zero_a;
+      sign_b   <= sign_a;
+      exp_b    <= exp_a;
+      mant_b   <= mant_a;
+      seed_b   <= seed_base - {5'd0, slope_prod[20:10]};
+    end
+  end
+
+  // f * y0; only its low 28 bits matter below
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      valid[2] <= 1'b0;
+      zero_c   <= 1'b0;
+      sign_c   <= 1'b0;
+      exp_c    <= '0;
+      seed_c   <= '0;
+      fy_c     <= '0;
+    end else begin
+      valid[2] <= valid[1];
+      zero_c   <= zero_b;
+      sign_c   <= sign_b;
+      exp_c    <= exp_b;
+      seed_c   <= seed_b;
+      fy_c     <= 28'(mant_b * seed_b);
+    end
+  end
+
+  // 2^39 - f * y0 in units of 2^-27 is below 2^15 in magnitude, so 16 bits of it, taken modulo 2^28,
+  // hold it exactly
+  assign miss = 28'd0 - fy_c;
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      valid[3] <= 1'b0;
+      zero_d   <= 1'b0;
+      sign_d   <= 1'b0;
+      exp_d    <= '0;
+      seed_d   <= '0;
+      error_d  <= '0;
+    end else begin
+      valid[3] <= valid[2];
+      zero_d   <= zero_c;
+      sign_d   <= sign_c;
+      exp_d    <= exp_c;
+      seed_d   <= seed_c;
+      error_d  <= miss[27:12];
+    end
+  end
+
+  // y0 * (1 - f * y0) modulo 2^32, the error taken as unsigned and its sign weight subtracted; only
+  // the bits from 18 up are kept, which is the arithmetic shift rounding toward minus infinity
+  assign correction = 32'(error_d * seed_d) - (error_d[15] ? {seed_d, 16'd0} : 32'd0);
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      valid[4] <= 1'b0;
+      zero_e   <= 1'b0;
+      sign_e   <= 1'b0;
+      exp_e    <= '0;
+      seed_e   <= '0;
+      corr_e   <= '0;
+    end else begin
+      valid[4] <= valid[3];
+      zero_e   <= zero_d;
+      sign_e   <= sign_d;
+      exp_e    <= exp_d;
+      seed_e   <= seed_d;
+      corr_e   <= correction[31:18];
+    end
+  end
+
+  // Newton step
+  assign refined = {1'b0, seed_e, 9'd0} + {{12{corr_e[13]}}, corr_e};
+
+  assign out_en = (advance & valid[4]) | ~rst_n;
+
+  rae_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_en),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  // a zero input gives the largest value
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      y <= '0;
+    end else if (zero_e) begin
+      y <= {1'b0, 8'd127, 24'hffffff};
+    end else begin
+      y <= {sign_e, ~exp_e, refined[24:1]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,133 @@
+// Exact pair determinants and SINR numerators of the 16-slot solver, from products made on two
+// multipliers in integer mode.
+//
+// Pair q has g00*g11 on prod_a and re^2 on prod_b in slot 2q + 2, and im^2 on prod_a in slot 2q + 3.
+// We subtract in those two slots, form the numerators det + g00 and det + g11 (Q16, clamped at zero)
+// in slots 2q + 4 and 2q + 5, and convert each to a float in the next slot. So y carries pn0 of pair q
+// in slot 2q + 6 and pn1 in slot 2q + 7; the last one wraps to slot 1 of the next frame.
+module rae_solver_det (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         advance,
+  input  logic [3:0]   slot,
+  input  logic [143:0] g00,
+  input  logic [143:0] g11,
+  input  logic [47:0]  prod_a,
+  input  logic [47:0]  prod_b,
+  output logic [32:0]  y
+);
+
+  logic        diff_en;
+  logic        diff_clk;
+  logic        det_en;
+  logic        det_clk;
+  logic        num_en;
+  logic        num_clk;
+  logic        out_en;
+  logic        out_clk;
+
+  logic [2:0]  pair;
+  logic [23:0] addend;
+  logic [48:0] diff;
+  logic [48:0] det;
+  logic [48:0] sum;
+  logic [46:0] num;
+  logic [5:0]  top;
+  logic [46:0] num_norm;
+
+  // g00*g11 - re^2 in the even slots 2 to 12, minus im^2 in the odd slots 3 to 13
+  assign diff_en = (advance & ~slot[0] & (slot >= 4'd2) & (slot <= 4'd12)) | ~rst_n;
+  assign det_en  = (advance & slot[0] & (slot >= 4'd3) & (slot <= 4'd13)) | ~rst_n;
+
+  rae_clock_gate u_diff_gate (
+    .clk     (clk),
+    .en      (diff_en),
+    .scan_en (scan_en),
+    .gclk    (diff_clk)
+  );
+
+  rae_clock_gate u_det_gate (
+    .clk     (clk),
+    .en      (det_en),
+    .scan_en (scan_en),
+    .gclk    (det_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
+    if (!rst_n) begin
+      diff <= '0;
+    end else begin
+      diff <= {1'b0, prod_a} - {1'b0, prod_b};
+    end
+  end
+
+  always_ff @(posedge det_clk) begin
+    if (!rst_n) begin
+      det <= '0;
+    end else begin
+      det <= diff - {1'b0, prod_a};
+    end
+  end
+
+  // numerators in slots 4 to 15, g00 of pair q in slot 2q + 4 and g11 in slot 2q + 5
+  assign pair = 3'((slot - 4'd4) >> 1);
+
+  always_comb begin
+    addend = '0;
+    for (int q = 0; q < 6; q++) begin
+      if (pair == 3'(q)) begin
+        addend = slot[0] ? g11[24 * q +: 24] : g00[24 * q +: 24];
+      end
+    end
+  end
+
+  assign sum    = det + {17'd0, addend, 8'd0};
+  assign num_en = (advance & (slot >= 4'd4)) | ~rst_n;
+
+  rae_clock_gate u_num_gate (
+    .clk     (clk),
+    .en      (num_en),
+    .scan_en (scan_en),
+    .gclk    (num_clk)
+  );
+
+  always_ff @(posedge num_clk) begin
+    if (!rst_n) begin
+      num <= '0;
+    end else begin
+      num <= sum[48] ? 47'd0 : sum[46:0];
+    end
+  end
+
+  // conversion to float in slots 5 to 15 and 0, value = num * 2^-16
+  always_comb begin
+    top = 6'd0;
+    for (int i = 0; i < 47; i++) begin
+      if (num[i]) begin
+        top = 6'(i);
+      end
+    end
+  end
+
+  assign num_norm = num << (6'd46 - top);
+  assign out_en   = (advance & ((slot >= 4'd5) | (slot == 4'd0))) | ~rst_n;
+
+  rae_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_en),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      y <= '0;
+    end else if (num == 47'd0) begin
+      y <= '0;
+    end else begin
+      y <= {1'b0, 8'(top) - 8'd16, num_norm[46:23]};
+    end
+  end
+
+endmodule

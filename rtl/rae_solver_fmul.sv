@@ -1,0 +1,117 @@
+// Solver float multiply, two cycles: operand registers, then product, normalise and truncate. With
+// INTEGER set, int_mode puts the plain 48-bit product of the two low 24-bit fields on p instead, and y
+// keeps its value.
+module rae_solver_fmul #(
+  parameter bit INTEGER = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        advance,
+  input  logic        go,
+  input  logic        int_mode,
+  input  logic [32:0] a,
+  input  logic [32:0] b,
+  output logic [32:0] y,
+  output logic [47:0] p
+);
+
+  logic        run_en;
+  logic        run_clk;
+  logic        out_en;
+  logic        out_clk;
+
+  logic        valid_0;
+  logic        int_0;
+  logic [32:0] a_0;
+  logic [32:0] b_0;
+
+  logic        zero;
+  logic        sign;
+  logic [47:0] product;
+  logic [9:0]  exp_sum;
+  logic [9:0]  exp_norm;
+  logic [23:0] mant_norm;
+
+  // operand registers advance only in active cycles
+  assign run_en = advance | ~rst_n;
+
+  rae_clock_gate u_run_gate (
+    .clk     (clk),
+    .en      (run_en),
+    .scan_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  // The operands are registered first, because the solver's operand selection and a 24 x 24 product
+  // do not fit one cycle together.
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      valid_0 <= 1'b0;
+      int_0   <= 1'b0;
+      a_0     <= '0;
+      b_0     <= '0;
+    end else begin
+      valid_0 <= go;
+      int_0   <= INTEGER & int_mode;
+      a_0     <= a;
+      b_0     <= b;
+    end
+  end
+
+  // product; both mantissas have bit 23 set, so the leading one is bit 47 or 46
+  assign zero      = ~a_0[23] | ~b_0[23];
+  assign sign      = a_0[32] ^ b_0[32];
+  assign product   = a_0[23:0] * b_0[23:0];
+  assign exp_sum   = {{2{a_0[31]}}, a_0[31:24]} + {{2{b_0[31]}}, b_0[31:24]};
+  assign exp_norm  = product[47] ? exp_sum + 10'd1 : exp_sum;
+  assign mant_norm = product[47] ? product[47:24] : product[46:23];
+
+  // result holds until the next operation completes
+  assign out_en = (advance & valid_0 & ~int_0) | ~rst_n;
+
+  rae_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_en),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      y <= '0;
+    end else if (zero || $signed(exp_norm) < -10'sd128) begin
+      y <= '0;
+    end else if ($signed(exp_norm) > 10'sd127) begin
+      y <= {sign, 8'd127, 24'hffffff};
+    end else begin
+      y <= {sign, exp_norm[7:0], mant_norm};
+    end
+  end
+
+  // integer product, in a register of its own to keep the normalisation path short
+  if (INTEGER) begin : g_integer
+    logic int_en;
+    logic int_clk;
+
+    assign int_en = (advance & int_0) | ~rst_n;
+
+    rae_clock_gate u_int_gate (
+      .clk     (clk),
+      .en      (int_en),
+      .scan_en (scan_en),
+      .gclk    (int_clk)
+    );
+
+    always_ff @(posedge int_clk) begin
+      if (!rst_n) begin
+        p <= '0;
+      end else begin
+        p <= product;
+      end
+    end
+  end else begin : g_float
+    assign p = '0;
+  end
+
+endmodule
