@@ -7,7 +7,7 @@
 // each solved sample into the 16 hypothesis sums. The scan pins are left to the scan stitching
 // after placement.
 module rae_part #(
-  parameter int GRAM_MULTS = 10
+  parameter int GRAM_MULTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
