@@ -29,7 +29,7 @@ modes                     ``func``, and ``shift`` with ``scan_en`` = 1, ``test_m
                           and both clocks at 10 ns
 memory                    ``fakeram_256x128``, four per partition behind
                           ``rae_sram_256x128``, 32 in all
-sizing parameter          ``GRAM_MULTS`` = 10 (accepted 8 to 12)
+sizing parameter          ``GRAM_MULTS`` = 8 (accepted 8 to 12, planned 10)
 ========================  ==============================================================
 
 Every register has a synchronous reset. Each raw reset passes a two-flop synchronizer
@@ -179,10 +179,11 @@ pivots, six inverse-diagonal entries and twelve pair denominators.
 The reciprocal normalises its input, reads a seed from a table and makes one Newton step. The exact
 seed table, step and truncation points are those of ``model/rae_float.py``.
 
-Cadence. ``C = ceil(128 / GRAM_MULTS)`` is the number of cycles a sample takes (13 at
-``GRAM_MULTS`` = 10). The solver is a chain of stages that advance together once every ``C``
-cycles, each holding one sample. Its schedule fits in 11 cycles of each ``C``-cycle frame, so it keeps
-pace at every accepted ``GRAM_MULTS`` and idles for the rest of the frame.
+Cadence. ``C = ceil(128 / GRAM_MULTS)`` is the number of cycles a sample takes (16 at
+``GRAM_MULTS`` = 8). The solver is a chain of stages that advance together once every ``C``
+cycles, each holding one sample. At ``C`` = 16 it runs a schedule of 16 slots, and at 11 to 15 one
+of 11 slots that idles for the rest of the frame, so it keeps pace at every accepted
+``GRAM_MULTS``. The schedules are described in :doc:`solver`.
 
 Accumulation
 ============
@@ -329,6 +330,23 @@ answered with the reset values. The status registers (``DECISION`` and the three
 other way in one handshake of the same kind, which repeats continuously, so they are always read as
 one coherent copy at most 16 ``pclk`` cycles old. So software changes a configuration coherently by writing the staging set and then ``COMMIT``,
 and a grid never sees part of a change. A write during a grid takes effect at the next grid.
+
+Size and the choice of GRAM_MULTS
+=================================
+
+The plan estimated 28,000 cells for a partition and 12,000 for the top. The first synthesis in the
+flow (run ``part-synth-1`` of the run table) gave 123,638 cells and 10,128 flops for the
+partition at ``GRAM_MULTS`` = 10, of which the solver took about 85,000. The solver's 106 full 24 x 24
+products a sample, time-shared over an 11-slot schedule, need eleven multipliers, and each flop of
+its stage registers costs two to three cells with its reset and inverted output. The top came to
+about 19,000 cells.
+
+``GRAM_MULTS`` sets the sample cadence ``C`` and so the number of units that every stage needs. At 8
+(``C`` = 16) the solver runs a 16-slot schedule with seven multipliers and three adders, and the
+partition synthesizes to 97,627 cells, the nearest of the accepted values to the estimate. We
+therefore build with ``GRAM_MULTS`` = 8. The walk then takes 3,280 cycles and the decision latency
+bound is 3,600 cycles (4.5 us). The partition's size against the sign-off bar is listed as open in
+``signoff/pending``.
 
 Decision latency
 ================

@@ -1,0 +1,44 @@
+# ORFS configuration of the partition rae_part
+
+include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
+
+# Timing corners for every stage after synthesis
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The core holds the synthesized cells and the SRAMs at 54%: (12,299 + 5,618 um2) / 0.54 = 33,180 um2,
+# at the width to height ratio of 0.8 that gives the die its 1.6:1 shape with two rows of four.
+# Width is a whole number of sites (0.054 um), height of rows (0.27 um). The margin is a multiple
+# of both the row height and the M4 pitch (0.048 um), so the SRAMs stand flush with the core and
+# their pins on the M4 tracks.
+RAE_CORE_WIDTH  ?= 162.918
+RAE_CORE_HEIGHT ?= 203.85
+RAE_CORE_MARGIN  = 2.16
+export DIE_AREA  = 0 0 $(shell echo "$(RAE_CORE_WIDTH) + 2 * $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + 2 * $(RAE_CORE_MARGIN)" | bc)
+export CORE_AREA = $(RAE_CORE_MARGIN) $(RAE_CORE_MARGIN) $(shell echo "$(RAE_CORE_WIDTH) + $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + $(RAE_CORE_MARGIN)" | bc)
+export IO_CONSTRAINTS      = $(RAE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(RAE_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RAE_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 0.5
+export PDN_TCL             = $(RAE_FLOW)/pdn.tcl
+
+# Signals on M2 to M5 only; M6 and above belong to the top
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Placement
+# Timing-driven global placement took 26 minutes at 124,000 cells, most of the CI budget, so
+# global placement goes by wire length and routability, and timing is repaired after it.
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 0
+export POST_GLOBAL_PLACE_TCL = $(RAE_FLOW)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN    = 0
+export TNS_END_PERCENT       = 100
