@@ -248,3 +248,16 @@ survivors in control logic are two clock-gate enables and one valid bit of a rec
 The same figures came out again after the last change to the bench.
 
 Gate-level runs, coverage and the scan shift simulation were not run, as no netlist was available.
+
+The mutants were drawn again after the solver moved to its 16-slot schedule at ``GRAM_MULTS`` = 8
+(commit a6403f6). Both levels then passed the bars. The survivors still want better tests:
+
+* at the top: the zero flag of a reciprocal input stuck at 0, one bit of the solver's adder operand
+  selection inverted, a lost reset on the converter's output register, one constant of the pair
+  determinant's output index, and in control logic a reciprocal pipeline's enable and two clock-gate
+  enables;
+* at the partition: the determinant unit's output enable at slot 0, a lost reset of an SRAM
+  wrapper's read flag, and three clock-gate enables of the code unit and a multiplier.
+
+A clock-gate enable that only adds clock edges to a register whose value does not change cannot be
+seen at the ports, so those survivors may need a test through scan or power rather than function.

@@ -1,0 +1,76 @@
+====
+Runs
+====
+
+Each row is one run of the flow. Figures are from the flow's own reports at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 35 ps setup uncertainty, ideal clocks and placement
+parasitics. Hold is with ideal clocks and is left to the clock tree. No run has reached routing yet,
+so overflow and DRC counts are not measured.
+
+=================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
+run                level    RTL                             stage       WNS (ps)      TNS (ps)   hold      DRC    area um2   cells
+=================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
+part-synth-1       part     before ec4b7be, 10 mults,       synthesis   -193.3        -23,962    -20.6     n/r    15,332.0   123,638
+                            11-slot solver
+part-place-1       part     as part-synth-1                 placed,     -288.5        -133,473   -6.2      n/r    16,430.9   125,408
+                                                            repaired
+part-synth-2       part     a6403f6, 8 mults, 16-slot       synthesis   -48.5         -868       -20.6     n/r    12,298.9   97,623
+                            solver
+part-place-2       part     a6403f6                         placed      -879.9        -456,394                    13,364.0   99,548
+                                                            repaired    -113.1        -28,907    -10.6     n/r
+top-place-1        top      c64dc87, placeholder            placed,     +76.5         0          -140.7    n/r    2,987      19,052
+                            partition abstract              repaired
+=================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
+
+Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
+partition core (162.9 x 203.9 um) was 57.5% after part-place-2, against the target of 54%.
+
+part-synth-1 and part-place-1: size and the solver
+===================================================
+
+The first complete synthesis of the partition came to 123,638 cells against an estimate of 28,000,
+and the solver alone to about 85,000. Its 11-slot schedule needs nine float multipliers of 24 x 24
+bits, five adders, two pair units with their own reciprocals, and 17,600 cells of stage registers
+and operand selection. Placement and repair ended at -288.5 ps, with the pair units, the reciprocals
+and the multipliers' second stage worst.
+
+The fix was to build with ``GRAM_MULTS`` = 8. The frame is then 16 cycles, and a second, 16-slot
+schedule runs the same operations on seven multipliers (two of them also forming the exact pair
+products) and three adders. A radix-4 Booth multiplier was also tried for the solver and came out
+larger in this flow (3,535 cells for the array), so the plain one stays.
+
+part-synth-2 and part-place-2: wires
+====================================
+
+With the 16-slot solver the partition synthesized to 97,623 cells at -48.5 ps, but after placement
+it was -879.9 ps before repair, with 1,567 failing endpoints. The flow's report
+(``part-place-2_timing.txt``) groups what was left after repair::
+
+  u_solver/g_frame16.u_core -> u_solver/g_frame16.u_core   435   -113.1 ps  slot[3] -> g_rcp[1].u_rcp/mant_a[21]
+  u_walk_ctrl -> u_gram                                201    -77.3 ps  slot[1] -> g_sum[5].value[11]
+  u_gram -> u_gram                                      19    -65.0 ps  operand_a[3] -> g_lane[1].product[27]
+  u_gram -> u_solver/g_frame16.u_core                   74    -62.9 ps  g_sum[19].value[0] -> im_q[4][10]
+
+The worst path starts at the frame slot counter, fans out through three buffers to the reciprocal's
+operand selection and reaches its input register after 1,298 ps. The slot decode and the operand
+multiplexers of the solver's shared units sit in the same cycle as the unit's first stage, and the
+walk control's slot fans out across the Gram unit the same way. The next change registers the
+operand selection one cycle ahead of each unit and splits the multiplier into three stages; it is
+not yet in a landed run. repair_timing brought -879.9 ps to -113.1 ps for 0.6% more area, which
+shows that the remaining miss is in the RTL's cycle boundaries and not in sizing.
+
+top-place-1: top strip and channel
+==================================
+
+The top was placed against a placeholder abstract of the partition (122 x 152 um, pins on its north
+edge). The die was 539.6 x 337.0 um with an 11.9 um channel and 11.7 um column gaps. Without soft
+blockages over the column gaps the throughput map spread into them and missed by 93 ps; with them
+the top met timing at +76.5 ps after repair. The worst remaining paths run from the decision to the
+RF command pins on the east edge. These figures will change with the real partition abstract, whose
+outline is larger (167.2 x 208.2 um including the core margin).
+
+Not run
+=======
+
+Clock tree, routing, GDS, the top against the real partition views, and every sign-off check after
+placement.
