@@ -44,8 +44,9 @@ selects the operands of one sample. Sample ``n`` is read from the SRAMs in slot 
 frame before its own, lands in the hold registers in slot ``C - 1``, and is selected in slots 0 to
 ``C - 1`` of its frame. A product selected in slot ``s`` is in the product register two cycles later
 and is added into its sum in that cycle, so the sums of sample ``n`` are complete in slot 2 of the
-next frame. ``in_valid`` pulses there. The solver captures the sums in that cycle, and at its end the
-first products of sample ``n + 1`` start to overwrite them.
+next frame. At the end of slot 2 the pair and full-set entries go into the Gram output registers, and
+the first products of sample ``n + 1`` start to overwrite the sums. ``in_valid`` pulses in slot 3,
+and the solver captures the output registers in that cycle.
 
 Here is the start of a walk at ``GRAM_MULTS`` = 10 (``C`` = 13), with ``walk_start`` at the pin in
 cycle 0:
@@ -57,8 +58,8 @@ cycle      event
 2          SRAM read of sample 0 (slot 11)
 3          word into the hold registers (slot 12)
 4 to 16    frame 0: operands of sample 0 in slots 0 to 12
-19         ``in_valid`` for sample 0 (slot 2 of frame 1), ``C + 6`` in general
-32         ``in_valid`` for sample 1, and so on every 13 cycles
+20         ``in_valid`` for sample 0 (slot 3 of frame 1), ``C + 7`` in general
+33         ``in_valid`` for sample 1, and so on every 13 cycles
 =========  ============================================================
 
 The SRAM wrapper treats a read (``ce``) and a write (``we``) as separate requests and asserts that
@@ -107,12 +108,17 @@ At ``GRAM_MULTS`` = 10, for example, lane 0 adds eight products into the real pa
 then five into its imaginary part, and lane 1 starts the frame with the other three products of that
 imaginary part. Lanes 8 and 9 square only.
 
-A lane has four steps. The operands are selected as an AND-OR over the sources that the lane uses,
-with the slot decoded once for all 16 bits, and go into the operand registers (zero in an idle slot
-or for a masked port). The multiplier is a radix-4 Booth multiplier with its sign extensions folded
-into one constant. The product register feeds the lane adder, which adds the product to the register
-of the sum that it continues, or to zero when the product starts a sum. For ``-Ii*Qj`` the product is
-inverted and the adder gets a carry in.
+A lane has four steps. The operands are selected as an AND-OR over the sources that the lane uses
+and go into the operand registers (zero in an idle slot or for a masked port). The select of each
+source is a register of its own, loaded from the decode of ``slot_next`` (the next value of the slot
+counter, an output of the walk control), and so are the lane's keep, subtract and continue decodes
+and the load and writer selects of each sum. These registers carry ``keep``, because synthesis would
+otherwise merge equal decodes of different lanes into one register that drives selects all over the
+Gram unit. Registers whose decode is constant zero are left out. In exchange the slot counter drives
+only these registers instead of several thousand select gates. The multiplier is a radix-4 Booth
+multiplier with its sign extensions folded into one constant. The product register feeds the lane
+adder, which adds the product to the register of the sum that it continues, or to zero when the
+product starts a sum. For ``-Ii*Qj`` the product is inverted and the adder gets a carry in.
 
 Each sum register is exactly as wide as its range:
 
@@ -134,8 +140,9 @@ stays within 34 bits, since its two products cannot both reach 2^30 with the sam
 The pair and full-set entries of ports 0 and 1 are formed at the output. For each of the four
 per-branch quantities, six adders give the pair sums and one more adds pairs (0,1) and (2,3) for the
 full set, 28 adders in all. The shift by 9 is a selection of bits. These adders lie between the sum
-registers and the solver's input registers. Keeping per-branch sums saves 282 flops against six
-separate pair sums of each quantity.
+registers and the Gram output registers (1,000 bits, one clock gate, loaded at the end of slot 2),
+which the solver's input registers sample in slot 3. Keeping per-branch sums saves 282 flops against
+six separate pair sums of each quantity.
 
 MI map and accumulators
 =======================
@@ -177,6 +184,9 @@ accumulators                  389    389    389
 total without the solver      2787   2963   3073
 ============================  =====  =====  =====
 
+The Gram unit row was counted before the registered slot decodes and the output registers were
+added, which bring about 1,230 flops at ``GRAM_MULTS`` = 8 (see Timing).
+
 The same synthesis of the whole partition without the solver gives 24,490, 31,076 and 33,195 cells
 at ``GRAM_MULTS`` 8, 10 and 12. With the solver RTL of the same run it gives 107,356, 113,910 and
 116,042 cells and 9,957, 10,133 and 10,243 flops, well above the plan's 28,000 cells and 5,300 flops.
@@ -209,12 +219,44 @@ sum register, through a pair adder, to the solver's input        1139 ps
 The last path has 48 ps left before any wire delay. Its adder was mapped as a carry chain because it
 had slack, and it is the first to watch after placement.
 
+After placement (``make place-part`` at ``GRAM_MULTS`` = 8, slow corner, wire parasitics from
+placement, before ``repair_timing``) the partition first missed by 880 ps. The worst paths of the
+Gram unit all started at the slot counter of the walk control, whose decodes fanned out through
+chains of ten or more buffers to the operand selects, the lane adders and the sum loads. In the
+solver, the operand ``case`` tables all decoded one slot counter in the same way. We made these
+changes, none of which touches the arithmetic:
+
+* The Gram unit's slot decodes are registers loaded from ``slot_next`` (see above), marked ``keep``.
+* The pair and full-set adders end in the Gram output registers, and ``in_valid`` moved to slot 3.
+* The solver reads 20 copies of its slot counter and prepares the integer reciprocal inputs and
+  the determinant addend a cycle early (Solver, section Changes for timing after placement).
+
+================================  ============  ============
+figure                            before        after
+================================  ============  ============
+synthesis WNS                     -48.5 ps      -97.4 ps
+synthesis TNS                     -868 ps       -7,736 ps
+placed WNS, before repair         -879.9 ps     -273.9 ps
+placed TNS, before repair         -456,394 ps   -84,807 ps
+failing endpoints, before repair  1,567         870
+cells after synthesis             97,623        101,260
+flops after synthesis             8,925         10,324
+================================  ============  ============
+
+Synthesis got worse because its worst path is now inside the reciprocal (seed stage, -97 ps), which
+had not been reached before. After placement the slot decode paths no longer appear. What is left,
+worst first: the float multiplier's product stage (-274 ps), the reciprocal's seed, ``m * y0`` and
+correction stages (-231, -187 and -121 ps), the integer product register of the two pair
+multipliers (-196 ps), and paths from the registered ``rst_n`` of the partition into the Gram output
+and sum registers (-258 ps and better). The multiplier paths need a third stage, which lengthens
+the 16-slot schedule (Solver, same section), and the reset paths a reset register per unit.
+
 Latency
 =======
 
 With ``L`` the solver's latency from ``in_valid`` to ``out_valid``, a walk of ``N`` samples takes::
 
-   walk_done - walk_start = (C + 6) + (N - 1) * C + L + 12 = N * C + L + 18
+   walk_done - walk_start = (C + 7) + (N - 1) * C + L + 12 = N * C + L + 19
 
 and ``walk_done`` comes two cycles after ``walk_start`` when ``N`` is 0. The testbench measured, with
 the solver RTL of its run (``L = 5 * C + 11`` on the solver's 11-slot schedule, 80 on its 16-slot
@@ -223,15 +265,15 @@ schedule at ``C`` = 16):
 ============  ====  ====  =======  =======  =======  ======
 GRAM_MULTS    C     L     N = 205  N = 203  N = 136  drain
 ============  ====  ====  =======  =======  =======  ======
-8             16    80    3378     3346     2274     98
-10            13    76    2759     2733     1862     94
-12            11    66    2339     2317     1580     84
+8             16    80    3379     3347     2275     99
+10            13    76    2760     2734     1863     95
+12            11    66    2340     2318     1581     85
 ============  ====  ====  =======  =======  =======  ======
 
-The drain is what the partition adds to the walk of ``N * C`` cycles, ``L + 18``. It is the
+The drain is what the partition adds to the walk of ``N * C`` cycles, ``L + 19``. It is the
 partition's part of the 320 cycles that the specification allows after the walk, together with the
-readout, 18 cycles from ``sum_read`` to the last beat. At ``GRAM_MULTS`` = 8 the two take 116
-cycles, which leaves 204 for the top's path to ``rf_valid``.
+readout, 18 cycles from ``sum_read`` to the last beat. At ``GRAM_MULTS`` = 8 the two take 117
+cycles, which leaves 203 for the top's path to ``rf_valid``.
 
 Verification
 ============

@@ -76,6 +76,15 @@ Reciprocal
 The largest relative error is ``2^-22.9``. The unit has six pipeline stages (normalise, seed,
 ``m * y0``, error, ``y0 * err``, Newton step) and takes one operation a cycle.
 
+In the 16-slot solver (parameter ``EARLY``) the integer input also arrives one cycle ahead on
+``g_next``, and ``1 + g`` and the position of its leading one go into registers in that cycle. The
+normalise stage is then left with the shift and the pick between integer and float input. This is
+possible because every integer reciprocal reads an input register, and the next value of an input
+register is known a cycle ahead (the captured port in the ``in_valid`` cycle, otherwise the register
+itself). The leading one is found from ``g`` beside the add: with ``x = g[24:8]`` it is at bit
+``7 + len(x)``, or one higher when ``x`` has the form ``2^k - 1`` (which includes zero), where
+``len(x)`` is the bit length of ``x``. The registers reset to ``1 + 0``, so they always match ``g``.
+
 Dataflow
 ========
 
@@ -307,6 +316,33 @@ multiplier, written by hand, came out larger (3,535 cells for the array alone, a
 whole plain float multiplier), because of the fan-out buffers of the digit selects, so the multipliers
 stay plain.
 
+Changes for timing after placement
+----------------------------------
+
+Placement at the slow corner put the worst solver paths into the operand selection of the
+reciprocal, the float multiplier's product stage, the adder's alignment and the numerator of the
+determinant unit. These were shortened without changing a unit latency, so both schedules and
+their tables stay as they are and the 11-slot solver only gains the unused ``g_next`` port:
+
+=====================  ==============================================================================
+unit                   change
+=====================  ==============================================================================
+operand selection      16-slot solver: each operand ``case`` reads a copy of the slot counter of its
+                       own (``unit_slot``, 20 copies of 4 bits, also for the early reciprocal inputs,
+                       the determinant unit and the load decode), so one counter no longer drives
+                       the selects of every unit; the copies carry ``keep`` so that synthesis does
+                       not merge them back, and ``emit`` writes the copy names into the tables
+reciprocal             add and leading-one search of an integer input a cycle early (above), 16-slot
+                       solver only
+float multiplier       both exponents (sum and sum + 1) and their range checks are formed beside the
+                       product, and bit 47 of the product only drives the last selects
+float adder            both exponent differences and their clamped shifts are formed beside the
+                       magnitude compare, which then picks one
+determinant unit       the numerator's addend (``g00`` or ``g11`` of the pair) is picked a slot early
+                       into a register; a slot from 4 up always follows its predecessor and the Gram
+                       inputs change only as a frame starts, so the early pick reads the same entry
+=====================  ==============================================================================
+
 Timing was checked with OpenSTA on the netlist of that synthesis at the slow corner (1.25 ns, 35 ps
 uncertainty, 5% late derate, ideal clocks, no wires). The worst path of the 16-slot solver is the one
 from the operand multiplexer into the normalisation of an integer input of a reciprocal, at -81 ps (the
@@ -341,5 +377,12 @@ The bench changes its inputs 1 time unit after the clock edge. Changed at the ed
 bench's initial block, they raced the gated clock of the input registers in Verilator, and the solver
 captured the next value.
 
-Not done yet: gate-level simulation, timing of the whole solver with placement, wires and clock tree,
-and scan.
+After these changes the worst solver paths after placement of the partition (before
+``repair_timing``) are inside the units: the float multiplier's product stage at -274 ps, the
+integer product register at -196 ps and the reciprocal's seed, ``m * y0`` and correction stages at
+-231, -187 and -121 ps. A third multiplier stage (latency 3 instead of 2) does not fit the 16-slot
+schedule as it is. With that latency ``solver_schedule.py`` places the codes at operation time 100
+to 102 instead of 79 (six frames instead of five), with about 4,200 hold and copy bits instead of
+3,093, and the pair timing of ``rae_solver_det`` moves by one slot. This has not been built.
+
+Not done yet: gate-level simulation, timing with the clock tree, and scan.

@@ -382,13 +382,17 @@ def emit(out=sys.stdout):
         'code': "{1'b0, 1'b0, 33'd0}",
         'icode': "{1'b0, 25'd0}",
     }
+    # At 16 slots every unit's case reads a slot counter copy of its own, unit_slot[k] in table order.
+    table_index = 0
     for cls in ['cvt', 'icode', 'rcp', 'mul', 'add', 'code']:
         for u in range(UNITS[cls]):
             target = fields[cls] % tuple([u] * fields[cls].count('%d'))
             out.write('  // %s %d\n' % ({'mul': 'multiplier', 'add': 'adder', 'cvt': 'converter',
                                         'rcp': 'reciprocal', 'code': 'code', 'icode': 'Gram code'}[cls], u)
                       if cls != 'icode' else '  // Gram entry codes\n')
-            out.write('  always_comb begin\n    case (slot)\n')
+            selector = 'unit_slot[%d]' % table_index if FRAME == 16 else 'slot'
+            table_index += 1
+            out.write('  always_comb begin\n    case (%s)\n' % selector)
             for slot in range(FRAME):
                 name = plan.table[cls][u][slot]
                 if not name:

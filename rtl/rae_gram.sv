@@ -5,7 +5,8 @@
 // selects its operands, multiplies, and adds the product into the register of its sum, so every
 // sum register is its own accumulator. A sum cut by a lane boundary is finished by two lanes one
 // after the other. Ports 0 and 1 are summed per branch, and the pair and full-set entries of those
-// ports are formed by adders at the output, which the solver samples in the in_valid cycle.
+// ports are formed by adders at the output. All slot decodes are registered from slot_next, and the
+// outputs are registered at the end of slot 2, so the solver samples them in slot 3.
 module rae_gram #(
   parameter int GRAM_MULTS = 10
 ) (
@@ -13,7 +14,7 @@ module rae_gram #(
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic           active,
-  input  logic [3:0]     slot,
+  input  logic [3:0]     slot_next,
   input  logic [3:0]     port_enable,
   input  logic [511:0]   sample,
   output logic [4*25-1:0] full_diag,
@@ -163,6 +164,18 @@ module rae_gram #(
     return mask;
   endfunction
 
+  // slots in which lane m inverts its product, counted at the accumulate stage like sum_slots
+  function automatic logic [15:0] subtract_slots(int m);
+    logic [15:0] mask;
+    int p;
+    mask = '0;
+    for (int s = 0; s < CYCLES; s++) begin
+      p = (s + CYCLES - 2) % CYCLES + m * CYCLES;
+      if (p < 128 && product_field(p, SUBTRACT) != 0) mask[s] = 1'b1;
+    end
+    return mask;
+  endfunction
+
   // lanes that add into sum t, in lane order
   function automatic int writer(int t, int which);
     int found, p;
@@ -208,12 +221,52 @@ module rae_gram #(
     logic [15:0] select_b [32];
     logic [15:0] chosen_a;
     logic [15:0] chosen_b;
+    logic        keep_now;
+    logic        subtract_now;
 
+    // Every slot decode of the lane is a register loaded from slot_next, one per select, to keep
+    // the slot counter's fan-out out of the operand and accumulate paths. The keep attribute stops
+    // synthesis from merging equal decodes of different lanes into one register of large fan-out.
     for (genvar v = 0; v < 32; v++) begin : g_source
       localparam logic [15:0] SLOTS_A = source_slots(m, v, SOURCE_A);
       localparam logic [15:0] SLOTS_B = source_slots(m, v, SOURCE_B);
-      assign select_a[v] = SLOTS_A[slot] ? sample[16*v +: 16] : '0;
-      assign select_b[v] = SLOTS_B[slot] ? sample[16*v +: 16] : '0;
+      logic take_a;
+      logic take_b;
+
+      if (SLOTS_A != 0) begin : g_take_a
+        (* keep *) always_ff @(posedge clk) begin
+          if (!rst_n) take_a <= 1'b0;
+          else        take_a <= SLOTS_A[slot_next];
+        end
+      end else begin : g_skip_a
+        assign take_a = 1'b0;
+      end
+
+      if (SLOTS_B != 0) begin : g_take_b
+        (* keep *) always_ff @(posedge clk) begin
+          if (!rst_n) take_b <= 1'b0;
+          else        take_b <= SLOTS_B[slot_next];
+        end
+      end else begin : g_skip_b
+        assign take_b = 1'b0;
+      end
+
+      assign select_a[v] = take_a ? sample[16*v +: 16] : '0;
+      assign select_b[v] = take_b ? sample[16*v +: 16] : '0;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) keep_now <= 1'b0;
+      else        keep_now <= keep[slot_next];
+    end
+
+    if (subtract_slots(m) != 0) begin : g_subtract
+      (* keep *) always_ff @(posedge clk) begin
+        if (!rst_n) subtract_now <= 1'b0;
+        else        subtract_now <= subtract[slot_next];
+      end
+    end else begin : g_add_only
+      assign subtract_now = 1'b0;
     end
 
     always_comb begin
@@ -241,8 +294,8 @@ module rae_gram #(
       assign selected = chosen_a;
 
       always_ff @(posedge pipe_clk) begin
-        if (!rst_n || !keep[slot]) magnitude <= '0;
-        else                       magnitude <= selected[15] ? 16'(-selected) : selected;
+        if (!rst_n || !keep_now) magnitude <= '0;
+        else                     magnitude <= selected[15] ? 16'(-selected) : selected;
       end
 
       rae_gram_square u_square (
@@ -260,7 +313,7 @@ module rae_gram #(
       logic [31:0] full_product;
 
       always_ff @(posedge pipe_clk) begin
-        if (!rst_n || !keep[slot]) begin
+        if (!rst_n || !keep_now) begin
           operand_a <= '0;
           operand_b <= '0;
         end else begin
@@ -285,7 +338,14 @@ module rae_gram #(
     for (genvar t = 0; t < SUMS; t++) begin : g_read
       localparam logic [15:0] CONTINUES = sum_slots(m, t, 1'b0);
       if (CONTINUES != 0) begin : g_used
-        assign read_term[t] = CONTINUES[slot] ? sum_value[t] : '0;
+        logic continues;
+
+        (* keep *) always_ff @(posedge clk) begin
+          if (!rst_n) continues <= 1'b0;
+          else        continues <= CONTINUES[slot_next];
+        end
+
+        assign read_term[t] = continues ? sum_value[t] : '0;
       end else begin : g_unused
         assign read_term[t] = '0;
       end
@@ -296,8 +356,8 @@ module rae_gram #(
       for (int t = 0; t < SUMS; t++) accumulated = accumulated | read_term[t];
     end
 
-    assign addend      = {{(WIDE - 32){product[31]}}, product} ^ {WIDE{subtract[slot]}};
-    assign lane_sum[m] = accumulated + addend + WIDE'(subtract[slot]);
+    assign addend      = {{(WIDE - 32){product[31]}}, product} ^ {WIDE{subtract_now}};
+    assign lane_sum[m] = accumulated + addend + WIDE'(subtract_now);
   end
 
   for (genvar t = 0; t < SUMS; t++) begin : g_sum
@@ -312,12 +372,26 @@ module rae_gram #(
     logic [WIDTH-1:0] value;
     logic             sum_clk;
 
-    assign load = active && (FIRST_SLOTS[slot] || SECOND_SLOTS[slot]);
+    logic             writes;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) writes <= 1'b0;
+      else        writes <= FIRST_SLOTS[slot_next] || SECOND_SLOTS[slot_next];
+    end
+
+    assign load = active && writes;
 
     if (SECOND < 0) begin : g_one_writer
       assign next = lane_sum[FIRST];
     end else begin : g_two_writers
-      assign next = SECOND_SLOTS[slot] ? lane_sum[SECOND] : lane_sum[FIRST];
+      logic second;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (!rst_n) second <= 1'b0;
+        else        second <= SECOND_SLOTS[slot_next];
+      end
+
+      assign next = second ? lane_sum[SECOND] : lane_sum[FIRST];
     end
 
     rae_clock_gate u_sum_gate (
@@ -338,6 +412,14 @@ module rae_gram #(
       assign sum_value[t] = {{(WIDE - WIDTH){1'b0}}, value};
     end
   end
+
+  logic [4*25-1:0] final_full_diag;
+  logic [6*26-1:0] final_full_re;
+  logic [6*26-1:0] final_full_im;
+  logic [6*24-1:0] final_pair_g00;
+  logic [6*24-1:0] final_pair_g11;
+  logic [6*25-1:0] final_pair_re;
+  logic [6*25-1:0] final_pair_im;
 
   // pair sums from the per-branch values of ports 0 and 1
   function automatic int pair_branch(int q, bit high);
@@ -364,10 +446,10 @@ module rae_gram #(
     assign pair_sum_re[q]  = sum_value[B0 + 2][33:0] + sum_value[B1 + 2][33:0];
     assign pair_sum_im[q]  = sum_value[B0 + 3][32:0] + sum_value[B1 + 3][32:0];
 
-    assign pair_g00[24*q +: 24] = pair_sum_g00[q][32:9];
-    assign pair_g11[24*q +: 24] = pair_sum_g11[q][32:9];
-    assign pair_re[25*q +: 25]  = pair_sum_re[q][33:9];
-    assign pair_im[25*q +: 25]  = {pair_sum_im[q][32], pair_sum_im[q][32:9]};
+    assign final_pair_g00[24*q +: 24] = pair_sum_g00[q][32:9];
+    assign final_pair_g11[24*q +: 24] = pair_sum_g11[q][32:9];
+    assign final_pair_re[25*q +: 25]  = pair_sum_re[q][33:9];
+    assign final_pair_im[25*q +: 25]  = {pair_sum_im[q][32], pair_sum_im[q][32:9]};
   end
 
   // full set: ports 0 and 1 from pairs (0,1) and (2,3), the rest from the sum registers
@@ -381,16 +463,52 @@ module rae_gram #(
   assign full_sum_re  = {pair_sum_re[0][33], pair_sum_re[0]} + {pair_sum_re[5][33], pair_sum_re[5]};
   assign full_sum_im  = {pair_sum_im[0][32], pair_sum_im[0]} + {pair_sum_im[5][32], pair_sum_im[5]};
 
-  assign full_diag[0 +: 25]  = full_sum_g00[33:9];
-  assign full_diag[25 +: 25] = full_sum_g11[33:9];
-  assign full_diag[50 +: 25] = sum_value[10][33:9];
-  assign full_diag[75 +: 25] = sum_value[11][33:9];
+  assign final_full_diag[0 +: 25]  = full_sum_g00[33:9];
+  assign final_full_diag[25 +: 25] = full_sum_g11[33:9];
+  assign final_full_diag[50 +: 25] = sum_value[10][33:9];
+  assign final_full_diag[75 +: 25] = sum_value[11][33:9];
 
-  assign full_re[0 +: 26] = full_sum_re[34:9];
-  assign full_im[0 +: 26] = {full_sum_im[33], full_sum_im[33:9]};
+  assign final_full_re[0 +: 26] = full_sum_re[34:9];
+  assign final_full_im[0 +: 26] = {full_sum_im[33], full_sum_im[33:9]};
   for (genvar o = 1; o < 6; o++) begin : g_full
-    assign full_re[26*o +: 26] = sum_value[o - 1][34:9];
-    assign full_im[26*o +: 26] = sum_value[o + 4][34:9];
+    assign final_full_re[26*o +: 26] = sum_value[o - 1][34:9];
+    assign final_full_im[26*o +: 26] = sum_value[o + 4][34:9];
+  end
+
+  // output registers, loaded as the sums complete
+  logic at_two;
+  logic out_clk;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) at_two <= 1'b0;
+    else        at_two <= (slot_next == 4'd2);
+  end
+
+  rae_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      ((active & at_two) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      full_diag <= '0;
+      full_re   <= '0;
+      full_im   <= '0;
+      pair_g00  <= '0;
+      pair_g11  <= '0;
+      pair_re   <= '0;
+      pair_im   <= '0;
+    end else begin
+      full_diag <= final_full_diag;
+      full_re   <= final_full_re;
+      full_im   <= final_full_im;
+      pair_g00  <= final_pair_g00;
+      pair_g11  <= final_pair_g11;
+      pair_re   <= final_pair_re;
+      pair_im   <= final_pair_im;
+    end
   end
 
 endmodule

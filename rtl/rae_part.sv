@@ -43,6 +43,7 @@ module rae_part #(
 
   logic           walk_active;
   logic [3:0]     slot;
+  logic [3:0]     slot_next;
   logic           read_enable;
   logic [7:0]     read_address;
   logic           solver_valid;
@@ -119,6 +120,7 @@ module rae_part #(
     .sample_done  (sample_done),
     .active       (walk_active),
     .slot         (slot),
+    .slot_next    (slot_next),
     .read_enable  (read_enable),
     .read_address (read_address),
     .solver_valid (solver_valid),
@@ -148,7 +150,7 @@ module rae_part #(
     .rst_n       (reset_n),
     .scan_en     (scan_en),
     .active      (walk_active),
-    .slot        (slot),
+    .slot_next   (slot_next),
     .port_enable (port_enable),
     .sample      (sample),
     .full_diag   (full_diag),

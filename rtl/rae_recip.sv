@@ -3,8 +3,13 @@
 // The input is normalised first (an integer input needs a leading-one search). Bits 22:18 of the
 // mantissa pick a linear segment of the seed table and bits 17:8 the position in it, which gives a
 // 16-bit seed y0 of 1/f to about 2^-12. One Newton step y0 + y0 * (1 - f * y0) then reaches about
-// 2^-23. The refined value always has its leading one at bit 24, so the exponent is -e - 1.
-module rae_recip (
+// 2^-23. The refined value always has its leading one at bit 24, so the exponent is -e - 1. With
+// EARLY set, the integer input is also given one cycle ahead on g_next, and 1 + g and its leading
+// one go into registers then, which keeps the add and the leading-one search out of the operand
+// select cycle.
+module rae_recip #(
+  parameter bit EARLY = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -13,6 +18,7 @@ module rae_recip (
   input  logic        int_mode,
   input  logic [32:0] x,
   input  logic [24:0] g,
+  input  logic [24:0] g_next,
   output logic [32:0] y
 );
 
@@ -72,13 +78,49 @@ module rae_recip (
   );
 
   // normalise; 1 + g is at least 1.0, so an integer input is never zero
-  assign g_one = g + 25'd256;
+  if (EARLY) begin : g_early
+    logic [24:0] next_one;
+    logic [16:0] next_high;
+    logic [4:0]  next_length;
+    logic        next_ones;
 
-  always_comb begin
-    g_top = 5'd0;
-    for (int i = 0; i < 25; i++) begin
-      if (g_one[i]) begin
-        g_top = 5'(i);
+    // The leading one of 1 + g comes from g itself, beside the add: with x = g[24:8] it sits at
+    // 7 + (bit length of x), one higher when x is all ones below its top (x = 2^k - 1, also x = 0).
+    assign next_one  = g_next + 25'd256;
+    assign next_high = g_next[24:8];
+
+    always_comb begin
+      next_length = 5'd0;
+      for (int i = 0; i < 17; i++) begin
+        if (next_high[i]) begin
+          next_length = 5'(i + 1);
+        end
+      end
+      next_ones = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        next_ones = next_ones & (~next_high[i + 1] | next_high[i]);
+      end
+    end
+
+    // the reset value is 1 + 0, so the registers always match g
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        g_one <= 25'd256;
+        g_top <= 5'd8;
+      end else begin
+        g_one <= next_one;
+        g_top <= 5'd7 + next_length + 5'(next_ones);
+      end
+    end
+  end else begin : g_late
+    assign g_one = g + 25'd256;
+
+    always_comb begin
+      g_top = 5'd0;
+      for (int i = 0; i < 25; i++) begin
+        if (g_one[i]) begin
+          g_top = 5'(i);
+        end
       end
     end
   end

@@ -27,7 +27,9 @@ module rae_solver_det (
   logic        out_en;
   logic        out_clk;
 
+  logic [3:0]  slot_after;
   logic [2:0]  pair;
+  logic [23:0] addend_after;
   logic [23:0] addend;
   logic [48:0] diff;
   logic [48:0] det;
@@ -70,16 +72,24 @@ module rae_solver_det (
     end
   end
 
-  // numerators in slots 4 to 15, g00 of pair q in slot 2q + 4 and g11 in slot 2q + 5
-  assign pair = 3'((slot - 4'd4) >> 1);
+  // Numerators in slots 4 to 15, g00 of pair q in slot 2q + 4 and g11 in slot 2q + 5. The addend is
+  // picked a slot early into a register. A slot from 4 up always follows its predecessor, and the
+  // Gram inputs only change as a frame starts, so the early pick sees the same entries.
+  assign slot_after = slot + 4'd1;
+  assign pair       = 3'((slot_after - 4'd4) >> 1);
 
   always_comb begin
-    addend = '0;
+    addend_after = '0;
     for (int q = 0; q < 6; q++) begin
       if (pair == 3'(q)) begin
-        addend = slot[0] ? g11[24 * q +: 24] : g00[24 * q +: 24];
+        addend_after = slot_after[0] ? g11[24 * q +: 24] : g00[24 * q +: 24];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) addend <= '0;
+    else        addend <= addend_after;
   end
 
   assign sum    = det + {17'd0, addend, 8'd0};

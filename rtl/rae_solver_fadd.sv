@@ -26,7 +26,10 @@ module rae_solver_fadd (
   logic [32:0] minor;
   logic        major_sign;
   logic        minor_sign;
-  logic [7:0]  exp_diff;
+  logic [7:0]  diff_ab;
+  logic [7:0]  diff_ba;
+  logic [4:0]  shift_ab;
+  logic [4:0]  shift_ba;
 
   logic        valid_1;
   logic        subtract_1;
@@ -65,7 +68,13 @@ module rae_solver_fadd (
   assign minor      = a_first ? b : a;
   assign major_sign = a_first ? a[32] ^ neg_a : b[32] ^ neg_b;
   assign minor_sign = a_first ? b[32] ^ neg_b : a[32] ^ neg_a;
-  assign exp_diff   = major[31:24] - minor[31:24];
+
+  // Both exponent differences and their shifts are formed beside the compare, which then only
+  // picks one. A difference from the wrong order is never picked.
+  assign diff_ab    = a[31:24] - b[31:24];
+  assign diff_ba    = b[31:24] - a[31:24];
+  assign shift_ab   = (diff_ab > 8'd31) ? 5'd31 : diff_ab[4:0];
+  assign shift_ba   = (diff_ba > 8'd31) ? 5'd31 : diff_ba[4:0];
 
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
@@ -83,7 +92,7 @@ module rae_solver_fadd (
       exp_1      <= major[31:24];
       major_1    <= major[23:0];
       minor_1    <= minor[23] ? minor[23:0] : 24'd0;
-      shift_1    <= (exp_diff > 8'd31) ? 5'd31 : exp_diff[4:0];
+      shift_1    <= a_first ? shift_ab : shift_ba;
     end
   end
 

@@ -30,7 +30,14 @@ module rae_solver_fmul #(
   logic        sign;
   logic [47:0] product;
   logic [9:0]  exp_sum;
-  logic [9:0]  exp_norm;
+  logic [9:0]  exp_carry;
+  logic        low_sum;
+  logic        high_sum;
+  logic        low_carry;
+  logic        high_carry;
+  logic        low;
+  logic        high;
+  logic [7:0]  exp_out;
   logic [23:0] mant_norm;
 
   // operand registers advance only in active cycles
@@ -64,8 +71,18 @@ module rae_solver_fmul #(
   assign sign      = a_0[32] ^ b_0[32];
   assign product   = a_0[23:0] * b_0[23:0];
   assign exp_sum   = {{2{a_0[31]}}, a_0[31:24]} + {{2{b_0[31]}}, b_0[31:24]};
-  assign exp_norm  = product[47] ? exp_sum + 10'd1 : exp_sum;
   assign mant_norm = product[47] ? product[47:24] : product[46:23];
+
+  // Range checks for both positions of the leading one run beside the product, so that bit 47
+  // only drives the final selects.
+  assign exp_carry  = exp_sum + 10'd1;
+  assign low_sum    = $signed(exp_sum) < -10'sd128;
+  assign high_sum   = $signed(exp_sum) > 10'sd127;
+  assign low_carry  = $signed(exp_carry) < -10'sd128;
+  assign high_carry = $signed(exp_carry) > 10'sd127;
+  assign low        = product[47] ? low_carry : low_sum;
+  assign high       = product[47] ? high_carry : high_sum;
+  assign exp_out    = product[47] ? exp_carry[7:0] : exp_sum[7:0];
 
   // result holds until the next operation completes
   assign out_en = (advance & valid_0 & ~int_0) | ~rst_n;
@@ -80,12 +97,12 @@ module rae_solver_fmul #(
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       y <= '0;
-    end else if (zero || $signed(exp_norm) < -10'sd128) begin
+    end else if (zero || low) begin
       y <= '0;
-    end else if ($signed(exp_norm) > 10'sd127) begin
+    end else if (high) begin
       y <= {sign, 8'd127, 24'hffffff};
     end else begin
-      y <= {sign, exp_norm[7:0], mant_norm};
+      y <= {sign, exp_out, mant_norm};
     end
   end
 

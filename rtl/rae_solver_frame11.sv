@@ -418,6 +418,7 @@ module rae_solver_frame11 #(
       .int_mode (rcp_int[u]),
       .x        (rcp_x[u]),
       .g        (rcp_g[u]),
+      .g_next   (25'd0),
       .y        (rcp_y[u])
     );
 

@@ -27,12 +27,14 @@ module rae_solver_frame16 (
   localparam int OUT_SLOT = 15;
   localparam int MULS = 7;
   localparam int ADDS = 3;
+  localparam int SLOT_COPIES = 20;
 
   logic [3:0]        slot;
   logic              frame_end;
   logic [STAGES-1:0] stage_valid;
   logic              busy;
   logic [SLOTS-1:0]  at;
+  logic [3:0]        unit_slot [SLOT_COPIES];
 
   logic              in_en;
   logic              in_clk;
@@ -64,6 +66,7 @@ module rae_solver_frame16 (
   logic              rcp_int [2];
   logic [32:0]       rcp_x [2];
   logic [24:0]       rcp_g [2];
+  logic [24:0]       rcp_g_next [2];
   logic [32:0]       rcp_y [2];
   logic              code_go [2];
   logic              code_m1 [2];
@@ -308,9 +311,19 @@ module rae_solver_frame16 (
 
   assign busy = |stage_valid;
 
+  // Copies of the slot counter, one for each operand case, the determinant unit and the load
+  // decode. They are kept apart in synthesis, so that each drives only its own unit.
+  for (genvar k = 0; k < SLOT_COPIES; k++) begin : g_slot_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n)         unit_slot[k] <= '0;
+      else if (frame_end) unit_slot[k] <= '0;
+      else                unit_slot[k] <= unit_slot[k] + 4'd1;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      at[s] = busy & (slot == 4'(s));
+      at[s] = busy & (unit_slot[19] == 4'(s));
     end
   end
 
@@ -393,7 +406,9 @@ module rae_solver_frame16 (
   end
 
   for (genvar u = 0; u < 2; u++) begin : g_rcp
-    rae_recip u_rcp (
+    rae_recip #(
+      .EARLY (1'b1)
+    ) u_rcp (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
@@ -402,6 +417,7 @@ module rae_solver_frame16 (
       .int_mode (rcp_int[u]),
       .x        (rcp_x[u]),
       .g        (rcp_g[u]),
+      .g_next   (rcp_g_next[u]),
       .y        (rcp_y[u])
     );
 
@@ -450,7 +466,7 @@ module rae_solver_frame16 (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .advance (busy),
-    .slot    (slot),
+    .slot    (unit_slot[18]),
     .g00     (det_g00),
     .g11     (det_g11),
     .prod_a  (mul_p[MULS-2]),
@@ -462,7 +478,7 @@ module rae_solver_frame16 (
   // the schedule and the register of every operand come from model/solver_schedule.py.
   // converter 0
   always_comb begin
-    case (slot)
+    case (unit_slot[0])
       4'd0:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[0]};  // B10r = float(fre0)
       4'd1:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fim_q[0]};  // B10i = float(fim0)
       4'd2:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[1]};  // B20r = float(fre1)
@@ -484,7 +500,7 @@ module rae_solver_frame16 (
 
   // Gram entry codes
   always_comb begin
-    case (slot)
+    case (unit_slot[1])
       4'd9:    {icode_go, icode_x} = {1'b1, fd_q[0]};  // fc0 = code(fd0)
       4'd10:   {icode_go, icode_x} = {1'b1, {1'd0, g00_q[5]}};  // pc1_5 = code(g00_5)
       4'd11:   {icode_go, icode_x} = {1'b1, {1'd0, g00_q[4]}};  // pc1_4 = code(g00_4)
@@ -496,9 +512,43 @@ module rae_solver_frame16 (
     endcase
   end
 
+  // Integer reciprocal inputs of the next slot, which the reciprocals normalise a cycle early. At
+  // a frame end the next slot is 0 and its inputs are the next values of the input registers.
+  always_comb begin
+    if (frame_end) begin
+      rcp_g_next[0] = in_valid ? full_diag[24:0] : fd_q[0];  // r0 = 1 / (1 + fd0)
+    end else begin
+      case (unit_slot[16])
+        4'd0:    rcp_g_next[0] = {1'd0, g11_q[4]};  // pr0_4 = 1 / (1 + g11_4)
+        4'd1:    rcp_g_next[0] = {1'd0, g00_q[3]};  // pr1_3 = 1 / (1 + g00_3)
+        4'd2:    rcp_g_next[0] = {1'd0, g11_q[1]};  // pr0_1 = 1 / (1 + g11_1)
+        4'd5:    rcp_g_next[0] = {1'd0, g00_q[4]};  // pr1_4 = 1 / (1 + g00_4)
+        4'd7:    rcp_g_next[0] = {1'd0, g00_q[5]};  // pr1_5 = 1 / (1 + g00_5)
+        default: rcp_g_next[0] = 25'd0;
+      endcase
+    end
+  end
+
+  always_comb begin
+    if (frame_end) begin
+      rcp_g_next[1] = 25'd0;
+    end else begin
+      case (unit_slot[17])
+        4'd0:    rcp_g_next[1] = {1'd0, g00_q[2]};  // pr1_2 = 1 / (1 + g00_2)
+        4'd1:    rcp_g_next[1] = {1'd0, g11_q[2]};  // pr0_2 = 1 / (1 + g11_2)
+        4'd2:    rcp_g_next[1] = {1'd0, g00_q[1]};  // pr1_1 = 1 / (1 + g00_1)
+        4'd3:    rcp_g_next[1] = {1'd0, g00_q[0]};  // pr1_0 = 1 / (1 + g00_0)
+        4'd5:    rcp_g_next[1] = {1'd0, g11_q[3]};  // pr0_3 = 1 / (1 + g11_3)
+        4'd6:    rcp_g_next[1] = {1'd0, g11_q[0]};  // pr0_0 = 1 / (1 + g11_0)
+        4'd7:    rcp_g_next[1] = {1'd0, g11_q[5]};  // pr0_5 = 1 / (1 + g11_5)
+        default: rcp_g_next[1] = 25'd0;
+      endcase
+    end
+  end
+
   // reciprocal 0
   always_comb begin
-    case (slot)
+    case (unit_slot[2])
       4'd0:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, fd_q[0]};  // r0 = 1 / (1 + fd0)
       4'd1:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[4]}};  // pr0_4 = 1 / (1 + g11_4)
       4'd2:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[3]}};  // pr1_3 = 1 / (1 + g00_3)
@@ -517,7 +567,7 @@ module rae_solver_frame16 (
 
   // reciprocal 1
   always_comb begin
-    case (slot)
+    case (unit_slot[3])
       4'd0:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, add_y[2], 25'd0};  // r3 = 1 / a3_33
       4'd1:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[2]}};  // pr1_2 = 1 / (1 + g00_2)
       4'd2:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[2]}};  // pr0_2 = 1 / (1 + g11_2)
@@ -534,7 +584,7 @@ module rae_solver_frame16 (
 
   // multiplier 0
   always_comb begin
-    case (slot)
+    case (unit_slot[4])
       4'd0:    {mul_go[0], mul_int[0], mul_a[0], mul_b[0]} = {1'b1, 1'b0, pair0_hold0, rcp0_hold1};  // ps1_4 = pn1_4 * pr1_4
       4'd1:    {mul_go[0], mul_int[0], mul_a[0], mul_b[0]} = {1'b1, 1'b0, add_y[1], add_y[1]};  // q32_r = a2_32r * a2_32r
       4'd2:    {mul_go[0], mul_int[0], mul_a[0], mul_b[0]} = {1'b1, 1'b0, cvt_y[0], cvt_y[0]};  // q10_r = B10r * B10r
@@ -557,7 +607,7 @@ module rae_solver_frame16 (
 
   // multiplier 1
   always_comb begin
-    case (slot)
+    case (unit_slot[5])
       4'd0:    {mul_go[1], mul_int[1], mul_a[1], mul_b[1]} = {1'b1, 1'b0, rcp_y[0], rcp0_hold0};  // p12 = r1 * r2
       4'd1:    {mul_go[1], mul_int[1], mul_a[1], mul_b[1]} = {1'b1, 1'b0, rcp_y[0], add_y[0]};  // l32i = a2_32i * r2
       4'd2:    {mul_go[1], mul_int[1], mul_a[1], mul_b[1]} = {1'b1, 1'b0, rcp_y[0], add_y[1]};  // h24 = a2_33 * r2
@@ -580,7 +630,7 @@ module rae_solver_frame16 (
 
   // multiplier 2
   always_comb begin
-    case (slot)
+    case (unit_slot[6])
       4'd0:    {mul_go[2], mul_int[2], mul_a[2], mul_b[2]} = {1'b1, 1'b0, pair_y[0], rcp_y[1]};  // ps0_5 = pn0_5 * pr0_5
       4'd1:    {mul_go[2], mul_int[2], mul_a[2], mul_b[2]} = {1'b1, 1'b0, add_y[1], rcp_y[0]};  // l32r = a2_32r * r2
       4'd3:    {mul_go[2], mul_int[2], mul_a[2], mul_b[2]} = {1'b1, 1'b0, add1_hold1, rcp_y[0]};  // l21r = a1_21r * r1
@@ -602,7 +652,7 @@ module rae_solver_frame16 (
 
   // multiplier 3
   always_comb begin
-    case (slot)
+    case (unit_slot[7])
       4'd1:    {mul_go[3], mul_int[3], mul_a[3], mul_b[3]} = {1'b1, 1'b0, add_y[0], add_y[0]};  // q32_i = a2_32i * a2_32i
       4'd3:    {mul_go[3], mul_int[3], mul_a[3], mul_b[3]} = {1'b1, 1'b0, mul3_hold2, rcp_y[0]};  // s02 = h02 * r1
       4'd4:    {mul_go[3], mul_int[3], mul_a[3], mul_b[3]} = {1'b1, 1'b0, mul1_hold3, add0_hold2};  // w32_ir = l32i * M20r
@@ -623,7 +673,7 @@ module rae_solver_frame16 (
 
   // multiplier 4
   always_comb begin
-    case (slot)
+    case (unit_slot[8])
       4'd1:    {mul_go[4], mul_int[4], mul_a[4], mul_b[4]} = {1'b1, 1'b0, pair_y[0], rcp0_hold2};  // ps1_5 = pn1_5 * pr1_5
       4'd2:    {mul_go[4], mul_int[4], mul_a[4], mul_b[4]} = {1'b1, 1'b0, a1_22_copy1, mul_y[1]};  // s13 = a1_22 * p12
       4'd3:    {mul_go[4], mul_int[4], mul_a[4], mul_b[4]} = {1'b1, 1'b0, mul_y[2], add2_hold3};  // w32_ri = l32r * M20i
@@ -645,7 +695,7 @@ module rae_solver_frame16 (
 
   // multiplier 5
   always_comb begin
-    case (slot)
+    case (unit_slot[9])
       4'd0:    {mul_go[5], mul_int[5], mul_a[5], mul_b[5]} = {1'b1, 1'b1, {9'd0, g00_q[0]}, {9'd0, g11_q[0]}};  // dp_0 = g00_0 * g11_0 (integer)
       4'd1:    {mul_go[5], mul_int[5], mul_a[5], mul_b[5]} = {1'b1, 1'b1, {9'd0, im_q[0]}, {9'd0, im_q[0]}};  // di_0 = im_0 * im_0 (integer)
       4'd2:    {mul_go[5], mul_int[5], mul_a[5], mul_b[5]} = {1'b1, 1'b1, {9'd0, g00_q[1]}, {9'd0, g11_q[1]}};  // dp_1 = g00_1 * g11_1 (integer)
@@ -668,7 +718,7 @@ module rae_solver_frame16 (
 
   // multiplier 6
   always_comb begin
-    case (slot)
+    case (unit_slot[10])
       4'd0:    {mul_go[6], mul_int[6], mul_a[6], mul_b[6]} = {1'b1, 1'b1, {9'd0, re_q[0]}, {9'd0, re_q[0]}};  // dr_0 = re_0 * re_0 (integer)
       4'd2:    {mul_go[6], mul_int[6], mul_a[6], mul_b[6]} = {1'b1, 1'b1, {9'd0, re_q[1]}, {9'd0, re_q[1]}};  // dr_1 = re_1 * re_1 (integer)
       4'd3:    {mul_go[6], mul_int[6], mul_a[6], mul_b[6]} = {1'b1, 1'b0, mul_y[2], add0_hold2};  // w32_rr = l32r * M20r
@@ -689,7 +739,7 @@ module rae_solver_frame16 (
 
   // adder 0
   always_comb begin
-    case (slot)
+    case (unit_slot[11])
       4'd0:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt0_hold4, mul_y[0]};  // a1_31_ui = B31i - a1_31_ir
       4'd1:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt0_hold1, mul_y[3]};  // a1_31_ur = B31r - a1_31_rr
       4'd2:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt0_hold0, mul_y[6]};  // a1_33_u = A3 - a1_33_rr
@@ -712,7 +762,7 @@ module rae_solver_frame16 (
 
   // adder 1
   always_comb begin
-    case (slot)
+    case (unit_slot[12])
       4'd0:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt0_hold5, mul_y[1]};  // a1_32_ui = B32i - a1_32_ir
       4'd1:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt0_hold0, mul_y[5]};  // a1_32_ur = B32r - a1_32_rr
       4'd2:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add1_hold0, mul2_hold1};  // det23 = e23 - y23_i
@@ -735,7 +785,7 @@ module rae_solver_frame16 (
 
   // adder 2
   always_comb begin
-    case (slot)
+    case (unit_slot[13])
       4'd0:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, mul_y[5], mul1_hold3};  // q20 = q20_r + q20_i
       4'd1:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, mul_y[1], mul_y[0]};  // q21 = q21_r + q21_i
       4'd2:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, s02_copy1, mul1_hold2};  // s03 = s02 + z20
@@ -756,7 +806,7 @@ module rae_solver_frame16 (
 
   // code 0
   always_comb begin
-    case (slot)
+    case (unit_slot[14])
       4'd0:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[2]};  // fc9 = code(a3_33 - 1)
       4'd1:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul6_hold1};  // pc2_4 = code(ps0_4)
       4'd2:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul_y[0]};  // pc3_4 = code(ps1_4)
@@ -775,7 +825,7 @@ module rae_solver_frame16 (
 
   // code 1
   always_comb begin
-    case (slot)
+    case (unit_slot[15])
       4'd0:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul4_hold1};  // pc2_1 = code(ps0_1)
       4'd1:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul5_hold0};  // pc3_1 = code(ps1_1)
       4'd2:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul6_hold0};  // pc3_0 = code(ps1_0)
