@@ -106,7 +106,8 @@ grid end                      ``est_ready`` is low from the cycle after a comple
 grid start                    ``est_ready`` is low in the cycle after a grid's first word and back
                               within 64 cycles while ``presetn`` stays high.
 failed grid                   ``est_ready`` stays high after the failing word.
-``rst_n``                     From the third rising edge with ``rst_n`` low, ``est_ready``,
+``rst_n``                     From the third rising edge with ``rst_n`` low (the second with
+                              ``test_mode`` high, which bypasses the synchronizers), ``est_ready``,
                               ``rpt_valid`` and ``rf_valid`` are low and the RF command is 1111 at rank
                               4. What was expected is given up.
 APB                           ``pready`` is low for at most 6 cycles, and only after ``presetn``.
@@ -141,7 +142,9 @@ run               what it does                                                  
                   a wrong port (cut short after the error), an early ``last``, a good
                   grid cut short, a good grid that must be accepted, three stray words
                   ending in ``last`` and a good grid. ``REJECT_COUNT`` and
-                  ``DECISION`` are read after each.
+                  ``DECISION`` are read after each. It ends with a grid whose first
+                  word names carrier 1, a lone first word with ``last`` set and a
+                  good grid.
 ``back_to_back``  Three grids with ``est_valid`` held high from each grid's last word    DR-3
                   into the next.
 ``config``        All four configuration registers are written and committed during a    DR-4, PR-2,
@@ -159,13 +162,18 @@ run               what it does                                                  
                   cycle after ``rst_n`` and an APB write in the first cycle after
                   ``presetn``. A full grid that starts during ``presetn`` runs on the
                   reset values, and a 1-carrier grid after ``presetn`` is rejected.
+                  A last section runs with ``test_mode`` high: a decision, ``rst_n``
+                  across the next grid, a full grid in the first cycle after it,
+                  then ``presetn``.
 ``reset_sweep``   The snapshot transfer at a grid start is measured, then ``rst_n``,     DR-1, PR-2
                   ``presetn`` or both land in each cycle of it and a few beyond. After
                   each, a grid under another port count must be accepted, and every
                   24th is decided and checked in full.
 ``ranks``         2, 3 and 1 ports, with ranks above the port count reported as zero.    PR-3
                   Identical branches with a silent port 1 make all pairs tie and rank
-                  2 tie rank 1. A scale of 0 makes every throughput tie.
+                  2 tie rank 1. A scale of 0 makes every throughput tie. A last
+                  4-port grid has ports 1 to 3 26 dB below port 0, which reaches the
+                  lowest MI codes.
 ``correlated``    Ports 0 and 1 with the same full-scale channel, then with nearly the   DR-5
                   same strong channel, four equal ports at full scale and a zero
                   channel.
@@ -189,7 +197,99 @@ What is not covered
   aimed at, because the ports do not show the decision cycle. The bench covers a handshake well
   before and well after the decision.
 * ``COMMIT`` in the same ``pclk`` cycle as a snapshot capture has a free outcome and is avoided.
-* Scan shift and ``test_mode`` are left to the scan simulation. Only ``GRAM_MULTS`` = 10 is run.
+* Scan shift is left to the scan flush simulation on the netlists (see Scan flush). ``test_mode``
+  is run only with ``scan_en`` low, for the reset bypass. Only ``GRAM_MULTS`` = 8 is run.
+
+Coverage
+========
+
+Line and branch coverage is measured by the sign-off coverage check over all eleven runs of the
+top-level bench. At the top level it counts every module of ``rae_top``. At the partition level the
+same runs are used, and the partition is measured where it stands (``dut.u_part_0``). The bar is 90%
+of lines and 90% of branches at each level. Points in constant functions and in code that
+parameters switch off are not counted (77 at the top, 67 in the partition).
+
+The figures below were measured with::
+
+   signoff run signoff/rae_top.toml --only coverage
+   signoff run signoff/rae_part.toml --only coverage
+
+=========  ========  ======================  ======================
+level      bench     lines                   branches
+=========  ========  ======================  ======================
+top        before    2,031 of 2,042 (99.5%)  925 of 934 (99.0%)
+top        after     2,036 of 2,042 (99.7%)  929 of 934 (99.5%)
+partition  before    1,520 of 1,526 (99.6%)  725 of 729 (99.5%)
+partition  after     1,521 of 1,526 (99.7%)  726 of 729 (99.6%)
+=========  ========  ======================  ======================
+
+Both levels were above the bar before these changes. The points that were still missed fell into
+three groups, and the bench was extended for the first two.
+
+Added stimulus
+--------------
+
+* A grid whose first word is wrong was never sent. Sample 0 and port 0 start a grid in any state,
+  so the only errors a first word can carry are a wrong carrier and a ``last`` bit. ``sideband`` now
+  ends with a full grid whose first word names carrier 1 (failed up to its last word, then
+  rejected), a single first word with ``last`` set (rejected at once) and a good grid after them.
+* Code 2 of the MI table (SINRs from 1.125 to 1.25 times 2^-8) was never looked up. The codes on
+  either side of it were, so this was a gap in the channels and not in the logic. ``ranks`` now
+  ends with a 4-port grid in which ports 1 to 3 are 26 dB below port 0, and about one layer code in
+  ten falls in the lowest eight codes.
+* ``test_mode`` was held low in every run, so the bypass of the reset synchronizers was never
+  taken. ``resets`` now ends with ``test_mode`` high: a pair is decided, ``rst_n`` cuts the next
+  grid, a full grid follows in the first cycle after the reset and is decided and reported, and
+  ``presetn`` then brings back the reset configuration. ``scan_en`` stays low, as in capture.
+
+The last item needed a new check. With ``test_mode`` high the reset reaches the registers without
+the two synchronizer stages, so the bench expects the links closed and the RF command at 1111/4
+from the second rising edge with ``rst_n`` low, one edge earlier than in functional mode.
+
+Each addition was seen to catch a fault planted in a copy of the RTL. The faults are kept in
+``tests/cases/top/faults/`` and are run with::
+
+   python3 tb/unit/run_top_faults.py
+
+which builds the bench once on the RTL as it stands (every named run must pass) and once for each
+fault, with 2 compile jobs. It takes about 7 minutes.
+
+========================================  ==================================  =========  =============================
+fault                                     change                              run        first failure
+========================================  ==================================  =========  =============================
+``reset_bypass_lost``                     ``test_mode`` ignored by            resets     ``est_ready`` high during
+                                          ``rae_reset_sync``                             ``rst_n``
+``first_word_last_ignored``               first word checked without          sideband   ``REJECT_COUNT`` 8, expected 9
+                                          ``last``
+``first_word_carrier_ignored``            first word checked without its      sideband   ``GRID_COUNT`` 4, expected 3
+                                          carrier
+========================================  ==================================  =========  =============================
+
+What stays uncovered
+--------------------
+
+The remaining points cannot be reached by any legal input. They are guards, and the RTL keeps them.
+
+=================================  ======================================================================
+point                              reason
+=================================  ======================================================================
+``rae_apb_regs``, default item of  A write is done only when the address decodes as writable, and each of
+the write decode                   the five writable addresses has its own item. The default is never
+                                   selected by a write.
+``rae_mi_rom``, default item       The SINR code is 0, 129 or 1 + 8 (e + 8) + m with the exponent e from
+                                   -8 to 7 and m from 0 to 7, so it never exceeds 129. Codes 130 to 255
+                                   do not occur.
+``rae_solver_fadd`` and            An exponent above 127 saturates to the largest number. Every pivot of
+``rae_solver_fmul``, exponent      I + G is at least 0.97 (see Solver, section
+overflow                           Floating-point primitives), and the values that legal Q8 Gram inputs
+                                   give stay far below 2^127. The solver unit bench, with raw Gram
+                                   vectors anywhere in the input ranges, does not reach it either.
+``rae_tput_map``, saturation of    Each of the eight partitions sums at most 205 samples of at most 8,192,
+the throughput                     so a total is at most 13,434,880. At the largest scale (0xFFFF) that
+                                   maps to 3,439,276,800, below 2^32 - 1.
+=================================  ======================================================================
+
+Toggle coverage, the gate-level runs and the scan shift are not part of these figures.
 
 Results
 =======

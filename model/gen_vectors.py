@@ -190,6 +190,14 @@ def sideband(rng):
     run.add([(0x1234, side(37, 0)), (0x5678, side(38, 0)), (0x9ABC, side(39, 0, last=True))], config,
             complete=False)
     run.add(grid(rng, config, strong_02), config, winner=2)
+
+    # Bad first words: a wrong carrier fails the grid up to its last word, and a first word with last
+    # set ends the grid at once
+    words = grid(rng, config, strong_13)
+    words[0] = relabel(words[0], carrier=1)
+    run.add(words, config, complete=False)
+    run.add([relabel(words[0], carrier=0, last=True)], config, complete=False)
+    run.add(grid(rng, config, strong_13), config, winner=8)
     return run
 
 
@@ -254,6 +262,11 @@ def resets(rng):
     run.add(other, one_port, reset=True, complete=True)
     run.add(short, one_port, complete=True)
     run.add(other, one_port, reset=True, complete=True)
+    # rst_n in mid-grid under test_mode, after a pair has been decided
+    pair_first = Config(1, 1, 0x0E0, PAIRS, 0)
+    run.add(grid(rng, pair_first, (5, 0.3, 5, 0.3)), pair_first, winner=2)
+    run.add(short[:400], pair_first, complete=False)
+    run.add(other, pair_first, reset=True, complete=True)
     return run
 
 
@@ -286,6 +299,9 @@ def ranks(rng):
     run.add(grid(rng, three_ports, (6, 6, 6, 6)), three_ports, complete=True)
     one_port = Config(1, 1, 0x100, 0, 1)
     run.add(grid(rng, one_port, (4, 4, 4, 4)), one_port, winner=12)
+    # One strong port and three 26 dB below it, which gives SINRs down to the lowest codes
+    four_ports = Config(1, 4, 0x100, 0, 1)
+    run.add(grid(rng, four_ports, (1, 1, 1, 1), port_gain=(1, 0.05, 0.05, 0.05)), four_ports, complete=True)
     return run
 
 

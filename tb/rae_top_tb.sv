@@ -198,8 +198,10 @@ module rae_top_tb;
   logic est_no_stall = 1'b0;
 
   // The block takes rst_n at the third rising edge after the pin falls. At the first two the ports
-  // either work as before or are closed already, and a beat that moves is checked as usual.
+  // either work as before or are closed already, and a beat that moves is checked as usual. With
+  // test_mode high the synchronizer is bypassed, and the reset shows one edge earlier.
   localparam int RESET_TAKEN = 3;
+  localparam int RESET_TAKEN_TEST = 2;
   localparam int SNAPSHOT_CYCLES = 64;
   localparam int REPORT_LATENCY = 4;
 
@@ -207,10 +209,12 @@ module rae_top_tb;
   always @(posedge clk) begin
     int segment;
     int report;
+    int reset_taken;
     logic [31:0] expected_rf;
     logic [63:0] expected_beat;
 
     cycle <= cycle + 1;
+    reset_taken = test_mode ? RESET_TAKEN_TEST : RESET_TAKEN;
     if (!presetn) begin
       presetn_dipped = 1'b1;
     end
@@ -221,7 +225,7 @@ module rae_top_tb;
       reset_age++;
     end
 
-    if (judged && reset_age < RESET_TAKEN) begin
+    if (judged && reset_age < reset_taken) begin
       // Estimate link
       if (walk_pending && est_ready) begin
         fail("est_ready high after the last word of a grid, before its RF command");
@@ -320,7 +324,7 @@ module rae_top_tb;
 
     // From the edge that takes the reset, the links are closed and the RF command is at its reset
     // value. What was expected is given up.
-    if (reset_age == RESET_TAKEN) begin
+    if (reset_age == reset_taken) begin
       rf_expected.delete();
       with_report.delete();
       rpt_expected.delete();
@@ -333,7 +337,7 @@ module rae_top_tb;
       rf_branch_hold = 4'hF;
       rf_rank_hold = 3'd4;
     end
-    if (judged && reset_age >= RESET_TAKEN) begin
+    if (judged && reset_age >= reset_taken) begin
       if (est_ready) fail("est_ready high during rst_n");
       if (rpt_valid) fail("rpt_valid high during rst_n");
       if (rf_valid) fail("rf_valid high during rst_n");
@@ -849,6 +853,30 @@ module rae_top_tb;
     send_segment(13);
     wait_idle();
     check_counts(13, 0);
+
+    // Under test_mode, rst_n in mid-grid after a pair decision, and presetn
+    @(negedge clk);
+    test_mode = 1'b1;
+    configure(14);
+    send_segment(14);
+    wait_idle();
+    fork
+      send_segment(15);
+      begin
+        wait_cycles(300);
+        abort_send = 1'b1;
+        pulse_rst_n();
+      end
+    join
+    abort_send = 1'b0;
+    send_segment(16, 0, 1'b1, 1'b0, 1'b1);
+    wait_idle();
+    check_counts(16, 0);
+    pulse_presetn();
+    expect_read(A_ACT_GRID, RESET_GRID);
+    expect_read(A_ACT_HYST, RESET_HYST);
+    @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
   // A reset landing in a given cycle of the snapshot transfer at a grid start. Segment 0 is the grid
