@@ -28,8 +28,9 @@ for {set step 0} {$step < 8} {incr step} {
   set strip [expr {$strip_area / $die_width}]
   set die_width [expr {max($rows_width, $::rae_aspect * ($rows_height + $strip))}]
 }
-set die_height [expr {ceil($die_width / $::rae_aspect / $::rae_y_grid) * $::rae_y_grid}]
-set die_width [expr {ceil($::rae_aspect * $die_height / $::rae_x_grid) * $::rae_x_grid}]
+# Rounded up to the grids; the small offset keeps a figure already on the grid from taking a step more
+set die_height [expr {ceil($die_width / $::rae_aspect / $::rae_y_grid - 1e-6) * $::rae_y_grid}]
+set die_width [expr {ceil($::rae_aspect * $die_height / $::rae_x_grid - 1e-6) * $::rae_x_grid}]
 set strip [expr {$die_height - $rows_height}]
 
 set margin $::rae_core_margin

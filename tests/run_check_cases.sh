@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Bad inputs of the project's own checks, each of which must fail for its own reason, and one
+# passing control for each check.
+set -uo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+python="${PYTHON_EXE:-python3}"
+work="$(mktemp -d)"
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# expect fail|pass PATTERN NAME COMMAND...: the exit code and a line of the output must both agree
+expect() {
+  local want="$1" pattern="$2" name="$3"
+  shift 3
+  local code=0
+  (cd "$root" && "$@") > "$work/$name.log" 2>&1 || code=$?
+  local ok=0
+  if [[ "$want" == fail && "$code" -ne 0 ]] || [[ "$want" == pass && "$code" -eq 0 ]]; then
+    grep -Eq -- "$pattern" "$work/$name.log" && ok=1
+  fi
+  if ((ok)); then
+    passed=$((passed + 1))
+    echo "$name: $want, as expected"
+  else
+    failed=$((failed + 1))
+    echo "$name: UNEXPECTED (exit $code, wanted $want and /$pattern/)"
+    tail -8 "$work/$name.log"
+  fi
+}
+
+vt=tests/cases/vt
+outline=tests/cases/outline
+lef=$outline/outline_cases.lef
+
+# Generated cases match their generators
+for generator in $vt/gen_vt_gds.py $outline/gen_outline_cases.py; do
+  folder="$work/$(basename "$(dirname "$generator")")"
+  if ! "$python" "$root/$generator" --out "$folder" > "$work/generate.log" 2>&1; then
+    failed=$((failed + 1))
+    echo "$generator: stopped"
+    tail -5 "$work/generate.log"
+  fi
+done
+for file in "$work"/vt/* "$work"/outline/*; do
+  case_dir="$vt"
+  [[ "$file" == "$work/outline/"* ]] && case_dir="$outline"
+  if cmp -s "$file" "$root/$case_dir/$(basename "$file")"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "$case_dir/$(basename "$file"): differs from its generator's output"
+  fi
+done
+
+# check_vt
+expect fail "FAIL .*2 SLVT cells \(INVx1_ASAP7_75t_SL x2\)" vt_slvt_cell "$python" scripts/check_vt.py $vt/slvt_cell.v
+expect fail "FAIL .*RVT is 20\.0% of logic cells" vt_low_rvt "$python" scripts/check_vt.py $vt/low_rvt.v
+expect fail "FAIL .*holds no standard logic cell" vt_macros_only "$python" scripts/check_vt.py $vt/macros_only.v
+expect fail "FAIL .*:3: cannot read the statement" vt_unreadable "$python" scripts/check_vt.py $vt/unreadable.v
+expect fail "FAIL cannot read .*no_such_netlist\.v" vt_missing "$python" scripts/check_vt.py $vt/no_such_netlist.v
+expect fail "FAIL .*SLVT cells defined \(INVx1_ASAP7_75t_SL\)" vt_slvt_gds "$python" scripts/check_vt.py $vt/slvt_ref.gds
+expect fail "FAIL .*\(vt_case_part\): RVT is 20\.0%" vt_low_rvt_gds "$python" scripts/check_vt.py $vt/low_rvt_part.gds
+expect pass "check_vt: PASS" vt_clean "$python" scripts/check_vt.py $vt/clean.v $vt/clean.gds
+
+# check_outline
+expect fail "FAIL interface channel: 14\.000 um" outline_channel14 \
+  "$python" scripts/check_outline.py --top $outline/top_channel14.def --lef $lef --top-cell-area 2680.2
+expect fail "FAIL partition utilization: 70\.0%" outline_dense \
+  "$python" scripts/check_outline.py --part $outline/part_dense.def --lef $lef
+expect fail "FAIL openroad stopped" outline_not_a_database \
+  "$python" scripts/check_outline.py --part $outline/not_a_database.odb
+expect fail "FAIL top: cannot read .*1_synth\.odb" outline_no_synthesis \
+  "$python" scripts/check_outline.py --top $outline/top_ok.def --lef $lef
+expect fail "FAIL partition abstract: the top was placed on 122\.256 x 152\.280 um" outline_stale_abstract \
+  "$python" scripts/check_outline.py --part $outline/part_ok.def --top $outline/top_ok.def --lef $lef \
+  --top-cell-area 2680.2
+expect pass "check_outline: PASS, 0 failed" outline_clean_part \
+  "$python" scripts/check_outline.py --part $outline/part_ok.def --lef $lef
+expect pass "check_outline: PASS, 0 failed" outline_clean_top \
+  "$python" scripts/check_outline.py --top $outline/top_ok.def --lef $lef --top-cell-area 2680.2
+
+echo "check cases: $passed as expected, $failed not"
+((failed == 0))
