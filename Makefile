@@ -5,6 +5,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 # Platform: RVT and LVT copy of the kit's asap7
 PLATFORM_DIR := build/platform/asap7_rl
@@ -99,26 +100,148 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --db $(FLOORPLAN_DB) --config $(PART_CONFIG) \
 	  --chains $(PART_WORK)/scan_chains.txt
 
-# Partition views for the top, from the placed database: LEF and one Liberty per corner, each
-# corner in a session of its own (with both loaded, the fast view takes the slow clock-to-output)
-PART_VIEW_SDC := $(PART_WORK)/views.sdc
+# Clock tree, routing and GDS of the partition
+PART_LATE = flow/rae_part/late.mk
+PART_LATE_SETUP = $(PART_LATE) $(PART_SETUP)
+ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(PART_LATE) NUM_CORES=$(NUM_CORES) \
+  RAE_PART_RTL="$(abspath $(PART_RTL))" DONT_USE_CELLS="$(PLACE_DONT_USE)"
 
+.PHONY: cts-part
+cts-part: place-part
+	$(STAGE) --name cts --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/3_6_place_repair.odb $(PART_RESULTS)/3_place.sdc \
+	  flow/rae_part/cts.tcl flow/rae_part/timing_report.tcl constraints/rae_part.func.sdc \
+	  --outputs $(PART_RESULTS)/4_1_cts.odb $(PART_RESULTS)/4_cts.sdc -- \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/rae_part/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	cp $(PART_RESULTS)/4_1_cts.odb $(PART_RESULTS)/4_cts.odb
+
+.PHONY: route-part
+route-part: cts-part
+	$(STAGE) --name global_route --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/4_cts.sdc \
+	  --outputs $(PART_RESULTS)/5_1_grt.odb $(PART_RESULTS)/5_1_grt.sdc -- \
+	  $(ORFS_LATE) do-5_1_grt
+	$(STAGE) --name detail_route --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_1_grt.odb \
+	  --outputs $(PART_RESULTS)/5_2_route.odb -- \
+	  $(ORFS_LATE) do-5_2_route
+	$(STAGE) --name fillcell --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_1_grt.sdc \
+	  --outputs $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc -- \
+	  $(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, extraction and GDS
+.PHONY: final-part
+final-part: route-part
+	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
+	  flow/final.tcl \
+	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
+	  $(PART_RESULTS)/6_final.sdc -- \
+	  bash -c '$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
+	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb \
+	  --outputs $(PART_RESULTS)/6_final.gds -- \
+	  $(ORFS_LATE) do-gds
+
+# Partition views for the top: LEF and one Liberty per corner, each corner in a session of its own
+# (with both loaded, the fast view takes the slow clock-to-output). The Liberty comes from a copy
+# of the constraints without set_driving_cell, which write_timing_model would count into every arc,
+# and without the test pins' case analysis, so that one view serves the top in both modes.
+PART_VIEW_SDC := $(PART_WORK)/views.sdc
+PART_VIEW_SOURCE ?= 6_final
+
+.PHONY: views-part write-views-part
+views-part: final-part
+	$(MAKE) --no-print-directory write-views-part
+
+write-views-part:
+	grep -v -e set_driving_cell -e set_case_analysis constraints/rae_part.func.sdc > $(PART_VIEW_SDC)
+	for corner in slow fast typical; do \
+	  $(STAGE) --name view_$$corner --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb \
+	    $(PART_VIEW_SDC) flow/views.tcl --outputs $(PART_RESULTS)/rae_part_$$corner.lib -- \
+	    $(ORFS_LATE) run CORNERS=$$corner RAE_VIEW_CORNER=$$corner RAE_VIEW_SOURCE=$(PART_VIEW_SOURCE) \
+	    RAE_VIEW_SDC=$(abspath $(PART_VIEW_SDC)) RAE_VIEW_DIR=$(abspath $(PART_RESULTS)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_view_$$corner; \
+	done
+
+# Early views from the placed database, so that the top can be placed before the partition is routed
 .PHONY: abstract-part
 abstract-part: place-part
-	grep -v set_driving_cell constraints/rae_part.func.sdc > $(PART_VIEW_SDC)
-	for corner in slow fast; do \
-	  $(STAGE) --name abstract_$$corner --inputs $(PART_SETUP) $(PART_WORK)/placed.odb $(PART_VIEW_SDC) \
-	    flow/rae_part/abstract.tcl --outputs $(PART_RESULTS)/rae_part_$$corner.lib -- \
-	    $(ORFS) run CORNERS=$$corner RAE_VIEW_CORNER=$$corner RAE_VIEW_SOURCE=3_6_place_repair \
-	    RAE_VIEW_SDC=$(abspath $(PART_VIEW_SDC)) RAE_VIEW_DIR=$(abspath $(PART_RESULTS)) \
-	    RUN_SCRIPT=$(CURDIR)/flow/rae_part/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_$$corner; \
-	done
+	$(MAKE) --no-print-directory write-views-part PART_VIEW_SOURCE=3_6_place_repair
 
 # Top level
 include flow/rae_top/top.mk
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+VIEWS := build/views
+
+.PHONY: views
+views: views-part views-top
+	mkdir -p $(VIEWS)
+	for level in rae_part:$(PART_RESULTS) rae_top:$(TOP_RESULTS); do \
+	  name=$${level%%:*}; results=$${level#*:}; \
+	  cp $$results/6_final.gds $(VIEWS)/$$name.gds; \
+	  cp $$results/$$name.lef $(VIEWS)/$$name.lef; \
+	  cp $$results/$${name}_slow.lib $$results/$${name}_fast.lib $$results/$${name}_typical.lib $(VIEWS)/; \
+	  cp $$results/6_final.v $(VIEWS)/$$name.v; \
+	  cp $$results/6_final.spef $(VIEWS)/$$name.spef; \
+	  cp constraints/$$name.func.sdc constraints/$$name.shift.sdc $(VIEWS)/; \
+	done
+
+# The project's own checks on the routed levels, beside the sign-off command. Each writes its
+# report under build/checks; a failing check fails the target after all have run.
+CHECKS := build/checks
+PART_FINAL := $(PART_RESULTS)/6_final
+TOP_FINAL := $(TOP_RESULTS)/6_final
+OWN_CHECKS := check-vt check-outline scan-flush flat-timing port-skew ir-split
+
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks:
+	failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+check-vt:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/check_vt.py $(PART_FINAL).v $(PART_FINAL).gds 2>&1 | tee $(CHECKS)/vt_rae_part.txt
+	$(PYTHON_EXE) scripts/check_vt.py --top rae_top $(TOP_FINAL).v $(TOP_FINAL).gds 2>&1 | tee $(CHECKS)/vt_rae_top.txt
+
+check-outline:
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_outline.py --part $(PART_FINAL).odb --top $(TOP_FINAL).odb \
+	  --top-synth $(TOP_RESULTS)/1_synth.odb --report $(CHECKS)/outline.txt
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py --netlist $(PART_FINAL).v --chains $(PART_WORK)/scan_chains.txt \
+	  --work $(CHECKS)/scan_part --jobs 4 2>&1 | tee $(CHECKS)/scan_rae_part.txt
+	$(PYTHON) scripts/scan_flush.py --netlist $(TOP_FINAL).v --chains $(TOP_WORK)/scan_chains.txt \
+	  --part-netlist $(PART_FINAL).v --part-chains $(PART_WORK)/scan_chains.txt \
+	  --work $(CHECKS)/scan_top --jobs 4 2>&1 | tee $(CHECKS)/scan_rae_top.txt
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_FINAL).v --part-netlist $(PART_FINAL).v \
+	  --top-spef $(TOP_FINAL).spef --part-spef $(PART_FINAL).spef --threads 4 --out $(CHECKS)/flat
+
+# The port budgets of the partition assume at most 60 ps of spread at its port registers
+port-skew:
+	scripts/port_skew.sh $(PART_FINAL).odb constraints/rae_part.func.sdc 60 $(CHECKS)/skew_rae_part \
+	  $(PART_FINAL).spef
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py --level part --db $(PART_FINAL).odb --out $(CHECKS)/ir_rae_part
+	$(PYTHON) scripts/ir_split.py --level top --db $(TOP_FINAL).odb \
+	  --part-report $(CHECKS)/ir_rae_part/ir_rae_part.rpt --out $(CHECKS)/ir_rae_top
+
+# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks
+.PHONY: signoff
+signoff: views
+	failed=""; \
+	signoff run signoff/rae_part.toml || failed="$$failed rae_part"; \
+	signoff run signoff/rae_top.toml || failed="$$failed rae_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Unit tests: models and unit benches
 .PHONY: test
 test:
 	$(PYTHON) -m pytest -q model
 	tests/run_unit_benches.sh
+	PYTHON_EXE=$(PYTHON_EXE) tests/run_check_cases.sh

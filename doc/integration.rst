@@ -15,10 +15,10 @@ view           files
 =============  ==============================================================
 layout         ``rae_top.gds``, ``rae_part.gds``
 abstract       ``rae_top.lef``, ``rae_part.lef``
-timing         ``rae_top_{slow,fast}.lib``, ``rae_part_{slow,fast}.lib``, one corner per file
+timing         ``rae_top_{slow,typical,fast}.lib``, ``rae_part_{slow,typical,fast}.lib``, one corner a file
 netlist        ``rae_top.v``, ``rae_part.v``
 parasitics     ``rae_top.spef``, ``rae_part.spef``
-constraints    ``rae_top.func.sdc``, ``rae_top.shift.sdc``
+constraints    ``rae_top.func.sdc``, ``rae_top.shift.sdc``, and the same for ``rae_part``
 =============  ==============================================================
 
 Clocks and resets

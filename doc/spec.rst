@@ -399,3 +399,42 @@ top scan pins      chain
 ``[34:32]``        top level, ``clk`` domain
 ``[35]``           top level, ``pclk`` domain
 =================  =============================================
+
+Synthesis maps every register to a plain flop, and the flow swaps each for the kit's scan flop of
+the same drive (``SDFHx*``) once the floorplan is made. The scan flop has only an inverted output,
+so a chain inverts once per stage, and the chain lists give each chain's length and whether it
+inverts end to end. After global placement the registers are stitched by location. A partition
+cuts one serpentine through horizontal bands into four chains of nearly equal length (about 2,580
+flops each). The top stitches its ``clk`` registers the same way into three chains and its ``pclk``
+registers into one, so no chain crosses a clock domain and none needs a lockup latch. The clock
+gates take ``scan_en`` as their test enable, so every register is clocked during shift. The scan
+ports need no registers, because a register there would shift a partition one cycle behind the top.
+
+A flush simulation on each level's final netlist shifts six patterns through every chain in
+``shift`` mode and compares each ``scan_out`` with its ``scan_in`` delayed by the chain's length
+(see Verification, section Scan flush).
+
+Outline
+=======
+
+The outline follows from the partition. At 54% utilization after the clock tree and repair the
+partition core is 171.9 x 214.9 um, and with its 2.16 um margin the partition measures
+176.256 x 219.240 um. Two rows of four, column gaps of 11.664 um and an interface channel of
+11.88 um (both under the 12 um limit) give partition rows of 744.336 x 454.680 um. The top strip is
+sized for the top's cells (2,690 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45%
+utilization), and the die is then set to 1.6:1 on the placement grids:
+
+==========================  ======================  ====================================
+item                        size (um)               source
+==========================  ======================  ====================================
+partition core              171.936 x 214.920       ``flow/rae_part/config.mk``
+partition                   176.256 x 219.240       core plus 2.16 um on each side
+partition rows              744.336 x 454.680       four columns, two rows, channels
+top strip                   11.880 high             top cells at 45%
+die                         746.496 x 466.560       1.6000:1, long edge north
+==========================  ======================  ====================================
+
+With the channel and the column gaps at the full 12 um the die is the same, with a strip of
+11.760 um. These figures come from ``scripts/check_outline.py`` on the placed databases of runs
+part-place-3 and top-place-2. The outline is to be fixed at RTL freeze. It is not fixed yet,
+because the partition's RTL still changes (see the run records).

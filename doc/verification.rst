@@ -200,6 +200,23 @@ What is not covered
 * Scan shift is left to the scan flush simulation on the netlists (see Scan flush). ``test_mode``
   is run only with ``scan_en`` low, for the reset bypass. Only ``GRAM_MULTS`` = 8 is run.
 
+Scan flush
+==========
+
+``scripts/scan_flush.py`` simulates a netlist in ``shift`` mode with Verilator: ``scan_en`` and
+``test_mode`` high, both clocks at 10 ns, the cells built from the platform's Liberty and the clock
+gates from hand-written models. It first checks the netlist against the chain list (every scan flop
+on exactly one chain, each chain's length and inversion), then shifts zeros, a walking one, ones, a
+walking zero, an alternating pattern and a random run through every chain, each as long as the
+longest chain plus 64 cycles, and compares every ``scan_out`` with its ``scan_in`` delayed by the
+chain's length. It prints one PASS or FAIL line a chain. The top is built with ``rae_part`` as a
+hierarchical block, so all eight partition netlists are in the run. A cut scan input and a flop
+moved between chains (``tests/cases/scan``) fail as they must.
+
+The flush is two-state and has no delays, so it shows a broken or crossed chain but not a hold
+miss on a shift path, which is left to timing. It checks each chain's length and polarity, not the
+order of the flops inside it.
+
 Coverage
 ========
 

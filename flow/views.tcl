@@ -1,20 +1,34 @@
-# Partition views for the top: the abstract LEF, and Liberty for one corner per session
+# Views of a level: the abstract LEF, and Liberty for one corner per session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(RAE_VIEW_SOURCE).odb
+set source $::env(RAE_VIEW_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routed views carry the tree's insertion delay and the extracted wires; placed ones have ideal
+# clocks. The wires come first, since the port budgets are read off the registers' clock arrival.
+set ::clock_tree_built [expr {![string match 3_* $source]}]
+if {$source eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts an input's driving cell into every arc from it, so the views come from
 # a copy of the constraints without set_driving_cell (written by the Makefile).
 read_sdc $::env(RAE_VIEW_SDC)
-estimate_parasitics -placement
-
-# Before the tree the clocks are ideal, so the model holds no insertion delay yet
-set_clock_latency -source 0 [all_clocks]
-
 set corner $::env(RAE_VIEW_CORNER)
-write_timing_model -scene $corner -library_name rae_part_$corner $::env(RAE_VIEW_DIR)/rae_part_$corner.lib
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  set_clock_latency -source 0 [all_clocks]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set name $::env(DESIGN_NAME)
+write_timing_model -scene $corner -library_name ${name}_$corner $::env(RAE_VIEW_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RAE_VIEW_DIR)/rae_part.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RAE_VIEW_DIR)/$name.lef
 }

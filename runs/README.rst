@@ -20,6 +20,13 @@ part-place-2       part     a6403f6                         placed      -879.9  
                                                             repaired    -113.1        -28,907    -10.6     n/r
 top-place-1        top      c64dc87, placeholder            placed,     +76.5         0          -140.7    n/r    2,987      19,052
                             partition abstract              repaired
+part-synth-3       part     5889a8f, pipelined decodes      synthesis   -97.4         -7,736     -20.6     n/r    12,859.0   101,260
+part-place-3       part     5889a8f, core 171.9 x 214.9     placed      -383.3        -153,911                    14,027.4   103,148
+                                                            repaired    -158.5        -35,258    -7.7      n/r
+top-place-2        top      9e23c6e, partition views        placed,     +1.7          0          +17.6     n/r    3,171.6    20,024
+                            from part-place-3               repaired
+part-cts-1         part     5889a8f                         tree,       -195.8        -48,540    +9.7      n/r    15,114.3   114,148
+                                                            repaired
 =================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -74,3 +81,31 @@ Not run
 
 Clock tree, routing, GDS, the top against the real partition views, and every sign-off check after
 placement.
+
+part-place-3 and part-cts-1: clock gates and the reset
+======================================================
+
+The pipelined RTL took placed WNS before repair from -879.9 ps to -383.3 ps, with the partition core
+grown to 171.9 x 214.9 um so that it stays near 54% once the tree and hold buffers are in (53.5% at
+placement, 56.5% after the tree). Repair stopped at -158.5 ps, worst on the reciprocal's seed stage
+(``mant_a`` through the seed table into ``seed_b``, 1,300 ps of logic) and on the partition's reset
+register, which drives every register's synchronous reset and every clock gate's enable::
+
+  u_solver/g_frame16.u_core -> u_solver/g_frame16.u_core   390   -158.5 ps  g_rcp[1].u_rcp/mant_a[22] -> g_rcp[1].u_rcp/seed_b[15]
+  (top) -> u_gram                                      100    -86.1 ps  reset_n -> u_gram/full_re[24]
+
+The tree builder put the 130 clock gates on a macro tree of their own and balanced it against the
+607 free registers, so each gate's clock pin arrives up to 300 ps ahead of the registers behind it
+(515 ps at a free register against 213 ps at ``u_gram/u_out_gate``). Every enable check then loses
+that much of the cycle, and the enables carry the reset. Before repair the worst setup slack was
+-324.9 ps, on those enable checks. Splitting each gate into copies of at most 24 registers, placed at
+their registers' centre, was tried in a scratch run: the gates' clock pins moved to 318 ps, but the
+enables, now spread over 469 copies, arrived later still (-464.5 ps before repair), because the
+reset fan-out sets their arrival. The split was dropped. The cure is in the RTL: a registered copy
+of the reset per unit, and the enables taken from it.
+
+After the tree, repair ended at -195.8 ps (TNS -48.5 ns). A first attempt repaired every failing
+endpoint and ran 25 minutes for 15% of TNS without moving WNS; the pass is now capped at 600
+iterations on the worst 10%. The SRAMs were taken off the tree while it was built and hung on the
+nearest leaf of the register tree (``clknet_leaf_32_clk``). Hold repair added 8,549 buffers, most on
+scan paths between gated and free branches, and left +9.7 ps at the hold margin of 10 ps.

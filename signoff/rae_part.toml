@@ -8,6 +8,10 @@ synth = "build/rae_part/results/asap7/rae_part/base/1_2_yosys.v"
 odb = "build/rae_part/results/asap7/rae_part/base/6_final.odb"
 gds = "build/rae_part/results/asap7/rae_part/base/6_final.gds"
 
+[power]
+# Each SRAM at 4 mW, as the specification assumes
+macro_mw.fakeram_256x128 = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -1,5 +1,6 @@
 # Sennet-RAE top level: sign-off configuration
-include = "signoff/rae_top.limits.toml"
+# The bump feed points are written from the floorplan by flow/rae_top/bumps.py (make bumps-top)
+include = ["signoff/rae_top.limits.toml", "flow/rae_top/bumps.toml"]
 design = "design.json"
 patience = 8
 
@@ -16,7 +17,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "rae_part"
 lef = "build/views/rae_part.lef"
 gds = "build/views/rae_part.gds"
-lib = { slow = "build/views/rae_part_slow.lib", fast = "build/views/rae_part_fast.lib" }
+lib = { slow = "build/views/rae_part_slow.lib", typical = "build/views/rae_part_typical.lib", fast = "build/views/rae_part_fast.lib" }
 
 [[mode]]
 name = "func"

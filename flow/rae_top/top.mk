@@ -12,7 +12,7 @@ TOP_CORES   ?= 4
 
 # The partition's abstract, where its flow writes it
 TOP_PART_VIEWS ?= $(PART_RESULTS)
-TOP_VIEWS = $(addprefix $(TOP_PART_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib)
+TOP_VIEWS = $(addprefix $(TOP_PART_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(TOP_CORES) \
@@ -72,3 +72,62 @@ place-top: floorplan-top
 	  $(TOP_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/rae_top/place_repair.tcl \
 	  RUN_LOG_NAME_STEM=3_6_place_repair
 	cp $(TOP_RESULTS)/3_6_place_repair.odb $(TOP_WORK)/placed.odb
+
+# Clock tree, routing and GDS
+TOP_LATE = flow/rae_top/late.mk
+TOP_LATE_SETUP = $(TOP_LATE) $(TOP_SETUP)
+TOP_ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_LATE) NUM_CORES=$(TOP_CORES) \
+  PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) WORK_HOME=$(abspath $(TOP_WORK)) \
+  RAE_TOP_RTL="$(abspath $(TOP_RTL))" RAE_PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
+  DONT_USE_CELLS="$(PLACE_DONT_USE)" $(if $(RAE_PART_INSERTION),"RAE_PART_INSERTION=$(RAE_PART_INSERTION)")
+
+# The tree reads the partition's insertion delay from its views. Views from a placed partition have
+# none yet: give it then as RAE_PART_INSERTION="slow PS fast PS".
+
+.PHONY: cts-top
+cts-top: place-top
+	$(TOP_STAGE) --name cts --inputs $(TOP_LATE_SETUP) $(TOP_VIEWS) $(TOP_RESULTS)/3_6_place_repair.odb \
+	  $(TOP_RESULTS)/3_place.sdc flow/rae_top/cts.tcl constraints/rae_top.func.sdc \
+	  --outputs $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
+	  $(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+
+.PHONY: route-top
+route-top: cts-top
+	$(TOP_STAGE) --name global_route --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+	  --outputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc -- \
+	  $(TOP_ORFS_LATE) do-5_1_grt
+	$(TOP_STAGE) --name detail_route --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/5_1_grt.odb \
+	  --outputs $(TOP_RESULTS)/5_2_route.odb -- \
+	  $(TOP_ORFS_LATE) do-5_2_route
+	$(TOP_STAGE) --name fillcell --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc \
+	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
+	  $(TOP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: final-top
+final-top: route-top
+	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	  flow/final.tcl flow/rae_top/layer_rc.tcl \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc -- \
+	  bash -c '$(TOP_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  $(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
+	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_PART_VIEWS)/6_final.gds \
+	  --outputs $(TOP_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS_LATE) do-gds
+
+# Views of the top for chip integration, each corner in a session of its own
+TOP_VIEW_SDC := $(TOP_WORK)/views.sdc
+
+.PHONY: views-top
+views-top: final-top
+	grep -v -e set_driving_cell -e set_case_analysis constraints/rae_top.func.sdc > $(TOP_VIEW_SDC)
+	for corner in slow fast typical; do \
+	  $(TOP_STAGE) --name view_$$corner --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb \
+	    $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) flow/views.tcl \
+	    --outputs $(TOP_RESULTS)/rae_top_$$corner.lib -- \
+	    $(TOP_ORFS_LATE) run CORNERS=$$corner RAE_VIEW_CORNER=$$corner RAE_VIEW_SOURCE=6_final \
+	    RAE_VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) RAE_VIEW_DIR=$(abspath $(TOP_RESULTS)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_view_$$corner; \
+	done

@@ -1,0 +1,19 @@
+# ORFS settings of rae_part from the clock tree on, kept apart so that a change here keeps the placement
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree and repair
+export RAE_PART_SDC       = $(RAE_ROOT)/constraints/rae_part.func.sdc
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 10
+export SKIP_LAST_GASP     = 1
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Finishing: filler cells only, since the kit gives no metal fill rules
+export SKIP_REPORT_METRICS = 1
+
+# Views: a typical corner beside the two that the flow repairs
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,14 @@
+# ORFS settings of rae_top from the clock tree on, kept apart so that a change here keeps the placement
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree and repair
+export RAE_TOP_SDC = $(RAE_ROOT)/constraints/rae_top.func.sdc
+
+# The partition's layout joins the top's GDS; its SRAMs have no layout in the kit
+export ADDITIONAL_GDS = $(RAE_PART_VIEWS)/6_final.gds
+
+export SKIP_REPORT_METRICS = 1
+
+# Views: a typical corner beside the two that the flow repairs
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAE_PART_VIEWS)/rae_part_typical.lib
