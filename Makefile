@@ -111,9 +111,11 @@ ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FL
 cts-part: place-part
 	$(STAGE) --name cts --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/3_6_place_repair.odb $(PART_RESULTS)/3_place.sdc \
 	  flow/rae_part/cts.tcl flow/rae_part/timing_report.tcl constraints/rae_part.func.sdc \
-	  --outputs $(PART_RESULTS)/4_1_cts.odb $(PART_RESULTS)/4_cts.sdc -- \
+	  --outputs $(PART_RESULTS)/4_1_cts.odb $(PART_RESULTS)/4_1_cts.sdc -- \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/rae_part/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
-	cp $(PART_RESULTS)/4_1_cts.odb $(PART_RESULTS)/4_cts.odb
+	$(STAGE) --name scan_enable --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/4_1_cts.odb $(PART_RESULTS)/4_1_cts.sdc \
+	  flow/scan_enable.tcl --outputs $(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/4_cts.sdc -- \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl RUN_LOG_NAME_STEM=4_2_scan_enable
 
 .PHONY: route-part
 route-part: cts-part

@@ -54,8 +54,10 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 # rst_n and presetn are asynchronous at the pins and reach only the two flops of their own
 # rae_reset_sync in this mode. Both are bounded to one period of their own clock and have no
 # hold check, since the synchronizer takes the edge in any cycle.
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+# Their input delays name the clock alone: with a reference pin, the max_delay below would count
+# the reference register's clock arrival into the launch in spite of -ignore_clock_latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]

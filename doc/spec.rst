@@ -414,6 +414,33 @@ A flush simulation on each level's final netlist shifts six patterns through eve
 ``shift`` mode and compares each ``scan_out`` with its ``scan_in`` delayed by the chain's length
 (see Verification, section Scan flush).
 
+Clock trees
+===========
+
+Inside a partition the flow's tree builder makes the ``clk`` tree from LVT buffers (``BUFx12``,
+``BUFx8``, ``BUFx4``), sized for wires on M5, whose resistance is about 19 ohm/um against the
+platform's estimate of 51. The four SRAMs are taken off the clock while the tree is built and are
+then joined to the register tree's nearest leaf, because the tree builder would otherwise give them
+a macro tree of their own that arrives well before the registers. The tree builder balances the
+clock gates against the free registers, so a gate's clock pin arrives ahead of its registers by the
+depth of the tree behind it. In run part-cts-1 the registers see 338 ps (earliest) to 584 ps
+(latest) of insertion delay at the slow corner, and 214 ps to 403 ps at the fast corner, as the
+partition's timing views give them.
+
+The top's tree is built by script. A trunk of ``BUFx12`` buffers runs from the ``clk`` pin on the
+north edge down the gap between columns 1 and 2 to the centre of the interface channel. An H-tree
+along the channel feeds four column taps, and each column gets one leaf for its two facing
+partitions' ``clk`` pins and one for the channel's registers of that column. The top strip gets a
+branch from the top of the trunk. The tree builder then buffers only the leaf nets and the clock
+gates' outputs. Each leaf's head is delayed by a chain of ``BUFx2`` buffers so that every group of
+registers, a partition counted as its pin arrival plus the insertion delay from its view, arrives
+at the same time within a chain step (about 24 ps at the slow corner). ``pclk`` gets the tree
+builder's own tree.
+
+After each tree the constraints are read again, so that the port budgets follow the registers' mean
+arrival, and setup and hold are repaired at both corners with a hold margin of 10 ps. The scan
+enable, which the functional constraints hold at 0, is then buffered and its paths repaired.
+
 Outline
 =======
 

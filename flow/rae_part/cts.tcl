@@ -99,4 +99,4 @@ source $::env(RAE_ROOT)/flow/rae_part/timing_report.tcl
 rae_timing_report 4_1_cts
 
 write_db $::env(RESULTS_DIR)/4_1_cts.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_cts.sdc

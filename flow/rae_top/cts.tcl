@@ -19,7 +19,8 @@ set_wire_rc -clock -layer M5
 # Cells, and repeater spacing on the trunk (um)
 set trunk_cell BUFx12_ASAP7_75t_L
 set head_cell BUFx8_ASAP7_75t_L
-set delay_cell BUFx2_ASAP7_75t_R
+# LVT delay cells, so that the chains scale across corners as the partitions' LVT trees do
+set delay_cell BUFx2_ASAP7_75t_L
 set trunk_spacing 90.0
 
 proc rae_dbu {um} {
@@ -415,7 +416,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 rae_slack_report 4_1_cts_before_repair
 
-repair_timing_helper
+# Every scan connection from QN to SI needs a hold buffer or two, more than the default cap of
+# 20% of the instances at this level
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -424,4 +427,4 @@ rae_clock_report 4_1_cts $insertion
 rae_slack_report 4_1_cts
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts.sdc

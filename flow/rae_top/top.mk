@@ -88,10 +88,12 @@ TOP_ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=
 .PHONY: cts-top
 cts-top: place-top
 	$(TOP_STAGE) --name cts --inputs $(TOP_LATE_SETUP) $(TOP_VIEWS) $(TOP_RESULTS)/3_6_place_repair.odb \
-	  $(TOP_RESULTS)/3_place.sdc flow/rae_top/cts.tcl constraints/rae_top.func.sdc \
-	  --outputs $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
+	  $(TOP_RESULTS)/3_place.sdc flow/rae_top/cts.tcl flow/rae_top/cts_report.tcl flow/rae_top/plan.tcl constraints/rae_top.func.sdc \
+	  --outputs $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_1_cts.sdc -- \
 	  $(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
-	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+	$(TOP_STAGE) --name scan_enable --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_1_cts.sdc \
+	  flow/scan_enable.tcl --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
+	  $(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl RUN_LOG_NAME_STEM=4_2_scan_enable
 
 .PHONY: route-top
 route-top: cts-top
