@@ -109,3 +109,22 @@ endpoint and ran 25 minutes for 15% of TNS without moving WNS; the pass is now c
 iterations on the worst 10%. The SRAMs were taken off the tree while it was built and hung on the
 nearest leaf of the register tree (``clknet_leaf_32_clk``). Hold repair added 8,549 buffers, most on
 scan paths between gated and free branches, and left +9.7 ps at the hold margin of 10 ps.
+
+part-route-1: the scan enable and the repair at global route
+============================================================
+
+The first global route of the partition (0 overflow, 42.8% of the M2 to M5 resources) was stopped
+in its repair, because the repair reported the scan enable's paths at -1,105 ps. The functional
+constraints hold ``scan_en`` at 0, and repair_design leaves a constant net alone, so the enable
+reached all 10,324 scan flops and the clock gates as one unbuffered net. The views written from the
+tree stage showed the same net at -3,003 ps. A stage after each tree (``flow/scan_enable.tcl``) now
+drops the case analysis, repairs the design, and keeps the enable's setup out of the flow's repair,
+since shift mode times it at 10 ns. The enable then has 908 buffers in a chain of about 3.6 ns, and
+hold is met at +10.0 ps. repair_design builds that chain for slew, not a tree, which is a weakness
+for shift timing.
+
+The second global route reached its repair with WNS -213.0 ps on global-route parasitics and ran 20
+minutes over 1,100 iterations, for TNS from -66.6 to -63.5 ns and no change in WNS. It was stopped.
+The stage now runs its own repair (``flow/grt_repair.tcl``): slew in full, hold and setup capped at
+100 iterations each. A third attempt with hold in full was stopped as well, because hold repair on
+global-route parasitics took about 5 s an iteration for 906 endpoints (worst -21.7 ps).

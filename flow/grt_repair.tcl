@@ -1,0 +1,24 @@
+# Repair on global-route parasitics, with the setup pass capped
+#
+# The stock incremental repair takes every violating endpoint in turn and ran 20 minutes on the
+# partition without moving WNS, whose worst paths are cycle-boundary misses of the RTL. Hold repair
+# on global-route parasitics took about 5 s an iteration there (906 endpoints). Both passes are
+# capped, and what is left goes to the ECO on the routed database.
+
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 100 -verbose
+repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
