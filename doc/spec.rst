@@ -344,9 +344,10 @@ about 19,000 cells.
 ``GRAM_MULTS`` sets the sample cadence ``C`` and so the number of units that every stage needs. At 8
 (``C`` = 16) the solver runs a 16-slot schedule with seven multipliers and three adders, and the
 partition synthesizes to 97,627 cells, the nearest of the accepted values to the estimate. We
-therefore build with ``GRAM_MULTS`` = 8. The walk then takes 3,280 cycles and the decision latency
-bound is 3,600 cycles (4.5 us). The partition's size against the sign-off bar is listed as open in
-``signoff/pending``.
+therefore build with ``GRAM_MULTS`` = 8. The registered slot decodes and the Gram output register
+that timing asked for brought it to 101,260 cells and 10,324 flops (run ``part-synth-3``). The
+walk then takes 3,280 cycles and the decision latency bound is 3,600 cycles (4.5 us). The
+partition's size against the sign-off bar is listed as open in ``signoff/pending``.
 
 Decision latency
 ================

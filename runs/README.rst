@@ -4,8 +4,9 @@ Runs
 
 Each row is one run of the flow. Figures are from the flow's own reports at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 35 ps setup uncertainty, ideal clocks and placement
-parasitics. Hold is with ideal clocks and is left to the clock tree. No run has reached routing yet,
-so overflow and DRC counts are not measured.
+parasitics until the clock tree, propagated clocks after it. Hold is with ideal clocks before the
+tree and at both corners after it. No run has finished detailed routing yet, so DRC counts are not
+measured; global routes so far have had no overflow.
 
 =================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
 run                level    RTL                             stage       WNS (ps)      TNS (ps)   hold      DRC    area um2   cells
@@ -27,6 +28,8 @@ top-place-2        top      9e23c6e, partition views        placed,     +1.7    
                             from part-place-3               repaired
 part-cts-1         part     5889a8f                         tree,       -195.8        -48,540    +9.7      n/r    15,114.3   114,148
                                                             repaired
+top-cts-1          top      8bd66ac, partition views        tree,       -13.0         -55        +9.9      n/r    4,109.9    30,709
+                            from part-cts-1                 repaired
 =================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -128,3 +131,25 @@ minutes over 1,100 iterations, for TNS from -66.6 to -63.5 ns and no change in W
 The stage now runs its own repair (``flow/grt_repair.tcl``): slew in full, hold and setup capped at
 100 iterations each. A third attempt with hold in full was stopped as well, because hold repair on
 global-route parasitics took about 5 s an iteration for 906 endpoints (worst -21.7 ps).
+
+top-place-2 and top-cts-1: the top on the partition's views
+===========================================================
+
+With the partition's views from its placed database the top placed at +1.7 ps. Its own tree then
+balanced every group of the top's registers against the partitions' registers, taken as each
+partition's ``clk`` pin plus the insertion delay that the view gives (460.9 ps slow, 308.7 ps
+fast, midway between the view's earliest and latest clock tree paths). The first attempt used
+views written from the placed partition, whose ``clk`` pin carried the whole unbuffered clock net,
+and the top's registers came out near 1.9 ns; it only tried the scripts. On the views of the
+partition after its tree (part-cts-1), the groups came within 9 to 15 ps of each other at each
+corner, but the partitions' registers moved against the top's by -44.3 ps at the slow corner and
++49.7 ps at the fast one, because the balancing chains were RVT buffers and the partitions' trees
+are LVT. With LVT chains the offset is -26.4 ps and +34.5 ps. Hold repair needed 6,859 buffers,
+more than the default cap of 20% of the instances, since every scan link from QN to SI needs one;
+the cap is now 60%. After the tree, setup is -13.0 ps at the slow corner (the ``rst_n`` bound,
+whose input delay counted the reference register's clock arrival, fixed in the constraints since)
+and hold +9.9 ps.
+
+Detailed routing of the top on 4 threads reached 9,280 violations after its first pass (25
+minutes) and about 30 minutes a pass after that. Where the violations lie has not been read yet:
+the next run writes the router's report every five passes.
