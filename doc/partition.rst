@@ -16,8 +16,8 @@ Units
 unit            modules                                        contents
 ==============  =============================================  ===================================
 pin registers   ``rae_part``                                   one register on every functional
-                                                               pin, and the registered ``rst_n``
-                                                               that resets the whole partition
+                                                               pin, the registered ``rst_n`` and
+                                                               its reset copies (see Resets)
 grid store      ``rae_grid_store``, ``rae_sram_256x128``       four SRAMs, write and walk address,
                                                                port enables, one hold register of
                                                                128 bits per SRAM
@@ -35,6 +35,28 @@ accumulators    ``rae_hyp_accum``                              16 sums, two satu
 The scan pins are not registered. ``scan_out`` is tied to zero in the RTL, since the chains are
 stitched after placement. Clock gates sit on the hold registers, the operand and product registers
 of the Gram unit, each sum register, the code register and each accumulator, 51 in all.
+
+Resets
+======
+
+The registered ``rst_n`` drives only reset copies, one register each. ``rae_part`` makes one for the
+pin registers and one for each of the grid store, walk control, MI map and accumulators. The Gram
+unit makes its own, one for each lane, one for each sum register, one for the output registers and
+one for the pipeline's clock gate (38 at ``GRAM_MULTS`` = 8), and so does the solver (61, see
+:doc:`solver`, section Resets). So every register of the partition takes the reset through the pin
+register and exactly one copy, and all of them leave reset in the same cycle. The largest load of
+one copy is now about 1,000 registers (the Gram output registers, the solver's input registers),
+against all of the partition's 10,300 on the single registered reset before. Each copy is a scalar
+register marked ``keep``; copies written as one vector or array were merged back into one register
+by synthesis.
+
+With the two synchronizer flops of the top, the partition's logic takes ``rst_n`` at the fourth clock
+edge after the pin falls and leaves it four edges after the pin rises. That is within the
+specification's minimum reset length of 8 cycles. The top's ports take the reset at the third edge
+as before, and from then on ``est_ready`` and ``rpt_valid`` are low, so nothing reaches a partition
+in the cycle in between. Leaving reset, the partitions are one cycle behind the top, which starts no
+walk and accepts no estimate before its first configuration snapshot, several ``pclk`` cycles later.
+The top testbench's reset runs (``resets``, ``reset_sweep``) pass with the extra copy.
 
 Walk and frame timing
 =====================
@@ -251,6 +273,68 @@ multipliers (-196 ps), and paths from the registered ``rst_n`` of the partition 
 and sum registers (-258 ps and better). The multiplier paths need a third stage, which lengthens
 the 16-slot schedule (Solver, same section), and the reset paths a reset register per unit.
 
+Second round
+------------
+
+In the next round the float multiplier got a third stage, the reciprocal's stages were balanced
+again (Solver, section Third multiplier stage) and every unit got a reset copy of its own (see
+Resets). The figures below come from ``make synth-part`` and ``make place-part`` at ``GRAM_MULTS``
+= 8 with ``NUM_CORES`` = 3. Placed figures are at the slow corner with ideal clocks and wire
+parasitics from placement. Note that the two runs had different cores: the run before already had
+the core of 171.936 x 214.92 um that is sized for 54% after repair and the clock tree, while this
+one ran on the earlier core of 162.918 x 203.85 um. Utilization is the cells and the SRAMs over the
+core.
+
+================================  ============  ============
+figure                            before        after
+================================  ============  ============
+synthesis WNS                     -97.4 ps      +258.7 ps
+synthesis TNS                     -7,736 ps     0
+cells after synthesis             101,260       117,064
+flops after synthesis             10,324        11,944
+cell area after synthesis         12,859 um2    15,474 um2
+placed WNS, before repair         -383.3 ps     -200.5 ps
+placed TNS, before repair         -153,911 ps   -24,017 ps
+failing endpoints, before repair  1,252         180
+placed WNS, after repair          -158.5 ps     +2.6 ps
+placed TNS, after repair          -35,258 ps    0
+cells after repair                103,148       127,604
+cell area after repair            14,027 um2    17,003 um2
+utilization after repair          53.5%         68.5%
+================================  ============  ============
+
+Worst slack by group of endpoints after repair:
+
+==============================================================  ==========  ==========
+endpoints                                                       before      after
+==============================================================  ==========  ==========
+reciprocal seed (``seed_b``)                                    -158.5 ps   +355.5 ps
+float multiplier result (``y``)                                 -150.7 ps   +213.7 ps
+reciprocal ``m * y0`` (``fy_c``, now ``fy_sum_c``)              -99.8 ps    +449.8 ps
+reciprocal ``y0 * err`` (``corr_e``, now ``corr_sum_e``)        -94.9 ps    +167.7 ps
+Gram output registers (``full_re``), from the reset             -86.1 ps    +157.1 ps
+Gram sum clock gates, from the reset                            -84.3 ps    +671.7 ps
+Gram sum registers (``g_sum.value``)                            -81.9 ps    +143.4 ps
+integer product of the pair multipliers (``p``)                 -78.9 ps    +573.3 ps
+float adder, alignment stage (``major_1``)                      -57.4 ps    +2.6 ps
+Gram squarer lanes (``magnitude``)                              +164.1 ps   +3.5 ps
+Gram lane products (``product``)                                -28.8 ps    +17.7 ps
+code unit, first stage (``mant_1``)                             +71.6 ps    +36.5 ps
+==============================================================  ==========  ==========
+
+Before repair only the float adder's first stage failed (-200.5 ps), on the path from a slot counter
+copy through the adder's operand ``case`` into the exponent compare, which synthesis mapped as a
+carry chain behind the solver's module boundary. Repair closed it to +2.6 ps with 91 cell changes.
+The next paths are the Gram unit's squarer and product registers and the code unit's first stage,
+all within 40 ps, so the partition meets timing at placement but with little margin.
+
+The price is area: 2,600 um2 more after synthesis, mostly in the adder trees of the multipliers,
+which come out larger than the array that synthesis made from one ``*`` before, and in 1,600 more
+flops. On the smaller core the partition is 68.5% full after repair. On the larger core the same
+cells would fill 61%, and the core's sizing rule (synthesized area times 1.13 plus the SRAMs, over
+0.54) asks for about 42,800 um2 instead of 36,960. The static IR drop estimate after placement is
+1.83% on VDD. Clock trees and routing have not been run on this netlist.
+
 Latency
 =======
 
@@ -259,21 +343,25 @@ With ``L`` the solver's latency from ``in_valid`` to ``out_valid``, a walk of ``
    walk_done - walk_start = (C + 7) + (N - 1) * C + L + 12 = N * C + L + 19
 
 and ``walk_done`` comes two cycles after ``walk_start`` when ``N`` is 0. The testbench measured, with
-the solver RTL of its run (``L = 5 * C + 11`` on the solver's 11-slot schedule, 80 on its 16-slot
+the three-stage multiplier (``L = 6 * C + 1`` on the solver's 11-slot schedule, 85 on its 16-slot
 schedule at ``C`` = 16):
 
 ============  ====  ====  =======  =======  =======  ======
 GRAM_MULTS    C     L     N = 205  N = 203  N = 136  drain
 ============  ====  ====  =======  =======  =======  ======
-8             16    80    3379     3347     2275     99
-10            13    76    2760     2734     1863     95
-12            11    66    2340     2318     1581     85
+8             16    85    3384     3352     2280     104
+10            13    79    2763     2737     1866     98
+12            11    67    2341     2319     1582     86
 ============  ====  ====  =======  =======  =======  ======
+
+The row for 12 follows from the formula and was not measured again. Before the third multiplier
+stage ``L`` was 80, 76 and 66 cycles and each walk 5, 3 and 1 cycles shorter.
 
 The drain is what the partition adds to the walk of ``N * C`` cycles, ``L + 19``. It is the
 partition's part of the 320 cycles that the specification allows after the walk, together with the
-readout, 18 cycles from ``sum_read`` to the last beat. At ``GRAM_MULTS`` = 8 the two take 117
-cycles, which leaves 203 for the top's path to ``rf_valid``.
+readout, 18 cycles from ``sum_read`` to the last beat. At ``GRAM_MULTS`` = 8 the two take 122
+cycles, which leaves 198 for the top's path to ``rf_valid``. The top testbench measures a decision
+latency of 3,418 cycles (3,413 before), against the specification's bound of 3,600.
 
 Verification
 ============

@@ -67,14 +67,26 @@ Reciprocal
 1. Bits 22:18 of ``m`` select one of 32 segments, bits 17:8 give the position ``p`` in it. The seed
    ``y0 = base - (slope * p) >> 10`` approximates ``2^16 / f`` to within ``2^-12.7``. The segment line
    is the minimax line of ``f * y0 - 1``; ``model/gen_recip_seed.py`` writes the table into
-   ``rtl/rae_recip_seed.sv``.
+   ``rtl/rae_recip_seed.sv``. The RTL takes ``y0`` as bits 25:10 of ``1024 * base + 1023 - slope * p``,
+   which is the same number and needs one carry-propagate add instead of two.
 2. One Newton step: ``err = (2^39 - m * y0) >> 12`` fits 16 bits, and
    ``y1 = (y0 << 9) + ((y0 * err) >> 18)``.
 3. ``y1`` lies in (2^24, 2^25) for every one of the 2^23 mantissas (checked exhaustively), so the result
    is ``y1[24:1]`` with exponent ``-e - 1``. The sign passes through.
 
-The largest relative error is ``2^-22.9``. The unit has six pipeline stages (normalise, seed,
-``m * y0``, error, ``y0 * err``, Newton step) and takes one operation a cycle.
+The largest relative error is ``2^-22.9``. The unit has six pipeline stages and takes one operation a
+cycle:
+
+=====  ==============================================================================
+stage  work
+=====  ==============================================================================
+1      normalise, look up ``base`` and ``slope`` of the segment
+2      seed ``y0``
+3      ``m * y0`` as a carry-save pair (partial products and adder tree)
+4      add the pair, ``err``
+5      ``y0 * err`` as a carry-save pair, with the sign weight of ``err`` as one more row
+6      add the pair, Newton step, output register
+=====  ==============================================================================
 
 In the 16-slot solver (parameter ``EARLY``) the integer input also arrives one cycle ahead on
 ``g_next``, and ``1 + g`` and the position of its leading one go into registers in that cycle. The
@@ -166,7 +178,7 @@ same codes bit for bit.
 ==========================  =====  =======  ================  ==========
 unit                        count  latency  ops per sample    slots used
 ==========================  =====  =======  ================  ==========
-float multiplier            9      2        88                88 of 99
+float multiplier            9      3        88                88 of 99
 float adder                 5      3        46                46 of 55
 reciprocal                  2      6        22                22 of 22
 converter                   2      2        15                15 of 22
@@ -179,18 +191,18 @@ The two reciprocals have exactly the 22 slots that a sample needs. The 13 that r
 the 12 pair denominators) must issue in frame 0 while the inputs are held, and the chain
 ``r0 -> r1 -> r2 -> r3 -> s(0,4) -> 1/s(0,4)`` takes the remaining slots at the times it needs them:
 
-=====  =============================================================  =====================
-frame  main work                                                      reciprocals issued
-=====  =============================================================  =====================
-0      conversions, pair determinants, level 0 products               ``r0``, 12 pair
-1      first pivot ``d1``, level 0 updates, pair SINRs and codes      ``r1``
-2      second pivot, level 1 updates, ``M(2,0)``                      ``r2``, ``1/s(0,2)``
-3      third pivot, ``M(3,0)``, ``s(1,3)``                            ``r3``, ``1/s(1,3)``
-4      ``s(0,3)``, ``s(1,4)``, ``s(2,4)``, ``s(0,4)``                 three inverse entries
-5      last reciprocal and code                                       ``1/s(0,4)``
-=====  =============================================================  =====================
+=====  ============================================================
+frame  reciprocals issued
+=====  ============================================================
+0      ``r0``, 12 pair
+1      ``r1``
+2      ``1/s(0,2)``, ``r2``
+3      ``1/s(1,3)``
+4      ``r3``, ``1/s(0,3)``, ``1/s(1,4)``, ``1/s(2,4)``
+5      ``1/s(0,4)``
+=====  ============================================================
 
-The codes leave at operation time 65 (frame 5, slot 10).
+The codes leave at operation time 66 (frame 6, slot 0).
 
 16-slot schedule
 ----------------
@@ -198,39 +210,40 @@ The codes leave at operation time 65 (frame 5, slot 10).
 ==========================  =====  =======  ==================  ===========
 unit                        count  latency  ops per sample      slots used
 ==========================  =====  =======  ==================  ===========
-float multiplier            7      2        88, 18 integer      106 of 112
+float multiplier            7      3        88, 18 integer      106 of 112
 float adder                 3      3        46                  46 of 48
 reciprocal                  2      6        22                  22 of 32
 converter                   1      2        15                  15 of 16
 code unit                   2      2        21                  21 of 32
 Gram code unit              1      1        7                   7 of 16
-pair unit                   1      6, 7     6 pairs             12 of 16
+pair unit                   1      7, 8     6 pairs             12 of 16
 ==========================  =====  =======  ==================  ===========
 
 The pair products run on the last two multipliers, which have an integer mode (parameter ``INTEGER`` of
 ``rae_solver_fmul``) that puts the plain 48-bit product of the two 24-bit fields on a separate output
 register. Pair ``q`` multiplies ``g00*g11`` in slot ``2q`` and ``im^2`` in slot ``2q + 1`` on multiplier
 5, and ``re^2`` in slot ``2q`` on multiplier 6. ``rae_solver_det`` subtracts the products in slots ``2q
-+ 2`` and ``2q + 3``, forms the two numerators in slots ``2q + 4`` and ``2q + 5`` and converts each in
-the next slot, so ``pn0`` of pair ``q`` can be read at ``T = 2q + 6`` and ``pn1`` at ``2q + 7``. These
-18 multiplier slots are reserved before the float operations are placed. One multiplier with integer
++ 3`` and ``2q + 4``, forms the two numerators in slots ``2q + 5`` and ``2q + 6`` and converts each in
+the next slot, so ``pn0`` of pair ``q`` can be read at ``T = 2q + 7`` and ``pn1`` at ``2q + 8``. Pair 5
+runs into slots 0 to 2 of the next frame, where the unit has nothing else to do. These 18 multiplier
+slots are reserved before the float operations are placed. One multiplier with integer
 mode would take 18 products in 16 slots, and a separate pair multiplier would stand idle for most of the
 frame, so the products are shared out this way.
 
-The reciprocals are issued as follows, and the codes leave at operation time 79 (frame 4, slot 15):
+The reciprocals are issued as follows, and the codes leave at operation time 84 (frame 5, slot 4):
 
 =====  ============================================================
 frame  reciprocals issued
 =====  ============================================================
-0      ``r0``, 12 pair, ``r1``
-1      ``r2``, ``1/s(0,2)``
-2      ``1/s(1,3)``
-3      ``r3``, ``1/s(0,3)``, ``1/s(1,4)``, ``1/s(2,4)``
-4      ``1/s(0,4)``
+0      ``r0``, 12 pair
+1      ``r1``, ``1/s(0,2)``
+2      ``r2``
+3      ``1/s(1,3)``, ``r3``, ``1/s(0,3)``
+4      ``1/s(1,4)``, ``1/s(2,4)``, ``1/s(0,4)``
 =====  ============================================================
 
-With 16 slots the chain of dependent operations meets fewer slot conflicts, so a sample needs five
-frames instead of six.
+With 16 slots the chain of dependent operations meets fewer slot conflicts, so a sample needs six
+frames instead of seven.
 
 Registers and scheduler
 -----------------------
@@ -240,40 +253,54 @@ a hold register of that unit, loaded in the last cycle before the output changes
 one unit are shared by values whose lifetimes do not meet. A value that lives past a frame moves on
 through copy registers, one frame each, all loaded in the same slot. Finished layers travel only as
 8-bit codes. Each set of load slots has its own clock gate, so these registers need no enable
-multiplexer.
+multiplexer, and its own reset copy (see Resets).
 
 =========================  ===========  ===========
 register bits              11 slots     16 slots
 =========================  ===========  ===========
 input registers            988          988
-hold registers             2,262        2,229
-copy registers             1,042        864
-operand multiplexer bits   9,217        8,557
+hold registers             1,866        2,724
+copy registers             1,099        914
+operand multiplexer bits   9,151        8,590
 =========================  ===========  ===========
 
 ``model/solver_schedule.py`` computes both schedules (list scheduling, full set first, then the pairs in
 the slots that are left) and the register allocation, and prints the unit tables
 (``python3 model/solver_schedule.py [emit] [11|16]``). The tie-breaking seed of each schedule was picked
 by its ``search``, which ranks the seeds by frames of latency and then by register and multiplexer
-bits. The operand ``case`` tables, hold and copy registers and output assignment of
-``rtl/rae_solver_frame11.sv`` and ``rtl/rae_solver_frame16.sv`` follow its ``emit`` output, and
-``model/test_solver.py`` checks that every line of it is in the RTL.
+bits. The operand ``case`` tables, the early reciprocal inputs of the 16-slot solver, the hold and
+copy registers with their reset copies and the output assignment of ``rtl/rae_solver_frame11.sv`` and
+``rtl/rae_solver_frame16.sv`` follow its ``emit`` output, and ``model/test_solver.py`` checks that
+every line of it is in the RTL. ``OUT_SLOT`` of each file is the slot of the output time, and
+``STAGES`` is its frame plus one.
+
+Resets
+======
+
+The solver's ``rst_n`` is the partition's registered reset. The solver makes its own copies of it,
+one for the frame timing, one for the input registers, one for each unit and one for each set of load
+slots of the hold and copy registers: 61 copies at 16 slots and 51 at 11. Every register of the solver
+takes the reset through exactly one copy, which is the same depth as in the other units of the
+partition (see :doc:`partition`). Each copy is a register of its own marked ``keep``, because
+synthesis merges the bits of a replicated register into one.
 
 Latency
 =======
 
-The latency ``L`` from ``in_valid`` to ``out_valid`` is ``5C + 11`` with the 11-slot schedule and 80
-cycles (four frames and 16 slots) with the 16-slot one. The solver drains by itself in ``L`` cycles
+The latency ``L`` from ``in_valid`` to ``out_valid`` is ``6C + 1`` with the 11-slot schedule and 85
+cycles (five frames and five slots) with the 16-slot one. The solver drains by itself in ``L`` cycles
 after the last ``in_valid``.
 
 =====  ==========  ===============
 C      schedule    ``L``
 =====  ==========  ===============
-11     11 slots    66 cycles
-13     11 slots    76 cycles
-15     11 slots    86 cycles
-16     16 slots    80 cycles
+11     11 slots    67 cycles
+13     11 slots    79 cycles
+15     11 slots    91 cycles
+16     16 slots    85 cycles
 =====  ==========  ===============
+
+Before the multiplier had its third stage the figures were ``5C + 11`` and 80 cycles.
 
 Size
 ====
@@ -351,6 +378,61 @@ two multipliers with integer mode have 14 ps of slack at the float output, again
 because the product also drives the integer register. The pair unit has 73 ps and the new reciprocal
 stages about 190 ps.
 
+After these changes the worst solver paths after placement of the partition (before
+``repair_timing``) were inside the units: the float multiplier's product stage at -274 ps, the
+integer product register at -196 ps and the reciprocal's seed, ``m * y0`` and correction stages at
+-231, -187 and -121 ps.
+
+Third multiplier stage
+----------------------
+
+The float multiplier now has three stages. The second forms the 24 partial products and reduces
+them in a carry-save adder tree (``rae_solver_csa``, seven levels of full adders) to two 48-bit rows,
+which are registered together with the sign, the zero flag and the exponent sum. The third adds the
+two rows and normalises, truncates and range-checks as before. The integer product of the two pair
+multipliers is the sum of the same two rows, so it moved to the third stage as well and no longer
+waits for a full 24 x 24 product. Both results are bit for bit what they were.
+
+A multiplier latency of 3 needed new schedules. At 16 slots the list scheduler with the old seed put
+the codes at operation time 100 or later (six frames), so the seeds were searched again (3,000 seeds
+each, same ranking). The 16-slot schedule now ends at operation time 84, five slots later than
+before, and the 11-slot one at 66, one slot later. The pair timing of ``rae_solver_det``
+moved by one slot. The reciprocal kept its latency of 6, and its stages were balanced again:
+
+* The segment lookup moved into the normalise stage, which had about 700 ps to spare.
+* The seed is one subtraction from ``1024 * base + 1023`` (see Reciprocal), so the seed stage has one
+  carry-propagate add.
+* ``m * y0`` and ``y0 * err`` end as carry-save pairs, and the stage after each adds the pair. The
+  error stage was almost empty before, and the Newton step only adds.
+
+The adder trees are a module of their own, and each final add sits in the stage after its tree,
+beside the registers that it feeds. ABC maps each kept module on its own, with the module's ports as
+start and end points that have the whole cycle, so an add that shares a stage with a tree, ahead of
+its inputs or behind its outputs, may be mapped for area, as a carry chain. That happened to the seed in
+two earlier tries (the subtraction ahead of the ``m * y0`` tree, then a tree of its own followed by
+its add), at +37 ps and -42 ps after synthesis.
+
+Worst slack per stage after the flow's synthesis step of the partition (slow corner, ideal clocks,
+no wires), before and after this change:
+
+================================================  ==========  ==========
+stage (endpoint)                                  before      after
+================================================  ==========  ==========
+multiplier, carry-save rows (``sum_1``)           (none)      +520 ps
+multiplier, float result (``y``)                  -63.3 ps    +603 ps
+multiplier, integer product (``p``)               -29.4 ps    +687 ps
+reciprocal, normalise, lookup (``base_a``)        above 250   +496 ps
+reciprocal, seed (``seed_b``)                     -97.4 ps    +475 ps
+reciprocal, ``m * y0`` (``fy_sum_c``, ``fy_c``)   +72.9 ps    +568 ps
+reciprocal, error (``error_d``)                   above 250   +475 ps
+reciprocal, ``y0 * err`` (``corr_sum_e``)         +56.5 ps    +309 ps
+reciprocal, output (``y``)                        above 250   +471 ps
+================================================  ==========  ==========
+
+"Above 250" means that the stage was not among the endpoints below +250 ps. The worst endpoint of
+the partition after synthesis is now the float adder's alignment stage at +259 ps, and the Gram unit
+has +309 ps. Results after placement are in :doc:`partition` (section Timing).
+
 Verification
 ============
 
@@ -371,18 +453,14 @@ vector anywhere in the input ranges, which reaches the clamps and the saturation
    verilator --binary --timing -j 4 -Wno-fatal -GCYCLES=13 tb/unit/rae_solver_tb.sv rtl/rae_solver*.sv \
        rtl/rae_recip*.sv rtl/rae_clock_gate.sv tb/models/asap7_cells.sv --top-module rae_solver_tb
 
-It passes at ``CYCLES`` = 11, 13 and 16 under Verilator and under Icarus, which covers both schedules.
+It passes at ``CYCLES`` = 11, 13, 15 and 16 under Verilator, which covers both schedules; it passed
+under Icarus before the third multiplier stage, and has not been run there since. The three-stage
+multiplier and the rebalanced reciprocal were also run against their previous RTL, cycle by cycle, on
+9 million random operations that included most of the 2^23 mantissas of a float reciprocal input,
+with no difference; that comparison bench was a one-off and is not kept.
 Without ``-Wno-fatal`` Verilator 5.046 stops on width and initial-block warnings of the bench itself.
 The bench changes its inputs 1 time unit after the clock edge. Changed at the edge itself from the
 bench's initial block, they raced the gated clock of the input registers in Verilator, and the solver
 captured the next value.
-
-After these changes the worst solver paths after placement of the partition (before
-``repair_timing``) are inside the units: the float multiplier's product stage at -274 ps, the
-integer product register at -196 ps and the reciprocal's seed, ``m * y0`` and correction stages at
--231, -187 and -121 ps. A third multiplier stage (latency 3 instead of 2) does not fit the 16-slot
-schedule as it is. With that latency ``solver_schedule.py`` places the codes at operation time 100
-to 102 instead of 79 (six frames instead of five), with about 4,200 hold and copy bits instead of
-3,093, and the pair timing of ``rae_solver_det`` moves by one slot. This has not been built.
 
 Not done yet: gate-level simulation, timing with the clock tree, and scan.

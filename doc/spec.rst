@@ -374,9 +374,10 @@ reset         minimum length         effect alone
                                      snapshot, and the next grid takes the reset values.
 ============  =====================  ================================================================
 
-The lengths cover the two synchronizer flops and the pin register at each partition. The handshake
-in ``rae_cfg_cdc`` needs no reset of the other side (see Configuration snapshot). A reset reaches the
-logic through its synchronizer, so the block takes it at the third clock edge after the pin falls.
+The lengths cover the two synchronizer flops, and the pin register and the reset copy of each unit
+at each partition. The handshake in ``rae_cfg_cdc`` needs no reset of the other side (see
+Configuration snapshot). A reset reaches the logic through its synchronizer, so the block takes it
+at the third clock edge after the pin falls, and the logic inside the partitions at the fourth.
 Until then the ports work as before: a beat that moves at those edges is delivered (report link) or
 lost with the grid (estimate link). From that edge on, ``est_ready`` and ``rpt_valid`` are low, and
 ``pready`` is low while the ``pclk`` side is in reset, so no port accepts a transfer while the logic

@@ -361,3 +361,23 @@ The mutants were drawn again after the solver moved to its 16-slot schedule at `
 
 A clock-gate enable that only adds clock edges to a register whose value does not change cannot be
 seen at the ports, so those survivors may need a test through scan or power rather than function.
+
+After the third multiplier stage, the reciprocal's new stages and the reset copies the mutants were
+drawn again. The partition passed: 1 survivor of 30 (an SRAM wrapper's
+read flag, as before) and 3 of 20 in control logic (the Gram unit's pipeline reset copy stuck at 1,
+which only keeps a clock gate shut during reset, and two survivors from before). The top missed both
+bars, with 24 of 30 and 13 of 20 caught. Three survivors of the first group are old (the zero flag
+of a reciprocal input, the converter's output reset, one constant of the determinant's leading-one
+index), and three are new:
+
+* the underflow bound of a multiplier's exponent check, which legal inputs never come near,
+* the reset value of the ``est_addr`` pin register, which is never used before a write sets it,
+* one bit of one full adder's majority term in a multiplier's adder tree, an error of 2^14 in the
+  product that shows only when it carries across the truncation point at bit 23.
+
+In control logic the new ones are the determinant unit's numerator enable stuck at 1 (the extra loads
+are never converted), the reset value of the Gram unit's slot-2 decode (only read with a walk
+active), and the MI map's data clock-gate enable, which an earlier draw had set aside and which this
+one could not try because the design is too large. Only the adder-tree bit can change a port at
+all, and the workload has not reached it, so the top's mutants check fails for now. A test aimed at
+that multiplier bit is still wanted.

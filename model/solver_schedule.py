@@ -16,9 +16,9 @@ import rae_solver_model as sm
 # forms the determinants and numerators.
 SETTINGS = {
     11: {'units': {'mul': 9, 'add': 5, 'cvt': 2, 'rcp': 2, 'code': 2, 'icode': 1, 'pair': 2},
-         'seed': 239, 'shared_pairs': False},
+         'seed': 76, 'shared_pairs': False},
     16: {'units': {'mul': 7, 'add': 3, 'cvt': 1, 'rcp': 2, 'code': 2, 'icode': 1, 'pair': 1},
-         'seed': 1033, 'shared_pairs': True},
+         'seed': 910, 'shared_pairs': True},
 }
 NOISE = 12
 
@@ -39,7 +39,7 @@ def use(frame):
 
 KIND_UNIT = {'mul': 'mul', 'add': 'add', 'sub': 'add', 'cvt': 'cvt', 'rcp': 'rcp', 'rcpi': 'rcp',
              'code': 'code', 'codem1': 'code', 'icode': 'icode'}
-LATENCY = {'mul': 2, 'add': 3, 'cvt': 2, 'rcp': 6, 'code': 2, 'icode': 1}
+LATENCY = {'mul': 3, 'add': 3, 'cvt': 2, 'rcp': 6, 'code': 2, 'icode': 1}
 COMMUTATIVE = {'mul', 'add', 'sub'}
 
 # The pair unit runs a fixed sequence: products at T, T+1, T+2, numerators at T+4, conversions at T+5
@@ -47,8 +47,8 @@ COMMUTATIVE = {'mul', 'add', 'sub'}
 PAIR_START = [0, 3, 6]
 
 # With shared pairs, pair q issues g00*g11 at T = 2q and im^2 at 2q + 1 on multiplier MULS - 2 and
-# re^2 at 2q on multiplier MULS - 1. The pair unit subtracts at 2q + 2 and 2q + 3, forms the numerators
-# at 2q + 4 and 2q + 5 and converts them, so pn0 is readable at 2q + 6 and pn1 at 2q + 7.
+# re^2 at 2q on multiplier MULS - 1. The pair unit subtracts at 2q + 3 and 2q + 4, forms the numerators
+# at 2q + 5 and 2q + 6 and converts them, so pn0 is readable at 2q + 7 and pn1 at 2q + 8.
 PAIR_PRODUCTS = [('dp', -2, 0), ('di', -2, 1), ('dr', -1, 0)]
 
 
@@ -89,8 +89,8 @@ def schedule(seed=None):
                 table['pair'][unit][start + k] = 'det_%d' % q
             issue['det_%d' % q] = start
             unit_of['det_%d' % q] = ('pair', unit, False)
-        ready['pn0_%d' % q] = start + 6
-        ready['pn1_%d' % q] = start + 7
+        ready['pn0_%d' % q] = start + (7 if SHARED_PAIRS else 6)
+        ready['pn1_%d' % q] = start + (8 if SHARED_PAIRS else 7)
 
     # longest path to the end, used as priority
     consumers = {}
@@ -312,6 +312,46 @@ def input_expr(name, width):
     return expr
 
 
+def port_expr(name, width):
+    """RTL expression of an input port field, as the input register will capture it."""
+    if name.startswith('fd'):
+        k = int(name[2:])
+        expr, bits = 'full_diag[%d:%d]' % (25 * k + 24, 25 * k), 25
+    else:
+        field, q = name.split('_')
+        port = {'g00': 'pair_g00', 'g11': 'pair_g11'}[field]
+        expr, bits = '%s[%d:%d]' % (port, 24 * int(q) + 23, 24 * int(q)), 24
+    if width > bits:
+        return "{%d'd0, %s}" % (width - bits, expr)
+    return expr
+
+
+def emit_early(plan, out):
+    """Integer reciprocal inputs one slot ahead (16 slots), read on unit_slot[16] and [17]."""
+    out.write('  // Integer reciprocal inputs of the next slot, which the reciprocals normalise a cycle early. At\n'
+              '  // a frame end the next slot is 0 and its inputs are the next values of the input registers.\n')
+    for u in range(UNITS['rcp']):
+        target = 'rcp_g_next[%d]' % u
+        ops = [(slot, name) for slot, name in enumerate(plan.table['rcp'][u])
+               if name and plan.kinds[name] == 'rcpi']
+        out.write('  always_comb begin\n    if (frame_end) begin\n')
+        first = [name for slot, name in ops if slot == 0]
+        if first:
+            operand = plan.order[first[0]][0]
+            out.write('      %s = in_valid ? %s : %s;  // %s\n'
+                      % (target, port_expr(operand, 25), input_expr(operand, 25), describe(plan, first[0])))
+        else:
+            out.write("      %s = 25'd0;\n" % target)
+        out.write('    end else begin\n      case (unit_slot[%d])\n' % (16 + u))
+        for slot, name in ops:
+            if slot == 0:
+                continue
+            operand = plan.order[name][0]
+            out.write('        %-8s %s = %s;  // %s\n'
+                      % ("4'd%d:" % (slot - 1), target, input_expr(operand, 25), describe(plan, name)))
+        out.write("        %-8s %s = 25'd0;\n      endcase\n    end\n  end\n\n" % ('default:', target))
+
+
 def source_expr(src, width=33):
     kind, what = src.split(':')
     if kind == 'in':
@@ -385,6 +425,8 @@ def emit(out=sys.stdout):
     # At 16 slots every unit's case reads a slot counter copy of its own, unit_slot[k] in table order.
     table_index = 0
     for cls in ['cvt', 'icode', 'rcp', 'mul', 'add', 'code']:
+        if cls == 'rcp' and FRAME == 16:
+            emit_early(plan, out)
         for u in range(UNITS[cls]):
             target = fields[cls] % tuple([u] * fields[cls].count('%d'))
             out.write('  // %s %d\n' % ({'mul': 'multiplier', 'add': 'adder', 'cvt': 'converter',
@@ -466,17 +508,25 @@ def emit(out=sys.stdout):
         else:
             out.write('  logic [%d:0] %s;\n' % (width_bits - 1, reg))
     out.write('\n')
-    for slots in sorted(groups, key=lambda x: (len(x), x)):
+    order = sorted(groups, key=lambda x: (len(x), x))
+    for slots in order:
         clock = 'load_clk_' + '_'.join(str(x) for x in slots)
         out.write('  logic %s;\n' % clock)
+    for slots in order:
+        out.write('  logic load_rst_n_%s;\n' % '_'.join(str(x) for x in slots))
     out.write('\n')
-    for slots in sorted(groups, key=lambda x: (len(x), x)):
-        clock = 'load_clk_' + '_'.join(str(x) for x in slots)
+    # one reset copy per load group, so that no single register resets all of them
+    for slots in order:
+        suffix = '_'.join(str(x) for x in slots)
+        clock = 'load_clk_' + suffix
+        reset = 'load_rst_n_' + suffix
         enable = ' | '.join('at[%d]' % x for x in slots)
-        out.write('  rae_clock_gate u_%s (\n    .clk     (clk),\n    .en      (%s | ~rst_n),\n'
-                  '    .scan_en (scan_en),\n    .gclk    (%s)\n  );\n\n' % (clock.replace('_clk', '_gate'), enable, clock))
+        out.write('  (* keep *) always_ff @(posedge clk) %s <= rst_n;\n\n' % reset)
+        out.write('  rae_clock_gate u_%s (\n    .clk     (clk),\n    .en      (%s | ~%s),\n'
+                  '    .scan_en (scan_en),\n    .gclk    (%s)\n  );\n\n'
+                  % (clock.replace('_clk', '_gate'), enable, reset, clock))
         regs = groups[slots]
-        out.write('  always_ff @(posedge %s) begin\n    if (!rst_n) begin\n' % clock)
+        out.write('  always_ff @(posedge %s) begin\n    if (!%s) begin\n' % (clock, reset))
         for reg, src in regs:
             out.write("      %s <= '0;\n" % reg)
         out.write('    end else begin\n')

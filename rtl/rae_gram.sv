@@ -199,15 +199,26 @@ module rae_gram #(
   logic [WIDE-1:0] sum_value [SUMS];
   logic [WIDE-1:0] lane_sum  [GRAM_MULTS];
 
+  // Reset copies, one for the pipeline gate, one for each lane and each sum register and one for the
+  // output registers, so that no register resets the whole unit. The unit gets the partition's
+  // registered reset, so every register here takes it through exactly one copy.
+  logic pipe_rst_n;
+
+  (* keep *) always_ff @(posedge clk) pipe_rst_n <= rst_n;
+
   // operand and product registers run only during a walk
   rae_clock_gate u_pipe_gate (
     .clk     (clk),
-    .en      (active | ~rst_n),
+    .en      (active | ~pipe_rst_n),
     .scan_en (scan_en),
     .gclk    (pipe_clk)
   );
 
   for (genvar m = 0; m < GRAM_MULTS; m++) begin : g_lane
+    logic lane_rst_n;
+
+    (* keep *) always_ff @(posedge clk) lane_rst_n <= rst_n;
+
     logic [CYCLES-1:0] keep;
     logic [CYCLES-1:0] subtract;
     logic [31:0]       product;
@@ -235,7 +246,7 @@ module rae_gram #(
 
       if (SLOTS_A != 0) begin : g_take_a
         (* keep *) always_ff @(posedge clk) begin
-          if (!rst_n) take_a <= 1'b0;
+          if (!lane_rst_n) take_a <= 1'b0;
           else        take_a <= SLOTS_A[slot_next];
         end
       end else begin : g_skip_a
@@ -244,7 +255,7 @@ module rae_gram #(
 
       if (SLOTS_B != 0) begin : g_take_b
         (* keep *) always_ff @(posedge clk) begin
-          if (!rst_n) take_b <= 1'b0;
+          if (!lane_rst_n) take_b <= 1'b0;
           else        take_b <= SLOTS_B[slot_next];
         end
       end else begin : g_skip_b
@@ -256,13 +267,13 @@ module rae_gram #(
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) keep_now <= 1'b0;
+      if (!lane_rst_n) keep_now <= 1'b0;
       else        keep_now <= keep[slot_next];
     end
 
     if (subtract_slots(m) != 0) begin : g_subtract
       (* keep *) always_ff @(posedge clk) begin
-        if (!rst_n) subtract_now <= 1'b0;
+        if (!lane_rst_n) subtract_now <= 1'b0;
         else        subtract_now <= subtract[slot_next];
       end
     end else begin : g_add_only
@@ -294,7 +305,7 @@ module rae_gram #(
       assign selected = chosen_a;
 
       always_ff @(posedge pipe_clk) begin
-        if (!rst_n || !keep_now) magnitude <= '0;
+        if (!lane_rst_n || !keep_now) magnitude <= '0;
         else                     magnitude <= selected[15] ? 16'(-selected) : selected;
       end
 
@@ -304,7 +315,7 @@ module rae_gram #(
       );
 
       always_ff @(posedge pipe_clk) begin
-        if (!rst_n) product <= '0;
+        if (!lane_rst_n) product <= '0;
         else        product <= {1'b0, square};
       end
     end else begin : g_multiply
@@ -313,7 +324,7 @@ module rae_gram #(
       logic [31:0] full_product;
 
       always_ff @(posedge pipe_clk) begin
-        if (!rst_n || !keep_now) begin
+        if (!lane_rst_n || !keep_now) begin
           operand_a <= '0;
           operand_b <= '0;
         end else begin
@@ -329,7 +340,7 @@ module rae_gram #(
       );
 
       always_ff @(posedge pipe_clk) begin
-        if (!rst_n) product <= '0;
+        if (!lane_rst_n) product <= '0;
         else        product <= full_product;
       end
     end
@@ -341,7 +352,7 @@ module rae_gram #(
         logic continues;
 
         (* keep *) always_ff @(posedge clk) begin
-          if (!rst_n) continues <= 1'b0;
+          if (!lane_rst_n) continues <= 1'b0;
           else        continues <= CONTINUES[slot_next];
         end
 
@@ -373,9 +384,12 @@ module rae_gram #(
     logic             sum_clk;
 
     logic             writes;
+    logic             sum_rst_n;
+
+    (* keep *) always_ff @(posedge clk) sum_rst_n <= rst_n;
 
     (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) writes <= 1'b0;
+      if (!sum_rst_n) writes <= 1'b0;
       else        writes <= FIRST_SLOTS[slot_next] || SECOND_SLOTS[slot_next];
     end
 
@@ -387,7 +401,7 @@ module rae_gram #(
       logic second;
 
       (* keep *) always_ff @(posedge clk) begin
-        if (!rst_n) second <= 1'b0;
+        if (!sum_rst_n) second <= 1'b0;
         else        second <= SECOND_SLOTS[slot_next];
       end
 
@@ -396,13 +410,13 @@ module rae_gram #(
 
     rae_clock_gate u_sum_gate (
       .clk     (clk),
-      .en      (load | ~rst_n),
+      .en      (load | ~sum_rst_n),
       .scan_en (scan_en),
       .gclk    (sum_clk)
     );
 
     always_ff @(posedge sum_clk) begin
-      if (!rst_n) value <= '0;
+      if (!sum_rst_n) value <= '0;
       else        value <= next[WIDTH-1:0];
     end
 
@@ -478,21 +492,24 @@ module rae_gram #(
   // output registers, loaded as the sums complete
   logic at_two;
   logic out_clk;
+  logic out_rst_n;
+
+  (* keep *) always_ff @(posedge clk) out_rst_n <= rst_n;
 
   (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) at_two <= 1'b0;
+    if (!out_rst_n) at_two <= 1'b0;
     else        at_two <= (slot_next == 4'd2);
   end
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
-    .en      ((active & at_two) | ~rst_n),
+    .en      ((active & at_two) | ~out_rst_n),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       full_diag <= '0;
       full_re   <= '0;
       full_im   <= '0;

@@ -1,8 +1,8 @@
 // Partition of the receive-antenna adaptation engine: estimate store, Gram unit, solver, MI map
 // and hypothesis sums for one eighth of the band.
 //
-// Every functional pin has one register next to it, and the registered rst_n is the reset of the
-// whole partition. A walk reads one sample every CYCLES cycles from the four SRAMs, the Gram unit
+// Every functional pin has one register next to it, and the registered rst_n feeds one reset copy
+// per unit. A walk reads one sample every CYCLES cycles from the four SRAMs, the Gram unit
 // hands its sums to the solver in one cycle per frame, and the MI map adds the 28 layer values of
 // each solved sample into the 16 hypothesis sums. The scan pins are left to the scan stitching
 // after placement.
@@ -32,6 +32,11 @@ module rae_part #(
   localparam int CYCLES = (128 + GRAM_MULTS - 1) / GRAM_MULTS;
 
   logic           reset_n;
+  logic           pin_reset_n;
+  logic           walk_reset_n;
+  logic           store_reset_n;
+  logic           map_reset_n;
+  logic           accum_reset_n;
   logic           pin_est_valid;
   logic [7:0]     pin_est_addr;
   logic [1:0]     pin_est_port;
@@ -77,8 +82,19 @@ module rae_part #(
     reset_n <= rst_n;
   end
 
+  // Reset copies. Each unit has its own, so that no register drives the whole partition; the Gram
+  // unit and the solver make theirs themselves. Every register of the partition takes the reset
+  // through the pin register and exactly one copy, so all of them leave reset in the same cycle.
+  (* keep *) always_ff @(posedge clk) begin
+    pin_reset_n   <= reset_n;
+    walk_reset_n  <= reset_n;
+    store_reset_n <= reset_n;
+    map_reset_n   <= reset_n;
+    accum_reset_n <= reset_n;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!pin_reset_n) begin
       pin_est_valid   <= 1'b0;
       pin_est_addr    <= '0;
       pin_est_port    <= '0;
@@ -114,7 +130,7 @@ module rae_part #(
     .CYCLES (CYCLES)
   ) u_walk_ctrl (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (walk_reset_n),
     .walk_start   (pin_walk_start),
     .cfg_samples  (pin_cfg_samples),
     .sample_done  (sample_done),
@@ -129,7 +145,7 @@ module rae_part #(
 
   rae_grid_store u_grid_store (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (store_reset_n),
     .scan_en      (scan_en),
     .est_valid    (pin_est_valid),
     .est_addr     (pin_est_addr),
@@ -183,7 +199,7 @@ module rae_part #(
   // MI values and sums
   rae_mi_map u_mi_map (
     .clk         (clk),
-    .rst_n       (reset_n),
+    .rst_n       (map_reset_n),
     .scan_en     (scan_en),
     .code_valid  (code_valid),
     .codes       (codes),
@@ -198,7 +214,7 @@ module rae_part #(
 
   rae_hyp_accum u_hyp_accum (
     .clk           (clk),
-    .rst_n         (reset_n),
+    .rst_n         (accum_reset_n),
     .scan_en       (scan_en),
     .clear         (pin_walk_start),
     .even_valid    (even_valid),

@@ -37,20 +37,27 @@ module rae_recip #(
   logic [7:0]  exp_a;
   logic [23:0] mant_a;
 
+  logic [23:0] mant_next;
   logic [15:0] seed_base;
   logic [10:0] seed_slope;
-  logic [20:0] slope_prod;
+  logic [15:0] base_a;
+  logic [10:0] slope_a;
+  logic [25:0] seed_total;
   logic        zero_b;
   logic        sign_b;
   logic [7:0]  exp_b;
   logic [23:0] mant_b;
   logic [15:0] seed_b;
 
+  logic [16*28-1:0] fy_rows;
+  logic [27:0]      fy_sum;
+  logic [27:0]      fy_carry;
   logic        zero_c;
   logic        sign_c;
   logic [7:0]  exp_c;
   logic [15:0] seed_c;
-  logic [27:0] fy_c;
+  logic [27:0] fy_sum_c;
+  logic [27:0] fy_carry_c;
 
   logic [27:0] miss;
   logic        zero_d;
@@ -63,8 +70,14 @@ module rae_recip #(
   logic        sign_e;
   logic [7:0]  exp_e;
   logic [15:0] seed_e;
+  logic [15:0]      seed_neg;
+  logic [17*32-1:0] corr_rows;
+  logic [31:0]      corr_sum;
+  logic [31:0]      corr_carry;
+  logic [31:0] corr_sum_e;
+  logic [31:0] corr_carry_e;
   logic [31:0] correction;
-  logic [13:0] corr_e;
+  logic [13:0] corr;
 
   logic [25:0] refined;
 
@@ -125,7 +138,16 @@ module rae_recip #(
     end
   end
 
-  assign g_norm = g_one << (5'd24 - g_top);
+  assign g_norm    = g_one << (5'd24 - g_top);
+  assign mant_next = int_mode ? g_norm[24:1] : x[23:0];
+
+  // The segment's line is looked up in this stage already, which has the time for it, so that the
+  // seed stage starts from registers.
+  rae_recip_seed u_seed (
+    .index (mant_next[22:18]),
+    .base  (seed_base),
+    .slope (seed_slope)
+  );
 
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
@@ -133,30 +155,34 @@ module rae_recip #(
       zero_a   <= 1'b0;
       sign_a   <= 1'b0;
       exp_a    <= '0;
-      mant_a   <= '0;
     end else if (int_mode) begin
       valid[0] <= go;
       zero_a   <= 1'b0;
       sign_a   <= 1'b0;
       exp_a    <= 8'(g_top) - 8'd8;
-      mant_a   <= g_norm[24:1];
     end else begin
       valid[0] <= go;
       zero_a   <= ~x[23];
       sign_a   <= x[32];
       exp_a    <= x[31:24];
-      mant_a   <= x[23:0];
     end
   end
 
-  // seed from the segment line
-  rae_recip_seed u_seed (
-    .index (mant_a[22:18]),
-    .base  (seed_base),
-    .slope (seed_slope)
-  );
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      mant_a  <= '0;
+      base_a  <= '0;
+      slope_a <= '0;
+    end else begin
+      mant_a  <= mant_next;
+      base_a  <= seed_base;
+      slope_a <= seed_slope;
+    end
+  end
 
-  assign slope_prod = seed_slope * mant_a[17:8];
+  // Seed. base - floor(slope * p / 1024) is the same as the top 16 of the 26 bits of
+  // 1024 * base + 1023 - slope * p, which needs one carry-propagate add instead of two.
+  assign seed_total = {base_a, 10'd1023} - 26'(slope_a * mant_a[17:8]);
 
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
@@ -172,32 +198,47 @@ module rae_recip #(
       sign_b   <= sign_a;
       exp_b    <= exp_a;
       mant_b   <= mant_a;
-      seed_b   <= seed_base - {5'd0, slope_prod[20:10]};
+      seed_b   <= seed_total[25:10];
     end
   end
 
-  // f * y0; only its low 28 bits matter below
+  // f * y0 as a carry-save pair; only the low 28 bits of the product matter below
+  for (genvar i = 0; i < 16; i++) begin : g_fy_row
+    assign fy_rows[28 * i +: 28] = {4'd0, mant_b & {24{seed_b[i]}}} << i;
+  end
+
+  rae_solver_csa #(
+    .ROWS  (16),
+    .WIDTH (28)
+  ) u_fy_tree (
+    .rows  (fy_rows),
+    .sum   (fy_sum),
+    .carry (fy_carry)
+  );
+
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
-      valid[2] <= 1'b0;
-      zero_c   <= 1'b0;
-      sign_c   <= 1'b0;
-      exp_c    <= '0;
-      seed_c   <= '0;
-      fy_c     <= '0;
+      valid[2]   <= 1'b0;
+      zero_c     <= 1'b0;
+      sign_c     <= 1'b0;
+      exp_c      <= '0;
+      seed_c     <= '0;
+      fy_sum_c   <= '0;
+      fy_carry_c <= '0;
     end else begin
-      valid[2] <= valid[1];
-      zero_c   <= zero_b;
-      sign_c   <= sign_b;
-      exp_c    <= exp_b;
-      seed_c   <= seed_b;
-      fy_c     <= 28'(mant_b * seed_b);
+      valid[2]   <= valid[1];
+      zero_c     <= zero_b;
+      sign_c     <= sign_b;
+      exp_c      <= exp_b;
+      seed_c     <= seed_b;
+      fy_sum_c   <= fy_sum;
+      fy_carry_c <= fy_carry;
     end
   end
 
   // 2^39 - f * y0 in units of 2^-27 is below 2^15 in magnitude, so 16 bits of it, taken modulo 2^28,
   // hold it exactly
-  assign miss = 28'd0 - fy_c;
+  assign miss = 28'd0 - fy_sum_c - fy_carry_c;
 
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
@@ -217,30 +258,50 @@ module rae_recip #(
     end
   end
 
-  // y0 * (1 - f * y0) modulo 2^32, the error taken as unsigned and its sign weight subtracted; only
-  // the bits from 18 up are kept, which is the arithmetic shift rounding toward minus infinity
-  assign correction = 32'(error_d * seed_d) - (error_d[15] ? {seed_d, 16'd0} : 32'd0);
+  // y0 * (1 - f * y0) modulo 2^32 as a carry-save pair: the error is taken as unsigned, and a last
+  // row subtracts its sign weight
+  assign seed_neg = 16'd0 - seed_d;
+
+  for (genvar i = 0; i < 16; i++) begin : g_corr_row
+    assign corr_rows[32 * i +: 32] = {16'd0, seed_d & {16{error_d[i]}}} << i;
+  end
+
+  assign corr_rows[32 * 16 +: 32] = error_d[15] ? {seed_neg, 16'd0} : 32'd0;
+
+  rae_solver_csa #(
+    .ROWS  (17),
+    .WIDTH (32)
+  ) u_corr_tree (
+    .rows  (corr_rows),
+    .sum   (corr_sum),
+    .carry (corr_carry)
+  );
 
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
-      valid[4] <= 1'b0;
-      zero_e   <= 1'b0;
-      sign_e   <= 1'b0;
-      exp_e    <= '0;
-      seed_e   <= '0;
-      corr_e   <= '0;
+      valid[4]     <= 1'b0;
+      zero_e       <= 1'b0;
+      sign_e       <= 1'b0;
+      exp_e        <= '0;
+      seed_e       <= '0;
+      corr_sum_e   <= '0;
+      corr_carry_e <= '0;
     end else begin
-      valid[4] <= valid[3];
-      zero_e   <= zero_d;
-      sign_e   <= sign_d;
-      exp_e    <= exp_d;
-      seed_e   <= seed_d;
-      corr_e   <= correction[31:18];
+      valid[4]     <= valid[3];
+      zero_e       <= zero_d;
+      sign_e       <= sign_d;
+      exp_e        <= exp_d;
+      seed_e       <= seed_d;
+      corr_sum_e   <= corr_sum;
+      corr_carry_e <= corr_carry;
     end
   end
 
-  // Newton step
-  assign refined = {1'b0, seed_e, 9'd0} + {{12{corr_e[13]}}, corr_e};
+  // Newton step; only the bits from 18 up of the correction are kept, which is the arithmetic shift
+  // rounding toward minus infinity
+  assign correction = corr_sum_e + corr_carry_e;
+  assign corr       = correction[31:18];
+  assign refined    = {1'b0, seed_e, 9'd0} + {{12{corr[13]}}, corr};
 
   assign out_en = (advance & valid[4]) | ~rst_n;
 

@@ -1,10 +1,10 @@
 // Exact pair determinants and SINR numerators of the 16-slot solver, from products made on two
 // multipliers in integer mode.
 //
-// Pair q has g00*g11 on prod_a and re^2 on prod_b in slot 2q + 2, and im^2 on prod_a in slot 2q + 3.
+// Pair q has g00*g11 on prod_a and re^2 on prod_b in slot 2q + 3, and im^2 on prod_a in slot 2q + 4.
 // We subtract in those two slots, form the numerators det + g00 and det + g11 (Q16, clamped at zero)
-// in slots 2q + 4 and 2q + 5, and convert each to a float in the next slot. So y carries pn0 of pair q
-// in slot 2q + 6 and pn1 in slot 2q + 7; the last one wraps to slot 1 of the next frame.
+// in slots 2q + 5 and 2q + 6, and convert each to a float in the next slot. So y carries pn0 of pair q
+// in slot 2q + 7 and pn1 in slot 2q + 8; pair 5 wraps into slots 0 to 2 of the next frame.
 module rae_solver_det (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,9 +38,9 @@ module rae_solver_det (
   logic [5:0]  top;
   logic [46:0] num_norm;
 
-  // g00*g11 - re^2 in the even slots 2 to 12, minus im^2 in the odd slots 3 to 13
-  assign diff_en = (advance & ~slot[0] & (slot >= 4'd2) & (slot <= 4'd12)) | ~rst_n;
-  assign det_en  = (advance & slot[0] & (slot >= 4'd3) & (slot <= 4'd13)) | ~rst_n;
+  // g00*g11 - re^2 in the odd slots 3 to 13, minus im^2 in the even slots 4 to 14
+  assign diff_en = (advance & slot[0] & (slot >= 4'd3) & (slot <= 4'd13)) | ~rst_n;
+  assign det_en  = (advance & ~slot[0] & (slot >= 4'd4) & (slot <= 4'd14)) | ~rst_n;
 
   rae_clock_gate u_diff_gate (
     .clk     (clk),
@@ -72,17 +72,18 @@ module rae_solver_det (
     end
   end
 
-  // Numerators in slots 4 to 15, g00 of pair q in slot 2q + 4 and g11 in slot 2q + 5. The addend is
-  // picked a slot early into a register. A slot from 4 up always follows its predecessor, and the
-  // Gram inputs only change as a frame starts, so the early pick sees the same entries.
+  // Numerators in slots 5 to 15 and 0, g00 of pair q in slot 2q + 5 and g11 in slot 2q + 6 (slot 0
+  // for pair 5). The addend is picked a slot early into a register. A numerator slot always follows
+  // its predecessor, so the early pick reads the right entry. This holds for slot 0 too, because its
+  // pick is made in slot 15, before the input registers take the next sample.
   assign slot_after = slot + 4'd1;
-  assign pair       = 3'((slot_after - 4'd4) >> 1);
+  assign pair       = 3'((slot_after - 4'd5) >> 1);
 
   always_comb begin
     addend_after = '0;
     for (int q = 0; q < 6; q++) begin
       if (pair == 3'(q)) begin
-        addend_after = slot_after[0] ? g11[24 * q +: 24] : g00[24 * q +: 24];
+        addend_after = slot_after[0] ? g00[24 * q +: 24] : g11[24 * q +: 24];
       end
     end
   end
@@ -93,7 +94,7 @@ module rae_solver_det (
   end
 
   assign sum    = det + {17'd0, addend, 8'd0};
-  assign num_en = (advance & (slot >= 4'd4)) | ~rst_n;
+  assign num_en = (advance & ((slot >= 4'd5) | (slot == 4'd0))) | ~rst_n;
 
   rae_clock_gate u_num_gate (
     .clk     (clk),
@@ -110,7 +111,7 @@ module rae_solver_det (
     end
   end
 
-  // conversion to float in slots 5 to 15 and 0, value = num * 2^-16
+  // conversion to float in slots 6 to 15, 0 and 1, value = num * 2^-16
   always_comb begin
     top = 6'd0;
     for (int i = 0; i < 47; i++) begin
@@ -121,7 +122,7 @@ module rae_solver_det (
   end
 
   assign num_norm = num << (6'd46 - top);
-  assign out_en   = (advance & ((slot >= 4'd5) | (slot == 4'd0))) | ~rst_n;
+  assign out_en   = (advance & ((slot >= 4'd6) | (slot <= 4'd1))) | ~rst_n;
 
   rae_clock_gate u_out_gate (
     .clk     (clk),

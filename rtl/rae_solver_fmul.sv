@@ -1,6 +1,6 @@
-// Solver float multiply, two cycles: operand registers, then product, normalise and truncate. With
-// INTEGER set, int_mode puts the plain 48-bit product of the two low 24-bit fields on p instead, and y
-// keeps its value.
+// Solver float multiply, three cycles: operand registers, then the partial products reduced to a
+// carry-save pair, then the final add, normalise and truncate. With INTEGER set, int_mode puts the
+// plain 48-bit product of the two low 24-bit fields on p instead, and y keeps its value.
 module rae_solver_fmul #(
   parameter bit INTEGER = 1'b0
 ) (
@@ -26,10 +26,19 @@ module rae_solver_fmul #(
   logic [32:0] a_0;
   logic [32:0] b_0;
 
-  logic        zero;
-  logic        sign;
-  logic [47:0] product;
+  logic [24*48-1:0] partial;
+  logic [47:0] tree_sum;
+  logic [47:0] tree_carry;
+
+  logic        valid_1;
+  logic        int_1;
+  logic        zero_1;
+  logic        sign_1;
   logic [9:0]  exp_sum;
+  logic [47:0] sum_1;
+  logic [47:0] carry_1;
+
+  logic [47:0] product;
   logic [9:0]  exp_carry;
   logic        low_sum;
   logic        high_sum;
@@ -66,11 +75,42 @@ module rae_solver_fmul #(
     end
   end
 
-  // product; both mantissas have bit 23 set, so the leading one is bit 47 or 46
-  assign zero      = ~a_0[23] | ~b_0[23];
-  assign sign      = a_0[32] ^ b_0[32];
-  assign product   = a_0[23:0] * b_0[23:0];
-  assign exp_sum   = {{2{a_0[31]}}, a_0[31:24]} + {{2{b_0[31]}}, b_0[31:24]};
+  // partial products into a carry-save pair
+  for (genvar i = 0; i < 24; i++) begin : g_partial
+    assign partial[48 * i +: 48] = {24'd0, a_0[23:0] & {24{b_0[i]}}} << i;
+  end
+
+  rae_solver_csa #(
+    .ROWS  (24),
+    .WIDTH (48)
+  ) u_tree (
+    .rows  (partial),
+    .sum   (tree_sum),
+    .carry (tree_carry)
+  );
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      int_1   <= 1'b0;
+      zero_1  <= 1'b0;
+      sign_1  <= 1'b0;
+      exp_sum <= '0;
+      sum_1   <= '0;
+      carry_1 <= '0;
+    end else begin
+      valid_1 <= valid_0;
+      int_1   <= int_0;
+      zero_1  <= ~a_0[23] | ~b_0[23];
+      sign_1  <= a_0[32] ^ b_0[32];
+      exp_sum <= {{2{a_0[31]}}, a_0[31:24]} + {{2{b_0[31]}}, b_0[31:24]};
+      sum_1   <= tree_sum;
+      carry_1 <= tree_carry;
+    end
+  end
+
+  // final add; both mantissas have bit 23 set, so the leading one is bit 47 or 46
+  assign product   = sum_1 + carry_1;
   assign mant_norm = product[47] ? product[47:24] : product[46:23];
 
   // Range checks for both positions of the leading one run beside the product, so that bit 47
@@ -85,7 +125,7 @@ module rae_solver_fmul #(
   assign exp_out    = product[47] ? exp_carry[7:0] : exp_sum[7:0];
 
   // result holds until the next operation completes
-  assign out_en = (advance & valid_0 & ~int_0) | ~rst_n;
+  assign out_en = (advance & valid_1 & ~int_1) | ~rst_n;
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -97,12 +137,12 @@ module rae_solver_fmul #(
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       y <= '0;
-    end else if (zero || low) begin
+    end else if (zero_1 || low) begin
       y <= '0;
     end else if (high) begin
-      y <= {sign, 8'd127, 24'hffffff};
+      y <= {sign_1, 8'd127, 24'hffffff};
     end else begin
-      y <= {sign, exp_out, mant_norm};
+      y <= {sign_1, exp_out, mant_norm};
     end
   end
 
@@ -111,7 +151,7 @@ module rae_solver_fmul #(
     logic int_en;
     logic int_clk;
 
-    assign int_en = (advance & int_0) | ~rst_n;
+    assign int_en = (advance & int_1) | ~rst_n;
 
     rae_clock_gate u_int_gate (
       .clk     (clk),

@@ -2,8 +2,8 @@
 //
 // All work of a sample follows one fixed schedule of 11 active slots per frame on shared units: nine
 // float multipliers, five float adders, two converters, two reciprocals, three code units and two pair
-// determinant units. A sample enters at in_valid and stays six frames, one per stage, and every unit
-// serves the samples of all six stages in its own slots. A frame longer than 11 cycles freezes the
+// determinant units. A sample enters at in_valid and stays seven frames, one per stage, and every unit
+// serves the samples of all seven stages in its own slots. A frame longer than 11 cycles freezes the
 // solver for the rest of the frame, so the schedule is the same for every CYCLES. A result that is
 // read after its unit's next result moves to a hold register, and one that lives past a frame moves
 // on through copy registers, one frame each.
@@ -26,8 +26,8 @@ module rae_solver_frame11 #(
 );
 
   localparam int SLOTS = 11;
-  localparam int STAGES = 6;
-  localparam int OUT_SLOT = 10;
+  localparam int STAGES = 7;
+  localparam int OUT_SLOT = 0;
 
   logic [3:0]        slot;
   logic              frame_end;
@@ -35,6 +35,10 @@ module rae_solver_frame11 #(
   logic              busy;
   logic              run;
   logic [SLOTS-1:0]  at;
+
+  logic              frame_rst_n;
+  logic              in_rst_n;
+  logic              icode_rst_n;
 
   logic              in_en;
   logic              in_clk;
@@ -79,48 +83,48 @@ module rae_solver_frame11 #(
   logic [71:0]       pair_in_im [2];
 
   // hold and copy registers, with the values that pass through them
-  logic [32:0] add0_hold0;  // s03
-  logic [32:0] add0_hold1;  // a1_31i
-  logic [32:0] add0_hold2;  // a1_32r
-  logic [32:0] add0_hold3;  // a1_21i
-  logic [32:0] add1_hold0;  // a1_33
-  logic [32:0] add1_hold1;  // y30_r
-  logic [32:0] add1_hold2;  // y30_i
-  logic [32:0] add1_hold3;  // M30i, s04, a1_31r
-  logic [32:0] add1_hold4;  // a1_21r
-  logic [32:0] add2_hold0;  // a2_32r
-  logic [32:0] add2_hold1;  // a1_32i
-  logic [32:0] add2_hold2;  // M20i
-  logic [32:0] add3_hold0;  // a1_22
-  logic [32:0] add3_hold1;  // det23
-  logic [32:0] add3_hold2;  // a2_32i
-  logic [32:0] add3_hold3;  // M20r
-  logic [32:0] add4_hold0;  // q32
-  logic [7:0] code0_hold0;  // fc2
-  logic [7:0] code0_hold1;  // pc3_1
-  logic [7:0] code0_hold2;  // pc2_3
-  logic [7:0] code0_hold3;  // pc2_4
-  logic [7:0] code0_hold4;  // fc5
-  logic [7:0] code0_hold5;  // fc1
-  logic [7:0] code0_hold6;  // fc9
-  logic [7:0] code0_hold7;  // fc4
-  logic [7:0] code0_hold8;  // fc8
-  logic [7:0] code0_hold9;  // fc7
-  logic [7:0] code1_hold0;  // pc3_3
-  logic [7:0] code1_hold1;  // pc2_2
-  logic [7:0] code1_hold2;  // pc3_4
-  logic [7:0] code1_hold3;  // pc2_5
-  logic [7:0] code1_hold4;  // pc2_0
-  logic [7:0] code1_hold5;  // pc3_0
-  logic [7:0] code1_hold6;  // pc3_5
-  logic [7:0] code1_hold7;  // pc3_2
-  logic [7:0] code1_hold8;  // pc2_1
-  logic [7:0] code1_hold9;  // fc3
-  logic [32:0] cvt0_hold0;  // B20r, A1
-  logic [32:0] cvt0_hold1;  // B10r, B32i
-  logic [32:0] cvt0_hold2;  // B20i
-  logic [32:0] cvt1_hold0;  // B10i, B30r, B31i
-  logic [32:0] cvt1_hold1;  // B30i
+  logic [32:0] add0_hold0;  // a1_31i
+  logic [32:0] add0_hold1;  // a1_32i
+  logic [32:0] add0_hold2;  // M20r, a1_21i
+  logic [32:0] add1_hold0;  // a1_22
+  logic [32:0] add1_hold1;  // det23
+  logic [32:0] add1_hold2;  // a1_33
+  logic [32:0] add1_hold3;  // y30_r
+  logic [32:0] add1_hold4;  // q32
+  logic [32:0] add2_hold0;  // a1_31r
+  logic [32:0] add2_hold1;  // y30_i, a2_32i
+  logic [32:0] add2_hold2;  // a1_21r
+  logic [32:0] add3_hold0;  // a1_32r
+  logic [32:0] add3_hold1;  // M20i, a2_32r
+  logic [32:0] add4_hold0;  // a2_33
+  logic [32:0] add4_hold1;  // s03
+  logic [7:0] code0_hold0;  // pc2_0
+  logic [7:0] code0_hold1;  // pc3_0
+  logic [7:0] code0_hold2;  // fc2
+  logic [7:0] code0_hold3;  // pc3_1
+  logic [7:0] code0_hold4;  // pc3_2
+  logic [7:0] code0_hold5;  // fc5
+  logic [7:0] code0_hold6;  // fc1
+  logic [7:0] code0_hold7;  // fc9
+  logic [7:0] code0_hold8;  // fc4
+  logic [7:0] code0_hold9;  // fc3
+  logic [7:0] code0_hold10;  // fc8
+  logic [7:0] code1_hold0;  // pc2_3
+  logic [7:0] code1_hold1;  // pc3_3
+  logic [7:0] code1_hold2;  // pc2_4
+  logic [7:0] code1_hold3;  // pc2_1
+  logic [7:0] code1_hold4;  // pc2_5
+  logic [7:0] code1_hold5;  // pc3_5
+  logic [7:0] code1_hold6;  // pc3_4
+  logic [7:0] code1_hold7;  // pc2_2
+  logic [7:0] code1_hold8;  // fc7
+  logic [32:0] cvt0_hold0;  // B20i, B32r
+  logic [32:0] cvt0_hold1;  // B21r, B20r
+  logic [32:0] cvt0_hold2;  // A1
+  logic [32:0] cvt0_hold3;  // B30i, B31r
+  logic [32:0] cvt1_hold0;  // B10i, B32i
+  logic [32:0] cvt1_hold1;  // B21i, B10r
+  logic [32:0] cvt1_hold2;  // A3, B30r, B31i
   logic [7:0] icode0_hold0;  // fc0
   logic [7:0] icode0_hold1;  // pc1_5
   logic [7:0] icode0_hold2;  // pc1_4
@@ -129,59 +133,68 @@ module rae_solver_frame11 #(
   logic [7:0] icode0_hold5;  // pc1_1
   logic [7:0] icode0_hold6;  // pc1_0
   logic [32:0] mul0_hold0;  // l30i
-  logic [32:0] mul0_hold1;  // a1_32_ii, q30_r
-  logic [32:0] mul0_hold2;  // w20_ir
+  logic [32:0] mul0_hold1;  // c21_ii
   logic [32:0] mul1_hold0;  // l20r
-  logic [32:0] mul1_hold1;  // a1_32_ri, w20_ri, ps1_1, c21_ri
+  logic [32:0] mul1_hold1;  // a1_31_ii, q10_i
+  logic [32:0] mul1_hold2;  // y23_i, l31i
   logic [32:0] mul2_hold0;  // l30r
-  logic [32:0] mul2_hold1;  // a2_33_rr, ps1_2
-  logic [32:0] mul2_hold2;  // a1_31_ii
+  logic [32:0] mul2_hold1;  // a1_31_ri
   logic [32:0] mul3_hold0;  // l20i
-  logic [32:0] mul3_hold1;  // ps0_4
-  logic [32:0] mul3_hold2;  // c21_rr
+  logic [32:0] mul3_hold1;  // h14
   logic [32:0] mul4_hold0;  // l10r
-  logic [32:0] mul4_hold1;  // q30_i, ps1_4, h14
-  logic [32:0] mul4_hold2;  // l31r, ps1_5
+  logic [32:0] mul4_hold1;  // p12, y23_r
   logic [32:0] mul5_hold0;  // s02
   logic [32:0] mul5_hold1;  // l10i
-  logic [32:0] mul5_hold2;  // ps0_1
-  logic [32:0] mul5_hold3;  // a2_33_ii, a1_31_ri
+  logic [32:0] mul5_hold2;  // h24
+  logic [32:0] mul5_hold3;  // a1_22_ii, ps1_2
   logic [32:0] mul6_hold0;  // h02
-  logic [32:0] mul6_hold1;  // w30_ir, h24
-  logic [32:0] mul6_hold2;  // a1_33_ii, ps0_5, y23_i
-  logic [32:0] mul7_hold0;  // w20_rr, w32_ir, a1_22_ii
-  logic [32:0] mul7_hold1;  // q20_r, ps1_0
-  logic [32:0] mul8_hold0;  // q20_i, w32_ii, a1_32_rr
-  logic [32:0] mul8_hold1;  // w20_ii, ps0_0
-  logic [32:0] pair0_hold0;  // pn0_0
-  logic [32:0] pair0_hold1;  // pn1_0
-  logic [32:0] pair0_hold2;  // pn0_1
-  logic [32:0] pair0_hold3;  // pn1_1
-  logic [32:0] pair0_hold4;  // pn0_2
-  logic [32:0] pair1_hold0;  // pn0_3
-  logic [32:0] pair1_hold1;  // pn0_4
-  logic [32:0] pair1_hold2;  // pn0_5
-  logic [32:0] pair1_hold3;  // pn1_4
+  logic [32:0] mul6_hold1;  // ps0_1, ps1_5, ps0_2
+  logic [32:0] mul6_hold2;  // w32_ir
+  logic [32:0] mul7_hold0;  // a1_32_ri, ps1_1, a2_33_ii
+  logic [32:0] mul7_hold1;  // ps0_5
+  logic [32:0] mul8_hold0;  // a1_32_ii, w32_ii
+  logic [32:0] pair0_hold0;  // pn0_2, pn0_0, pn0_1
+  logic [32:0] pair0_hold1;  // pn1_1, pn1_0
+  logic [32:0] pair1_hold0;  // pn1_4, pn0_3, pn0_4
   logic [32:0] rcp0_hold0;  // r1
   logic [32:0] rcp0_hold1;  // r2
-  logic [32:0] rcp0_hold2;  // r3
-  logic [32:0] rcp0_hold3;  // pr0_2, pr0_1, r0
-  logic [32:0] rcp1_hold0;  // pr1_2, pr1_3
-  logic [32:0] rcp1_hold1;  // pr0_4
+  logic [32:0] rcp0_hold2;  // r0
+  logic [32:0] rcp1_hold0;  // pr0_5, pr1_4, r3
   logic [32:0] a1_22_copy1;
   logic [7:0] fc1_copy1;
   logic [7:0] fc1_copy2;
-  logic [7:0] fc1_copy3;
   logic [7:0] fc2_copy1;
   logic [7:0] fc2_copy2;
   logic [7:0] fc2_copy3;
   logic [7:0] fc2_copy4;
+  logic [7:0] fc3_copy1;
   logic [7:0] fc4_copy1;
   logic [7:0] fc5_copy1;
   logic [7:0] fc5_copy2;
   logic [7:0] fc5_copy3;
   logic [7:0] fc9_copy1;
-  logic [7:0] fc9_copy2;
+  logic [7:0] pc2_0_copy1;
+  logic [7:0] pc2_0_copy2;
+  logic [7:0] pc2_0_copy3;
+  logic [7:0] pc2_0_copy4;
+  logic [7:0] pc3_0_copy1;
+  logic [7:0] pc3_0_copy2;
+  logic [7:0] pc3_0_copy3;
+  logic [7:0] pc3_0_copy4;
+  logic [7:0] pc3_1_copy1;
+  logic [7:0] pc3_1_copy2;
+  logic [7:0] pc3_1_copy3;
+  logic [7:0] pc3_1_copy4;
+  logic [7:0] pc3_2_copy1;
+  logic [7:0] pc3_2_copy2;
+  logic [7:0] pc3_2_copy3;
+  logic [7:0] pc2_1_copy1;
+  logic [7:0] pc2_1_copy2;
+  logic [7:0] pc2_1_copy3;
+  logic [7:0] pc2_1_copy4;
+  logic [7:0] pc2_2_copy1;
+  logic [7:0] pc2_2_copy2;
+  logic [7:0] pc2_2_copy3;
   logic [7:0] pc2_3_copy1;
   logic [7:0] pc2_3_copy2;
   logic [7:0] pc2_3_copy3;
@@ -189,31 +202,11 @@ module rae_solver_frame11 #(
   logic [7:0] pc2_4_copy1;
   logic [7:0] pc2_4_copy2;
   logic [7:0] pc2_4_copy3;
-  logic [7:0] pc3_1_copy1;
-  logic [7:0] pc3_1_copy2;
-  logic [7:0] pc3_1_copy3;
-  logic [7:0] pc3_1_copy4;
-  logic [7:0] fc3_copy1;
-  logic [7:0] pc2_0_copy1;
-  logic [7:0] pc2_0_copy2;
-  logic [7:0] pc2_0_copy3;
-  logic [7:0] pc2_1_copy1;
-  logic [7:0] pc2_1_copy2;
-  logic [7:0] pc2_1_copy3;
-  logic [7:0] pc2_2_copy1;
-  logic [7:0] pc2_2_copy2;
-  logic [7:0] pc2_2_copy3;
-  logic [7:0] pc2_2_copy4;
+  logic [7:0] pc2_4_copy4;
   logic [7:0] pc2_5_copy1;
   logic [7:0] pc2_5_copy2;
   logic [7:0] pc2_5_copy3;
   logic [7:0] pc2_5_copy4;
-  logic [7:0] pc3_0_copy1;
-  logic [7:0] pc3_0_copy2;
-  logic [7:0] pc3_0_copy3;
-  logic [7:0] pc3_2_copy1;
-  logic [7:0] pc3_2_copy2;
-  logic [7:0] pc3_2_copy3;
   logic [7:0] pc3_3_copy1;
   logic [7:0] pc3_3_copy2;
   logic [7:0] pc3_3_copy3;
@@ -225,6 +218,7 @@ module rae_solver_frame11 #(
   logic [7:0] pc3_5_copy1;
   logic [7:0] pc3_5_copy2;
   logic [7:0] pc3_5_copy3;
+  logic [7:0] pc3_5_copy4;
   logic [7:0] fc0_copy1;
   logic [7:0] fc0_copy2;
   logic [7:0] fc0_copy3;
@@ -238,6 +232,7 @@ module rae_solver_frame11 #(
   logic [7:0] pc1_1_copy2;
   logic [7:0] pc1_1_copy3;
   logic [7:0] pc1_1_copy4;
+  logic [7:0] pc1_1_copy5;
   logic [7:0] pc1_2_copy1;
   logic [7:0] pc1_2_copy2;
   logic [7:0] pc1_2_copy3;
@@ -263,12 +258,13 @@ module rae_solver_frame11 #(
   logic [32:0] l30r_copy1;
   logic [32:0] l20i_copy1;
   logic [32:0] l10r_copy1;
+  logic [32:0] h24_copy1;
   logic [32:0] l10i_copy1;
   logic [32:0] s02_copy1;
   logic [32:0] h02_copy1;
   logic [32:0] r1_copy1;
 
-  // clocks of the hold and copy registers, one per set of load slots
+  // clocks and reset copies of the hold and copy registers, one of each per set of load slots
   logic load_clk_0;
   logic load_clk_1;
   logic load_clk_2;
@@ -281,27 +277,62 @@ module rae_solver_frame11 #(
   logic load_clk_9;
   logic load_clk_10;
   logic load_clk_0_3;
-  logic load_clk_0_6;
-  logic load_clk_1_7;
-  logic load_clk_2_4;
-  logic load_clk_2_7;
-  logic load_clk_2_8;
-  logic load_clk_2_10;
-  logic load_clk_4_9;
-  logic load_clk_0_1_5;
-  logic load_clk_0_5_7;
-  logic load_clk_1_3_6;
-  logic load_clk_1_4_10;
-  logic load_clk_2_4_10;
-  logic load_clk_3_4_5;
-  logic load_clk_4_8_9;
-  logic load_clk_0_2_4_5;
+  logic load_clk_0_4;
+  logic load_clk_0_5;
+  logic load_clk_0_8;
+  logic load_clk_1_5;
+  logic load_clk_1_8;
+  logic load_clk_3_9;
+  logic load_clk_4_10;
+  logic load_clk_5_10;
+  logic load_clk_0_3_6;
+  logic load_clk_0_6_9;
+  logic load_clk_1_6_9;
+  logic load_clk_1_8_10;
+  logic load_clk_3_5_7;
+  logic load_clk_4_5_8;
+  logic load_rst_n_0;
+  logic load_rst_n_1;
+  logic load_rst_n_2;
+  logic load_rst_n_3;
+  logic load_rst_n_4;
+  logic load_rst_n_5;
+  logic load_rst_n_6;
+  logic load_rst_n_7;
+  logic load_rst_n_8;
+  logic load_rst_n_9;
+  logic load_rst_n_10;
+  logic load_rst_n_0_3;
+  logic load_rst_n_0_4;
+  logic load_rst_n_0_5;
+  logic load_rst_n_0_8;
+  logic load_rst_n_1_5;
+  logic load_rst_n_1_8;
+  logic load_rst_n_3_9;
+  logic load_rst_n_4_10;
+  logic load_rst_n_5_10;
+  logic load_rst_n_0_3_6;
+  logic load_rst_n_0_6_9;
+  logic load_rst_n_1_6_9;
+  logic load_rst_n_1_8_10;
+  logic load_rst_n_3_5_7;
+  logic load_rst_n_4_5_8;
+
+  // Reset copies for the frame timing, the input registers and each unit (those of the generated units
+  // sit in their generate blocks, the hold and copy registers have theirs further down). Every register
+  // of the solver takes rst_n through exactly one copy. Each copy is a scalar register with keep:
+  // synthesis merged copies kept in a vector or an array into one.
+  (* keep *) always_ff @(posedge clk) begin
+    frame_rst_n <= rst_n;
+    in_rst_n    <= rst_n;
+    icode_rst_n <= rst_n;
+  end
 
   // frame timing; in_valid starts a frame, so the first sample of a walk sets the phase
   assign frame_end = in_valid | (slot == 4'(CYCLES - 1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!frame_rst_n) begin
       slot        <= '0;
       stage_valid <= '0;
     end else if (frame_end) begin
@@ -322,7 +353,7 @@ module rae_solver_frame11 #(
   end
 
   // input capture; the pair off-diagonal is only squared, so its magnitude is kept
-  assign in_en = in_valid | ~rst_n;
+  assign in_en = in_valid | ~in_rst_n;
 
   rae_clock_gate u_in_gate (
     .clk     (clk),
@@ -332,7 +363,7 @@ module rae_solver_frame11 #(
   );
 
   always_ff @(posedge in_clk) begin
-    if (!rst_n) begin
+    if (!in_rst_n) begin
       for (int k = 0; k < 4; k++) begin
         fd_q[k] <= '0;
       end
@@ -368,9 +399,13 @@ module rae_solver_frame11 #(
 
   // units
   for (genvar u = 0; u < 9; u++) begin : g_mul
+    logic unit_rst_n;
+
+    (* keep *) always_ff @(posedge clk) unit_rst_n <= rst_n;
+
     rae_solver_fmul u_mul (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (unit_rst_n),
       .scan_en  (scan_en),
       .advance  (run),
       .go       (mul_go[u]),
@@ -383,9 +418,13 @@ module rae_solver_frame11 #(
   end
 
   for (genvar u = 0; u < 5; u++) begin : g_add
+    logic unit_rst_n;
+
+    (* keep *) always_ff @(posedge clk) unit_rst_n <= rst_n;
+
     rae_solver_fadd u_add (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (unit_rst_n),
       .scan_en (scan_en),
       .advance (run),
       .go      (add_go[u]),
@@ -398,9 +437,21 @@ module rae_solver_frame11 #(
   end
 
   for (genvar u = 0; u < 2; u++) begin : g_pair
+    logic cvt_rst_n;
+    logic rcp_rst_n;
+    logic code_rst_n;
+    logic pair_rst_n;
+
+    (* keep *) always_ff @(posedge clk) begin
+      cvt_rst_n  <= rst_n;
+      rcp_rst_n  <= rst_n;
+      code_rst_n <= rst_n;
+      pair_rst_n <= rst_n;
+    end
+
     rae_solver_cvt u_cvt (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (cvt_rst_n),
       .scan_en  (scan_en),
       .advance  (run),
       .go       (cvt_go[u]),
@@ -411,7 +462,7 @@ module rae_solver_frame11 #(
 
     rae_recip u_rcp (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (rcp_rst_n),
       .scan_en  (scan_en),
       .advance  (run),
       .go       (rcp_go[u]),
@@ -424,7 +475,7 @@ module rae_solver_frame11 #(
 
     rae_solver_code u_code (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (code_rst_n),
       .scan_en   (scan_en),
       .advance   (run),
       .go        (code_go[u]),
@@ -441,7 +492,7 @@ module rae_solver_frame11 #(
 
     rae_solver_pair u_pair (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (pair_rst_n),
       .scan_en (scan_en),
       .advance (run),
       .slot    (slot),
@@ -455,7 +506,7 @@ module rae_solver_frame11 #(
 
   rae_solver_icode u_icode (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (icode_rst_n),
     .scan_en (scan_en),
     .advance (run),
     .go      (icode_go),
@@ -468,14 +519,14 @@ module rae_solver_frame11 #(
   // converter 0
   always_comb begin
     case (slot)
-      4'd0:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[1]};  // B20r = float(fre1)
-      4'd1:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[0]};  // B10r = float(fre0)
-      4'd3:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fim_q[1]};  // B20i = float(fim1)
+      4'd0:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fim_q[1]};  // B20i = float(fim1)
+      4'd2:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[1]};  // B20r = float(fre1)
+      4'd3:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fim_q[3]};  // B30i = float(fim3)
       4'd4:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b1, {1'd0, fd_q[1]}};  // A1 = float(fd1) + 1
-      4'd7:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fim_q[5]};  // B32i = float(fim5)
-      4'd8:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b1, {1'd0, fd_q[2]}};  // A2 = float(fd2) + 1
-      4'd9:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b1, {1'd0, fd_q[3]}};  // A3 = float(fd3) + 1
-      4'd10:   {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[2]};  // B21r = float(fre2)
+      4'd7:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[5]};  // B32r = float(fre5)
+      4'd8:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[4]};  // B31r = float(fre4)
+      4'd9:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[2]};  // B21r = float(fre2)
+      4'd10:   {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b1, {1'd0, fd_q[2]}};  // A2 = float(fd2) + 1
       default: {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b0, 1'b0, 26'd0};
     endcase
   end
@@ -483,13 +534,13 @@ module rae_solver_frame11 #(
   // converter 1
   always_comb begin
     case (slot)
-      4'd1:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[0]};  // B10i = float(fim0)
-      4'd3:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[3]};  // B30i = float(fim3)
+      4'd0:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[0]};  // B10i = float(fim0)
+      4'd2:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fre_q[0]};  // B10r = float(fre0)
       4'd4:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fre_q[3]};  // B30r = float(fre3)
-      4'd7:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[4]};  // B31i = float(fim4)
-      4'd8:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fre_q[4]};  // B31r = float(fre4)
-      4'd9:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fre_q[5]};  // B32r = float(fre5)
-      4'd10:   {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[2]};  // B21i = float(fim2)
+      4'd7:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[5]};  // B32i = float(fim5)
+      4'd8:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[4]};  // B31i = float(fim4)
+      4'd9:    {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b0, fim_q[2]};  // B21i = float(fim2)
+      4'd10:   {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b1, 1'b1, {1'd0, fd_q[3]}};  // A3 = float(fd3) + 1
       default: {cvt_go[1], cvt_plus[1], cvt_x[1]} = {1'b0, 1'b0, 26'd0};
     endcase
   end
@@ -512,16 +563,16 @@ module rae_solver_frame11 #(
   always_comb begin
     case (slot)
       4'd0:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, fd_q[0]};  // r0 = 1 / (1 + fd0)
-      4'd1:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, mul_y[5], 25'd0};  // i02 = 1 / s02
-      4'd2:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, add_y[0], 25'd0};  // r1 = 1 / a1_11
-      4'd3:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, add_y[2], 25'd0};  // r2 = 1 / a2_22
-      4'd4:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, add_y[4], 25'd0};  // r3 = 1 / a3_33
-      4'd5:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, mul_y[5], 25'd0};  // i13 = 1 / s13
-      4'd6:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[2]}};  // pr0_2 = 1 / (1 + g11_2)
-      4'd7:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[4]}};  // pr1_4 = 1 / (1 + g00_4)
-      4'd8:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[1]}};  // pr0_1 = 1 / (1 + g11_1)
-      4'd9:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[5]}};  // pr1_5 = 1 / (1 + g00_5)
-      4'd10:   {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[0]}};  // pr0_0 = 1 / (1 + g11_0)
+      4'd1:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[3]}};  // pr0_3 = 1 / (1 + g11_3)
+      4'd2:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, add_y[4], 25'd0};  // i03 = 1 / s03
+      4'd3:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, mul_y[5], 25'd0};  // i02 = 1 / s02
+      4'd4:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[0]}};  // pr1_0 = 1 / (1 + g00_0)
+      4'd5:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, add_y[1], 25'd0};  // r1 = 1 / a1_11
+      4'd6:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, add_y[0], 25'd0};  // r2 = 1 / a2_22
+      4'd7:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[5]}};  // pr1_5 = 1 / (1 + g00_5)
+      4'd8:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, mul_y[4], 25'd0};  // i13 = 1 / s13
+      4'd9:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b0, mul_y[8], 25'd0};  // i14 = 1 / s14
+      4'd10:   {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[2]}};  // pr1_2 = 1 / (1 + g00_2)
       default: {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b0, 1'b0, 33'd0, 25'd0};
     endcase
   end
@@ -529,17 +580,17 @@ module rae_solver_frame11 #(
   // reciprocal 1
   always_comb begin
     case (slot)
-      4'd0:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[3]}};  // pr1_3 = 1 / (1 + g00_3)
-      4'd1:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, add_y[0], 25'd0};  // i03 = 1 / s03
-      4'd2:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, add1_hold3, 25'd0};  // i04 = 1 / s04
-      4'd3:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, mul_y[5], 25'd0};  // i24 = 1 / s24
-      4'd4:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, mul_y[5], 25'd0};  // i14 = 1 / s14
-      4'd5:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[2]}};  // pr1_2 = 1 / (1 + g00_2)
-      4'd6:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[4]}};  // pr0_4 = 1 / (1 + g11_4)
+      4'd0:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, add_y[1], 25'd0};  // r3 = 1 / a3_33
+      4'd1:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[0]}};  // pr0_0 = 1 / (1 + g11_0)
+      4'd2:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[3]}};  // pr1_3 = 1 / (1 + g00_3)
+      4'd3:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, add_y[2], 25'd0};  // i04 = 1 / s04
+      4'd4:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[4]}};  // pr0_4 = 1 / (1 + g11_4)
+      4'd5:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[5]}};  // pr0_5 = 1 / (1 + g11_5)
+      4'd6:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[1]}};  // pr0_1 = 1 / (1 + g11_1)
       4'd7:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[1]}};  // pr1_1 = 1 / (1 + g00_1)
-      4'd8:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[5]}};  // pr0_5 = 1 / (1 + g11_5)
-      4'd9:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[3]}};  // pr0_3 = 1 / (1 + g11_3)
-      4'd10:   {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[0]}};  // pr1_0 = 1 / (1 + g00_0)
+      4'd8:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[4]}};  // pr1_4 = 1 / (1 + g00_4)
+      4'd9:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, mul_y[7], 25'd0};  // i24 = 1 / s24
+      4'd10:   {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[2]}};  // pr0_2 = 1 / (1 + g11_2)
       default: {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b0, 1'b0, 33'd0, 25'd0};
     endcase
   end
@@ -547,17 +598,17 @@ module rae_solver_frame11 #(
   // multiplier 0
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, mul_y[7], l10r_copy1};  // w20_ir = l21i * l10r
-      4'd1:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[2], add_y[2]};  // q30_r = M30r * M30r
-      4'd2:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, pair0_hold4, rcp0_hold3};  // ps0_2 = pn0_2 * pr0_2
-      4'd3:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, cvt_y[0], cvt_y[0]};  // q10_r = B10r * B10r
-      4'd4:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[1], add_y[1]};  // q21_r = a1_21r * a1_21r
-      4'd5:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, cvt_y[0], cvt0_hold1};  // c21_ir = B20i * B10r
-      4'd6:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, cvt1_hold1, rcp_y[0]};  // l30i = B30i * r0
-      4'd7:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, pair_y[1], rcp1_hold0};  // ps1_3 = pn1_3 * pr1_3
-      4'd8:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, mul_y[0], cvt0_hold1};  // a1_31_ir = l30i * B10r
-      4'd9:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, mul0_hold0, cvt0_hold2};  // a1_32_ii = l30i * B20i
-      4'd10:   {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[0], rcp0_hold3};  // k21r = c21r * r0
+      4'd0:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[0], rcp_y[0]};  // z21 = q21 * r1
+      4'd1:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[0], add_y[0]};  // q20_r = M20r * M20r
+      4'd2:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, cvt_y[0], cvt_y[1]};  // c21_ii = B20i * B10i
+      4'd3:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, mul_y[4], l10r_copy1};  // w30_rr = l31r * l10r
+      4'd4:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, cvt0_hold0, cvt_y[1]};  // c21_ir = B20i * B10r
+      4'd5:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[0], add_y[0]};  // q21_i = a1_21i * a1_21i
+      4'd6:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, cvt0_hold3, rcp_y[0]};  // l30i = B30i * r0
+      4'd7:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[2], add0_hold2};  // c32_ri = a1_31r * a1_21i
+      4'd8:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add1_hold0, add_y[1]};  // y23_d = a1_22 * a1_33
+      4'd9:    {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, mul_y[0], cvt1_hold1};  // a1_31_ir = l30i * B10r
+      4'd10:   {mul_go[0], mul_a[0], mul_b[0]} = {1'b1, add_y[1], rcp0_hold2};  // k21i = c21i * r0
       default: {mul_go[0], mul_a[0], mul_b[0]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -565,16 +616,17 @@ module rae_solver_frame11 #(
   // multiplier 1
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, mul_y[5], l10i_copy1};  // w20_ri = l21r * l10i
-      4'd1:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, mul4_hold2, l10i_copy1};  // w30_ri = l31r * l10i
-      4'd2:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, pair0_hold3, rcp_y[1]};  // ps1_1 = pn1_1 * pr1_1
-      4'd3:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, cvt0_hold0, cvt_y[1]};  // c21_ri = B20r * B10i
-      4'd4:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[0], add_y[0]};  // q21_i = a1_21i * a1_21i
-      4'd5:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, cvt_y[0], cvt1_hold0};  // c21_ii = B20i * B10i
-      4'd6:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, cvt0_hold0, rcp_y[0]};  // l20r = B20r * r0
-      4'd8:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[0], rcp0_hold3};  // z10 = q10 * r0
-      4'd9:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, cvt0_hold2, mul2_hold0};  // a1_32_ri = l30r * B20i
-      4'd10:   {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[1], rcp0_hold3};  // k21i = c21i * r0
+      4'd0:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add0_hold0, rcp_y[0]};  // l31i = a1_31i * r1
+      4'd1:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[3], add_y[3]};  // q20_i = M20i * M20i
+      4'd2:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, cvt_y[1], cvt_y[1]};  // q10_i = B10i * B10i
+      4'd3:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, mul_y[3], l10r_copy1};  // w20_ir = l21i * l10r
+      4'd4:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, cvt_y[0], cvt_y[1]};  // c21_rr = B20r * B10r
+      4'd5:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[2], add_y[2]};  // q21_r = a1_21r * a1_21r
+      4'd6:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, cvt0_hold1, rcp_y[0]};  // l20r = B20r * r0
+      4'd7:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[0], add2_hold2};  // c32_ir = a1_31i * a1_21r
+      4'd8:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[0], add_y[0]};  // y23_i = a1_32i * a1_32i
+      4'd9:    {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, mul_y[0], cvt1_hold0};  // a1_31_ii = l30i * B10i
+      4'd10:   {mul_go[1], mul_a[1], mul_b[1]} = {1'b1, add_y[2], rcp0_hold2};  // k21r = c21r * r0
       default: {mul_go[1], mul_a[1], mul_b[1]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -582,17 +634,17 @@ module rae_solver_frame11 #(
   // multiplier 2
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add1_hold3, mul_y[4]};  // a2_33_rr = l31r * a1_31r
-      4'd1:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add2_hold0, rcp0_hold1};  // l32r = a2_32r * r2
-      4'd2:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, pair_y[0], rcp1_hold0};  // ps1_2 = pn1_2 * pr1_2
-      4'd3:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, cvt_y[1], cvt_y[1]};  // q10_i = B10i * B10i
-      4'd4:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add_y[2], add_y[2]};  // q32_r = a2_32r * a2_32r
-      4'd5:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add_y[1], add1_hold4};  // c32_rr = a1_31r * a1_21r
+      4'd0:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, rcp_y[0], add2_hold2};  // l21r = a1_21r * r1
+      4'd1:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add2_hold1, rcp_y[0]};  // l32i = a2_32i * r2
+      4'd2:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, rcp0_hold0, add_y[1]};  // k32i = c32i * r1
+      4'd3:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, mul_y[2], l10i_copy1};  // w20_ri = l21r * l10i
+      4'd4:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, cvt_y[0], cvt1_hold0};  // c21_ri = B20r * B10i
+      4'd5:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add1_hold4, rcp0_hold1};  // z32 = q32 * r2
       4'd6:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, cvt_y[1], rcp_y[0]};  // l30r = B30r * r0
-      4'd7:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add_y[1], rcp0_hold1};  // z20 = q20 * r2
-      4'd8:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, mul_y[0], cvt1_hold0};  // a1_31_ii = l30i * B10i
-      4'd9:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, cvt1_hold0, mul2_hold0};  // a1_33_rr = l30r * B30r
-      4'd10:   {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add3_hold2, rcp0_hold1};  // l32i = a2_32i * r2
+      4'd7:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add_y[2], add2_hold2};  // c32_rr = a1_31r * a1_21r
+      4'd8:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add_y[2], add_y[2]};  // q32_i = a2_32i * a2_32i
+      4'd9:    {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, mul_y[2], cvt1_hold0};  // a1_31_ri = l30r * B10i
+      4'd10:   {mul_go[2], mul_a[2], mul_b[2]} = {1'b1, add_y[0], rcp0_hold2};  // z10 = q10 * r0
       default: {mul_go[2], mul_a[2], mul_b[2]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -600,16 +652,17 @@ module rae_solver_frame11 #(
   // multiplier 3
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, mul_y[8], l10i_copy1};  // w30_ii = l31i * l10i
-      4'd1:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, rcp0_hold1, r1_copy1};  // p12 = r1 * r2
-      4'd2:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, pair1_hold1, rcp1_hold1};  // ps0_4 = pn0_4 * pr0_4
-      4'd3:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, cvt0_hold0, cvt_y[0]};  // c21_rr = B20r * B10r
-      4'd4:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add_y[3], add_y[3]};  // q32_i = a2_32i * a2_32i
-      4'd5:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add_y[0], add1_hold4};  // c32_ir = a1_31i * a1_21r
-      4'd6:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, cvt0_hold2, rcp_y[0]};  // l20i = B20i * r0
-      4'd8:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, cvt0_hold0, mul_y[1]};  // a1_22_rr = l20r * B20r
-      4'd9:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add_y[0], rcp0_hold0};  // z21 = q21 * r1
-      4'd10:   {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add_y[2], rcp0_hold0};  // k32r = c32r * r1
+      4'd0:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, rcp_y[0], add0_hold2};  // l21i = a1_21i * r1
+      4'd1:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add3_hold1, rcp_y[0]};  // l32r = a2_32r * r2
+      4'd2:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, rcp0_hold0, add_y[0]};  // k32r = c32r * r1
+      4'd3:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, mul_y[1], l10i_copy1};  // w30_ii = l31i * l10i
+      4'd4:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, cvt_y[1], cvt_y[1]};  // q10_r = B10r * B10r
+      4'd5:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add1_hold1, mul4_hold1};  // h14 = det23 * p12
+      4'd6:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, cvt0_hold0, rcp_y[0]};  // l20i = B20i * r0
+      4'd7:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add_y[0], add0_hold2};  // c32_ii = a1_31i * a1_21i
+      4'd8:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, add_y[3], add_y[3]};  // q32_r = a2_32r * a2_32r
+      4'd9:    {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, mul_y[2], cvt1_hold1};  // a1_31_rr = l30r * B10r
+      4'd10:   {mul_go[3], mul_a[3], mul_b[3]} = {1'b1, mul2_hold0, cvt1_hold2};  // a1_33_rr = l30r * B30r
       default: {mul_go[3], mul_a[3], mul_b[3]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -617,16 +670,17 @@ module rae_solver_frame11 #(
   // multiplier 4
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, mul_y[4], l10r_copy1};  // w30_rr = l31r * l10r
-      4'd1:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add1_hold3, add1_hold3};  // q30_i = M30i * M30i
-      4'd2:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, pair1_hold3, rcp_y[0]};  // ps1_4 = pn1_4 * pr1_4
-      4'd3:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add3_hold1, mul_y[3]};  // h14 = det23 * p12
-      4'd4:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, pair_y[1], rcp_y[0]};  // ps1_5 = pn1_5 * pr1_5
-      4'd5:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add_y[1], add0_hold3};  // c32_ri = a1_31r * a1_21i
-      4'd6:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, cvt0_hold1, rcp_y[0]};  // l10r = B10r * r0
-      4'd8:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, cvt0_hold1, mul_y[2]};  // a1_31_rr = l30r * B10r
-      4'd9:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add1_hold3, rcp0_hold0};  // l31r = a1_31r * r1
-      4'd10:   {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add_y[3], rcp0_hold0};  // k32i = c32i * r1
+      4'd0:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add2_hold0, rcp_y[0]};  // l31r = a1_31r * r1
+      4'd1:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, rcp_y[0], r1_copy1};  // p12 = r1 * r2
+      4'd2:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add_y[2], add_y[2]};  // q30_i = M30i * M30i
+      4'd3:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, mul_y[3], l10i_copy1};  // w20_ii = l21i * l10i
+      4'd4:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, mul_y[3], add0_hold2};  // w32_rr = l32r * M20r
+      4'd5:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, a1_22_copy1, mul4_hold1};  // s13 = a1_22 * p12
+      4'd6:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, cvt1_hold1, rcp_y[0]};  // l10r = B10r * r0
+      4'd7:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, add_y[3], add_y[3]};  // y23_r = a1_32r * a1_32r
+      4'd8:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, pair_y[1], rcp_y[1]};  // ps1_3 = pn1_3 * pr1_3
+      4'd9:    {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, mul_y[2], cvt0_hold1};  // a1_32_rr = l30r * B20r
+      4'd10:   {mul_go[4], mul_a[4], mul_b[4]} = {1'b1, mul0_hold0, cvt0_hold1};  // a1_32_ir = l30i * B20r
       default: {mul_go[4], mul_a[4], mul_b[4]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -634,17 +688,16 @@ module rae_solver_frame11 #(
   // multiplier 5
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, add0_hold1, mul_y[8]};  // a2_33_ii = l31i * a1_31i
-      4'd1:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, mul6_hold1, rcp0_hold2};  // s24 = h24 * r3
-      4'd2:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, mul4_hold1, rcp0_hold2};  // s14 = h14 * r3
-      4'd3:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, a1_22_copy1, mul_y[3]};  // s13 = a1_22 * p12
-      4'd4:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, pair0_hold2, rcp0_hold3};  // ps0_1 = pn0_1 * pr0_1
-      4'd5:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, add_y[0], add0_hold3};  // c32_ii = a1_31i * a1_21i
+      4'd0:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, h02_copy1, rcp_y[0]};  // s02 = h02 * r1
+      4'd1:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, add_y[4], rcp_y[0]};  // h24 = a2_33 * r2
+      4'd2:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, add_y[3], add_y[3]};  // q30_r = M30r * M30r
+      4'd3:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, mul_y[2], l10r_copy1};  // w20_rr = l21r * l10r
+      4'd4:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, mul_y[3], add3_hold1};  // w32_ri = l32r * M20i
+      4'd5:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, pair_y[0], rcp_y[0]};  // ps1_2 = pn1_2 * pr1_2
       4'd6:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, cvt1_hold0, rcp_y[0]};  // l10i = B10i * r0
-      4'd7:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, add_y[2], rcp0_hold2};  // z30 = q30 * r3
-      4'd8:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, cvt1_hold0, mul_y[2]};  // a1_31_ri = l30r * B10i
-      4'd9:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, add1_hold4, rcp0_hold0};  // l21r = a1_21r * r1
-      4'd10:   {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, h02_copy1, rcp0_hold0};  // s02 = h02 * r1
+      4'd7:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, add_y[4], rcp0_hold1};  // z20 = q20 * r2
+      4'd9:    {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, mul_y[3], cvt0_hold0};  // a1_22_ii = l20i * B20i
+      4'd10:   {mul_go[5], mul_a[5], mul_b[5]} = {1'b1, pair1_hold0, rcp_y[1]};  // ps0_4 = pn0_4 * pr0_4
       default: {mul_go[5], mul_a[5], mul_b[5]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -652,15 +705,15 @@ module rae_solver_frame11 #(
   // multiplier 6
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, mul_y[8], l10r_copy1};  // w30_ir = l31i * l10r
-      4'd1:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, add_y[4], rcp0_hold1};  // h24 = a2_33 * r2
-      4'd3:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, pair1_hold2, rcp_y[1]};  // ps0_5 = pn0_5 * pr0_5
-      4'd4:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, pair1_hold0, rcp_y[1]};  // ps0_3 = pn0_3 * pr0_3
-      4'd5:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, add_y[2], add_y[2]};  // y23_i = a1_32i * a1_32i
+      4'd1:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, pair0_hold0, rcp_y[1]};  // ps0_1 = pn0_1 * pr0_1
+      4'd2:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, pair_y[1], rcp_y[0]};  // ps1_5 = pn1_5 * pr1_5
+      4'd3:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, mul_y[4], add2_hold0};  // a2_33_rr = l31r * a1_31r
+      4'd4:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, mul_y[2], add0_hold2};  // w32_ir = l32i * M20r
+      4'd5:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, pair0_hold0, rcp_y[1]};  // ps0_2 = pn0_2 * pr0_2
       4'd6:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, cvt_y[0], rcp_y[0]};  // h02 = A1 * r0
-      4'd8:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, mul_y[0], cvt0_hold0};  // a1_32_ir = l30i * B20r
-      4'd9:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, mul0_hold0, cvt1_hold1};  // a1_33_ii = l30i * B30i
-      4'd10:   {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, add4_hold0, rcp0_hold1};  // z32 = q32 * r2
+      4'd7:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, pair1_hold0, rcp_y[0]};  // ps0_3 = pn0_3 * pr0_3
+      4'd9:    {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, mul_y[1], cvt0_hold1};  // a1_22_rr = l20r * B20r
+      4'd10:   {mul_go[6], mul_a[6], mul_b[6]} = {1'b1, pair0_hold1, rcp_y[0]};  // ps1_0 = pn1_0 * pr1_0
       default: {mul_go[6], mul_a[6], mul_b[6]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -668,14 +721,15 @@ module rae_solver_frame11 #(
   // multiplier 7
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, mul_y[5], l10r_copy1};  // w20_rr = l21r * l10r
-      4'd1:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, mul_y[2], add3_hold3};  // w32_ir = l32i * M20r
-      4'd3:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, mul_y[2], add3_hold3};  // w32_rr = l32r * M20r
-      4'd5:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, pair0_hold1, rcp_y[1]};  // ps1_0 = pn1_0 * pr1_0
-      4'd6:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, add_y[0], add_y[0]};  // y23_r = a1_32r * a1_32r
-      4'd8:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, mul_y[3], cvt0_hold2};  // a1_22_ii = l20i * B20i
-      4'd9:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, add0_hold3, rcp0_hold0};  // l21i = a1_21i * r1
-      4'd10:   {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, add3_hold3, add3_hold3};  // q20_r = M20r * M20r
+      4'd1:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, pair_y[1], rcp1_hold0};  // ps0_5 = pn0_5 * pr0_5
+      4'd2:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, pair0_hold1, rcp_y[1]};  // ps1_1 = pn1_1 * pr1_1
+      4'd3:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, mul_y[1], l10r_copy1};  // w30_ir = l31i * l10r
+      4'd4:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, mul1_hold2, add0_hold0};  // a2_33_ii = l31i * a1_31i
+      4'd5:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, pair1_hold0, rcp1_hold0};  // ps1_4 = pn1_4 * pr1_4
+      4'd6:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, h24_copy1, rcp_y[1]};  // s24 = h24 * r3
+      4'd7:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, pair0_hold0, rcp_y[1]};  // ps0_0 = pn0_0 * pr0_0
+      4'd8:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, add_y[4], rcp1_hold0};  // z30 = q30 * r3
+      4'd9:    {mul_go[7], mul_a[7], mul_b[7]} = {1'b1, mul_y[2], cvt0_hold0};  // a1_32_ri = l30r * B20i
       default: {mul_go[7], mul_a[7], mul_b[7]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -683,14 +737,11 @@ module rae_solver_frame11 #(
   // multiplier 8
   always_comb begin
     case (slot)
-      4'd0:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul_y[7], l10i_copy1};  // w20_ii = l21i * l10i
-      4'd1:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul_y[2], add2_hold2};  // w32_ii = l32i * M20i
-      4'd3:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul_y[2], add2_hold2};  // w32_ri = l32r * M20i
-      4'd5:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, pair0_hold0, rcp_y[0]};  // ps0_0 = pn0_0 * pr0_0
-      4'd6:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, add3_hold0, add_y[1]};  // y23_d = a1_22 * a1_33
-      4'd8:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul_y[2], cvt0_hold0};  // a1_32_rr = l30r * B20r
-      4'd9:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, add0_hold1, rcp0_hold0};  // l31i = a1_31i * r1
-      4'd10:   {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, add2_hold2, add2_hold2};  // q20_i = M20i * M20i
+      4'd3:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul_y[4], l10i_copy1};  // w30_ri = l31r * l10i
+      4'd4:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul_y[2], add3_hold1};  // w32_ii = l32i * M20i
+      4'd6:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul3_hold1, rcp_y[1]};  // s14 = h14 * r3
+      4'd9:    {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul_y[0], cvt0_hold0};  // a1_32_ii = l30i * B20i
+      4'd10:   {mul_go[8], mul_a[8], mul_b[8]} = {1'b1, mul0_hold0, cvt0_hold3};  // a1_33_ii = l30i * B30i
       default: {mul_go[8], mul_a[8], mul_b[8]} = {1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -698,17 +749,17 @@ module rae_solver_frame11 #(
   // adder 0
   always_comb begin
     case (slot)
-      4'd0:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt_y[0], mul_y[2]};  // a1_33_u = A3 - a1_33_rr
-      4'd1:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt_y[1], mul_y[1]};  // a1_21i = B21i - k21i
-      4'd2:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, add_y[2], mul5_hold3};  // a1_31i = a1_31_ui + a1_31_ri
-      4'd3:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, add_y[1], mul0_hold1};  // a1_32r = a1_32_ur - a1_32_ii
-      4'd4:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, add1_hold0, mul2_hold1};  // a2_33_u = a1_33 - a2_33_rr
-      4'd5:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, mul_y[0], mul_y[2]};  // q10 = q10_r + q10_i
-      4'd6:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, mul_y[0], mul_y[1]};  // q21 = q21_r + q21_i
-      4'd7:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, mul3_hold2, mul_y[1]};  // c21r = c21_rr + c21_ii
-      4'd8:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, mul_y[8], mul_y[7]};  // e23 = y23_d - y23_r
-      4'd9:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, s02_copy1, mul_y[2]};  // s03 = s02 + z20
-      4'd10:   {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt0_hold0, mul_y[1]};  // a1_11 = A1 - z10
+      4'd0:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, mul_y[0], mul4_hold1};  // e23 = y23_d - y23_r
+      4'd1:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt0_hold3, mul_y[3]};  // a1_31_ur = B31r - a1_31_rr
+      4'd2:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt1_hold1, mul_y[0]};  // a1_21i = B21i - k21i
+      4'd3:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, add1_hold0, mul_y[0]};  // a2_22 = a1_22 - z21
+      4'd4:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, add_y[1], mul2_hold1};  // a1_31i = a1_31_ui + a1_31_ri
+      4'd5:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, add_y[3], mul7_hold0};  // a1_32i = a1_32_ui + a1_32_ri
+      4'd6:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, mul_y[2], mul_y[1]};  // x20_i = w20_ri + w20_ir
+      4'd7:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, mul_y[3], mul1_hold1};  // q10 = q10_r + q10_i
+      4'd8:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, mul_y[1], mul_y[0]};  // q21 = q21_r + q21_i
+      4'd9:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, add_y[2], l20r_copy1};  // M20r = x20_r - l20r
+      4'd10:   {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b0, mul_y[2], mul_y[3]};  // c32r = c32_rr + c32_ii
       default: {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b0, 1'b0, 1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -716,17 +767,17 @@ module rae_solver_frame11 #(
   // adder 1
   always_comb begin
     case (slot)
-      4'd0:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt_y[1], mul8_hold0};  // a1_32_ur = B32r - a1_32_rr
-      4'd1:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt_y[0], mul_y[0]};  // a1_21r = B21r - k21r
-      4'd2:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[1], mul2_hold2};  // a1_31r = a1_31_ur - a1_31_ii
-      4'd3:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[0], mul6_hold2};  // a1_33 = a1_33_u - a1_33_ii
-      4'd4:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b0, mul7_hold1, mul8_hold0};  // q20 = q20_r + q20_i
-      4'd5:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[4], l30r_copy1};  // y30_r = x30_r - l30r
-      4'd6:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[2], l30i_copy1};  // y30_i = x30_i - l30i
-      4'd7:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, mul_y[0], mul1_hold1};  // c21i = c21_ir - c21_ri
-      4'd8:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[3], mul7_hold0};  // M30i = z30_i - w32_ir
-      4'd9:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b0, add0_hold0, mul_y[5]};  // s04 = s03 + z30
-      4'd10:   {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt_y[1], mul_y[4]};  // a1_31_ur = B31r - a1_31_rr
+      4'd0:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b0, mul_y[3], mul_y[2]};  // q32 = q32_r + q32_i
+      4'd1:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt1_hold2, mul_y[0]};  // a1_31_ui = B31i - a1_31_ir
+      4'd2:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt0_hold2, mul_y[2]};  // a1_11 = A1 - z10
+      4'd3:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[0], mul1_hold2};  // det23 = e23 - y23_i
+      4'd4:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[2], mul5_hold3};  // a1_22 = a1_22_u - a1_22_ii
+      4'd5:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[4], mul_y[8]};  // a1_33 = a1_33_u - a1_33_ii
+      4'd6:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add1_hold2, mul_y[6]};  // a2_33_u = a1_33 - a2_33_rr
+      4'd7:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, mul_y[0], mul_y[2]};  // c21i = c21_ir - c21_ri
+      4'd8:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add4_hold0, mul_y[2]};  // a3_33 = a2_33 - z32
+      4'd9:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, add_y[4], l30r_copy1};  // y30_r = x30_r - l30r
+      4'd10:   {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, mul_y[1], mul_y[0]};  // c32i = c32_ir - c32_ri
       default: {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b0, 1'b0, 1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -734,16 +785,15 @@ module rae_solver_frame11 #(
   // adder 2
   always_comb begin
     case (slot)
-      4'd0:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add3_hold0, mul_y[3]};  // a2_22 = a1_22 - z21
-      4'd1:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add0_hold2, mul_y[3]};  // a2_32r = a1_32r - k32r
-      4'd2:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, add_y[4], mul1_hold1};  // a1_32i = a1_32_ui + a1_32_ri
-      4'd3:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, mul_y[1], mul6_hold1};  // x30_i = w30_ri + w30_ir
-      4'd4:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, mul0_hold1, mul4_hold1};  // q30 = q30_r + q30_i
-      4'd5:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add1_hold1, mul_y[7]};  // z30_r = y30_r - w32_rr
-      4'd6:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add_y[4], l20i_copy1};  // M20i = x20_i - l20i
-      4'd7:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, mul_y[2], mul_y[5]};  // c32r = c32_rr + c32_ii
-      4'd8:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, add_y[2], mul8_hold0};  // M30r = z30_r + w32_ii
-      4'd10:   {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, cvt1_hold0, mul_y[0]};  // a1_31_ui = B31i - a1_31_ir
+      4'd0:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, add4_hold1, mul_y[7]};  // s04 = s03 + z30
+      4'd1:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, cvt_y[0], mul_y[6]};  // a1_22_u = A2 - a1_22_rr
+      4'd2:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, cvt0_hold1, mul_y[1]};  // a1_21r = B21r - k21r
+      4'd4:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add_y[0], mul1_hold1};  // a1_31r = a1_31_ur - a1_31_ii
+      4'd5:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add0_hold1, mul_y[2]};  // a2_32i = a1_32i - k32i
+      4'd6:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, mul_y[5], mul_y[4]};  // x20_r = w20_rr - w20_ii
+      4'd7:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, mul_y[1], mul0_hold1};  // c21r = c21_rr + c21_ii
+      4'd9:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add_y[3], l30i_copy1};  // y30_i = x30_i - l30i
+      4'd10:   {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add_y[4], mul6_hold2};  // M30i = z30_i - w32_ir
       default: {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b0, 1'b0, 1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -751,14 +801,14 @@ module rae_solver_frame11 #(
   // adder 3
   always_comb begin
     case (slot)
-      4'd0:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add_y[0], mul6_hold2};  // det23 = e23 - y23_i
-      4'd1:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add2_hold1, mul_y[4]};  // a2_32i = a1_32i - k32i
-      4'd2:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add_y[3], mul7_hold0};  // a1_22 = a1_22_u - a1_22_ii
-      4'd3:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, mul7_hold0, mul8_hold1};  // x20_r = w20_rr - w20_ii
-      4'd5:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add1_hold2, mul_y[8]};  // z30_i = y30_i - w32_ri
-      4'd6:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add_y[3], l20r_copy1};  // M20r = x20_r - l20r
-      4'd7:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, mul_y[3], mul_y[4]};  // c32i = c32_ir - c32_ri
-      4'd10:   {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, cvt_y[0], mul_y[3]};  // a1_22_u = A2 - a1_22_rr
+      4'd1:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, cvt0_hold0, mul_y[4]};  // a1_32_ur = B32r - a1_32_rr
+      4'd2:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, cvt1_hold0, mul_y[4]};  // a1_32_ui = B32i - a1_32_ir
+      4'd4:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add_y[3], mul8_hold0};  // a1_32r = a1_32_ur - a1_32_ii
+      4'd5:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add3_hold0, mul_y[3]};  // a2_32r = a1_32r - k32r
+      4'd6:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b0, mul_y[8], mul_y[7]};  // x30_i = w30_ri + w30_ir
+      4'd7:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add1_hold3, mul_y[4]};  // z30_r = y30_r - w32_rr
+      4'd9:    {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b1, add_y[0], l20i_copy1};  // M20i = x20_i - l20i
+      4'd10:   {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b1, 1'b0, 1'b0, add_y[3], mul8_hold0};  // M30r = z30_r + w32_ii
       default: {add_go[3], add_neg_a[3], add_neg_b[3], add_a[3], add_b[3]} = {1'b0, 1'b0, 1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -766,12 +816,13 @@ module rae_solver_frame11 #(
   // adder 4
   always_comb begin
     case (slot)
-      4'd1:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, add_y[4], mul_y[6]};  // a3_33 = a2_33 - z32
-      4'd2:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, mul_y[4], mul_y[3]};  // x30_r = w30_rr - w30_ii
-      4'd3:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b0, mul1_hold1, mul0_hold2};  // x20_i = w20_ri + w20_ir
-      4'd6:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b0, mul_y[2], mul_y[3]};  // q32 = q32_r + q32_i
-      4'd7:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, add_y[0], mul5_hold3};  // a2_33 = a2_33_u - a2_33_ii
-      4'd10:   {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, cvt0_hold1, mul_y[6]};  // a1_32_ui = B32i - a1_32_ir
+      4'd2:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, cvt1_hold2, mul_y[3]};  // a1_33_u = A3 - a1_33_rr
+      4'd4:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b0, mul_y[0], mul_y[1]};  // q20 = q20_r + q20_i
+      4'd5:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b0, mul_y[5], mul_y[4]};  // q30 = q30_r + q30_i
+      4'd6:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, mul_y[0], mul_y[3]};  // x30_r = w30_rr - w30_ii
+      4'd7:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, add2_hold1, mul_y[5]};  // z30_i = y30_i - w32_ri
+      4'd9:    {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b1, add_y[1], mul7_hold0};  // a2_33 = a2_33_u - a2_33_ii
+      4'd10:   {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b1, 1'b0, 1'b0, s02_copy1, mul_y[5]};  // s03 = s02 + z20
       default: {add_go[4], add_neg_a[4], add_neg_b[4], add_a[4], add_b[4]} = {1'b0, 1'b0, 1'b0, 33'd0, 33'd0};
     endcase
   end
@@ -779,17 +830,17 @@ module rae_solver_frame11 #(
   // code 0
   always_comb begin
     case (slot)
-      4'd0:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[0]};  // fc4 = code(i13 - 1)
-      4'd1:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul3_hold1};  // pc2_4 = code(ps0_4)
-      4'd2:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[0]};  // fc2 = code(a1_11 - 1)
-      4'd3:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[2]};  // fc5 = code(a2_22 - 1)
-      4'd4:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[4]};  // fc9 = code(a3_33 - 1)
-      4'd5:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul1_hold1};  // pc3_1 = code(ps1_1)
-      4'd6:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul_y[6]};  // pc2_3 = code(ps0_3)
-      4'd7:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[0]};  // fc1 = code(i02 - 1)
-      4'd8:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[1]};  // fc6 = code(i04 - 1)
-      4'd9:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[1]};  // fc8 = code(i24 - 1)
-      4'd10:   {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[1]};  // fc7 = code(i14 - 1)
+      4'd0:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[1]};  // fc9 = code(a3_33 - 1)
+      4'd1:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul5_hold3};  // pc3_2 = code(ps1_2)
+      4'd2:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul_y[6]};  // pc3_0 = code(ps1_0)
+      4'd3:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[0]};  // fc4 = code(i13 - 1)
+      4'd4:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[1]};  // fc8 = code(i24 - 1)
+      4'd5:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[1]};  // fc2 = code(a1_11 - 1)
+      4'd6:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[0]};  // fc5 = code(a2_22 - 1)
+      4'd7:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul7_hold0};  // pc3_1 = code(ps1_1)
+      4'd8:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[0]};  // fc3 = code(i03 - 1)
+      4'd9:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[0]};  // fc1 = code(i02 - 1)
+      4'd10:   {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b0, mul_y[7]};  // pc2_0 = code(ps0_0)
       default: {code_go[0], code_m1[0], code_a[0]} = {1'b0, 1'b0, 33'd0};
     endcase
   end
@@ -797,234 +848,235 @@ module rae_solver_frame11 #(
   // code 1
   always_comb begin
     case (slot)
-      4'd0:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul4_hold2};  // pc3_5 = code(ps1_5)
-      4'd1:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul2_hold1};  // pc3_2 = code(ps1_2)
-      4'd2:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul5_hold2};  // pc2_1 = code(ps0_1)
-      4'd4:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[0]};  // pc2_2 = code(ps0_2)
-      4'd5:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul4_hold1};  // pc3_4 = code(ps1_4)
-      4'd6:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul6_hold2};  // pc2_5 = code(ps0_5)
-      4'd7:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b1, rcp_y[1]};  // fc3 = code(i03 - 1)
-      4'd8:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul8_hold1};  // pc2_0 = code(ps0_0)
-      4'd9:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[0]};  // pc3_3 = code(ps1_3)
-      4'd10:   {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul7_hold1};  // pc3_0 = code(ps1_0)
+      4'd0:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[4]};  // pc3_3 = code(ps1_3)
+      4'd1:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul6_hold1};  // pc2_2 = code(ps0_2)
+      4'd2:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[5]};  // pc2_4 = code(ps0_4)
+      4'd4:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b1, rcp_y[0]};  // fc7 = code(i14 - 1)
+      4'd5:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul6_hold1};  // pc2_1 = code(ps0_1)
+      4'd6:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul7_hold1};  // pc2_5 = code(ps0_5)
+      4'd7:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul6_hold1};  // pc3_5 = code(ps1_5)
+      4'd8:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[7]};  // pc3_4 = code(ps1_4)
+      4'd9:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b1, rcp_y[1]};  // fc6 = code(i04 - 1)
+      4'd10:   {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[6]};  // pc2_3 = code(ps0_3)
       default: {code_go[1], code_m1[1], code_a[1]} = {1'b0, 1'b0, 33'd0};
     endcase
   end
 
-  // Hold and copy registers. A hold register loads from its unit in the last slot before the unit's
-  // next result; a copy loads from the register before it in the same slot, one frame later.
+  // Hold and copy registers, with a reset copy for each set of load slots. A hold register loads from
+  // its unit in the last slot before the unit's next result; a copy loads from the register before it
+  // in the same slot, one frame later.
+  (* keep *) always_ff @(posedge clk) load_rst_n_0 <= rst_n;
+
   rae_clock_gate u_load_gate_0 (
     .clk     (clk),
-    .en      (at[0] | ~rst_n),
+    .en      (at[0] | ~load_rst_n_0),
     .scan_en (scan_en),
     .gclk    (load_clk_0)
   );
 
   always_ff @(posedge load_clk_0) begin
-    if (!rst_n) begin
-      code0_hold8 <= '0;
+    if (!load_rst_n_0) begin
+      code0_hold6 <= '0;
+      rcp0_hold0 <= '0;
+      fc1_copy1 <= '0;
+      fc1_copy2 <= '0;
+      r1_copy1 <= '0;
+    end else begin
+      code0_hold6 <= code_y[0];
+      rcp0_hold0  <= rcp_y[0];
+      fc1_copy1   <= code0_hold6;
+      fc1_copy2   <= fc1_copy1;
+      r1_copy1    <= rcp0_hold0;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) load_rst_n_1 <= rst_n;
+
+  rae_clock_gate u_load_gate_1 (
+    .clk     (clk),
+    .en      (at[1] | ~load_rst_n_1),
+    .scan_en (scan_en),
+    .gclk    (load_clk_1)
+  );
+
+  always_ff @(posedge load_clk_1) begin
+    if (!load_rst_n_1) begin
+      add1_hold3 <= '0;
+      add4_hold0 <= '0;
+      code0_hold0 <= '0;
       code1_hold0 <= '0;
-      pair0_hold3 <= '0;
-      pair1_hold3 <= '0;
+      mul2_hold1 <= '0;
+      rcp0_hold1 <= '0;
+      pc2_0_copy1 <= '0;
+      pc2_0_copy2 <= '0;
+      pc2_0_copy3 <= '0;
+      pc2_0_copy4 <= '0;
+      pc2_3_copy1 <= '0;
+      pc2_3_copy2 <= '0;
+      pc2_3_copy3 <= '0;
+      pc2_3_copy4 <= '0;
+    end else begin
+      add1_hold3  <= add_y[1];
+      add4_hold0  <= add_y[4];
+      code0_hold0 <= code_y[0];
+      code1_hold0 <= code_y[1];
+      mul2_hold1  <= mul_y[2];
+      rcp0_hold1  <= rcp_y[0];
+      pc2_0_copy1 <= code0_hold0;
+      pc2_0_copy2 <= pc2_0_copy1;
+      pc2_0_copy3 <= pc2_0_copy2;
+      pc2_0_copy4 <= pc2_0_copy3;
+      pc2_3_copy1 <= code1_hold0;
+      pc2_3_copy2 <= pc2_3_copy1;
+      pc2_3_copy3 <= pc2_3_copy2;
+      pc2_3_copy4 <= pc2_3_copy3;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) load_rst_n_2 <= rst_n;
+
+  rae_clock_gate u_load_gate_2 (
+    .clk     (clk),
+    .en      (at[2] | ~load_rst_n_2),
+    .scan_en (scan_en),
+    .gclk    (load_clk_2)
+  );
+
+  always_ff @(posedge load_clk_2) begin
+    if (!load_rst_n_2) begin
+      code0_hold7 <= '0;
+      code1_hold1 <= '0;
+      fc9_copy1 <= '0;
       pc3_3_copy1 <= '0;
       pc3_3_copy2 <= '0;
       pc3_3_copy3 <= '0;
       pc3_3_copy4 <= '0;
     end else begin
-      code0_hold8 <= code_y[0];
-      code1_hold0 <= code_y[1];
-      pair0_hold3 <= pair_y[0];
-      pair1_hold3 <= pair_y[1];
-      pc3_3_copy1 <= code1_hold0;
+      code0_hold7 <= code_y[0];
+      code1_hold1 <= code_y[1];
+      fc9_copy1   <= code0_hold7;
+      pc3_3_copy1 <= code1_hold1;
       pc3_3_copy2 <= pc3_3_copy1;
       pc3_3_copy3 <= pc3_3_copy2;
       pc3_3_copy4 <= pc3_3_copy3;
     end
   end
 
-  rae_clock_gate u_load_gate_1 (
-    .clk     (clk),
-    .en      (at[1] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_1)
-  );
-
-  always_ff @(posedge load_clk_1) begin
-    if (!rst_n) begin
-      add0_hold0 <= '0;
-      code0_hold9 <= '0;
-      code1_hold5 <= '0;
-      mul5_hold0 <= '0;
-      pair0_hold4 <= '0;
-      pair1_hold2 <= '0;
-      rcp1_hold1 <= '0;
-      pc3_0_copy1 <= '0;
-      pc3_0_copy2 <= '0;
-      pc3_0_copy3 <= '0;
-      s02_copy1 <= '0;
-    end else begin
-      add0_hold0  <= add_y[0];
-      code0_hold9 <= code_y[0];
-      code1_hold5 <= code_y[1];
-      mul5_hold0  <= mul_y[5];
-      pair0_hold4 <= pair_y[0];
-      pair1_hold2 <= pair_y[1];
-      rcp1_hold1  <= rcp_y[1];
-      pc3_0_copy1 <= code1_hold5;
-      pc3_0_copy2 <= pc3_0_copy1;
-      pc3_0_copy3 <= pc3_0_copy2;
-      s02_copy1   <= mul5_hold0;
-    end
-  end
-
-  rae_clock_gate u_load_gate_2 (
-    .clk     (clk),
-    .en      (at[2] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_2)
-  );
-
-  always_ff @(posedge load_clk_2) begin
-    if (!rst_n) begin
-      code0_hold7 <= '0;
-      code1_hold6 <= '0;
-      mul0_hold2 <= '0;
-      fc4_copy1 <= '0;
-      pc3_5_copy1 <= '0;
-      pc3_5_copy2 <= '0;
-      pc3_5_copy3 <= '0;
-    end else begin
-      code0_hold7 <= code_y[0];
-      code1_hold6 <= code_y[1];
-      mul0_hold2  <= mul_y[0];
-      fc4_copy1   <= code0_hold7;
-      pc3_5_copy1 <= code1_hold6;
-      pc3_5_copy2 <= pc3_5_copy1;
-      pc3_5_copy3 <= pc3_5_copy2;
-    end
-  end
+  (* keep *) always_ff @(posedge clk) load_rst_n_3 <= rst_n;
 
   rae_clock_gate u_load_gate_3 (
     .clk     (clk),
-    .en      (at[3] | ~rst_n),
+    .en      (at[3] | ~load_rst_n_3),
     .scan_en (scan_en),
     .gclk    (load_clk_3)
   );
 
   always_ff @(posedge load_clk_3) begin
-    if (!rst_n) begin
-      add3_hold1 <= '0;
-      code0_hold3 <= '0;
+    if (!load_rst_n_3) begin
+      add1_hold4 <= '0;
+      code0_hold4 <= '0;
       code1_hold7 <= '0;
-      pc2_4_copy1 <= '0;
-      pc2_4_copy2 <= '0;
-      pc2_4_copy3 <= '0;
+      mul5_hold0 <= '0;
       pc3_2_copy1 <= '0;
       pc3_2_copy2 <= '0;
       pc3_2_copy3 <= '0;
+      pc2_2_copy1 <= '0;
+      pc2_2_copy2 <= '0;
+      pc2_2_copy3 <= '0;
+      s02_copy1 <= '0;
     end else begin
-      add3_hold1  <= add_y[3];
-      code0_hold3 <= code_y[0];
+      add1_hold4  <= add_y[1];
+      code0_hold4 <= code_y[0];
       code1_hold7 <= code_y[1];
-      pc2_4_copy1 <= code0_hold3;
-      pc2_4_copy2 <= pc2_4_copy1;
-      pc2_4_copy3 <= pc2_4_copy2;
-      pc3_2_copy1 <= code1_hold7;
+      mul5_hold0  <= mul_y[5];
+      pc3_2_copy1 <= code0_hold4;
       pc3_2_copy2 <= pc3_2_copy1;
       pc3_2_copy3 <= pc3_2_copy2;
+      pc2_2_copy1 <= code1_hold7;
+      pc2_2_copy2 <= pc2_2_copy1;
+      pc2_2_copy3 <= pc2_2_copy2;
+      s02_copy1   <= mul5_hold0;
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_4 <= rst_n;
+
   rae_clock_gate u_load_gate_4 (
     .clk     (clk),
-    .en      (at[4] | ~rst_n),
+    .en      (at[4] | ~load_rst_n_4),
     .scan_en (scan_en),
     .gclk    (load_clk_4)
   );
 
   always_ff @(posedge load_clk_4) begin
-    if (!rst_n) begin
-      add0_hold3 <= '0;
-      add1_hold4 <= '0;
-      add2_hold0 <= '0;
-      add3_hold2 <= '0;
-      code0_hold0 <= '0;
+    if (!load_rst_n_4) begin
+      add4_hold1 <= '0;
+      code0_hold1 <= '0;
       icode0_hold6 <= '0;
-      mul3_hold1 <= '0;
-      fc2_copy1 <= '0;
-      fc2_copy2 <= '0;
-      fc2_copy3 <= '0;
-      fc2_copy4 <= '0;
+      mul5_hold2 <= '0;
+      mul7_hold1 <= '0;
+      pc3_0_copy1 <= '0;
+      pc3_0_copy2 <= '0;
+      pc3_0_copy3 <= '0;
+      pc3_0_copy4 <= '0;
       pc1_0_copy1 <= '0;
       pc1_0_copy2 <= '0;
       pc1_0_copy3 <= '0;
       pc1_0_copy4 <= '0;
+      h24_copy1 <= '0;
     end else begin
-      add0_hold3   <= add_y[0];
-      add1_hold4   <= add_y[1];
-      add2_hold0   <= add_y[2];
-      add3_hold2   <= add_y[3];
-      code0_hold0  <= code_y[0];
+      add4_hold1   <= add_y[4];
+      code0_hold1  <= code_y[0];
       icode0_hold6 <= icode_y;
-      mul3_hold1   <= mul_y[3];
-      fc2_copy1    <= code0_hold0;
-      fc2_copy2    <= fc2_copy1;
-      fc2_copy3    <= fc2_copy2;
-      fc2_copy4    <= fc2_copy3;
+      mul5_hold2   <= mul_y[5];
+      mul7_hold1   <= mul_y[7];
+      pc3_0_copy1  <= code0_hold1;
+      pc3_0_copy2  <= pc3_0_copy1;
+      pc3_0_copy3  <= pc3_0_copy2;
+      pc3_0_copy4  <= pc3_0_copy3;
       pc1_0_copy1  <= icode0_hold6;
       pc1_0_copy2  <= pc1_0_copy1;
       pc1_0_copy3  <= pc1_0_copy2;
       pc1_0_copy4  <= pc1_0_copy3;
+      h24_copy1    <= mul5_hold2;
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_5 <= rst_n;
+
   rae_clock_gate u_load_gate_5 (
     .clk     (clk),
-    .en      (at[5] | ~rst_n),
+    .en      (at[5] | ~load_rst_n_5),
     .scan_en (scan_en),
     .gclk    (load_clk_5)
   );
 
   always_ff @(posedge load_clk_5) begin
-    if (!rst_n) begin
-      add0_hold1 <= '0;
-      add2_hold1 <= '0;
-      add3_hold0 <= '0;
-      code0_hold4 <= '0;
-      code1_hold8 <= '0;
-      cvt0_hold2 <= '0;
-      cvt1_hold1 <= '0;
+    if (!load_rst_n_5) begin
+      code0_hold8 <= '0;
+      code1_hold2 <= '0;
       icode0_hold0 <= '0;
-      mul3_hold2 <= '0;
-      a1_22_copy1 <= '0;
-      fc5_copy1 <= '0;
-      fc5_copy2 <= '0;
-      fc5_copy3 <= '0;
-      pc2_1_copy1 <= '0;
-      pc2_1_copy2 <= '0;
-      pc2_1_copy3 <= '0;
+      mul0_hold1 <= '0;
+      fc4_copy1 <= '0;
+      pc2_4_copy1 <= '0;
+      pc2_4_copy2 <= '0;
+      pc2_4_copy3 <= '0;
+      pc2_4_copy4 <= '0;
       fc0_copy1 <= '0;
       fc0_copy2 <= '0;
       fc0_copy3 <= '0;
       fc0_copy4 <= '0;
       fc0_copy5 <= '0;
     end else begin
-      add0_hold1   <= add_y[0];
-      add2_hold1   <= add_y[2];
-      add3_hold0   <= add_y[3];
-      code0_hold4  <= code_y[0];
-      code1_hold8  <= code_y[1];
-      cvt0_hold2   <= cvt_y[0];
-      cvt1_hold1   <= cvt_y[1];
+      code0_hold8  <= code_y[0];
+      code1_hold2  <= code_y[1];
       icode0_hold0 <= icode_y;
-      mul3_hold2   <= mul_y[3];
-      a1_22_copy1  <= add3_hold0;
-      fc5_copy1    <= code0_hold4;
-      fc5_copy2    <= fc5_copy1;
-      fc5_copy3    <= fc5_copy2;
-      pc2_1_copy1  <= code1_hold8;
-      pc2_1_copy2  <= pc2_1_copy1;
-      pc2_1_copy3  <= pc2_1_copy2;
+      mul0_hold1   <= mul_y[0];
+      fc4_copy1    <= code0_hold8;
+      pc2_4_copy1  <= code1_hold2;
+      pc2_4_copy2  <= pc2_4_copy1;
+      pc2_4_copy3  <= pc2_4_copy2;
+      pc2_4_copy4  <= pc2_4_copy3;
       fc0_copy1    <= icode0_hold0;
       fc0_copy2    <= fc0_copy1;
       fc0_copy3    <= fc0_copy2;
@@ -1033,49 +1085,35 @@ module rae_solver_frame11 #(
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_6 <= rst_n;
+
   rae_clock_gate u_load_gate_6 (
     .clk     (clk),
-    .en      (at[6] | ~rst_n),
+    .en      (at[6] | ~load_rst_n_6),
     .scan_en (scan_en),
     .gclk    (load_clk_6)
   );
 
   always_ff @(posedge load_clk_6) begin
-    if (!rst_n) begin
-      add0_hold2 <= '0;
-      add1_hold0 <= '0;
-      code0_hold6 <= '0;
-      code1_hold1 <= '0;
+    if (!load_rst_n_6) begin
+      add1_hold1 <= '0;
+      add2_hold2 <= '0;
+      code0_hold10 <= '0;
+      code1_hold8 <= '0;
       icode0_hold1 <= '0;
-      mul5_hold2 <= '0;
-      pair0_hold0 <= '0;
-      pair1_hold0 <= '0;
-      fc9_copy1 <= '0;
-      fc9_copy2 <= '0;
-      pc2_2_copy1 <= '0;
-      pc2_2_copy2 <= '0;
-      pc2_2_copy3 <= '0;
-      pc2_2_copy4 <= '0;
+      rcp0_hold2 <= '0;
       pc1_5_copy1 <= '0;
       pc1_5_copy2 <= '0;
       pc1_5_copy3 <= '0;
       pc1_5_copy4 <= '0;
       pc1_5_copy5 <= '0;
     end else begin
-      add0_hold2   <= add_y[0];
-      add1_hold0   <= add_y[1];
-      code0_hold6  <= code_y[0];
-      code1_hold1  <= code_y[1];
+      add1_hold1   <= add_y[1];
+      add2_hold2   <= add_y[2];
+      code0_hold10 <= code_y[0];
+      code1_hold8  <= code_y[1];
       icode0_hold1 <= icode_y;
-      mul5_hold2   <= mul_y[5];
-      pair0_hold0  <= pair_y[0];
-      pair1_hold0  <= pair_y[1];
-      fc9_copy1    <= code0_hold6;
-      fc9_copy2    <= fc9_copy1;
-      pc2_2_copy1  <= code1_hold1;
-      pc2_2_copy2  <= pc2_2_copy1;
-      pc2_2_copy3  <= pc2_2_copy2;
-      pc2_2_copy4  <= pc2_2_copy3;
+      rcp0_hold2   <= rcp_y[0];
       pc1_5_copy1  <= icode0_hold1;
       pc1_5_copy2  <= pc1_5_copy1;
       pc1_5_copy3  <= pc1_5_copy2;
@@ -1084,43 +1122,57 @@ module rae_solver_frame11 #(
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_7 <= rst_n;
+
   rae_clock_gate u_load_gate_7 (
     .clk     (clk),
-    .en      (at[7] | ~rst_n),
+    .en      (at[7] | ~load_rst_n_7),
     .scan_en (scan_en),
     .gclk    (load_clk_7)
   );
 
   always_ff @(posedge load_clk_7) begin
-    if (!rst_n) begin
-      code0_hold1 <= '0;
-      code1_hold2 <= '0;
+    if (!load_rst_n_7) begin
+      add0_hold0 <= '0;
+      add1_hold0 <= '0;
+      add2_hold0 <= '0;
+      add3_hold0 <= '0;
+      code0_hold2 <= '0;
+      code1_hold3 <= '0;
       icode0_hold2 <= '0;
-      pc3_1_copy1 <= '0;
-      pc3_1_copy2 <= '0;
-      pc3_1_copy3 <= '0;
-      pc3_1_copy4 <= '0;
-      pc3_4_copy1 <= '0;
-      pc3_4_copy2 <= '0;
-      pc3_4_copy3 <= '0;
-      pc3_4_copy4 <= '0;
+      mul6_hold2 <= '0;
+      a1_22_copy1 <= '0;
+      fc2_copy1 <= '0;
+      fc2_copy2 <= '0;
+      fc2_copy3 <= '0;
+      fc2_copy4 <= '0;
+      pc2_1_copy1 <= '0;
+      pc2_1_copy2 <= '0;
+      pc2_1_copy3 <= '0;
+      pc2_1_copy4 <= '0;
       pc1_4_copy1 <= '0;
       pc1_4_copy2 <= '0;
       pc1_4_copy3 <= '0;
       pc1_4_copy4 <= '0;
       pc1_4_copy5 <= '0;
     end else begin
-      code0_hold1  <= code_y[0];
-      code1_hold2  <= code_y[1];
+      add0_hold0   <= add_y[0];
+      add1_hold0   <= add_y[1];
+      add2_hold0   <= add_y[2];
+      add3_hold0   <= add_y[3];
+      code0_hold2  <= code_y[0];
+      code1_hold3  <= code_y[1];
       icode0_hold2 <= icode_y;
-      pc3_1_copy1  <= code0_hold1;
-      pc3_1_copy2  <= pc3_1_copy1;
-      pc3_1_copy3  <= pc3_1_copy2;
-      pc3_1_copy4  <= pc3_1_copy3;
-      pc3_4_copy1  <= code1_hold2;
-      pc3_4_copy2  <= pc3_4_copy1;
-      pc3_4_copy3  <= pc3_4_copy2;
-      pc3_4_copy4  <= pc3_4_copy3;
+      mul6_hold2   <= mul_y[6];
+      a1_22_copy1  <= add1_hold0;
+      fc2_copy1    <= code0_hold2;
+      fc2_copy2    <= fc2_copy1;
+      fc2_copy3    <= fc2_copy2;
+      fc2_copy4    <= fc2_copy3;
+      pc2_1_copy1  <= code1_hold3;
+      pc2_1_copy2  <= pc2_1_copy1;
+      pc2_1_copy3  <= pc2_1_copy2;
+      pc2_1_copy4  <= pc2_1_copy3;
       pc1_4_copy1  <= icode0_hold2;
       pc1_4_copy2  <= pc1_4_copy1;
       pc1_4_copy3  <= pc1_4_copy2;
@@ -1129,28 +1181,27 @@ module rae_solver_frame11 #(
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_8 <= rst_n;
+
   rae_clock_gate u_load_gate_8 (
     .clk     (clk),
-    .en      (at[8] | ~rst_n),
+    .en      (at[8] | ~load_rst_n_8),
     .scan_en (scan_en),
     .gclk    (load_clk_8)
   );
 
   always_ff @(posedge load_clk_8) begin
-    if (!rst_n) begin
-      add1_hold1 <= '0;
-      code0_hold2 <= '0;
-      code1_hold3 <= '0;
+    if (!load_rst_n_8) begin
+      add0_hold1 <= '0;
+      add1_hold2 <= '0;
+      code0_hold5 <= '0;
+      code1_hold4 <= '0;
+      cvt0_hold2 <= '0;
       icode0_hold3 <= '0;
-      mul0_hold0 <= '0;
-      mul2_hold0 <= '0;
-      mul5_hold1 <= '0;
-      pair0_hold1 <= '0;
-      rcp0_hold0 <= '0;
-      pc2_3_copy1 <= '0;
-      pc2_3_copy2 <= '0;
-      pc2_3_copy3 <= '0;
-      pc2_3_copy4 <= '0;
+      mul3_hold1 <= '0;
+      fc5_copy1 <= '0;
+      fc5_copy2 <= '0;
+      fc5_copy3 <= '0;
       pc2_5_copy1 <= '0;
       pc2_5_copy2 <= '0;
       pc2_5_copy3 <= '0;
@@ -1160,25 +1211,18 @@ module rae_solver_frame11 #(
       pc1_3_copy3 <= '0;
       pc1_3_copy4 <= '0;
       pc1_3_copy5 <= '0;
-      l30i_copy1 <= '0;
-      l30r_copy1 <= '0;
-      l10i_copy1 <= '0;
-      r1_copy1 <= '0;
     end else begin
-      add1_hold1   <= add_y[1];
-      code0_hold2  <= code_y[0];
-      code1_hold3  <= code_y[1];
+      add0_hold1   <= add_y[0];
+      add1_hold2   <= add_y[1];
+      code0_hold5  <= code_y[0];
+      code1_hold4  <= code_y[1];
+      cvt0_hold2   <= cvt_y[0];
       icode0_hold3 <= icode_y;
-      mul0_hold0   <= mul_y[0];
-      mul2_hold0   <= mul_y[2];
-      mul5_hold1   <= mul_y[5];
-      pair0_hold1  <= pair_y[0];
-      rcp0_hold0   <= rcp_y[0];
-      pc2_3_copy1  <= code0_hold2;
-      pc2_3_copy2  <= pc2_3_copy1;
-      pc2_3_copy3  <= pc2_3_copy2;
-      pc2_3_copy4  <= pc2_3_copy3;
-      pc2_5_copy1  <= code1_hold3;
+      mul3_hold1   <= mul_y[3];
+      fc5_copy1    <= code0_hold5;
+      fc5_copy2    <= fc5_copy1;
+      fc5_copy3    <= fc5_copy2;
+      pc2_5_copy1  <= code1_hold4;
       pc2_5_copy2  <= pc2_5_copy1;
       pc2_5_copy3  <= pc2_5_copy2;
       pc2_5_copy4  <= pc2_5_copy3;
@@ -1187,388 +1231,419 @@ module rae_solver_frame11 #(
       pc1_3_copy3  <= pc1_3_copy2;
       pc1_3_copy4  <= pc1_3_copy3;
       pc1_3_copy5  <= pc1_3_copy4;
-      l30i_copy1   <= mul0_hold0;
-      l30r_copy1   <= mul2_hold0;
-      l10i_copy1   <= mul5_hold1;
-      r1_copy1     <= rcp0_hold0;
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_9 <= rst_n;
+
   rae_clock_gate u_load_gate_9 (
     .clk     (clk),
-    .en      (at[9] | ~rst_n),
+    .en      (at[9] | ~load_rst_n_9),
     .scan_en (scan_en),
     .gclk    (load_clk_9)
   );
 
   always_ff @(posedge load_clk_9) begin
-    if (!rst_n) begin
-      add1_hold2 <= '0;
-      add2_hold2 <= '0;
-      add3_hold3 <= '0;
-      add4_hold0 <= '0;
-      code0_hold5 <= '0;
-      code1_hold9 <= '0;
+    if (!load_rst_n_9) begin
+      code0_hold3 <= '0;
+      code1_hold5 <= '0;
       icode0_hold4 <= '0;
+      mul0_hold0 <= '0;
       mul1_hold0 <= '0;
+      mul2_hold0 <= '0;
       mul3_hold0 <= '0;
       mul4_hold0 <= '0;
+      mul5_hold1 <= '0;
       mul6_hold0 <= '0;
-      pair0_hold2 <= '0;
-      pair1_hold1 <= '0;
-      rcp0_hold1 <= '0;
-      fc1_copy1 <= '0;
-      fc1_copy2 <= '0;
-      fc1_copy3 <= '0;
-      fc3_copy1 <= '0;
+      pc3_1_copy1 <= '0;
+      pc3_1_copy2 <= '0;
+      pc3_1_copy3 <= '0;
+      pc3_1_copy4 <= '0;
+      pc3_5_copy1 <= '0;
+      pc3_5_copy2 <= '0;
+      pc3_5_copy3 <= '0;
+      pc3_5_copy4 <= '0;
       pc1_2_copy1 <= '0;
       pc1_2_copy2 <= '0;
       pc1_2_copy3 <= '0;
       pc1_2_copy4 <= '0;
       pc1_2_copy5 <= '0;
+      l30i_copy1 <= '0;
       l20r_copy1 <= '0;
+      l30r_copy1 <= '0;
       l20i_copy1 <= '0;
       l10r_copy1 <= '0;
+      l10i_copy1 <= '0;
       h02_copy1 <= '0;
     end else begin
-      add1_hold2   <= add_y[1];
-      add2_hold2   <= add_y[2];
-      add3_hold3   <= add_y[3];
-      add4_hold0   <= add_y[4];
-      code0_hold5  <= code_y[0];
-      code1_hold9  <= code_y[1];
+      code0_hold3  <= code_y[0];
+      code1_hold5  <= code_y[1];
       icode0_hold4 <= icode_y;
+      mul0_hold0   <= mul_y[0];
       mul1_hold0   <= mul_y[1];
+      mul2_hold0   <= mul_y[2];
       mul3_hold0   <= mul_y[3];
       mul4_hold0   <= mul_y[4];
+      mul5_hold1   <= mul_y[5];
       mul6_hold0   <= mul_y[6];
-      pair0_hold2  <= pair_y[0];
-      pair1_hold1  <= pair_y[1];
-      rcp0_hold1   <= rcp_y[0];
-      fc1_copy1    <= code0_hold5;
-      fc1_copy2    <= fc1_copy1;
-      fc1_copy3    <= fc1_copy2;
-      fc3_copy1    <= code1_hold9;
+      pc3_1_copy1  <= code0_hold3;
+      pc3_1_copy2  <= pc3_1_copy1;
+      pc3_1_copy3  <= pc3_1_copy2;
+      pc3_1_copy4  <= pc3_1_copy3;
+      pc3_5_copy1  <= code1_hold5;
+      pc3_5_copy2  <= pc3_5_copy1;
+      pc3_5_copy3  <= pc3_5_copy2;
+      pc3_5_copy4  <= pc3_5_copy3;
       pc1_2_copy1  <= icode0_hold4;
       pc1_2_copy2  <= pc1_2_copy1;
       pc1_2_copy3  <= pc1_2_copy2;
       pc1_2_copy4  <= pc1_2_copy3;
       pc1_2_copy5  <= pc1_2_copy4;
+      l30i_copy1   <= mul0_hold0;
       l20r_copy1   <= mul1_hold0;
+      l30r_copy1   <= mul2_hold0;
       l20i_copy1   <= mul3_hold0;
       l10r_copy1   <= mul4_hold0;
+      l10i_copy1   <= mul5_hold1;
       h02_copy1    <= mul6_hold0;
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_10 <= rst_n;
+
   rae_clock_gate u_load_gate_10 (
     .clk     (clk),
-    .en      (at[10] | ~rst_n),
+    .en      (at[10] | ~load_rst_n_10),
     .scan_en (scan_en),
     .gclk    (load_clk_10)
   );
 
   always_ff @(posedge load_clk_10) begin
-    if (!rst_n) begin
-      code1_hold4 <= '0;
+    if (!load_rst_n_10) begin
+      code0_hold9 <= '0;
+      code1_hold6 <= '0;
       icode0_hold5 <= '0;
-      mul2_hold2 <= '0;
-      rcp0_hold2 <= '0;
-      pc2_0_copy1 <= '0;
-      pc2_0_copy2 <= '0;
-      pc2_0_copy3 <= '0;
+      fc3_copy1 <= '0;
+      pc3_4_copy1 <= '0;
+      pc3_4_copy2 <= '0;
+      pc3_4_copy3 <= '0;
+      pc3_4_copy4 <= '0;
       pc1_1_copy1 <= '0;
       pc1_1_copy2 <= '0;
       pc1_1_copy3 <= '0;
       pc1_1_copy4 <= '0;
+      pc1_1_copy5 <= '0;
     end else begin
-      code1_hold4  <= code_y[1];
+      code0_hold9  <= code_y[0];
+      code1_hold6  <= code_y[1];
       icode0_hold5 <= icode_y;
-      mul2_hold2   <= mul_y[2];
-      rcp0_hold2   <= rcp_y[0];
-      pc2_0_copy1  <= code1_hold4;
-      pc2_0_copy2  <= pc2_0_copy1;
-      pc2_0_copy3  <= pc2_0_copy2;
+      fc3_copy1    <= code0_hold9;
+      pc3_4_copy1  <= code1_hold6;
+      pc3_4_copy2  <= pc3_4_copy1;
+      pc3_4_copy3  <= pc3_4_copy2;
+      pc3_4_copy4  <= pc3_4_copy3;
       pc1_1_copy1  <= icode0_hold5;
       pc1_1_copy2  <= pc1_1_copy1;
       pc1_1_copy3  <= pc1_1_copy2;
       pc1_1_copy4  <= pc1_1_copy3;
+      pc1_1_copy5  <= pc1_1_copy4;
     end
   end
 
+  (* keep *) always_ff @(posedge clk) load_rst_n_0_3 <= rst_n;
+
   rae_clock_gate u_load_gate_0_3 (
     .clk     (clk),
-    .en      (at[0] | at[3] | ~rst_n),
+    .en      (at[0] | at[3] | ~load_rst_n_0_3),
     .scan_en (scan_en),
     .gclk    (load_clk_0_3)
   );
 
   always_ff @(posedge load_clk_0_3) begin
-    if (!rst_n) begin
-      mul0_hold1 <= '0;
+    if (!load_rst_n_0_3) begin
+      mul1_hold2 <= '0;
     end else begin
-      mul0_hold1 <= mul_y[0];
+      mul1_hold2 <= mul_y[1];
     end
   end
 
-  rae_clock_gate u_load_gate_0_6 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_0_4 <= rst_n;
+
+  rae_clock_gate u_load_gate_0_4 (
     .clk     (clk),
-    .en      (at[0] | at[6] | ~rst_n),
+    .en      (at[0] | at[4] | ~load_rst_n_0_4),
     .scan_en (scan_en),
-    .gclk    (load_clk_0_6)
+    .gclk    (load_clk_0_4)
   );
 
-  always_ff @(posedge load_clk_0_6) begin
-    if (!rst_n) begin
-      mul4_hold2 <= '0;
-      rcp1_hold0 <= '0;
-    end else begin
-      mul4_hold2 <= mul_y[4];
-      rcp1_hold0 <= rcp_y[1];
-    end
-  end
-
-  rae_clock_gate u_load_gate_1_7 (
-    .clk     (clk),
-    .en      (at[1] | at[7] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_1_7)
-  );
-
-  always_ff @(posedge load_clk_1_7) begin
-    if (!rst_n) begin
-      mul7_hold1 <= '0;
-    end else begin
-      mul7_hold1 <= mul_y[7];
-    end
-  end
-
-  rae_clock_gate u_load_gate_2_4 (
-    .clk     (clk),
-    .en      (at[2] | at[4] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_2_4)
-  );
-
-  always_ff @(posedge load_clk_2_4) begin
-    if (!rst_n) begin
-      mul2_hold1 <= '0;
-      mul6_hold1 <= '0;
-    end else begin
-      mul2_hold1 <= mul_y[2];
-      mul6_hold1 <= mul_y[6];
-    end
-  end
-
-  rae_clock_gate u_load_gate_2_7 (
-    .clk     (clk),
-    .en      (at[2] | at[7] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_2_7)
-  );
-
-  always_ff @(posedge load_clk_2_7) begin
-    if (!rst_n) begin
-      mul8_hold1 <= '0;
-    end else begin
-      mul8_hold1 <= mul_y[8];
-    end
-  end
-
-  rae_clock_gate u_load_gate_2_8 (
-    .clk     (clk),
-    .en      (at[2] | at[8] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_2_8)
-  );
-
-  always_ff @(posedge load_clk_2_8) begin
-    if (!rst_n) begin
-      cvt0_hold0 <= '0;
-    end else begin
-      cvt0_hold0 <= cvt_y[0];
-    end
-  end
-
-  rae_clock_gate u_load_gate_2_10 (
-    .clk     (clk),
-    .en      (at[2] | at[10] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_2_10)
-  );
-
-  always_ff @(posedge load_clk_2_10) begin
-    if (!rst_n) begin
-      mul5_hold3 <= '0;
-    end else begin
-      mul5_hold3 <= mul_y[5];
-    end
-  end
-
-  rae_clock_gate u_load_gate_4_9 (
-    .clk     (clk),
-    .en      (at[4] | at[9] | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (load_clk_4_9)
-  );
-
-  always_ff @(posedge load_clk_4_9) begin
-    if (!rst_n) begin
+  always_ff @(posedge load_clk_0_4) begin
+    if (!load_rst_n_0_4) begin
       cvt0_hold1 <= '0;
     end else begin
       cvt0_hold1 <= cvt_y[0];
     end
   end
 
-  rae_clock_gate u_load_gate_0_1_5 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_0_5 <= rst_n;
+
+  rae_clock_gate u_load_gate_0_5 (
     .clk     (clk),
-    .en      (at[0] | at[1] | at[5] | ~rst_n),
+    .en      (at[0] | at[5] | ~load_rst_n_0_5),
     .scan_en (scan_en),
-    .gclk    (load_clk_0_1_5)
+    .gclk    (load_clk_0_5)
   );
 
-  always_ff @(posedge load_clk_0_1_5) begin
-    if (!rst_n) begin
-      add1_hold3 <= '0;
+  always_ff @(posedge load_clk_0_5) begin
+    if (!load_rst_n_0_5) begin
+      cvt1_hold1 <= '0;
     end else begin
-      add1_hold3 <= add_y[1];
+      cvt1_hold1 <= cvt_y[1];
     end
   end
 
-  rae_clock_gate u_load_gate_0_5_7 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_0_8 <= rst_n;
+
+  rae_clock_gate u_load_gate_0_8 (
     .clk     (clk),
-    .en      (at[0] | at[5] | at[7] | ~rst_n),
+    .en      (at[0] | at[8] | ~load_rst_n_0_8),
     .scan_en (scan_en),
-    .gclk    (load_clk_0_5_7)
+    .gclk    (load_clk_0_8)
   );
 
-  always_ff @(posedge load_clk_0_5_7) begin
-    if (!rst_n) begin
-      mul6_hold2 <= '0;
+  always_ff @(posedge load_clk_0_8) begin
+    if (!load_rst_n_0_8) begin
+      pair0_hold1 <= '0;
     end else begin
-      mul6_hold2 <= mul_y[6];
+      pair0_hold1 <= pair_y[0];
     end
   end
 
-  rae_clock_gate u_load_gate_1_3_6 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_1_5 <= rst_n;
+
+  rae_clock_gate u_load_gate_1_5 (
     .clk     (clk),
-    .en      (at[1] | at[3] | at[6] | ~rst_n),
+    .en      (at[1] | at[5] | ~load_rst_n_1_5),
     .scan_en (scan_en),
-    .gclk    (load_clk_1_3_6)
+    .gclk    (load_clk_1_5)
   );
 
-  always_ff @(posedge load_clk_1_3_6) begin
-    if (!rst_n) begin
-      rcp0_hold3 <= '0;
+  always_ff @(posedge load_clk_1_5) begin
+    if (!load_rst_n_1_5) begin
+      add0_hold2 <= '0;
+      mul1_hold1 <= '0;
     end else begin
-      rcp0_hold3 <= rcp_y[0];
+      add0_hold2 <= add_y[0];
+      mul1_hold1 <= mul_y[1];
     end
   end
 
-  rae_clock_gate u_load_gate_1_4_10 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_1_8 <= rst_n;
+
+  rae_clock_gate u_load_gate_1_8 (
     .clk     (clk),
-    .en      (at[1] | at[4] | at[10] | ~rst_n),
+    .en      (at[1] | at[8] | ~load_rst_n_1_8),
     .scan_en (scan_en),
-    .gclk    (load_clk_1_4_10)
+    .gclk    (load_clk_1_8)
   );
 
-  always_ff @(posedge load_clk_1_4_10) begin
-    if (!rst_n) begin
+  always_ff @(posedge load_clk_1_8) begin
+    if (!load_rst_n_1_8) begin
+      add2_hold1 <= '0;
+      add3_hold1 <= '0;
+      mul5_hold3 <= '0;
       mul8_hold0 <= '0;
     end else begin
+      add2_hold1 <= add_y[2];
+      add3_hold1 <= add_y[3];
+      mul5_hold3 <= mul_y[5];
       mul8_hold0 <= mul_y[8];
     end
   end
 
-  rae_clock_gate u_load_gate_2_4_10 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_3_9 <= rst_n;
+
+  rae_clock_gate u_load_gate_3_9 (
     .clk     (clk),
-    .en      (at[2] | at[4] | at[10] | ~rst_n),
+    .en      (at[3] | at[9] | ~load_rst_n_3_9),
     .scan_en (scan_en),
-    .gclk    (load_clk_2_4_10)
+    .gclk    (load_clk_3_9)
   );
 
-  always_ff @(posedge load_clk_2_4_10) begin
-    if (!rst_n) begin
-      mul7_hold0 <= '0;
+  always_ff @(posedge load_clk_3_9) begin
+    if (!load_rst_n_3_9) begin
+      cvt0_hold0 <= '0;
+      cvt1_hold0 <= '0;
     end else begin
-      mul7_hold0 <= mul_y[7];
+      cvt0_hold0 <= cvt_y[0];
+      cvt1_hold0 <= cvt_y[1];
     end
   end
 
-  rae_clock_gate u_load_gate_3_4_5 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_4_10 <= rst_n;
+
+  rae_clock_gate u_load_gate_4_10 (
     .clk     (clk),
-    .en      (at[3] | at[4] | at[5] | ~rst_n),
+    .en      (at[4] | at[10] | ~load_rst_n_4_10),
     .scan_en (scan_en),
-    .gclk    (load_clk_3_4_5)
+    .gclk    (load_clk_4_10)
   );
 
-  always_ff @(posedge load_clk_3_4_5) begin
-    if (!rst_n) begin
+  always_ff @(posedge load_clk_4_10) begin
+    if (!load_rst_n_4_10) begin
       mul4_hold1 <= '0;
     end else begin
       mul4_hold1 <= mul_y[4];
     end
   end
 
-  rae_clock_gate u_load_gate_4_8_9 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_5_10 <= rst_n;
+
+  rae_clock_gate u_load_gate_5_10 (
     .clk     (clk),
-    .en      (at[4] | at[8] | at[9] | ~rst_n),
+    .en      (at[5] | at[10] | ~load_rst_n_5_10),
     .scan_en (scan_en),
-    .gclk    (load_clk_4_8_9)
+    .gclk    (load_clk_5_10)
   );
 
-  always_ff @(posedge load_clk_4_8_9) begin
-    if (!rst_n) begin
-      cvt1_hold0 <= '0;
+  always_ff @(posedge load_clk_5_10) begin
+    if (!load_rst_n_5_10) begin
+      cvt0_hold3 <= '0;
     end else begin
-      cvt1_hold0 <= cvt_y[1];
+      cvt0_hold3 <= cvt_y[0];
     end
   end
 
-  rae_clock_gate u_load_gate_0_2_4_5 (
+  (* keep *) always_ff @(posedge clk) load_rst_n_0_3_6 <= rst_n;
+
+  rae_clock_gate u_load_gate_0_3_6 (
     .clk     (clk),
-    .en      (at[0] | at[2] | at[4] | at[5] | ~rst_n),
+    .en      (at[0] | at[3] | at[6] | ~load_rst_n_0_3_6),
     .scan_en (scan_en),
-    .gclk    (load_clk_0_2_4_5)
+    .gclk    (load_clk_0_3_6)
   );
 
-  always_ff @(posedge load_clk_0_2_4_5) begin
-    if (!rst_n) begin
-      mul1_hold1 <= '0;
+  always_ff @(posedge load_clk_0_3_6) begin
+    if (!load_rst_n_0_3_6) begin
+      rcp1_hold0 <= '0;
     end else begin
-      mul1_hold1 <= mul_y[1];
+      rcp1_hold0 <= rcp_y[1];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) load_rst_n_0_6_9 <= rst_n;
+
+  rae_clock_gate u_load_gate_0_6_9 (
+    .clk     (clk),
+    .en      (at[0] | at[6] | at[9] | ~load_rst_n_0_6_9),
+    .scan_en (scan_en),
+    .gclk    (load_clk_0_6_9)
+  );
+
+  always_ff @(posedge load_clk_0_6_9) begin
+    if (!load_rst_n_0_6_9) begin
+      pair1_hold0 <= '0;
+    end else begin
+      pair1_hold0 <= pair_y[1];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) load_rst_n_1_6_9 <= rst_n;
+
+  rae_clock_gate u_load_gate_1_6_9 (
+    .clk     (clk),
+    .en      (at[1] | at[6] | at[9] | ~load_rst_n_1_6_9),
+    .scan_en (scan_en),
+    .gclk    (load_clk_1_6_9)
+  );
+
+  always_ff @(posedge load_clk_1_6_9) begin
+    if (!load_rst_n_1_6_9) begin
+      pair0_hold0 <= '0;
+    end else begin
+      pair0_hold0 <= pair_y[0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) load_rst_n_1_8_10 <= rst_n;
+
+  rae_clock_gate u_load_gate_1_8_10 (
+    .clk     (clk),
+    .en      (at[1] | at[8] | at[10] | ~load_rst_n_1_8_10),
+    .scan_en (scan_en),
+    .gclk    (load_clk_1_8_10)
+  );
+
+  always_ff @(posedge load_clk_1_8_10) begin
+    if (!load_rst_n_1_8_10) begin
+      cvt1_hold2 <= '0;
+    end else begin
+      cvt1_hold2 <= cvt_y[1];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) load_rst_n_3_5_7 <= rst_n;
+
+  rae_clock_gate u_load_gate_3_5_7 (
+    .clk     (clk),
+    .en      (at[3] | at[5] | at[7] | ~load_rst_n_3_5_7),
+    .scan_en (scan_en),
+    .gclk    (load_clk_3_5_7)
+  );
+
+  always_ff @(posedge load_clk_3_5_7) begin
+    if (!load_rst_n_3_5_7) begin
+      mul7_hold0 <= '0;
+    end else begin
+      mul7_hold0 <= mul_y[7];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) load_rst_n_4_5_8 <= rst_n;
+
+  rae_clock_gate u_load_gate_4_5_8 (
+    .clk     (clk),
+    .en      (at[4] | at[5] | at[8] | ~load_rst_n_4_5_8),
+    .scan_en (scan_en),
+    .gclk    (load_clk_4_5_8)
+  );
+
+  always_ff @(posedge load_clk_4_5_8) begin
+    if (!load_rst_n_4_5_8) begin
+      mul6_hold1 <= '0;
+    end else begin
+      mul6_hold1 <= mul_y[6];
     end
   end
 
   // codes at the output, in layer order
   assign out_code[0 +: 8] = pc1_0_copy4;  // pc1_0
-  assign out_code[8 +: 8] = pc2_0_copy3;  // pc2_0
-  assign out_code[16 +: 8] = pc3_0_copy3;  // pc3_0
-  assign out_code[24 +: 8] = pc1_1_copy4;  // pc1_1
-  assign out_code[32 +: 8] = pc2_1_copy3;  // pc2_1
+  assign out_code[8 +: 8] = pc2_0_copy4;  // pc2_0
+  assign out_code[16 +: 8] = pc3_0_copy4;  // pc3_0
+  assign out_code[24 +: 8] = pc1_1_copy5;  // pc1_1
+  assign out_code[32 +: 8] = pc2_1_copy4;  // pc2_1
   assign out_code[40 +: 8] = pc3_1_copy4;  // pc3_1
   assign out_code[48 +: 8] = pc1_2_copy5;  // pc1_2
-  assign out_code[56 +: 8] = pc2_2_copy4;  // pc2_2
+  assign out_code[56 +: 8] = pc2_2_copy3;  // pc2_2
   assign out_code[64 +: 8] = pc3_2_copy3;  // pc3_2
   assign out_code[72 +: 8] = pc1_3_copy5;  // pc1_3
   assign out_code[80 +: 8] = pc2_3_copy4;  // pc2_3
   assign out_code[88 +: 8] = pc3_3_copy4;  // pc3_3
   assign out_code[96 +: 8] = pc1_4_copy5;  // pc1_4
-  assign out_code[104 +: 8] = pc2_4_copy3;  // pc2_4
+  assign out_code[104 +: 8] = pc2_4_copy4;  // pc2_4
   assign out_code[112 +: 8] = pc3_4_copy4;  // pc3_4
   assign out_code[120 +: 8] = pc1_5_copy5;  // pc1_5
   assign out_code[128 +: 8] = pc2_5_copy4;  // pc2_5
-  assign out_code[136 +: 8] = pc3_5_copy3;  // pc3_5
+  assign out_code[136 +: 8] = pc3_5_copy4;  // pc3_5
   assign out_code[144 +: 8] = fc0_copy5;  // fc0
-  assign out_code[152 +: 8] = fc1_copy3;  // fc1
+  assign out_code[152 +: 8] = fc1_copy2;  // fc1
   assign out_code[160 +: 8] = fc2_copy4;  // fc2
   assign out_code[168 +: 8] = fc3_copy1;  // fc3
   assign out_code[176 +: 8] = fc4_copy1;  // fc4
   assign out_code[184 +: 8] = fc5_copy3;  // fc5
-  assign out_code[192 +: 8] = code_y[0];  // fc6
-  assign out_code[200 +: 8] = code0_hold9;  // fc7
-  assign out_code[208 +: 8] = code0_hold8;  // fc8
-  assign out_code[216 +: 8] = fc9_copy2;  // fc9
+  assign out_code[192 +: 8] = code_y[1];  // fc6
+  assign out_code[200 +: 8] = code1_hold8;  // fc7
+  assign out_code[208 +: 8] = code0_hold10;  // fc8
+  assign out_code[216 +: 8] = fc9_copy1;  // fc9
 
   assign out_valid = stage_valid[STAGES-1] & at[OUT_SLOT];
 
