@@ -27,6 +27,8 @@ top-place-2        top      9e23c6e, partition views        placed,     +1.7    
                             from part-place-3               repaired
 part-cts-1         part     5889a8f                         tree,       -195.8        -48,540    +9.7      n/r    15,114.3   114,148
                                                             repaired
+part-place-4       part     0f04894, three-stage            placed      -107.3        -14,065                     17,109.3   128,071
+                            multiplier, core 185.0 x 231.4  repaired    +0.2          0          -6.9      n/r    17,109.7   128,065
 =================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -109,3 +111,41 @@ endpoint and ran 25 minutes for 15% of TNS without moving WNS; the pass is now c
 iterations on the worst 10%. The SRAMs were taken off the tree while it was built and hung on the
 nearest leaf of the register tree (``clknet_leaf_32_clk``). Hold repair added 8,549 buffers, most on
 scan paths between gated and free branches, and left +9.7 ps at the hold margin of 10 ps.
+
+part-place-4: the pipelined solver at 54%
+=========================================
+
+This run places the pipelined RTL of 0f04894 (three-stage float multiplier, rebalanced reciprocal,
+a reset copy per unit) on a core sized for it. Synthesis was kept from the earlier run of the same
+RTL (117,064 cells, 15,474.2 um2 at +258.7 ps). That run had been placed on the old core of
+162.9 x 203.9 um, where it ended at +2.6 ps but at 68.5% utilization. With the sizing rule of the
+partition's configuration, (15,474 x 1.13 + 5,618) / 0.54 = 42,785 um2 at a ratio of 0.8, the core
+is now 185.004 x 231.390 um (3,426 sites by 857 rows), and the partition with its margin measures
+189.324 x 235.710 um.
+
+Placement came out at 53.5% (53.1% without taps and fill, which ``scripts/check_outline.py``
+passes against 54% +- 2 points). Before repair the worst slack was -107.3 ps on 181 endpoints, all
+in the solver, and repair closed it to +0.2 ps with almost no growth in area::
+
+  stage 3_6_place_repair
+  setup WNS 0.2 ps, TNS 0.0 ps (slow corner); hold WNS -6.9 ps (ideal clocks)
+  cells 128065 (flops 11944), cell area 17109.7 um2, macros 5617.9 um2, utilization 53.5%
+
+Every one of the ten worst paths stays inside ``u_solver/g_frame16.u_core``. Each runs from a
+copy of the slot counter (``unit_slot[2]`` or ``unit_slot[3]``) through the operand selection
+into the first stage of a float adder (``g_add[0]`` and ``g_add[2]``, ``exp_1`` and ``major_1``),
+with 0.2 to 7.0 ps of slack. The adders' operand selection is therefore the next limit.
+
+=======================  ===============  ===============
+figure                   earlier run      part-place-4
+=======================  ===============  ===============
+core (um)                162.9 x 203.9    185.0 x 231.4
+utilization              68.5%            53.5%
+WNS after repair         +2.6 ps          +0.2 ps
+hold WNS (ideal clocks)  -9.8 ps          -6.9 ps
+cells after repair       127,604          128,065
+cell area after repair   17,003.4 um2     17,109.7 um2
+=======================  ===============  ===============
+
+The clock tree, hold repair and routing were not run on this core. The top's outline in the
+specification still follows the core of part-place-3 and has to be worked out again from this one.
