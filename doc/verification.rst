@@ -79,6 +79,15 @@ stops with an error if the model disagrees. A margin of ``2^28`` lets the best p
 0 the full set. Other channels copy one port onto another (correlated), silence ports or
 branches (rank-deficient and zero) or put every component at full scale.
 
+A few samples are found by search rather than drawn. A carry that a multiplier's adder tree drops
+low in the product changes the result only when the product ends just above its truncation point,
+and it reaches a code only when that result then cancels in a pivot near 1. Random channels almost
+never do both (none in 100,000 samples of the graded channels of ``correlated``), so
+``gen_vectors.py --find-carry N`` searches strong channels in which one port copies another for
+samples where such a lost carry changes a code. Three of them stand at addresses 200 to 202 of
+every partition in the ``resets`` grid that starts during ``presetn``, and the generator stops if
+the model no longer shows the change for any of them.
+
 Bench
 =====
 
@@ -164,7 +173,8 @@ run               what it does                                                  
                   reset values, and a 1-carrier grid after ``presetn`` is rejected.
                   A last section runs with ``test_mode`` high: a decision, ``rst_n``
                   across the next grid, a full grid in the first cycle after it,
-                  then ``presetn``.
+                  then ``presetn``. The grid that starts during ``presetn`` holds
+                  the lost-carry samples in every partition.
 ``reset_sweep``   The snapshot transfer at a grid start is measured, then ``rst_n``,     DR-1, PR-2
                   ``presetn`` or both land in each cycle of it and a few beyond. After
                   each, a grid under another port count must be accepted, and every
@@ -269,7 +279,7 @@ Each addition was seen to catch a fault planted in a copy of the RTL. The faults
    python3 tb/unit/run_top_faults.py
 
 which builds the bench once on the RTL as it stands (every named run must pass) and once for each
-fault, with 2 compile jobs. It takes about 7 minutes.
+fault, with 2 compile jobs. It takes about 11 minutes.
 
 ========================================  ==================================  =========  =============================
 fault                                     change                              run        first failure
@@ -280,6 +290,9 @@ fault                                     change                              ru
                                           ``last``
 ``first_word_carrier_ignored``            first word checked without its      sideband   ``GRID_COUNT`` 4, expected 3
                                           carrier
+``lost_carry_tree``                       every float product loses the       resets     report 5 beat 15 (the grid
+                                          carry of tree rows 9 and 11 at bit              with the lost-carry samples)
+                                          13 when row 10 is clear
 ========================================  ==================================  =========  =============================
 
 What stays uncovered
@@ -398,3 +411,101 @@ active), and the MI map's data clock-gate enable, which an earlier draw had set 
 one could not try because the design is too large. Only the adder-tree bit can change a port at
 all, and the workload has not reached it, so the top's mutants check fails for now. A test aimed at
 that multiplier bit is still wanted.
+
+Mutants at the top
+==================
+
+After the merge of the flow and bench changes from the main line, the top's draw was run again on
+the same RTL with::
+
+   signoff run signoff/rae_top.toml --only design,bench,mutants
+
+The draw did not move, so the 13 survivors were those above. Each was looked at for a test that
+could catch it. One could be caught, and the lost-carry samples in ``resets`` (see Vector files)
+were added for it. The other twelve cannot change a port of ``rae_top``, or cannot for any input
+the ports accept, and they stay as listed misses. The sign-off tool replaces a survivor that a proof
+shows to change no output, but on a design of this size it does not try, so these remain in the
+figures.
+
+=====  =================================  ===============  ==============================================
+no.    mutant                             verdict          reason
+=====  =================================  ===============  ==============================================
+18     ``rae_solver_csa``, majority of    caught by        Lowers a product of multiplier 1 of partition
+       adder 3 at level 1 of multiplier   ``resets``       7 by 2^14. The lost-carry samples make it cross
+       1 in ``u_part_7``, ``x & z``                        the truncation point in a pivot that cancels,
+       lost at bit 13                                      and the report of the grid differs.
+1      ``rae_recip``, ``zero_c`` stuck    listed miss,     Reciprocal 1 takes in float mode the pivot
+       at 0 (reciprocal 1, ``u_part_7``)  not reached      ``a2_22`` and the sums ``s13``, ``s24`` and
+                                                           ``s04``, which are all positive. A zero needs
+                                                           the pivot's subtraction to cancel exactly,
+                                                           and we found no input that does it.
+4      ``rae_solver_fmul``, underflow     listed miss,     Moves the flush bound from 2^-128 to 2^-120
+       bound of ``low_carry`` at -120     no effect on     on multiplier 5 of ``u_part_2``. Of its float
+       instead of -128                    the ports        products only ``q30_i`` (a square of a
+                                                           cancelled term) can come near it, and
+                                                           ``q30_i`` is then added to terms of about 1,
+                                                           where a value of 2^-120 is lost either way.
+19     ``rae_solver_det``, leading-one    listed miss,     Changes the result only for a numerator of
+       index 46 read as 47                not reached      2^46 or more (2^30 in value). With 16-bit
+       (``u_part_1``)                                      estimates the largest numerator is
+                                                           2^46 - 2^14: g00 and g11 reach 2^23 only when
+                                                           every component is -32768, and then the cross
+                                                           term equals them.
+16     ``rae_part``, reset value of       listed miss,     ``pin_est_addr`` is used only with
+       ``pin_est_addr[7]`` set            equivalent       ``pin_est_valid``, which resets and releases
+                                                           in the same cycle.
+15     ``rae_solver_cvt``, reset of       listed miss,     The converter's output is always written by a
+       ``y`` lost (``u_part_5``)          equivalent       conversion of the current sample before it is
+                                                           read. A reset also clears ``mag_1``, so ``y``
+                                                           is zero one cycle later in any case.
+101    ``rae_solver_frame16``, reset of   listed miss,     A lost reset of an input register, which
+       ``g00_q[1]`` lost (``u_part_3``)   equivalent       every sample loads with ``in_valid`` before
+                                                           any unit reads it.
+98     ``rae_hyp_accum``, clock gate of   listed miss,     The sum is cleared at every walk start, and
+       sum 2 without ``~rst_n``           equivalent       it is read out only after a walk.
+       (``u_part_2``)
+100    ``rae_gram``, reset value of       listed miss,     The value shows for one cycle after reset,
+       ``at_two`` set (``u_part_2``)      equivalent       when the walk is not active yet, and the
+                                                           output registers load only with the walk
+                                                           active.
+102    ``rae_gram``, ``active`` stuck at  listed miss,     Sum 7 may load while no walk runs. The first
+       1 in the load of sum 7             equivalent       write of every sample starts the sum afresh,
+       (``u_part_2``)                                      and the output registers load only with the
+                                                           walk active.
+96     ``rae_solver_det``, ``num_en``     listed miss,     ``num`` loads in slots 1 to 4 and while idle
+       stuck at 1 (``u_part_2``)          equivalent       as well. Those values are replaced at slot 5
+                                                           before the next conversion reads them.
+91     ``rae_mi_map``, data clock-gate    listed miss,     The data registers load in every cycle. Their
+       enable stuck at 1 (``u_part_7``)   equivalent       values are used only with the valid flags,
+                                                           which are not gated, and at those cycles they
+                                                           are the same as with the gate.
+95     ``rae_recip``, ``~rst_n``          listed miss,     The pipeline of reciprocal 1 runs while the
+       inverted in ``run_en``             equivalent       solver is idle, and is not reset during
+       (``u_part_7``)                                      reset. ``y`` still loads only on ``advance``,
+                                                           and what is in flight at a walk's first frame
+                                                           belongs to no sample, in both designs.
+=====  =================================  ===============  ==============================================
+
+The arguments for the equivalent mutants are by reading the RTL, not by proof. The numerator bound
+of no. 19 was checked by a search over every pair of port estimates whose components lie within
+three codes of full scale, which is where the largest numerators lie.
+
+Results before and after the new samples, on the same draw:
+
+==========================  =======================  =======================
+draw                        before                   after
+==========================  =======================  =======================
+all modules (bar 26 of 30)  24 caught, 80%           25 caught, 83.3%
+control (bar 14 of 20)      13 caught, 65%           13 caught, 65%
+bench runs, summed time     35.6 s                   30.1 s
+==========================  =======================  =======================
+
+The bench stays at eleven runs, and the samples replace drawn ones, so no run is longer. The summed
+times are the sign-off tool's figure for the RTL runs, taken on a shared machine, and they vary by a
+few seconds from run to run. Both bars are still missed, by one mutant each, and the top's mutants
+check fails. All seven survivors in control logic are equivalent at the ports (if the arguments
+above hold), so no test of the ports can meet the control bar on this draw.
+
+The lost-carry samples were seen to catch a planted fault (``lost_carry_tree`` in the table of
+planted faults under Coverage). With the vectors as they were before, all eleven runs pass with
+that fault in place.

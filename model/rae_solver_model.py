@@ -247,12 +247,15 @@ for _q in range(6):
 CODES += ['fc%d' % _k for _k in range(10)]
 
 
-def evaluate(gram):
-    """All values of the graph for one sample."""
+def evaluate(gram, products=None):
+    """All values of the graph for one sample. products maps a product's name to a function that
+    makes it in place of rf.fmul, to model a faulty multiplier."""
     values = input_values(gram)
     for result, kind, operands in GRAPH:
         x = [values.get(name, name) for name in operands]
-        if kind == 'cvt':
+        if products and result in products:
+            values[result] = products[result](x[0], x[1])
+        elif kind == 'cvt':
             values[result] = rf.from_int(x[0] + (256 if x[1] else 0), 8)
         elif kind == 'rcp':
             values[result] = rf.recip(x[0])
@@ -279,7 +282,7 @@ def evaluate(gram):
     return values
 
 
-def solve(gram):
+def solve(gram, products=None):
     """The 28 SINR codes of one sample, in layer order."""
-    values = evaluate(gram)
+    values = evaluate(gram, products)
     return [values[name] for name in CODES]
