@@ -345,8 +345,9 @@ about 19,000 cells.
 (``C`` = 16) the solver runs a 16-slot schedule with seven multipliers and three adders, and the
 partition synthesizes to 97,627 cells, the nearest of the accepted values to the estimate. We
 therefore build with ``GRAM_MULTS`` = 8. The registered slot decodes and the Gram output register
-that timing asked for brought it to 101,260 cells and 10,324 flops (run ``part-synth-3``). The
-walk then takes 3,280 cycles and the decision latency bound is 3,600 cycles (4.5 us). The
+that timing asked for brought it to 101,260 cells and 10,324 flops (run ``part-synth-3``), and the
+three-stage float multiplier, the rebalanced reciprocal and the reset copies to 117,064 cells and
+11,944 flops (run ``part-place-4``). The walk then takes 3,280 cycles and the decision latency bound is 3,600 cycles (4.5 us). The
 partition's size against the sign-off bar is listed as open in ``signoff/pending``.
 
 Decision latency
@@ -375,9 +376,10 @@ reset         minimum length         effect alone
                                      snapshot, and the next grid takes the reset values.
 ============  =====================  ================================================================
 
-The lengths cover the two synchronizer flops and the pin register at each partition. The handshake
-in ``rae_cfg_cdc`` needs no reset of the other side (see Configuration snapshot). A reset reaches the
-logic through its synchronizer, so the block takes it at the third clock edge after the pin falls.
+The lengths cover the two synchronizer flops, and the pin register and the reset copy of each unit
+at each partition. The handshake in ``rae_cfg_cdc`` needs no reset of the other side (see
+Configuration snapshot). A reset reaches the logic through its synchronizer, so the block takes it
+at the third clock edge after the pin falls, and the logic inside the partitions at the fourth.
 Until then the ports work as before: a beat that moves at those edges is delivered (report link) or
 lost with the grid (estimate link). From that edge on, ``est_ready`` and ``rpt_valid`` are low, and
 ``pready`` is low while the ``pclk`` side is in reset, so no port accepts a transfer while the logic
@@ -445,24 +447,27 @@ enable, which the functional constraints hold at 0, is then buffered and its pat
 Outline
 =======
 
-The outline follows from the partition. At 54% utilization after the clock tree and repair the
-partition core is 171.9 x 214.9 um, and with its 2.16 um margin the partition measures
-176.256 x 219.240 um. Two rows of four, column gaps of 11.664 um and an interface channel of
-11.88 um (both under the 12 um limit) give partition rows of 744.336 x 454.680 um. The top strip is
+The outline follows from the partition. The core is sized for 54% utilization from the synthesized
+area: 185.004 x 231.390 um for the pipelined RTL, and with its 2.16 um margin the partition measures
+189.324 x 235.710 um. Two rows of four, column gaps of 11.664 um and an interface channel of
+11.88 um (both under the 12 um limit) give partition rows of 796.608 x 487.620 um. The top strip is
 sized for the top's cells (2,690 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45%
 utilization), and the die is then set to 1.6:1 on the placement grids:
 
 ==========================  ======================  ====================================
 item                        size (um)               source
 ==========================  ======================  ====================================
-partition core              171.936 x 214.920       ``flow/rae_part/config.mk``
-partition                   176.256 x 219.240       core plus 2.16 um on each side
-partition rows              744.336 x 454.680       four columns, two rows, channels
-top strip                   11.880 high             top cells at 45%
-die                         746.496 x 466.560       1.6000:1, long edge north
+partition core              185.004 x 231.390       ``flow/rae_part/config.mk``
+partition                   189.324 x 235.710       core plus 2.16 um on each side
+partition rows              796.608 x 487.620       four columns, two rows, channels
+top strip                   11.340 high             top cells at 45%
+die                         798.336 x 498.960       1.6000:1, long edge north
 ==========================  ======================  ====================================
 
 With the channel and the column gaps at the full 12 um the die is the same, with a strip of
-11.760 um. These figures come from ``scripts/check_outline.py`` on the placed databases of runs
-part-place-3 and top-place-2. The outline is to be fixed at RTL freeze. It is not fixed yet,
-because the partition's RTL still changes (see the run records).
+11.220 um. These figures are the arithmetic of ``flow/rae_top/die.tcl``, worked by
+``scripts/check_outline.py`` for the partition of run part-place-4, which placed at 53.5%. The
+top has not been placed on this partition yet; on the smaller partition of run part-place-3
+(176.256 x 219.240 um) the placed top's die was the plan's, 746.496 x 466.560 um (run
+top-place-2). The tree and its hold buffers added three points of utilization on part-cts-1, so
+the sizing allowance may grow before the outline is fixed at RTL freeze. The RTL is not frozen.
