@@ -11,26 +11,27 @@ cells only, at 800 MHz.
 
 ![rae_part after its clock tree (run part-cts-1)](runs/rae_part_cts.png)
 
-**The design is not signed off.** The first full pass is under way: both levels have clock trees
-and are in routing; the figures below say which run gave them.
+**The design is not signed off.** The first full pass has reached clock trees at both levels and
+routing in the partition; no level has GDS yet. The figures below say which run gave them.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: -158.5 ps placed and repaired, -195.8 ps after the tree; top: +1.7 ps placed, -13.0 ps after its tree (reset input) | part-place-3, part-cts-1 / 5889a8f; top-place-2, top-cts-1 / 8bd66ac |
-| hold at FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +9.9 ps after the tree (flow's estimate) | part-cts-1, top-cts-1 |
-| decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,413 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / 722334e |
-| partition size | estimate 28,000 cells; sign-off bar 84,000 | 101,260 cells, 10,324 flops at synthesis (open) | part-synth-3 / 5889a8f |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition placed and repaired: +0.2 ps (pipelined RTL); first full pass on the earlier RTL: -195.8 ps after the tree; top: +1.7 ps placed, -13.0 ps after its tree (reset input bound, fixed since) | part-place-4 / 0f04894; part-cts-1 / 5889a8f; top-place-2, top-cts-1 / 8bd66ac |
+| hold at FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +9.9 ps after the trees (flow's estimate) | part-cts-1, top-cts-1 |
+| decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
+| partition size | estimate 28,000 cells; sign-off bar 84,000 | 117,064 cells, 11,944 flops at synthesis (open) | part-place-4 / 0f04894 |
 | top size | estimate 12,000 cells; bar 36,000 | 20,024 cells placed | top-place-2 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the synthesized netlists; GDS not yet checked | `scripts/check_vt.py` |
+| no SLVT | none in any netlist or GDS | none in the synthesized netlists; no GDS yet | `scripts/check_vt.py` |
 | RVT share | >= 30% of cells at each level | partition 71.3%, top 80.2% | part-cts-1, top-place-2 |
-| partition utilization | 54% | 53.2% placed, 56.5% after the tree | part-place-3, part-cts-1 |
+| partition utilization | 54% | 53.5% placed (pipelined RTL); 56.5% after the tree on the earlier RTL | part-place-4, part-cts-1 |
 | channels | at most 12 um | 11.88 um channel, 11.664 um column gaps | top-place-2, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze | partition 176.256 x 219.240 um, die 746.496 x 466.560 um (not fixed) | part-place-3, top-place-2 |
-| static IR drop | 0.8% partition, 2.2% top | not measured on a routed level yet | |
-| function | testbench against the model | 11 of 11 runs pass; mutants pass the bar at both levels; coverage 99.7% lines and 99.5% branches (top), 99.7% and 99.6% (partition) | signoff bench, mutants, coverage / 722334e |
+| outline | 1.6:1, fixed at RTL freeze | partition 189.324 x 235.710 um, die 798.336 x 498.960 um by the plan's arithmetic (not fixed) | part-place-4 |
+| static IR drop | 0.8% partition, 2.2% top | not measured on a routed level; the partition after its tree reads 4.5% at the timer's default activity, which overstates the power (2.5 W), so it is no sign-off figure | part-cts-1, `scripts/ir_split.py` |
+| port-register skew | within the port budgets | partition after its tree: 70.1 ps spread at 183 port registers, slow corner | part-cts-1, `scripts/port_skew.sh` |
+| function | testbench against the model | 11 of 11 runs pass; partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels | signoff bench, mutants, coverage / d72b049, 722334e |
 
 ## Layout of the repository
 
@@ -68,9 +69,11 @@ changes.
 
 ## Open
 
-Listed in `signoff/pending`: the locked latency goal, which was set for 10 multipliers, and the
-partition's size. The partition misses 800 MHz by 196 ps after its tree: the float multiplier's
-product stage, the reciprocal's seed stage and the reset fan-out into every clock gate's enable
-(run records part-place-3 and part-cts-1). An RTL round that splits the multiplier, rebalances the
-reciprocal and gives each unit its own reset copy placed at +2.6 ps on a scratch run, but it is not
-in this RTL. Routing, GDS, the hand-off views and the sign-off runs of both levels are not finished.
+Listed in `signoff/pending`: the locked latency goal, which was set for 10 multipliers, the
+partition's size, and the top's mutants, whose survivors give no difference at the ports. The first
+full pass ran on the RTL before the solver's last pipelining (5889a8f): its partition reached
+global routing with its tree at -195.8 ps, and the top was built through its tree on that
+partition's views; detailed routing, GDS, the hand-off views and the sign-off runs of both levels
+are not finished. The merged RTL (three-stage multiplier, balanced reciprocal, a reset copy per
+unit) places the partition at +0.2 ps and has not been through a tree or routing yet. The outline
+is not fixed, because the RTL is not frozen.
