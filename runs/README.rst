@@ -8,31 +8,36 @@ parasitics until the clock tree, propagated clocks after it. Hold is with ideal 
 tree and at both corners after it. No run has finished detailed routing yet, so DRC counts are not
 measured; global routes so far have had no overflow.
 
-=================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
-run                level    RTL                             stage       WNS (ps)      TNS (ps)   hold      DRC    area um2   cells
-=================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
-part-synth-1       part     before ec4b7be, 10 mults,       synthesis   -193.3        -23,962    -20.6     n/r    15,332.0   123,638
+=================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
+run                level    RTL                             stage       WNS (ps)      TNS (ps)   hold      overflow  DRC    area um2   cells
+=================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
+part-synth-1       part     before ec4b7be, 10 mults,       synthesis   -193.3        -23,962    -20.6     n/r       n/r    15,332.0   123,638
                             11-slot solver
-part-place-1       part     as part-synth-1                 placed,     -288.5        -133,473   -6.2      n/r    16,430.9   125,408
+part-place-1       part     as part-synth-1                 placed,     -288.5        -133,473   -6.2      n/r       n/r    16,430.9   125,408
                                                             repaired
-part-synth-2       part     a6403f6, 8 mults, 16-slot       synthesis   -48.5         -868       -20.6     n/r    12,298.9   97,623
+part-synth-2       part     a6403f6, 8 mults, 16-slot       synthesis   -48.5         -868       -20.6     n/r       n/r    12,298.9   97,623
                             solver
-part-place-2       part     a6403f6                         placed      -879.9        -456,394                    13,364.0   99,548
-                                                            repaired    -113.1        -28,907    -10.6     n/r
-top-place-1        top      c64dc87, placeholder            placed,     +76.5         0          -140.7    n/r    2,987      19,052
+part-place-2       part     a6403f6                         placed      -879.9        -456,394             n/r              13,364.0   99,548
+                                                            repaired    -113.1        -28,907    -10.6               n/r
+top-place-1        top      c64dc87, placeholder            placed,     +76.5         0          -140.7    n/r       n/r    2,987      19,052
                             partition abstract              repaired
-part-synth-3       part     5889a8f, pipelined decodes      synthesis   -97.4         -7,736     -20.6     n/r    12,859.0   101,260
-part-place-3       part     5889a8f, core 171.9 x 214.9     placed      -383.3        -153,911                    14,027.4   103,148
-                                                            repaired    -158.5        -35,258    -7.7      n/r
-top-place-2        top      9e23c6e, partition views        placed,     +1.7          0          +17.6     n/r    3,171.6    20,024
+part-synth-3       part     5889a8f, pipelined decodes      synthesis   -97.4         -7,736     -20.6     n/r       n/r    12,859.0   101,260
+part-place-3       part     5889a8f, core 171.9 x 214.9     placed      -383.3        -153,911             n/r              14,027.4   103,148
+                                                            repaired    -158.5        -35,258    -7.7                n/r
+top-place-2        top      9e23c6e, partition views        placed,     +1.7          0          +17.6     n/r       n/r    3,171.6    20,024
                             from part-place-3               repaired
-part-cts-1         part     5889a8f                         tree,       -195.8        -48,540    +9.7      n/r    15,114.3   114,148
+part-cts-1         part     5889a8f                         tree,       -195.8        -48,540    +9.7      n/r       n/r    15,114.3   114,148
                                                             repaired
-top-cts-1          top      8bd66ac, partition views        tree,       -13.0         -55        +9.9      n/r    4,109.9    30,709
+top-cts-1          top      8bd66ac, partition views        tree,       -13.0         -55        +9.9      n/r       n/r    4,109.9    30,709
                             from part-cts-1                 repaired
-part-place-4       part     0f04894, three-stage            placed      -107.3        -14,065                     17,109.3   128,071
-                            multiplier, core 185.0 x 231.4  repaired    +0.2          0          -6.9      n/r    17,109.7   128,065
-=================  =======  ==============================  ==========  ============  =========  ========  =====  =========  =======
+part-grt-1         part     5889a8f                         global      -214.6        -67,181    n/r       0         n/r    n/r        116,678
+                                                            route,
+                                                            stopped
+top-route-1        top      8bd66ac, partition views        routed,     -39.5         -241       -7.5      0         0      4,255.6    32,523
+                            from part-cts-1                 extracted
+part-place-4       part     0f04894, three-stage            placed      -107.3        -14,065              n/r              17,109.3   128,071
+                            multiplier, core 185.0 x 231.4  repaired    +0.2          0          -6.9                n/r    17,109.7   128,065
+=================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
 partition core (162.9 x 203.9 um) was 57.5% after part-place-2, against the target of 54%.
@@ -81,12 +86,6 @@ the top met timing at +76.5 ps after repair. The worst remaining paths run from 
 RF command pins on the east edge. These figures will change with the real partition abstract, whose
 outline is larger (167.2 x 208.2 um including the core margin).
 
-Not run
-=======
-
-Clock tree, routing, GDS, the top against the real partition views, and every sign-off check after
-placement.
-
 part-place-3 and part-cts-1: clock gates and the reset
 ======================================================
 
@@ -116,7 +115,8 @@ nearest leaf of the register tree (``clknet_leaf_32_clk``). Hold repair added 8,
 scan paths between gated and free branches, and left +9.7 ps at the hold margin of 10 ps.
 
 part-route-1: the scan enable and the repair at global route
-=====================================================
+============================================================
+
 The first global route of the partition (0 overflow, 42.8% of the M2 to M5 resources) was stopped
 in its repair, because the repair reported the scan enable's paths at -1,105 ps. The functional
 constraints hold ``scan_en`` at 0, and repair_design leaves a constant net alone, so the enable
@@ -152,9 +152,40 @@ whose input delay counted the reference register's clock arrival, fixed in the c
 and hold +9.9 ps.
 
 Detailed routing of the top on 4 threads reached 9,280 violations after its first pass (25
-minutes) and about 30 minutes a pass after that. Where the violations lie has not been read yet:
-the next run writes the router's report every five passes.
-=======
+minutes) and then converged to none in 69 minutes (run top-route-1, 392,125 um of wire, 317,110
+vias). Extracted, with the partitions' views from part-cts-1, the routed top misses setup by
+39.5 ps at the slow corner, on the enable of the ingress's clock gate and the ingress address
+counter, and hold by 7.5 ps on scan links in the fan-out taps::
+
+  u_ingress/u_data_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)   1813.6 1853.1  -39.5 (VIOLATED)
+  u_ingress/addr_count[3]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)  2035.6 2060.4  -24.8 (VIOLATED)
+  u_fanout/g_tap[2].data[34]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  585.0  577.5   -7.5 (VIOLATED)
+
+The sign-off command's timing check on this database, with the same partition views
+(``top-route-1_signoff_timing.txt``), agrees on the setup miss (-27.2 ps, est_valid to the same
+clock-gate enable, 12 endpoints) and the hold miss in the taps (-8.6 ps at the fast corner, 22
+endpoints), and adds three more: in shift mode ``rst_n`` misses hold into the first stage of its
+synchronizer by 82.7 ps; the reset synchronizer's output gate sees a slew of 1.7 ns (151 pins over
+the limit at the slow corner); and 17 register clock pins in the report buffer see 107 ps of clock
+slew at the typical corner against 60 ps. 244 nets, the balancing chains among them, have no
+parasitics from the extraction, which fails the parasitics check; the chains' buffers stand side by
+side, and whether those nets have no wires at all has not been read yet. The clock report of the
+tree is ``top-cts-1_clock.txt``, and the picture of the routed top ``rae_top_routed.png``.
+
+These are for an ECO on the routed database. The top has no GDS yet, because its GDS takes in the
+partition's, and this layout was built before the reset inputs' constraints changed, so make would
+build the level again from synthesis. Its final stage was run on the routed database by hand, with
+the commands of ``final-top``.
+
+part-grt-1: congestion after the repair
+=======================================
+
+The third global route of the partition routed without overflow (42.7% of the M2 to M5
+resources). Its repair then added hold buffers and swapped 508 cells to LVT for setup, which left
+WNS at -214.6 ps, and the incremental route after the last legalization stopped with GRT-0116
+(global routing finished with congestion). Detailed routing of the partition has not been run.
+Since the RTL has moved on to the three-stage multiplier, the next pass starts from part-place-4.
+
 part-place-4: the pipelined solver at 54%
 =========================================
 
@@ -193,3 +224,13 @@ cell area after repair   17,003.4 um2     17,109.7 um2
 The clock tree, hold repair and routing were not run on this core; the first full pass of
 part-cts-1 and part-route-1 is on the RTL of 5889a8f. The outline in the specification is
 worked out again from this core.
+
+Not run
+=======
+
+Detailed routing of the partition, GDS at either level, the partition's views from a routed
+database, and the sign-off runs of the routed levels. The own checks ran on the databases
+named in the README's table only: the outline and threshold checks on placed and synthesized
+databases, the port skew and IR split on the partition after its tree, the scan flush on the placed
+databases of the previous session. Flat timing has not run with extracted parasitics. Nothing of the
+pipelined RTL of part-place-4 has been through a clock tree yet.

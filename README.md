@@ -11,15 +11,18 @@ cells only, at 800 MHz.
 
 ![rae_part after its clock tree (run part-cts-1)](runs/rae_part_cts.png)
 
-**The design is not signed off.** The first full pass has reached clock trees at both levels and
-routing in the partition; no level has GDS yet. The figures below say which run gave them.
+The routed top (run top-route-1) is in `runs/rae_top_routed.png`.
+
+**The design is not signed off.** The first full pass has routed the top without violations and
+taken the partition through its tree to global routing; no level has GDS yet. The figures below
+say which run gave them.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition placed and repaired: +0.2 ps (pipelined RTL); first full pass on the earlier RTL: -195.8 ps after the tree; top: +1.7 ps placed, -13.0 ps after its tree (reset input bound, fixed since) | part-place-4 / 0f04894; part-cts-1 / 5889a8f; top-place-2, top-cts-1 / 8bd66ac |
-| hold at FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +9.9 ps after the trees (flow's estimate) | part-cts-1, top-cts-1 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition placed and repaired: +0.2 ps (pipelined RTL); first full pass on the earlier RTL: -195.8 ps after the tree, -214.6 ps at global route; top routed: -27.2 ps in sign-off's timing check (clock-gate enable of the ingress), on the partition's views after its tree | part-place-4 / 0f04894; part-cts-1, part-grt-1 / 5889a8f; top-route-1 / 8bd66ac |
+| hold at FF | >= 0 with 8 ps uncertainty | top routed: -8.6 ps (func, scan links in the fan-out taps), -82.7 ps (shift, `rst_n` into its synchronizer); partition after its tree +10.0 ps (flow's estimate) | top-route-1, part-cts-1 |
 | decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
 | partition size | estimate 28,000 cells; sign-off bar 84,000 | 117,064 cells, 11,944 flops at synthesis (open) | part-place-4 / 0f04894 |
 | top size | estimate 12,000 cells; bar 36,000 | 20,024 cells placed | top-place-2 |
@@ -72,8 +75,11 @@ changes.
 Listed in `signoff/pending`: the locked latency goal, which was set for 10 multipliers, the
 partition's size, and the top's mutants, whose survivors give no difference at the ports. The first
 full pass ran on the RTL before the solver's last pipelining (5889a8f): its partition reached
-global routing with its tree at -195.8 ps, and the top was built through its tree on that
-partition's views; detailed routing, GDS, the hand-off views and the sign-off runs of both levels
-are not finished. The merged RTL (three-stage multiplier, balanced reciprocal, a reset copy per
+global routing with its tree at -195.8 ps, where the repair's incremental route stopped on
+congestion, and the top was routed with no violations on that partition's views. Sign-off's timing
+check on the routed top (`runs/top-route-1_signoff_timing.txt`) fails on slack, slew at the reset
+synchronizer, clock slew at 17 report registers and 244 nets without parasitics (the tree's delay
+chains). Detailed routing of the partition, GDS, the hand-off views and the complete sign-off runs
+of both levels are not done. The merged RTL (three-stage multiplier, balanced reciprocal, a reset copy per
 unit) places the partition at +0.2 ps and has not been through a tree or routing yet. The outline
 is not fixed, because the RTL is not frozen.
