@@ -509,3 +509,25 @@ above hold), so no test of the ports can meet the control bar on this draw.
 The lost-carry samples were seen to catch a planted fault (``lost_carry_tree`` in the table of
 planted faults under Coverage). With the vectors as they were before, all eleven runs pass with
 that fault in place.
+
+Known weaknesses
+================
+
+These were found while the checks were written or run, and are open:
+
+* The bench's summed run time was 39 s in a CI dry run on a loaded machine, against the 40 s that
+  the sign-off bench check allows. A busier machine can fail it.
+* The scan flush checks each chain's length and polarity, not the order of the flops in it, and it
+  is two-state, so an open scan input reads as 0 (still caught as a stuck chain). The top's port
+  mapping (ports 4p to 4p + 3 on ``u_part_p``) is assumed, not traced. Only ``ICGx1`` of the
+  hand-written clock-gate models has been exercised.
+* Flat timing counts a parasitics problem only where the SPEF reader warns about it, and relies on
+  the SDC to propagate the clocks. It has not run with extracted parasitics yet.
+* The port-skew script takes the late arrival, not the midpoint of early and late, and finds the
+  tree by its buffers' names (``clkbuf_*``).
+* The IR split feeds each partition's current in at its pins, so the SRAM bands' density inside the
+  partitions is not modelled at the top, and it uses the timer's default activity, which overstates
+  the power several times. Its figures are estimates until the workload's activity is given.
+* The scan enable is buffered by repair_design into a chain of about 3.6 ns in the partition, not a
+  tree, which leaves less of the shift cycle than a tree would.
+* The arguments for the top's equivalent mutants are by reading the RTL, not by proof.
