@@ -10,9 +10,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# Shift mode holds scan_en and test_mode high for the whole pattern load.
+# Shift mode holds scan_en and test_mode high for the whole pattern load, and both resets
+# inactive: a pattern load never resets the registers that it shifts through (the scan flush
+# simulation ties rst_n and presetn to 1 the same way).
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -35,16 +39,16 @@ set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max 4000 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 
-# clk: functional ports, with the reset straight from its pin
-set clk_inputs [get_ports {rst_n est_valid est_data[*] est_side[*] rpt_ready}]
+# clk: functional ports
+set clk_inputs [get_ports {est_valid est_data[*] est_side[*] rpt_ready}]
 set_input_delay {*}$clk_outside -max 4000 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set clk_outputs [get_ports {est_ready rpt_valid rpt_data[*] rpt_last rf_valid rf_branch_en[*] rf_rank_cap[*]}]
 set_output_delay {*}$clk_outside -max 4000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
-# pclk: the pclk chain, APB and its reset
-set pclk_inputs [get_ports {scan_in[35] presetn psel penable pwrite paddr[*] pwdata[*]}]
+# pclk: the pclk chain and APB
+set pclk_inputs [get_ports {scan_in[35] psel penable pwrite paddr[*] pwdata[*]}]
 set_input_delay {*}$pclk_outside -max 4000 $pclk_inputs
 set_input_delay {*}$pclk_outside -min 0 $pclk_inputs
 set pclk_outputs [get_ports {scan_out[35] prdata[*] pready pslverr}]

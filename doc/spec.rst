@@ -391,7 +391,9 @@ Scan and test
 =============
 
 Every flip-flop is a scan flop. ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
-clocks at 10 ns. Each partition has four chains with their own pins, and each partition chain has its
+clocks at 10 ns. The resets ``rst_n`` and ``presetn`` stay inactive (1) through a pattern load, since
+``test_mode`` takes each straight to its domain's registers and a reset during shift would clear the
+chains; the shift constraints hold them there by case analysis. Each partition has four chains with their own pins, and each partition chain has its
 own top-level ``scan_in`` and ``scan_out`` pair. The top's ``clk`` registers form further chains, and its
 ``pclk`` registers one chain of their own. No chain ends on a synchronizer's first stage.
 

@@ -3,20 +3,25 @@
 # The stock incremental repair takes every violating endpoint in turn and ran 20 minutes on the
 # partition without moving WNS, whose worst paths are cycle-boundary misses of the RTL. Hold repair
 # on global-route parasitics took about 5 s an iteration there (906 endpoints). Both passes are
-# capped, and what is left goes to the ECO on the routed database.
+# capped, and what is left goes to the ECO on the routed database. After the repair the incremental
+# route once stopped with GRT-0116 (congestion after the last legalization), so the incremental
+# routes allow congestion, write their congestion reports, and leave what is left to the detailed
+# router; the overflow is reported here.
 
 estimate_parasitics -global_routing
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 100 -verbose
 repair_timing -setup -repair_tns 5 -max_iterations 100 -skip_last_gasp -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
