@@ -133,7 +133,7 @@ route-part: cts-part
 .PHONY: final-part
 final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
-	  flow/final.tcl \
+	  flow/final.tcl flow/eco.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
 	  bash -c '$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \

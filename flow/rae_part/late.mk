@@ -17,3 +17,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Views: a typical corner beside the two that the flow repairs
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Timing ECO on the routed database, in the fill step (flow/eco.tcl); RAE_ECO = 0 skips it
+export POST_DENSITY_FILL_TCL = $(RAE_ROOT)/flow/eco.tcl
+export RAE_ECO ?= 1

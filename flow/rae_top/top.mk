@@ -110,7 +110,7 @@ route-top: cts-top
 .PHONY: final-top
 final-top: route-top
 	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-	  flow/final.tcl flow/rae_top/layer_rc.tcl \
+	  flow/final.tcl flow/eco.tcl flow/rae_top/layer_rc.tcl \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/6_final.sdc -- \
 	  bash -c '$(TOP_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
