@@ -101,6 +101,9 @@ check-floorplan:
 	  --chains $(PART_WORK)/scan_chains.txt
 
 # Clock tree, routing and GDS of the partition
+# The detailed router's memory grows with its threads: on 8 it reached 39.5 GB in its first pass
+# over the partition and was stopped by the system's memory limit, so it runs on fewer.
+PART_ROUTE_CORES ?= 6
 PART_LATE = flow/rae_part/late.mk
 PART_LATE_SETUP = $(PART_LATE) $(PART_SETUP)
 ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -124,7 +127,7 @@ route-part: cts-part
 	  $(ORFS_LATE) SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_repair.tcl do-5_1_grt
 	$(STAGE) --name detail_route --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_1_grt.odb \
 	  --outputs $(PART_RESULTS)/5_2_route.odb -- \
-	  $(ORFS_LATE) do-5_2_route
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) do-5_2_route
 	$(STAGE) --name fillcell --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_1_grt.sdc \
 	  --outputs $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc -- \
 	  $(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
