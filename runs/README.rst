@@ -5,8 +5,8 @@ Runs
 Each row is one run of the flow. Figures are from the flow's own reports at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 35 ps setup uncertainty, ideal clocks and placement
 parasitics until the clock tree, propagated clocks after it. Hold is with ideal clocks before the
-tree and at both corners after it. No run has finished detailed routing yet, so DRC counts are not
-measured; global routes so far have had no overflow.
+tree and at both corners after it. The DRC column is the detailed router's own violation count; the
+kit's DRC deck has not run, since no level has GDS yet. n/r: not reported at that stage.
 
 =================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 run                level    RTL                             stage       WNS (ps)      TNS (ps)   hold      overflow  DRC    area um2   cells
@@ -37,6 +37,21 @@ top-route-1        top      8bd66ac, partition views        routed,     -39.5   
                             from part-cts-1                 extracted
 part-place-4       part     0f04894, three-stage            placed      -107.3        -14,065              n/r              17,109.3   128,071
                             multiplier, core 185.0 x 231.4  repaired    +0.2          0          -6.9                n/r    17,109.7   128,065
+part-cts-2         part     d72b049, as part-place-4        tree,       -13.5         -55        +9.7      n/r       n/r    18,161.5   138,355
+                                                            repaired
+part-grt-2         part     d72b049                         global      +0.6          0          -20.6     0         n/r    n/r        140,367
+                                                            route,
+                                                            repaired
+part-route-1       part     d72b049                         detailed    n/r           n/r        n/r       0         n/r    n/r        140,367
+                                                            route,
+                                                            stopped
+top-place-3        top      d72b049, partition views        placed,     +1.4          0          +19.0     n/r       n/r    3,218.1    20,408
+                            from part-cts-2                 repaired
+top-cts-2          top      d72b049, partition views        tree,       -35.9         -91        +7.4      n/r       n/r    n/r        33,014
+                            from part-cts-2                 repaired
+top-grt-2          top      d72b049                         global      n/r           n/r        n/r       0         n/r    n/r        33,769
+                                                            route,
+                                                            repaired
 =================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -224,6 +239,52 @@ cell area after repair   17,003.4 um2     17,109.7 um2
 The clock tree, hold repair and routing were not run on this core; the first full pass of
 part-cts-1 and part-route-1 is on the RTL of 5889a8f. The outline in the specification is
 worked out again from this core.
+
+Second full pass: part-cts-2, part-grt-2, part-route-1 and the top on their views
+==================================================================================
+
+This pass takes the RTL of d72b049 (the three-stage multiplier) from a clean build folder. Synthesis
+and placement repeat part-place-4 to the cell (128,065 cells, +0.2 ps after repair), since the runs
+are pinned to 8 threads.
+
+part-cts-2. After the tree and repair the partition is at -13.5 ps (TNS -55 ps) at the slow corner
+and +9.7 ps of hold against the 10 ps margin, with 7,651 hold buffers; the reset copy per unit took
+the tree stage from -195.8 ps (part-cts-1) to -13.5 ps. Utilization rose from 53.5% to 55.9%. The
+worst setup path before repair is still a clock gate's enable: the tree builder puts the gates on
+the tree's upper levels, so ``u_solver/g_frame16.u_core/u_load_gate_9/u_icg/CLK`` sees 275.4 ps
+where its enable's register sees 544.8 ps, 304 ps of setup skew::
+
+  Clock clk
+    544.82 source latency u_solver/g_frame16.u_core/load_rst_n_9$_DFF_P_/CLK ^
+   -275.44 target latency u_solver/g_frame16.u_core/u_load_gate_9/u_icg/CLK ^
+    304.38 setup skew
+
+part-grt-2. Global routing used 40.4% of the M2 to M5 resources with no overflow (M3 56.3%, M2
+45.6%). The stage's own repair (``flow/grt_repair.tcl``) added 357 buffers for slew and 271 for hold
+(capped at 100 iterations, hold left at -20.6 ps) and swapped 146 cells, and ended at +0.6 ps of
+setup. With congestion allowed in the incremental routes, the stage finished (53 minutes) where
+part-grt-1 had stopped on GRT-0116. At this stage the own outline check reads 56.4% utilization,
+0.4 points over the 54% +- 2 band (``build/checks/outline_grt.txt``), and the port-register spread is
+102.0 ps at the slow corner and 102.0 ps at the fast one, against 60 ps (``scripts/port_skew.sh`` on
+5_1_grt.odb, placement parasitics).
+
+part-route-1. Detailed routing of the partition on 8 threads reached 80% of its first pass in 41.5
+minutes with 25,068 violations and 38.1 GB of memory, and the system stopped it at 39.5 GB (the
+kernel's out-of-memory kill, after 62 minutes) while the top's router held 8.4 GB beside it. A second
+start on 6 threads grew the same way (29.5 GB at 40% of the first pass, 31.5 GB at 50%) and was
+stopped by hand at 12:42 so that the top's router could finish; the router's memory follows the
+design, not its threads. The partition's detailed route therefore needs the machine to itself
+(about 40 GB of 47), and it has no GDS, no routed views and no sign-off run on a routed database yet.
+
+top-place-3, top-cts-2 and top-grt-2. The top was rebuilt on the partition's views written from the
+database after its tree (4_cts of part-cts-2), on the die that the partition's outline gives
+(798.336 x 498.960 um, 1.6:1, channel 11.880 um, column gaps 11.652 to 11.700 um; the own outline
+check passes every top item). It placed at +1.4 ps. The own tree balanced the partitions' registers
+to 40.1 ps before the mean of the top's registers at the slow corner; the strip's 746 registers
+spread over 245 ps (829.3 to 1,074.3 ps), the widest group. After the tree and repair the top is at
+-35.9 ps (TNS -91 ps) at the slow corner and +7.4 ps of hold at the fast one, with 8,932 hold
+buffers. Global routing used 4.6% of M2 to M7 with no overflow, and its repair added 376 hold
+buffers (33,769 cells).
 
 Not run
 =======

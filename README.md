@@ -13,27 +13,28 @@ cells only, at 800 MHz.
 
 The routed top (run top-route-1) is in `runs/rae_top_routed.png`.
 
-**The design is not signed off.** The first full pass has routed the top without violations and
-taken the partition through its tree to global routing; no level has GDS yet. The figures below
-say which run gave them.
+**The design is not signed off.** The second full pass, on the RTL of d72b049, has taken the
+partition through its tree and global route and the top through detailed routing on the
+partition's views after its tree. The partition's detailed route was stopped by the machine's
+memory limit (run part-route-1), so no level has GDS yet. The figures below say which run gave them.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition placed and repaired: +0.2 ps (pipelined RTL); first full pass on the earlier RTL: -195.8 ps after the tree, -214.6 ps at global route; top routed: -27.2 ps in sign-off's timing check (clock-gate enable of the ingress), on the partition's views after its tree | part-place-4 / 0f04894; part-cts-1, part-grt-1 / 5889a8f; top-route-1 / 8bd66ac |
-| hold at FF | >= 0 with 8 ps uncertainty | top routed: -8.6 ps (func, scan links in the fan-out taps), -82.7 ps (shift, `rst_n` into its synchronizer); partition after its tree +10.0 ps (flow's estimate) | top-route-1, part-cts-1 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: +0.2 ps placed, -13.5 ps after its tree, +0.6 ps at global route (flow's estimates); top: +1.4 ps placed, -35.9 ps after its tree | part-place-4, part-cts-2, part-grt-2, top-place-3, top-cts-2 / d72b049 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition: +9.7 ps after its tree, -20.6 ps at global route with its repair capped; top: +7.4 ps after its tree (flow's estimates) | part-cts-2, part-grt-2, top-cts-2 / d72b049 |
 | decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
-| partition size | estimate 28,000 cells; sign-off bar 84,000 | 117,064 cells, 11,944 flops at synthesis (open) | part-place-4 / 0f04894 |
-| top size | estimate 12,000 cells; bar 36,000 | 20,024 cells placed | top-place-2 |
+| partition size | estimate 28,000 cells; sign-off bar 84,000 | 109,180 cells as sign-off counts them, 117,064 in all at synthesis, 11,944 flops (open) | signoff size / d72b049 |
+| top size | estimate 12,000 cells; bar 36,000 | 20,408 cells placed | top-place-3 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
 | no SLVT | none in any netlist or GDS | none in the synthesized netlists; no GDS yet | `scripts/check_vt.py` |
-| RVT share | >= 30% of cells at each level | partition 71.3%, top 80.2% | part-cts-1, top-place-2 |
-| partition utilization | 54% | 53.5% placed (pipelined RTL); 56.5% after the tree on the earlier RTL | part-place-4, part-cts-1 |
-| channels | at most 12 um | 11.88 um channel, 11.664 um column gaps | top-place-2, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze | partition 189.324 x 235.710 um, die 798.336 x 498.960 um by the plan's arithmetic (not fixed) | part-place-4 |
+| RVT share | >= 30% of cells at each level | partition 70.4% after its tree, top 80.6% placed | part-cts-2, top-place-3 |
+| partition utilization | 54% | 53.5% placed, 55.9% after the tree, 56.4% at global route (open: 2 points allowed) | part-place-4, part-cts-2, part-grt-2, `scripts/check_outline.py` |
+| channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-grt-2, `scripts/check_outline.py` |
+| outline | 1.6:1, fixed at RTL freeze | partition 189.324 x 235.710 um, die 798.336 x 498.960 um (1.6000:1), built by the top's floorplan (not fixed) | top-grt-2, `scripts/check_outline.py` |
 | static IR drop | 0.8% partition, 2.2% top | not measured on a routed level; the partition after its tree reads 4.5% at the timer's default activity, which overstates the power (2.5 W), so it is no sign-off figure | part-cts-1, `scripts/ir_split.py` |
-| port-register skew | within the port budgets | partition after its tree: 70.1 ps spread at 183 port registers, slow corner | part-cts-1, `scripts/port_skew.sh` |
+| port-register skew | within the port budgets | partition at global route: 102.0 ps spread at 183 port registers, slow corner (open: 60 ps) | part-grt-2, `scripts/port_skew.sh` |
 | function | testbench against the model | 11 of 11 runs pass; partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels | signoff bench, mutants, coverage / d72b049, 722334e |
 
 ## Layout of the repository
@@ -73,13 +74,14 @@ changes.
 ## Open
 
 Listed in `signoff/pending`: the locked latency goal, which was set for 10 multipliers, the
-partition's size, and the top's mutants, whose survivors give no difference at the ports. The first
-full pass ran on the RTL before the solver's last pipelining (5889a8f): its partition reached
-global routing with its tree at -195.8 ps, where the repair's incremental route stopped on
-congestion, and the top was routed with no violations on that partition's views. Sign-off's timing
-check on the routed top (`runs/top-route-1_signoff_timing.txt`) fails on slack, slew at the reset
-synchronizer, clock slew at 17 report registers and 244 nets without parasitics (the tree's delay
-chains). Detailed routing of the partition, GDS, the hand-off views and the complete sign-off runs
-of both levels are not done. The merged RTL (three-stage multiplier, balanced reciprocal, a reset copy per
-unit) places the partition at +0.2 ps and has not been through a tree or routing yet. The outline
-is not fixed, because the RTL is not frozen.
+partition's size, the top's mutants, whose survivors give no difference at the ports, the spread
+at the partition's port registers (102.0 ps against 60), the partition's utilization after its tree
+(56.4% against 54% +- 2), the IR split, and the partition's detailed route.
+
+The partition's detailed router needs about 40 GB, and on the 47 GB machine it was stopped twice by
+the memory limit while the top's router ran beside it (run part-route-1): the partition has no
+detailed route, GDS or routed views, and so the top has no GDS either (its GDS takes in the
+partition's). The top of this pass is placed, clock-tree built and routed on the partition's views
+after its tree. No complete sign-off run of a routed level exists yet; the runs made are in
+`runs/`. The outline is not fixed, because the RTL is not frozen: the partition's core, sized for
+13% growth of its cell area, saw 17% and stands 0.4 points over its utilization band.
