@@ -467,9 +467,11 @@ die                         798.336 x 498.960       1.6000:1, long edge north
 ==========================  ======================  ====================================
 
 With the channel and the column gaps at the full 12 um the die is the same, with a strip of
-11.220 um. These figures are the arithmetic of ``flow/rae_top/die.tcl``, worked by
-``scripts/check_outline.py`` for the partition of run part-place-4, which placed at 53.5%. The
-top has not been placed on this partition yet; on the smaller partition of run part-place-3
-(176.256 x 219.240 um) the placed top's die was the plan's, 746.496 x 466.560 um (run
-top-place-2). The tree and its hold buffers added three points of utilization on part-cts-1, so
-the sizing allowance may grow before the outline is fixed at RTL freeze. The RTL is not frozen.
+11.220 um. These figures are the arithmetic of ``flow/rae_top/die.tcl``, and the top's floorplan
+of run top-grt-2 built exactly this die on the partition of run part-cts-2 (checked by
+``scripts/check_outline.py``: channel 11.880 um, column gaps 11.652 to 11.700 um). The partition
+placed at 53.5%, but its tree and its hold and slew buffers took it to 55.9% after the tree and
+56.4% at global route (run part-grt-2), 0.4 points over the 54% +- 2 band: the cell area grew 17%
+from synthesis, against the 13% that the sizing allowance assumed. A core sized for 17% growth,
+(15,474 x 1.17 + 5,618) / 0.54 = 43,931 um2 at the same 0.8 ratio, would be about 187.5 x 234.3 um,
+and the die would grow with it. The outline is therefore not fixed yet; the RTL is not frozen.
