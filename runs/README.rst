@@ -52,6 +52,8 @@ top-cts-2          top      d72b049, partition views        tree,       -35.9   
 top-grt-2          top      d72b049                         global      n/r           n/r        n/r       0         n/r    n/r        33,769
                                                             route,
                                                             repaired
+top-route-2        top      d72b049, partition views        detailed    n/r           n/r        n/r       0         0      n/r        n/r
+                            from part-cts-2                 route
 =================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -285,6 +287,11 @@ spread over 245 ps (829.3 to 1,074.3 ps), the widest group. After the tree and r
 -35.9 ps (TNS -91 ps) at the slow corner and +7.4 ps of hold at the fast one, with 8,932 hold
 buffers. Global routing used 4.6% of M2 to M7 with no overflow, and its repair added 376 hold
 buffers (33,769 cells).
+
+top-route-2. The top's detailed route on 4 threads converged to no violations in 234.6 minutes
+(448,976 um of wire); its first pass alone took 80 minutes while the partition's router and a CI
+run shared the machine. Its final stage, the ECO of ``flow/eco.tcl``, extraction and the top's
+sign-off run have not run: the ECO script is written but has not yet run on any database.
 
 Not run
 =======
