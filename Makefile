@@ -132,14 +132,20 @@ route-part: cts-part
 	  --outputs $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc -- \
 	  $(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, extraction and GDS
+# Final database, extraction and GDS. The timing ECO in the fill step (flow/eco.tcl) repairs hold
+# with the margin that the tree's repair used (HOLD_SLACK_MARGIN of the late settings, in ps). Its
+# detailed route takes the whole level again (about four hours at the top, and the partition's
+# full memory), so it is off unless ECO=1 is given.
+ECO ?= 0
+ECO_HOLD_MARGIN ?= 10
+
 .PHONY: final-part
 final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
-	  flow/final.tcl flow/eco.tcl \
+	  flow/final.tcl flow/eco.tcl flow/eco_extract.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
-	  bash -c '$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  bash -c '$(ORFS_LATE) RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb \
 	  --outputs $(PART_RESULTS)/6_final.gds -- \

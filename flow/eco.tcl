@@ -1,70 +1,135 @@
-# Timing ECO on the routed database, run as the fill step's POST hook
-#
-# The fill step has loaded 5_route.odb and copied it to 6_1_fill.odb (the kit gives no metal fill
-# rules). Here the routed design is extracted, and where setup, hold or slew still miss, the repair
-# runs on the extracted parasitics: fillers out, repair, legalization of the new and resized cells
-# only, the touched nets' wires removed, incremental global route, detailed route of what changed,
-# fillers back. The result overwrites 6_1_fill.odb. RAE_ECO = 0 leaves the copy as it is.
+# Timing ECO on the routed database, as the fill step's POST hook (RAE_ECO = 0 skips the repair)
+
+# The flow erases other stages' settings before this step (HOLD_SLACK_MARGIN, FILL_CELLS and the
+# padding), so the margin and padding come as RAE_ECO_HOLD_MARGIN (ps) and RAE_ECO_CELL_PAD (sites),
+# and the filler masters are read off the database.
+
+# Nets named like an instance
+# A SPEF node 'name:1' of such a net reads as a pin of the instance, and the net loses its
+# parasitics. The top's delay chains were built so: their nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+  }
+}
+utl::report "ECO: $renamed nets renamed apart from instances"
 
 if {![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0} {
-  set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_route_eco_before.spef
-  write_spef $spef
+  # Extraction runs apart: it rewrites the wires that it reads, and the detailed router then
+  # finds thousands of faults (pins not visited) in nets that it did not change.
+  set ::env(RAE_ECO_DB) $::env(RESULTS_DIR)/5_route_eco_before.odb
+  set ::env(RAE_ECO_SPEF) $::env(RESULTS_DIR)/5_route_eco_before.spef
+  write_db $::env(RAE_ECO_DB)
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  exec openroad -no_init -no_splash -exit -threads $threads \
+    [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+  set spef $::env(RAE_ECO_SPEF)
   read_spef $spef
 
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::report [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
   report_check_types -max_slew -max_capacitance -violators
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  set hold_margin [expr {[info exists ::env(RAE_ECO_HOLD_MARGIN)] ? $::env(RAE_ECO_HOLD_MARGIN) : 0}]
+  set cell_pad [expr {[info exists ::env(RAE_ECO_CELL_PAD)] ? $::env(RAE_ECO_CELL_PAD) : 0}]
+  utl::report "ECO: $slew_misses slew and $cap_misses capacitance misses, hold margin $hold_margin ps"
+}
+if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
+    ($setup_before < 0 || $hold_before < 0 || $slew_misses > 0 || $cap_misses > 0)} {
+  # Filler masters as placed by the flow, to place them again after the repair
+  set fillers [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict set fillers [$master getName] 1
+    }
+  }
+  utl::report "ECO: filler masters [lsort [dict keys $fillers]]"
 
-  # Masters before the repair, so that new and resized cells can be told apart
+  # Masters and connections before the repair, to find what it changed
+  proc rae_connections {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+  }
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  set connections [dict create]
+  foreach net [$block getNets] {
+    dict set connections [$net getName] [rae_connections $net]
+  }
 
-  global_route -start_incremental
+  # The global router holds no routes on a routed database, and without them the resizer's
+  # edits crash it (addDirtyNet) or find no tree (RSZ-0074): route afresh first. Timing keeps the
+  # extracted parasitics of untouched nets. A repair that stops (RSZ-0060) keeps what it did.
   remove_fillers
-  repair_design -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 400 -verbose
-  repair_timing -setup -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+  read_spef $spef
+  global_route -start_incremental
+  foreach repair [list {repair_design -verbose} \
+      {repair_timing -setup -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose} \
+      [list repair_timing -hold -hold_margin $hold_margin -max_iterations 400 -verbose]] {
+    if {[catch {{*}$repair} message]} {
+      utl::warn FLW 901 "ECO: [lindex $repair 0] [lindex $repair 1] stopped: $message"
+    }
+  }
 
   # Only new and resized cells move in legalization
   set changed {}
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     } else {
       lappend changed $inst
     }
   }
   utl::report "ECO: [llength $changed] new or resized cells"
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $cell_pad -right $cell_pad
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 
-  # The touched nets lose their wires and are routed again
+  # Nets that are new, changed their pins (buffering, pin swaps, removed buffers) or reach a
+  # changed cell lose their wires
   set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [rae_connections $net]} {
+      dict set touched $name $net
+    }
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set touched [$net getName] $net
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
   foreach net [dict values $touched] {
@@ -74,24 +139,30 @@ if {![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0} {
     }
   }
   utl::report "ECO: [dict size $touched] nets routed again"
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # The detailed router then routes the whole level again from the guides, which costs about as
+  # much as its first run.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
   detailed_route {*}$arguments
-  filler_placement $::env(FILL_CELLS)
+  filler_placement [dict keys $fillers]
   global_connect
   check_placement -verbose
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_route_eco_after.spef
-  write_spef $spef
-  read_spef $spef
+  set ::env(RAE_ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
+  set ::env(RAE_ECO_SPEF) $::env(RESULTS_DIR)/5_route_eco_after.spef
+  write_db $::env(RAE_ECO_DB)
+  exec openroad -no_init -no_splash -exit -threads $threads \
+    [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+  read_spef $::env(RAE_ECO_SPEF)
   utl::report [format "ECO: after, setup %.1f ps, hold %.1f ps (before %.1f and %.1f)" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $setup_before $hold_before]
   report_check_types -max_slew -max_capacitance -violators
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} elseif {![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0} {
+  utl::report "ECO: setup, hold, slew and capacitance pass on the routed database, nothing changed"
 }
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

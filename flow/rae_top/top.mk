@@ -107,17 +107,24 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The final step (the timing ECO and the report) and the GDS read the partition's views from
+# TOP_FINAL_VIEWS. It is the same folder unless the top was built to the tree on early views, from a
+# placed or clock-tree partition: the ECO then repairs against the routed partition's views.
+TOP_FINAL_VIEWS ?= $(TOP_PART_VIEWS)
+TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
+TOP_ORFS_FINAL = $(TOP_ORFS_LATE) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
+
 .PHONY: final-top
 final-top: route-top
-	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-	  flow/final.tcl flow/eco.tcl flow/rae_top/layer_rc.tcl \
+	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_RESULTS)/5_route.sdc flow/final.tcl flow/eco.tcl flow/eco_extract.tcl flow/rae_top/layer_rc.tcl \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/6_final.sdc -- \
-	  bash -c '$(TOP_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-	  $(TOP_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
-	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_PART_VIEWS)/6_final.gds \
+	  bash -c '$(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
+	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_VIEWS)/6_final.gds \
 	  --outputs $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS_LATE) do-gds
+	  $(TOP_ORFS_FINAL) do-gds
 
 # Views of the top for chip integration, each corner in a session of its own
 TOP_VIEW_SDC := $(TOP_WORK)/views.sdc
