@@ -104,6 +104,10 @@ check-floorplan:
 # The detailed router's memory grows with its threads: on 8 it reached 39.5 GB in its first pass
 # over the partition and was stopped by the system's memory limit, so it runs on fewer.
 PART_ROUTE_CORES ?= 6
+# Its first pass leaves some 40,000 violations, and each further pass takes about 90 minutes
+# (part-route-2), so the route stops after pass PART_ROUTE_LAST_PASS (counted from 0) and the GDS
+# keeps what is left
+PART_ROUTE_LAST_PASS ?= 1
 PART_LATE = flow/rae_part/late.mk
 PART_LATE_SETUP = $(PART_LATE) $(PART_SETUP)
 ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -127,7 +131,7 @@ route-part: cts-part
 	  $(ORFS_LATE) SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_repair.tcl do-5_1_grt
 	$(STAGE) --name detail_route --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_1_grt.odb \
 	  --outputs $(PART_RESULTS)/5_2_route.odb -- \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) do-5_2_route
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(PART_ROUTE_LAST_PASS) do-5_2_route
 	$(STAGE) --name fillcell --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_1_grt.sdc \
 	  --outputs $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc -- \
 	  $(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -5,8 +5,9 @@ Runs
 Each row is one run of the flow. Figures are from the flow's own reports at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 35 ps setup uncertainty, ideal clocks and placement
 parasitics until the clock tree, propagated clocks after it. Hold is with ideal clocks before the
-tree and at both corners after it. The DRC column is the detailed router's own violation count; the
-kit's DRC deck has not run, since no level has GDS yet. n/r: not reported at that stage.
+tree and at both corners after it. The DRC column is the detailed router's own violation count
+(k: thousands); the kit's DRC deck has not run, since no level has GDS yet. n/r: not reported at
+that stage.
 
 =================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 run                level    RTL                             stage       WNS (ps)      TNS (ps)   hold      overflow  DRC    area um2   cells
@@ -54,6 +55,16 @@ top-grt-2          top      d72b049                         global      n/r     
                                                             repaired
 top-route-2        top      d72b049, partition views        detailed    n/r           n/r        n/r       0         0      n/r        n/r
                             from part-cts-2                 route
+part-route-2       part     d72b049                         detailed    n/r           n/r        n/r       0         40.1k  n/r        140,367
+                                                            route,
+                                                            stopped in
+                                                            pass 2
+part-route-3       part     d72b049, last pass set to 1     detailed    n/r           n/r        n/r       0         31.5k  n/r        140,367
+                                                            route,
+                                                            40% of
+                                                            pass 2
+top-final-1        top      d72b049, partition views        routed,     -116.9        -9,350     -35.9     0         0      4,369.8    33,777
+                            from part-cts-2, ECO off        extracted
 =================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -293,12 +304,92 @@ top-route-2. The top's detailed route on 4 threads converged to no violations in
 run shared the machine. Its final stage, the ECO of ``flow/eco.tcl``, extraction and the top's
 sign-off run have not run: the ECO script is written but has not yet run on any database.
 
+Third pass: the partition's detailed route, the first GDS, and the ECO
+=======================================================================
+
+This pass starts from the databases of the second pass (RTL d72b049) that the build folder kept.
+
+part-route-2. The partition's detailed route ran alone on the machine, on 6 threads. Pin access took
+11 minutes and the first pass 63, and it left 40,099 violations at a peak of 39.8 GB::
+
+  [INFO DRT-0199]   Number of violations = 40099.
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0      0    467      0    303      0
+  EOL                  0      0   2364      0    556      0    235      0     16
+  Metal Spacing      185      0   1006      0   4297      0    520      0    152
+  Recheck             29      0   4483      0   2680      0    914      0    169
+  Short                0      1   3561    122   1315     26    544     42    182
+  eolKeepOut           0      0  12948      0   1872      0   1053      0     57
+
+The second pass then reached 20% in 19 minutes, which puts a pass at about 90 minutes and a
+converged route well past the length of a working session. The run was stopped, and the route
+restarted as part-route-3 with its last pass set (``PART_ROUTE_LAST_PASS``, the flow's
+DETAILED_ROUTE_END_ITERATION, counted from 0). Set to 1, it runs two passes, not one as intended.
+part-route-3 repeated the first pass to the violation (40,099 in 67 minutes, pinned to 6 threads),
+and its second pass stood at 40% with 31,534 violations after 58 minutes, at 41.0 GB, when this
+record was written. At that rate the pass ends about 145 minutes after it began, too late for the
+final step, GDS, views and sign-off in this session. The top's router had needed 234.6 minutes from
+7,507 violations after its first pass; the partition starts from five times as many on four times
+the cells.
+
+The routed-database ECO. ``flow/eco.tcl`` was run for the first time, on the routed top. Before
+repair the extracted top read -139.7 ps of setup and -160.3 ps of hold, with the balancing chains'
+nets still without parasitics (see top-final-1). The repair added 2,486 hold buffers and 59 slew
+buffers, and the ECO's detailed route then reported 349,164 violations at 20% of its first pass,
+where the top's own first pass had 2,019. It was stopped. On the flow's small example block (gcd)
+the same script gave 5,643 violations against 45, with "pin not visited" errors on nets that the
+repair had not touched. Four short sessions on that block isolated the cause: on the unchanged
+routed database, ``detailed_route`` left 4 violations after its first pass, and 5,698 with the same
+errors when ``extract_parasitics`` had run before it in the session. Extraction now runs in a
+session of its own (``flow/eco_extract.tcl``), and with it the ECO routed the small block clean (15
+violations after its first pass, none after the fourth) and moved hold from 28.6 to 35.0 ps against
+a 35 ps margin. The same sessions found four more faults, now fixed: the flow erases
+HOLD_SLACK_MARGIN, FILL_CELLS and the padding before the fill step; the resizer crashed on its first
+pin swap because the global router held no routes; RSZ-0060 and RSZ-0074 stopped the script; and pin
+swaps escaped the list of touched nets. Because its detailed route takes the whole level again, the
+ECO runs only with ``ECO=1``, and it completed on neither level in this pass.
+
+top-final-1. The top's final stage was run on the routed top with the ECO off and the partition's
+views from its tree. Extraction now gives every net its parasitics (the sign-off check passes): the
+354 nets of the balancing chains carried their buffers' names, and a SPEF node ``name:1`` of such a
+net was read as a pin of the buffer, so the final step renames them. The flow's final report reads
+-116.9 ps of setup (TNS -9,350 ps) and -35.9 ps of hold. The timing part of sign-off on it
+(``top-final-1_signoff_timing.txt``) fails slack, clocks and electrical:
+
+=========================  ==========================================================
+check                      worst item
+=========================  ==========================================================
+setup, func, SS            -116.9 ps, reset synchronizer to the fanout taps, 250 endpoints
+hold, FF                   -35.7 ps, report buffer to the ingress scan inputs, 363 endpoints
+slew, SS                   2.704 ns at the reset synchronizer's gates, 104 pins
+port skew, SS              73.3 ps at the ingress port registers against 62.5, 10 of 268
+clock slew, TT             90.6 ps at four register clock pins of the reduce unit
+=========================  ==========================================================
+
+The worst setup path (``top-final-1_setup_path.txt``) leaves ``u_clk_reset/stage2`` in the strip at
+1,090.9 ps of clock latency, 154.9 ps after the taps of the fanout unit that it reaches, and spends
+1,143 ps crossing the die through the reset's buffer tree. The strip's delay chain ends on a BUFx2
+that drives 30.8 fF to its head buffer (208 ps of slew, 113.8 ps in the head). Both call for a
+change in the top's tree script and a registered reset copy near the taps; neither was made in this
+pass, since the top's detailed route alone takes about four hours.
+
 Not run
 =======
 
-Detailed routing of the partition, GDS at either level, the partition's views from a routed
-database, and the sign-off runs of the routed levels. The own checks ran on the databases
-named in the README's table only: the outline and threshold checks on placed and synthesized
-databases, the port skew and IR split on the partition after its tree, the scan flush on the placed
-databases of the previous session. Flat timing has not run with extracted parasitics. Nothing of the
-pipelined RTL of part-place-4 has been through a clock tree yet.
+GDS at either level, the partition's views from a routed database, the top's final step on such
+views, and the sign-off runs of the routed levels. Of sign-off on the top, only the timing checks
+ran (top-final-1, on the partition's views from its tree). The partition's function checks were
+started again and stopped when memory ran short beside its router, so the function record is still
+that of part-function-2 (``part-function-2_signoff.txt``). The own checks have not run on a routed
+partition. The ECO has run to the end only on the flow's small example block.
+
+Next
+====
+
+The partition's route decides the schedule. Its first pass leaves 40,099 violations, a third of them
+M2 end-of-line keep-outs, and every later pass costs about 90 minutes at 41 GB. The next pass of the
+partition therefore resizes its core for the 17% growth that came (which also brings utilization
+back into its band), raises the M2 and M3 adjustments of the global route so that the router sees
+the crowding, and is judged by the first pass's count before anything else runs. At the top, the
+strip's delay chain needs a stronger last stage next to its head buffer, and the reset a registered
+copy near the taps. The ECO (``ECO=1``) then repairs hold and slew on both routed levels.

@@ -13,17 +13,18 @@ cells only, at 800 MHz.
 
 The routed top (run top-route-1) is in `runs/rae_top_routed.png`.
 
-**The design is not signed off.** The second full pass, on the RTL of d72b049, has taken the
-partition through its tree and global route and the top through detailed routing on the
-partition's views after its tree. The partition's detailed route was stopped by the machine's
-memory limit (run part-route-1), so no level has GDS yet. The figures below say which run gave them.
+**The design is not signed off.** The third pass, on the RTL of d72b049, has the top routed with no
+router violations and extracted (run top-final-1), and the partition in its detailed route, whose
+first pass leaves about 40,000 violations and whose later passes take about 90 minutes each (runs
+part-route-2 and part-route-3). No level has GDS yet, since the top's takes in the partition's.
+The figures below say which run gave them.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: +0.2 ps placed, -13.5 ps after its tree, +0.6 ps at global route (flow's estimates); top: +1.4 ps placed, -35.9 ps after its tree | part-place-4, part-cts-2, part-grt-2, top-place-3, top-cts-2 / d72b049 |
-| hold at FF | >= 0 with 8 ps uncertainty | partition: +9.7 ps after its tree, -20.6 ps at global route with its repair capped; top: +7.4 ps after its tree (flow's estimates) | part-cts-2, part-grt-2, top-cts-2 / d72b049 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: +0.2 ps placed, -13.5 ps after its tree, +0.6 ps at global route (flow's estimates); top: -116.9 ps routed and extracted, sign-off's timing check agrees (open) | part-place-4, part-cts-2, part-grt-2, top-final-1 / d72b049 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition: +9.7 ps after its tree, -20.6 ps at global route with its repair capped; top: -35.7 ps routed and extracted, 363 endpoints (open) | part-cts-2, part-grt-2, top-final-1 / d72b049 |
 | decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
 | partition size | estimate 28,000 cells; sign-off bar 84,000 | 109,180 cells as sign-off counts them, 117,064 in all at synthesis, 11,944 flops (open) | signoff size / d72b049 |
 | top size | estimate 12,000 cells; bar 36,000 | 20,408 cells placed | top-place-3 |
@@ -76,12 +77,15 @@ changes.
 Listed in `signoff/pending`: the locked latency goal, which was set for 10 multipliers, the
 partition's size, the top's mutants, whose survivors give no difference at the ports, the spread
 at the partition's port registers (102.0 ps against 60), the partition's utilization after its tree
-(56.4% against 54% +- 2), the IR split, and the partition's detailed route.
+(56.4% against 54% +- 2), the IR split, the partition's detailed route, and the routed top's setup,
+hold, clock and slew misses.
 
-The partition's detailed router needs about 40 GB, and on the 47 GB machine it was stopped twice by
-the memory limit while the top's router ran beside it (run part-route-1): the partition has no
-detailed route, GDS or routed views, and so the top has no GDS either (its GDS takes in the
-partition's). The top of this pass is placed, clock-tree built and routed on the partition's views
-after its tree. No complete sign-off run of a routed level exists yet; the runs made are in
-`runs/`. The outline is not fixed, because the RTL is not frozen: the partition's core, sized for
-13% growth of its cell area, saw 17% and stands 0.4 points over its utilization band.
+The partition's detailed router needs about 41 GB of the machine's 47 and about 90 minutes a pass
+after its first, which leaves some 40,000 violations, so the route does not converge within a
+working session. The next pass resizes the partition's core for the 17% growth that came and steers
+the global route away from the crowded M2 and M3 before routing again. The routed-database ECO
+(`ECO=1`, `flow/eco.tcl`) now routes clean on a small block, but its detailed route takes the whole
+level again, and it has not completed on either level. The top's timing on its routed database
+(top-final-1) calls for changes in its own clock tree script and in the reset's distribution. The
+outline is not fixed, because the RTL is not frozen: the partition's core, sized for 13% growth of
+its cell area, saw 17% and stands 0.4 points over its utilization band.
