@@ -59,12 +59,16 @@ part-route-2       part     d72b049                         detailed    n/r     
                                                             route,
                                                             stopped in
                                                             pass 2
-part-route-3       part     d72b049, last pass set to 1     detailed    n/r           n/r        n/r       0         31.5k  n/r        140,367
+part-route-3       part     d72b049, last pass set to 1     detailed    n/r           n/r        n/r       0         8,956  n/r        140,367
                                                             route,
-                                                            40% of
-                                                            pass 2
+                                                            2 passes
 top-final-1        top      d72b049, partition views        routed,     -116.9        -9,350     -35.9     0         0      4,369.8    33,777
                             from part-cts-2, ECO off        extracted
+part-final-1       part     d72b049, ECO off                routed,     -60.9         -517       -8.6      0         8,956  18,509.8   140,367
+                                                            extracted
+top-final-2        top      d72b049, tree on views from     routed,     -116.9        -9,600     -35.9     0         0      4,369.8    33,777
+                            part-cts-2, final on            extracted
+                            part-final-1, ECO off
 =================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -305,7 +309,7 @@ run shared the machine. Its final stage, the ECO of ``flow/eco.tcl``, extraction
 sign-off run have not run: the ECO script is written but has not yet run on any database.
 
 Third pass: the partition's detailed route, the first GDS, and the ECO
-=======================================================================
+======================================================================
 
 This pass starts from the databases of the second pass (RTL d72b049) that the build folder kept.
 
@@ -326,11 +330,44 @@ converged route well past the length of a working session. The run was stopped, 
 restarted as part-route-3 with its last pass set (``PART_ROUTE_LAST_PASS``, the flow's
 DETAILED_ROUTE_END_ITERATION, counted from 0). Set to 1, it runs two passes, not one as intended.
 part-route-3 repeated the first pass to the violation (40,099 in 67 minutes, pinned to 6 threads),
-and its second pass stood at 40% with 31,534 violations after 58 minutes, at 41.0 GB, when this
-record was written. At that rate the pass ends about 145 minutes after it began, too late for the
-final step, GDS, views and sign-off in this session. The top's router had needed 234.6 minutes from
-7,507 violations after its first pass; the partition starts from five times as many on four times
-the cells.
+and its second pass took 110 minutes at up to 41.7 GB and left 8,956 violations, 85% of them on M2
+and M3::
+
+  [INFO DRT-0199]   Number of violations = 8956.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0    191      0     86      0
+  EOL                  0    711      0    137      0     92      0      3
+  Metal Spacing       90    187      0   1932      0    153      0     17
+  Recheck             11    251      0    172      0     22      0      0
+  Short                0    380      9    349      3    200      1      4
+  eolKeepOut           0   3045      0    457      0    438      0     15
+
+The route stopped there by its setting, so the partition's GDS carries these faults. The top's
+router had needed 234.6 minutes from 7,507 violations after its first pass. At the partition's
+rate of about a fifth left after the second pass, a converged route needs several more passes of
+shrinking length, which we estimate from the top's run at three to four hours beyond these two.
+
+part-final-1. The final step (ECO off) on this route reads -60.9 ps of setup (TNS -517.2 ps) and
+-8.6 ps of hold with extracted parasitics (``part-final-1_report.txt``), against +0.6 ps and
+-20.6 ps at global route. The level has 140,367 cells and 18,509.8 um2 of standard cells without
+fill and taps, and its GDS was written (``rae_part_routed.png``: the four SRAMs in facing pairs on
+the south edge, the routed logic above them). The partition's views were then written from it,
+each corner in a session of its own, and the top's final step and GDS were run on them.
+
+top-final-2. With the routed partition's views, the top's final report reads -116.9 ps of setup
+(TNS -9,600.1 ps, against -9,350.1 on the views from the partition's tree) and -35.9 ps of hold,
+and its GDS, which takes in the partition's, was written. Both levels therefore have GDS for the
+first time; neither has had a complete sign-off run.
+
+Timing sign-off on the routed levels. The timing checks of ``signoff run`` (corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions) ran on both final databases, with the
+routed partition's views in ``build/views`` for the top (``top-final-2_signoff_timing.txt``). The
+top's figures equal those of top-final-1 to the picosecond, so at the top's ports the partition's
+views from its tree and from its route agree within what these misses show. On the partition,
+parasitics and corners pass, and slack and electrical fail: -60.9 ps of setup at SS on 36
+endpoints (a multiplier's output into the reciprocal's code stage), -10.1 ps of hold at FF on 27
+scan inputs in the solver, and 794 pins over the 320 ps slew limit (worst 412 ps, Gram unit). Its
+remaining timing checks are reported below if they finished before this record was closed.
 
 The routed-database ECO. ``flow/eco.tcl`` was run for the first time, on the routed top. Before
 repair the extracted top read -139.7 ps of setup and -160.3 ps of hold, with the balancing chains'
@@ -376,12 +413,14 @@ pass, since the top's detailed route alone takes about four hours.
 Not run
 =======
 
-GDS at either level, the partition's views from a routed database, the top's final step on such
-views, and the sign-off runs of the routed levels. Of sign-off on the top, only the timing checks
-ran (top-final-1, on the partition's views from its tree). The partition's function checks were
+A complete sign-off run at either level: of sign-off on the routed levels, only the timing checks
+were started at the end of this pass (see below if they finished), and the top's earlier timing
+run (top-final-1) used the partition's views from its tree. The partition's function checks were
 started again and stopped when memory ran short beside its router, so the function record is still
-that of part-function-2 (``part-function-2_signoff.txt``). The own checks have not run on a routed
-partition. The ECO has run to the end only on the flow's small example block.
+that of part-function-2 (``part-function-2_signoff.txt``). The threshold check ran on both routed
+levels and passes (``final-2_check_vt.txt``: RVT 70.7% of the partition's logic cells and 84.4% of
+the top's, no SLVT cell in either netlist or GDS); the other own checks have not run on them, and the hand-off views of the top (``make views-top``) were
+not written. The ECO has run to the end only on the flow's small example block.
 
 Next
 ====

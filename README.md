@@ -13,24 +13,24 @@ cells only, at 800 MHz.
 
 The routed top (run top-route-1) is in `runs/rae_top_routed.png`.
 
-**The design is not signed off.** The third pass, on the RTL of d72b049, has the top routed with no
-router violations and extracted (run top-final-1), and the partition in its detailed route, whose
-first pass leaves about 40,000 violations and whose later passes take about 90 minutes each (runs
-part-route-2 and part-route-3). No level has GDS yet, since the top's takes in the partition's.
-The figures below say which run gave them.
+**The design is not signed off.** The third pass, on the RTL of d72b049, gave both levels GDS for
+the first time. The top routed with no router violations; the partition's detailed route was
+stopped after two passes with 8,956 violations, which its GDS carries (runs part-route-3,
+part-final-1 and top-final-2; the routed partition is in `runs/rae_part_routed.png`). No complete
+sign-off run of a routed level exists yet. The figures below say which run gave them.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: +0.2 ps placed, -13.5 ps after its tree, +0.6 ps at global route (flow's estimates); top: -116.9 ps routed and extracted, sign-off's timing check agrees (open) | part-place-4, part-cts-2, part-grt-2, top-final-1 / d72b049 |
-| hold at FF | >= 0 with 8 ps uncertainty | partition: +9.7 ps after its tree, -20.6 ps at global route with its repair capped; top: -35.7 ps routed and extracted, 363 endpoints (open) | part-cts-2, part-grt-2, top-final-1 / d72b049 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: -60.9 ps routed and extracted (+0.6 ps at global route); top: -116.9 ps routed and extracted, sign-off's timing check agrees (open) | part-final-1, part-grt-2, top-final-1, top-final-2 / d72b049 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition: -8.6 ps routed and extracted (-20.6 ps at global route with its repair capped); top: -35.7 ps routed and extracted, 363 endpoints (open) | part-final-1, top-final-1 / d72b049 |
 | decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
 | partition size | estimate 28,000 cells; sign-off bar 84,000 | 109,180 cells as sign-off counts them, 117,064 in all at synthesis, 11,944 flops (open) | signoff size / d72b049 |
 | top size | estimate 12,000 cells; bar 36,000 | 20,408 cells placed | top-place-3 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the synthesized netlists; no GDS yet | `scripts/check_vt.py` |
-| RVT share | >= 30% of cells at each level | partition 70.4% after its tree, top 80.6% placed | part-cts-2, top-place-3 |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-1, top-final-2 |
+| RVT share | >= 30% of cells at each level | partition 70.7%, top 84.4% of logic cells, routed | part-final-1, top-final-2, `scripts/check_vt.py` |
 | partition utilization | 54% | 53.5% placed, 55.9% after the tree, 56.4% at global route (open: 2 points allowed) | part-place-4, part-cts-2, part-grt-2, `scripts/check_outline.py` |
 | channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-grt-2, `scripts/check_outline.py` |
 | outline | 1.6:1, fixed at RTL freeze | partition 189.324 x 235.710 um, die 798.336 x 498.960 um (1.6000:1), built by the top's floorplan (not fixed) | top-grt-2, `scripts/check_outline.py` |
@@ -80,9 +80,9 @@ at the partition's port registers (102.0 ps against 60), the partition's utiliza
 (56.4% against 54% +- 2), the IR split, the partition's detailed route, and the routed top's setup,
 hold, clock and slew misses.
 
-The partition's detailed router needs about 41 GB of the machine's 47 and about 90 minutes a pass
-after its first, which leaves some 40,000 violations, so the route does not converge within a
-working session. The next pass resizes the partition's core for the 17% growth that came and steers
+The partition's detailed router needs about 41 GB of the machine's 47. Its first pass leaves some
+40,000 violations and its second took 110 minutes to bring them to 8,956, so the route was stopped
+there and does not yet converge within a working session. The next pass resizes the partition's core for the 17% growth that came and steers
 the global route away from the crowded M2 and M3 before routing again. The routed-database ECO
 (`ECO=1`, `flow/eco.tcl`) now routes clean on a small block, but its detailed route takes the whole
 level again, and it has not completed on either level. The top's timing on its routed database
