@@ -366,8 +366,10 @@ top's figures equal those of top-final-1 to the picosecond, so at the top's port
 views from its tree and from its route agree within what these misses show. On the partition,
 parasitics and corners pass, and slack and electrical fail: -60.9 ps of setup at SS on 36
 endpoints (a multiplier's output into the reciprocal's code stage), -10.1 ps of hold at FF on 27
-scan inputs in the solver, and 794 pins over the 320 ps slew limit (worst 412 ps, Gram unit). Its
-remaining timing checks are reported below if they finished before this record was closed.
+scan inputs in the solver, and 794 pins over the 320 ps slew limit (worst 412 ps, Gram unit). The
+run was stopped after 27 minutes to close this pass, before clocks, sdc, constrained and
+exceptions had reported (``part-final-1_signoff_timing.txt``), so those four are not run on the
+routed partition.
 
 The routed-database ECO. ``flow/eco.tcl`` was run for the first time, on the routed top. Before
 repair the extracted top read -139.7 ps of setup and -160.3 ps of hold, with the balancing chains'
@@ -413,9 +415,8 @@ pass, since the top's detailed route alone takes about four hours.
 Not run
 =======
 
-A complete sign-off run at either level: of sign-off on the routed levels, only the timing checks
-were started at the end of this pass (see below if they finished), and the top's earlier timing
-run (top-final-1) used the partition's views from its tree. The partition's function checks were
+A complete sign-off run at either level: of sign-off on the routed levels, only the timing checks ran:
+all eight on the top, and four of eight on the partition before its run was stopped. The partition's function checks were
 started again and stopped when memory ran short beside its router, so the function record is still
 that of part-function-2 (``part-function-2_signoff.txt``). The threshold check ran on both routed
 levels and passes (``final-2_check_vt.txt``: RVT 70.7% of the partition's logic cells and 84.4% of
