@@ -127,7 +127,7 @@ cts-part: place-part
 .PHONY: route-part
 route-part: cts-part
 	$(STAGE) --name global_route --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/4_cts.sdc \
-	  flow/grt_repair.tcl --outputs $(PART_RESULTS)/5_1_grt.odb $(PART_RESULTS)/5_1_grt.sdc -- \
+	  flow/grt_repair.tcl flow/rae_part/grt_layers.tcl --outputs $(PART_RESULTS)/5_1_grt.odb $(PART_RESULTS)/5_1_grt.sdc -- \
 	  $(ORFS_LATE) SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_repair.tcl do-5_1_grt
 	$(STAGE) --name detail_route --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_1_grt.odb \
 	  --outputs $(PART_RESULTS)/5_2_route.odb -- \

@@ -449,29 +449,30 @@ enable, which the functional constraints hold at 0, is then buffered and its pat
 Outline
 =======
 
-The outline follows from the partition. The core is sized for 54% utilization from the synthesized
-area: 185.004 x 231.390 um for the pipelined RTL, and with its 2.16 um margin the partition measures
-189.324 x 235.710 um. Two rows of four, column gaps of 11.664 um and an interface channel of
-11.88 um (both under the 12 um limit) give partition rows of 796.608 x 487.620 um. The top strip is
-sized for the top's cells (2,690 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45%
-utilization), and the die is then set to 1.6:1 on the placement grids:
+The outline follows from the partition. The core is sized for 54% utilization of the finished
+partition from the synthesized area: 15,474 um2 of cells grown by 20% for repair, the tree, the
+scan enable's buffers and the repair at global route (the growth that run part-grt-2 measured),
+plus 5,618 um2 of SRAMs, at a width to height ratio of 0.8. That gives 189.324 x 236.520 um
+(3,506 sites by 876 rows), and with its 2.16 um margin the partition measures 193.644 x 240.840
+um. Two rows of four, column gaps of 11.664 um and an interface channel of 11.88 um (both under the
+12 um limit) give partition rows of 809.568 x 493.560 um. The top strip is sized for the top's cells
+(2,690 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45% utilization), and the die
+is then set to 1.6:1 on the placement grids:
 
 ==========================  ======================  ====================================
 item                        size (um)               source
 ==========================  ======================  ====================================
-partition core              185.004 x 231.390       ``flow/rae_part/config.mk``
-partition                   189.324 x 235.710       core plus 2.16 um on each side
-partition rows              796.608 x 487.620       four columns, two rows, channels
-top strip                   11.340 high             top cells at 45%
-die                         798.336 x 498.960       1.6000:1, long edge north
+partition core              189.324 x 236.520       ``flow/rae_part/config.mk``
+partition                   193.644 x 240.840       core plus 2.16 um on each side
+partition rows              809.568 x 493.560       four columns, two rows, channels
+top strip                   11.880 high             top cells at 45%
+die                         815.616 x 509.760       1.6000:1, long edge north
 ==========================  ======================  ====================================
 
-With the channel and the column gaps at the full 12 um the die is the same, with a strip of
-11.220 um. These figures are the arithmetic of ``flow/rae_top/die.tcl``, and the top's floorplan
-of run top-grt-2 built exactly this die on the partition of run part-cts-2 (checked by
-``scripts/check_outline.py``: channel 11.880 um, column gaps 11.652 to 11.700 um). The partition
-placed at 53.5%, but its tree and its hold and slew buffers took it to 55.9% after the tree and
-56.4% at global route (run part-grt-2), 0.4 points over the 54% +- 2 band: the cell area grew 17%
-from synthesis, against the 13% that the sizing allowance assumed. A core sized for 17% growth,
-(15,474 x 1.17 + 5,618) / 0.54 = 43,931 um2 at the same 0.8 ratio, would be about 187.5 x 234.3 um,
-and the die would grow with it. The outline is therefore not fixed yet; the RTL is not frozen.
+These figures are the arithmetic of ``flow/rae_top/die.tcl``, and the top's floorplan of the
+fourth pass built exactly this die on this partition. The earlier core of 185.004 x 231.390 um
+had been sized for 13% growth; the partition placed at 53.5% there but reached 56.4% at global
+route (run part-grt-2), 0.4 points over the 54% +- 2 band, because its cell area grew by 20%. On
+the new core the partition placed at 51.1% and stood at 53.1% after its tree (run part-cts-3).
+The outline is proposed for the RTL freeze in this form; the RTL is not frozen while the top's
+reset path across the die (see the run records) is open.

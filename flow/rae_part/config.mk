@@ -9,13 +9,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The core holds the finished cells and the SRAMs at 54%. Synthesis gives 15,474 um2 of cells, and
-# placement repair, the clock tree and hold repair add about 13% (the last placed run: +9.9% from
-# repair alone), so (15,474 * 1.13 + 5,618 um2) / 0.54 = 42,785 um2, at the width to height ratio of
-# 0.8 that gives the die its 1.6:1 shape with two rows of four. Width is a whole number of sites
-# (0.054 um), height of rows (0.27 um). The margin is a multiple of both the row height and the M4
-# pitch (0.048 um), so the SRAMs stand flush with the core and their pins on the M4 tracks.
-RAE_CORE_WIDTH  ?= 185.004
-RAE_CORE_HEIGHT ?= 231.39
+# placement repair, the clock tree, the scan enable's buffers and the repair at global route add
+# about 20% (part-grt-2: 18,526 um2 at 56.4% on a core sized for 13%), so
+# (15,474 * 1.20 + 5,618 um2) / 0.54 = 44,790 um2, at the width to height ratio of 0.8 that gives
+# the die its 1.6:1 shape with two rows of four: 3,506 sites by 876 rows. Width is a whole number
+# of sites (0.054 um), height of rows (0.27 um). The margin is a multiple of both the row height
+# and the M4 pitch (0.048 um), so the SRAMs stand flush with the core and their pins on the M4 tracks.
+RAE_CORE_WIDTH  ?= 189.324
+RAE_CORE_HEIGHT ?= 236.52
 RAE_CORE_MARGIN  = 2.16
 export DIE_AREA  = 0 0 $(shell echo "$(RAE_CORE_WIDTH) + 2 * $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + 2 * $(RAE_CORE_MARGIN)" | bc)
 export CORE_AREA = $(RAE_CORE_MARGIN) $(RAE_CORE_MARGIN) $(shell echo "$(RAE_CORE_WIDTH) + $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + $(RAE_CORE_MARGIN)" | bc)

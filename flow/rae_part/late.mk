@@ -11,6 +11,7 @@ export SKIP_LAST_GASP     = 1
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = $(RAE_FLOW)/grt_layers.tcl
 
 # Finishing: filler cells only, since the kit gives no metal fill rules
 export SKIP_REPORT_METRICS = 1

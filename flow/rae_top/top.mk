@@ -9,6 +9,8 @@ TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_SDC     := constraints/rae_top.func.sdc constraints/rae_top.shift.sdc
 TOP_RTL     ?= $(sort $(wildcard rtl/*.sv))
 TOP_CORES   ?= 4
+# The detailed router runs alone once the partition's router is done, so it may take more threads
+TOP_ROUTE_CORES ?= $(TOP_CORES)
 
 # The partition's abstract, where its flow writes it
 TOP_PART_VIEWS ?= $(PART_RESULTS)
@@ -102,7 +104,7 @@ route-top: cts-top
 	  $(TOP_ORFS_LATE) do-5_1_grt
 	$(TOP_STAGE) --name detail_route --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/5_1_grt.odb \
 	  --outputs $(TOP_RESULTS)/5_2_route.odb -- \
-	  $(TOP_ORFS_LATE) do-5_2_route
+	  $(TOP_ORFS_LATE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 	$(TOP_STAGE) --name fillcell --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
