@@ -68,7 +68,7 @@ port               dir   width  description
 ``cfg_samples``    in    8      samples to walk, 0 to 205, stable from ``walk_start`` to ``walk_done``
 ``cfg_ports``      in    3      configured ports, 1 to 4, stable while writing and walking
 ``scan_en``        in    1      scan shift enable
-``test_mode``      in    1      test mode
+``test_mode``      in    1      test mode; not read inside the partition, which has no reset synchronizer
 ``scan_in``        in    4      scan chain inputs
 ``scan_out``       out   4      scan chain outputs
 =================  ====  =====  =====================================================================

@@ -69,6 +69,29 @@ part-final-1       part     d72b049, ECO off                routed,     -60.9   
 top-final-2        top      d72b049, tree on views from     routed,     -116.9        -9,600     -35.9     0         0      4,369.8    33,777
                             part-cts-2, final on            extracted
                             part-final-1, ECO off
+part-place-5       part     d72b049, core 189.3 x 236.5     placed,     +1.0          0          +6.1      n/r       n/r    17,114.3   128,071
+                                                            repaired
+part-cts-3         part     d72b049                         tree,       +1.2          0          +9.8      n/r       n/r    18,004.7   136,078
+                                                            repaired
+part-grt-3         part     d72b049, M2 0.50, M3 0.35       global      -74.9         -3,837     -62.2     0         n/r    n/r        n/r
+                                                            route,
+                                                            repaired
+part-route-4       part     d72b049, one pass               detailed    n/r           n/r        n/r       0         34.2k  n/r        n/r
+                                                            route
+part-final-2       part     d72b049, ECO off                routed,     -81.7         -4,373     -59.8     0         34.2k  18,527.8   139,718
+                                                            extracted
+top-place-4        top      d72b049, partition views        placed,     -6.0          -11        +20.7     n/r       n/r    3,193.6    20,305
+                            from part-cts-3                 repaired
+top-cts-3          top      d72b049                         tree,       -9.3          -45        +3.6      n/r       n/r    n/r        n/r
+                                                            repaired
+top-grt-3          top      d72b049                         global      -30.4         -30        +10.0     0         n/r    n/r        n/r
+                                                            route,
+                                                            repaired
+top-route-3        top      d72b049, 8 threads              detailed    n/r           n/r        n/r       0         0      n/r        n/r
+                                                            route
+top-final-3        top      d72b049, tree on views from     routed,     -57.2         -259       -23.0     0         0      4,281.1    32,739
+                            part-cts-3, final on            extracted
+                            part-final-2, ECO off
 =================  =======  ==============================  ==========  ============  =========  ========  ========  =====  =========  =======
 
 Area is standard-cell area without the SRAMs (5,617.9 um2 a partition). Utilization of the
@@ -411,6 +434,111 @@ The worst setup path (``top-final-1_setup_path.txt``) leaves ``u_clk_reset/stage
 that drives 30.8 fF to its head buffer (208 ps of slew, 113.8 ps in the head). Both call for a
 change in the top's tree script and a registered reset copy near the taps; neither was made in this
 pass, since the top's detailed route alone takes about four hours.
+
+Fourth pass: a clean build on a resized partition, both levels routed, complete sign-off runs
+===============================================================================================
+
+This pass builds both levels from an empty build folder on the RTL of d72b049, with two changes to
+the partition's flow: its core is sized for the 20% growth of cell area that part-grt-2 measured
+(189.324 x 236.520 um, 3,506 sites by 876 rows, in place of 185.004 x 231.390), and its global
+route takes 0.50 of M2 and 0.35 of M3 (``flow/rae_part/grt_layers.tcl``) in place of the
+platform's 0.25, since 85% of part-route-3's violations were on those layers. The die grows with
+the partition to 815.616 x 509.760 um, and the bump feed points were written again from it. The
+partition runs on 8 threads (its detailed route on 6), the top on 4 (its detailed route on 8,
+alone on the machine).
+
+part-place-5 and part-cts-3. Synthesis repeats to the cell (117,064 cells, +258.7 ps). The
+partition places at 51.1% and ends placement repair at +1.0 ps; after its tree and repair it is at
++1.2 ps of setup and +9.8 ps of hold against the 10 ps margin (5,303 hold buffers for 2,583
+endpoints that started at -81.1 ps), at 53.1% utilization. The tree stage took 5.8 minutes.
+
+part-grt-3. Global route leaves no overflow, with M2 at 54.2%, M3 at 62.1%, M4 at 37.5% and M5 at
+33.8% of their reduced resources (``part-grt-3_congestion.png``, the router's usage per bin from
+``scripts/congestion_map.py``: the logic between and above the SRAM pairs is over 80% in most bins,
+the bins over the SRAMs are blocked). Its repair buffered 424 nets for slew (716 buffers). Hold
+repair then found 1,298 endpoints from -100.7 ps (an SRAM's data input) and ran about 60 minutes
+for 249 buffers, ending at -58.9 ps on a scan input in the Gram unit, whose repair it could not
+find; the stage took 98.9 minutes, against 53 for part-grt-2. Setup ended at -74.9 ps (249
+endpoints before repair, worst a Gram multiplier's product), where part-grt-2 ended at +0.6 ps: on
+global-route parasitics the larger core and the spread routes cost the Gram unit's products about
+75 ps. The hold repair of this stage is capped only in its setup pass; it needs a cap of its own.
+
+part-route-4. The detailed route ran one pass (``PART_ROUTE_LAST_PASS=0``), so that both levels
+could reach sign-off in this session. The pass took 28.4 minutes (67 in part-route-3) at a peak of
+40.5 GB and left 34,239 violations (40,099), still led by M2 end-of-line keep-outs::
+
+  [INFO DRT-0199]   Number of violations = 34239.
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0      0    407      0    422      0
+  EOL                  0      0   1595      0    353      0    321      0     14
+  Metal Spacing      155      0    699      0   3457      0    744      0    241
+  Recheck             23      0   4756      0   2867      0   1198      0    315
+  Short                0      4   2023     56    708     24    661     39    266
+  eolKeepOut           0      0  10152      0   1190      0   1494      0     54
+
+part-final-2. With the ECO off, the final report reads -81.7 ps of setup (TNS -4,372.5 ps) and
+-59.8 ps of hold. The partition has 139,718 cells and 18,527.8 um2 of standard cells without fill
+and taps, which with the SRAMs is 53.9% of the core: the utilization is back in its band. The
+final step took 2.6 minutes and the GDS 0.4 (``part-final-2_routed.png``).
+
+top-place-4 to top-route-3. The top was built on the partition's views from its tree (part-cts-3).
+It placed at -6.0 ps after repair; after its tree it was at -9.3 ps of setup and +3.6 ps of hold
+at the fast corner (7,101 hold buffers); its global route (4.5% of M2 to M7, no overflow) and the
+flow's repair there added 1,295 hold buffers and left -30.4 ps on one clock gate's enable in the
+report unit. The detailed route converged to no violations in 48.7 minutes on 8 threads (453,242
+um of wire, 10.2 GB), against 234.6 minutes on 4 threads beside the partition's router in
+top-route-2.
+
+top-final-3. The final step on the routed partition's views (part-final-2) reads -57.2 ps of setup
+(TNS -258.5 ps) and -23.0 ps of hold, against -116.9 and -35.9 in top-final-2; on the views from
+the partition's tree it read the same to the picosecond. The top has 32,739 cells and 4,281.1 um2
+of standard cells without fill and taps, and its GDS takes in the partition's
+(``top-final-3_routed.png``).
+
+Sign-off of the routed partition. ``signoff run signoff/rae_part.toml`` ran complete on
+part-final-2, in both modes and at every corner, in 48 minutes on 6 cores
+(``part-final-2_signoff.txt``). Verdict: SIGNOFF FAIL, 17 checks passed; failed: gatesim, rtl,
+structure, routing, drc, lvs, clocks and record; open: size, slack and electrical.
+
+=============  ===========================================================================
+check          result on part-final-2
+=============  ===========================================================================
+slack          setup -81.7 ps at SS (116 of 24,477 endpoints, a Gram multiplier's product);
+               hold -61.4 ps at FF (204 endpoints), -41.9 at TT, -16.6 at SS, on scan inputs
+               in the Gram unit
+electrical     623 pins over the 320 ps slew limit at SS (worst 457 ps, solver); one scan input
+               port (``scan_in[2]``) reaches a register without a buffer
+clocks         clock slew 197 ps at TT against 60 at 26 register clock pins in the solver
+routing        no open net; 24,000 rule violations listed (M2 end-of-line keep-outs 10,110)
+               and 3,028 shorts, the router's faults after one pass
+lvs            1,763 shorts, among them VDD to VSS; pins and ports otherwise as the database
+drc            12 of 15 rule groups fail on the 100 windows that the deck sampled (M4 bends and
+               spacing, V4 spacing)
+gatesim        all 22 runs fail from one of the three random starts (seed 3), at the first clock
+               edge: see below
+rtl            5,274 of 11,935 registers' next states not proved equal to the RTL (197 differ,
+               5,077 unmatched, 178 undecided); 87 registers of the RTL have no partner
+structure      ``test_mode`` is an unread input of the partition
+size           109,180 cells, buffers and ties aside, against 84,000
+record         no row for the partition in ``runs/signoff.csv`` yet
+ir             passes: 0.31% on VSS and 0.30% on VDD at the workload's 44.1 mW, against 0.8%
+=============  ===========================================================================
+
+Two of these are faults of the project's own files, not of the layout. The partition has no
+reset synchronizer, and its clock gates take their test enable from ``scan_en``, so nothing
+inside reads ``test_mode``; the sign-off configuration now lists it as an unread input with that
+reason (not yet in a complete run). The gate-level failure is in the bench's checking: the
+reduction unit's assertion that the eight partitions' beats agree is enabled by the top's
+synchronized reset, whose two flops power up at random in these runs; from seed 3 they start at
+1, so at the first edge, before the pin's reset has acted, the assertion reads the partitions'
+power-up outputs. The change is in the RTL (the assertion waits until the domain has been in
+reset), so it goes into the next build, and the gate-level runs are to be repeated on it. The
+``rtl`` failure is not yet diagnosed: ``equiv`` proves the final netlist equal to the synthesized
+one, so the difference lies between the RTL and synthesis; the 87 RTL registers without a partner
+(such as ``pair_y[31]`` and bits of ``cvt_y`` and of an adder's ``shift_1``) and the differing
+points (operand registers of one multiplier and of both reciprocals' seed stages) are listed in
+the check's point file, and whether synthesis removed constant registers that the proof then takes
+as free has not been checked.
 
 Not run
 =======

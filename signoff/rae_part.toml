@@ -24,6 +24,11 @@ sdc = ["constraints/rae_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/rae_part.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer and its clock gates take their test enable from scan_en, so nothing inside reads test_mode; the port stands so that the partition's scan ports are those of the plan"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

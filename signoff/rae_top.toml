@@ -32,3 +32,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in and stitched by clock domain after placement"
+
+# Clock-domain crossings and asynchronous inputs (specification, section Clocking and resets;
+# interface, section Configuration transfer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.config_ack", "u_cfg_cdc.config_request", "u_cfg_cdc.status_ack", "u_cfg_cdc.status_request"]
+reason = "levels of the four-phase handshakes of the configuration and status copies, each taken through a two-flop rae_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.stage1", "u_clk_reset.stage2"]
+modes = ["func"]
+reason = "the main reset input, asserted asynchronously and released through the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset input, asserted asynchronously and released through the two-flop reset synchronizer of pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.config_hold"]
+to = ["u_cfg_cdc.snap_carriers", "u_cfg_cdc.snap_hyst", "u_cfg_cdc.snap_margin", "u_cfg_cdc.snap_ports", "u_cfg_cdc.snap_scale"]
+reason = "the configuration word held by pclk from its ack until the request falls; clk loads it only when the synchronized ack is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_hold"]
+to = ["u_cfg_cdc.status_sample", "u_cfg_cdc.sample_good"]
+reason = "the status word held by clk while its request is up; pclk samples it on the synchronized request and keeps the sample only if it still equals the hold register one cycle later"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part_*.scan_in"]
+modes = ["func"]
+reason = "scan data in the functional mode, where scan_en holds every scan input unselected; shift mode times these paths at 10 ns"
