@@ -22,7 +22,7 @@ CELL_LIBRARIES = [
     "asap7sc7p5t_SIMPLE_{vt}_{corner}_nldm_211120.lib.gz",
 ]
 CORNERS = {"slow": "SS", "fast": "FF"}
-RESULTS = ["unannotated", "partially_annotated", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
+RESULTS = ["unannotated", "partially_annotated", "unannotated_without_loads", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
 SECTIONS = ["== worst setup paths ==", "== worst hold paths ==", "== end =="]
 
 

@@ -161,10 +161,38 @@ proc run_flat {} {
   if {![info exists partial]} {
     error "no count of partially unannotated drivers in $annotation"
   }
+  # An output that drives nothing (the tree builder's dummy loads, unused tie outputs) has no wire to
+  # extract: such drivers are counted apart. Every other driver without parasitics is a miss.
+  set dangling 0
+  set missing 0
+  foreach entry [split $text "\n"] {
+    set name [string trim $entry]
+    if {$name eq "" || [string match "Found*" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "unannotated driver $name is not a pin of the design"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    }
+    if {$loads == 0} {
+      incr dangling
+    } else {
+      incr missing
+    }
+  }
+  if {$dangling + $missing != $unannotated + $partial} {
+    error "[expr {$dangling + $missing}] unannotated drivers listed in $annotation, [expr {$unannotated + $partial}] counted"
+  }
   result unannotated $unannotated
   result partially_annotated $partial
-  if {$top_spef ne "none" && $unannotated + $partial > $allowed} {
-    error "[expr {$unannotated + $partial}] drivers lack parasitics, at most $allowed allowed"
+  result unannotated_without_loads $dangling
+  if {$top_spef ne "none" && $missing > $allowed} {
+    error "$missing drivers with loads lack parasitics, at most $allowed allowed"
   }
 
   # Slack
