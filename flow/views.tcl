@@ -30,5 +30,38 @@ report_worst_slack -min -digits 1
 set name $::env(DESIGN_NAME)
 write_timing_model -scene $corner -library_name ${name}_$corner $::env(RAE_VIEW_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RAE_VIEW_DIR)/$name.lef
+  set lef $::env(RAE_VIEW_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  # Every obstruction covers the whole die. The detailed router uses the core margin, so the routed
+  # block's obstructions reach nearer the edges than those of a LEF written before the route, and
+  # a top routed on the earlier LEF left wires there that short to the block (LVS of top-final-3).
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set full [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] \
+    [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set inside 0
+  set rects 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s*RECT\s} $line]} {
+      set line $full
+      incr rects
+    }
+    lappend out $line
+  }
+  if {$rects == 0} {
+    utl::error FLW 831 "no obstruction in $lef"
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  utl::report "$lef: $rects obstructions set to the die"
 }
