@@ -37,9 +37,18 @@ module rae_grid_store (
     );
   end
 
-  // The four SRAMs have one address, so a write must never meet a walk read on any port.
+  // The four SRAMs have one address, so a write must never meet a walk read on any port. The
+  // check starts once the partition has been in reset: before that, rst_n and the walk state hold
+  // whatever their flops powered up with.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) assert (!(est_valid && read_enable)) else $error("rae_grid_store: write during a walk read");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      assert (!(est_valid && read_enable)) else $error("rae_grid_store: write during a walk read");
+    end
   end
 
 endmodule

@@ -12,9 +12,16 @@ module rae_reduce (
   output logic [26:0]     total
 );
 
-  // The eight partitions answer in the same cycles, so partition 0 carries the beat framing
+  // The eight partitions answer in the same cycles, so partition 0 carries the beat framing.
+  // The check starts once the domain has been in reset: before the first edge under the pin's
+  // reset, rst_n and the partitions' outputs hold whatever their flops powered up with.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (sum_valid == 8'h00 || sum_valid == 8'hff)
         else $error("sum beats out of step: sum_valid %b", sum_valid);
       for (int part = 1; part < 8; part++) begin

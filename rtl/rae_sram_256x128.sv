@@ -45,9 +45,17 @@ module rae_sram_256x128 (
     else        rdata <= read_word;
   end
 
-  // request check
+  // request check, from the first cycle after the partition has been in reset: before that, rst_n
+  // and the requests hold whatever their flops powered up with
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) assert (!(ce && we)) else $error("rae_sram_256x128: read and write in one cycle");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      assert (!(ce && we)) else $error("rae_sram_256x128: read and write in one cycle");
+    end
   end
 
 endmodule
