@@ -9,34 +9,36 @@ placements of one hardened partition, `rae_part` (four 256x128 SRAMs, a Gram uni
 LDL solver, an MI table and 16 accumulators), and a top level, `rae_top`, on ASAP7 with RVT and LVT
 cells only, at 800 MHz.
 
-![rae_part after its clock tree (run part-cts-1)](runs/rae_part_cts.png)
+![the routed partition, run part-final-2](runs/part-final-2_routed.png)
 
-The routed top (run top-route-1) is in `runs/rae_top_routed.png`.
+The routed top (run top-final-3) is in `runs/top-final-3_routed.png`, and the partition's routing
+congestion after its global route (run part-grt-3) in `runs/part-grt-3_congestion.png`.
 
-**The design is not signed off.** The third pass, on the RTL of d72b049, gave both levels GDS for
-the first time. The top routed with no router violations; the partition's detailed route was
-stopped after two passes with 8,956 violations, which its GDS carries (runs part-route-3,
-part-final-1 and top-final-2; the routed partition is in `runs/rae_part_routed.png`). No complete
-sign-off run of a routed level exists yet. The figures below say which run gave them.
+**The design is not signed off.** The fourth pass rebuilt both levels from an empty build folder
+on the RTL of d72b049, with the partition's core resized to 189.324 x 236.520 um. The top routed
+with no router violations; the partition's detailed route ran one pass and its GDS carries 34,239
+router violations. Both levels then had a complete `signoff run` in both modes and at every corner:
+the partition's verdict is SIGNOFF FAIL (runs/part-final-2_signoff.txt), and the top's is given in
+runs/README.rst, section "Fourth pass". The figures below say which run gave them.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: -60.9 ps routed and extracted (+0.6 ps at global route); top: -116.9 ps routed and extracted, sign-off's timing check agrees (open) | part-final-1, part-grt-2, top-final-1, top-final-2 / d72b049 |
-| hold at FF | >= 0 with 8 ps uncertainty | partition: -8.6 ps routed and extracted (-20.6 ps at global route with its repair capped); top: -35.7 ps routed and extracted, 363 endpoints (open) | part-final-1, top-final-1 / d72b049 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: -81.7 ps routed and extracted, 116 endpoints (-74.9 ps at global route); top: -57.2 ps, 13 endpoints; flat across both levels -81.7 ps; sign-off agrees at both levels (open) | part-final-2, part-grt-3, top-final-3, `scripts/flat_timing.py` / d72b049 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition: -61.4 ps, 204 endpoints (scan inputs in the Gram unit); top: -23.8 ps, 471 endpoints; flat -59.5 ps (open) | part-final-2, top-final-3, sign-off slack / d72b049 |
 | decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
 | partition size | estimate 28,000 cells; sign-off bar 84,000 | 109,180 cells as sign-off counts them, 117,064 in all at synthesis, 11,944 flops (open) | signoff size / d72b049 |
-| top size | estimate 12,000 cells; bar 36,000 | 20,408 cells placed | top-place-3 |
+| top size | estimate 12,000 cells; bar 36,000 | 20,305 cells placed, 32,739 routed (hold buffers included) | top-place-4, top-final-3 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-1, top-final-2 |
-| RVT share | >= 30% of cells at each level | partition 70.7%, top 84.4% of logic cells, routed | part-final-1, top-final-2, `scripts/check_vt.py` |
-| partition utilization | 54% | 53.5% placed, 55.9% after the tree, 56.4% at global route (open: 2 points allowed) | part-place-4, part-cts-2, part-grt-2, `scripts/check_outline.py` |
-| channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-grt-2, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze | partition 189.324 x 235.710 um, die 798.336 x 498.960 um (1.6000:1), built by the top's floorplan (not fixed) | top-grt-2, `scripts/check_outline.py` |
-| static IR drop | 0.8% partition, 2.2% top | not measured on a routed level; the partition after its tree reads 4.5% at the timer's default activity, which overstates the power (2.5 W), so it is no sign-off figure | part-cts-1, `scripts/ir_split.py` |
-| port-register skew | within the port budgets | partition at global route: 102.0 ps spread at 183 port registers, slow corner (open: 60 ps) | part-grt-2, `scripts/port_skew.sh` |
-| function | testbench against the model | 11 of 11 runs pass; partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels | signoff bench, mutants, coverage / d72b049, 722334e |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-2, top-final-3 |
+| RVT share | >= 30% of cells at each level | partition 70.3%, top 84.4% of logic cells, routed | part-final-2, top-final-3, `scripts/check_vt.py` |
+| partition utilization | 54% | 51.1% placed, 53.1% after the tree, 53.9% routed (within 54% +- 2) | part-place-5, part-cts-3, part-final-2, `scripts/check_outline.py` |
+| channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-final-3, `scripts/check_outline.py` |
+| outline | 1.6:1, fixed at RTL freeze | partition 193.644 x 240.840 um, die 815.616 x 509.760 um (1.6000:1), built by the top's floorplan (proposed, not fixed) | top-final-3, `scripts/check_outline.py` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.31% at its workload power of 44.1 mW; top 1.79% at the bump feed points; both pass in sign-off. The own split reads 9.8% in the partition at the timer's default activity (open) | part-final-2, top-final-3, signoff ir, `scripts/ir_split.py` |
+| port-register skew | within the port budgets | partition routed: 58.6 ps spread at 183 port registers at the slow corner, 67.3 ps at the fast one (open: 60 ps) | part-final-2, `scripts/port_skew.sh` |
+| function | testbench against the model | every bench run passes (sign-off bench: 14 of 14 items at the partition, 15 of 15 at the top); partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels; gate-level runs fail from random power-up states at a bench assertion (open, RTL change made for the next build) | signoff bench, mutants, coverage, gatesim / d72b049 |
 
 ## Layout of the repository
 
@@ -76,16 +78,20 @@ changes.
 
 Listed in `signoff/pending`: the locked latency goal, which was set for 10 multipliers, the
 partition's size, the top's mutants, whose survivors give no difference at the ports, the spread
-at the partition's port registers (102.0 ps against 60), the partition's utilization after its tree
-(56.4% against 54% +- 2), the IR split, the partition's detailed route, and the routed top's setup,
-hold, clock and slew misses.
+at the partition's port registers (67.3 ps at the fast corner against 60), the own IR split, which
+takes the timer's default activity, and the misses of the complete sign-off runs on the routed
+levels of the fourth pass: at the partition, setup, hold, slew and clock slew, the router's faults
+after one pass (routing, drc, lvs), gate-level runs, the proof against the RTL and the record of
+figures; at the top, setup, hold, slew, clock slew, LVS and its partition abstract (below).
 
-The partition's detailed router needs about 41 GB of the machine's 47. Its first pass leaves some
-40,000 violations and its second took 110 minutes to bring them to 8,956, so the route was stopped
-there and does not yet converge within a working session. The next pass resizes the partition's core for the 17% growth that came and steers
-the global route away from the crowded M2 and M3 before routing again. The routed-database ECO
-(`ECO=1`, `flow/eco.tcl`) now routes clean on a small block, but its detailed route takes the whole
-level again, and it has not completed on either level. The top's timing on its routed database
-(top-final-1) calls for changes in its own clock tree script and in the reset's distribution. The
-outline is not fixed, because the RTL is not frozen: the partition's core, sized for 13% growth of
-its cell area, saw 17% and stands 0.4 points over its utilization band.
+The partition's detailed router needs about 41 GB of the machine's 47. On the resized core its
+first pass takes 28 minutes and leaves 34,239 violations; it was stopped there in the fourth pass
+so that both levels could reach sign-off, and a converged route needs several more passes. The
+gate-level runs fail from random power-up states at bench assertions that look before reset has
+acted; the RTL now waits for the reset in those assertions, which the next build takes in. The
+top was routed on the partition's abstract from its tree, whose obstructions stop 1.76 um inside
+the partition's edge, while the routed partition has wires to 0.5 um of it: the top's LVS found top
+nets shorted into four partitions. Abstracts now obstruct the whole die. The routed-database ECO
+(`ECO=1`) has not yet completed on either level. The outline above is proposed for the RTL freeze;
+the RTL is not frozen while the proof against the RTL is undiagnosed and the gate-level runs are
+to be repeated.
