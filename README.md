@@ -18,8 +18,8 @@ congestion after its global route (run part-grt-3) in `runs/part-grt-3_congestio
 on the RTL of d72b049, with the partition's core resized to 189.324 x 236.520 um. The top routed
 with no router violations; the partition's detailed route ran one pass and its GDS carries 34,239
 router violations. Both levels then had a complete `signoff run` in both modes and at every corner:
-the partition's verdict is SIGNOFF FAIL (runs/part-final-2_signoff.txt), and the top's is given in
-runs/README.rst, section "Fourth pass". The figures below say which run gave them.
+both verdicts are SIGNOFF FAIL (runs/part-final-2_signoff.txt and runs/top-final-3_signoff.txt,
+and runs/README.rst, section "Fourth pass"). The figures below say which run gave them.
 
 ## Targets and results
 
@@ -82,7 +82,8 @@ at the partition's port registers (67.3 ps at the fast corner against 60), the o
 takes the timer's default activity, and the misses of the complete sign-off runs on the routed
 levels of the fourth pass: at the partition, setup, hold, slew and clock slew, the router's faults
 after one pass (routing, drc, lvs), gate-level runs, the proof against the RTL and the record of
-figures; at the top, setup, hold, slew, clock slew, LVS and its partition abstract (below).
+figures; at the top, setup, hold, slew, clock slew, DRC, LVS, its partition abstract (below) and
+the gate-level runs.
 
 The partition's detailed router needs about 41 GB of the machine's 47. On the resized core its
 first pass takes 28 minutes and leaves 34,239 violations; it was stopped there in the fourth pass
@@ -92,6 +93,7 @@ acted; the RTL now waits for the reset in those assertions, which the next build
 top was routed on the partition's abstract from its tree, whose obstructions stop 1.76 um inside
 the partition's edge, while the routed partition has wires to 0.5 um of it: the top's LVS found top
 nets shorted into four partitions. Abstracts now obstruct the whole die. The routed-database ECO
-(`ECO=1`) has not yet completed on either level. The outline above is proposed for the RTL freeze;
+(`ECO=1`) has not yet completed on either level: on the routed top its route stopped in its
+third pass with a pin that had lost its access point. The outline above is proposed for the RTL freeze;
 the RTL is not frozen while the proof against the RTL is undiagnosed and the gate-level runs are
 to be repeated.
