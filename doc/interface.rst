@@ -86,28 +86,28 @@ write of an illegal value (carriers 0, ports 0 or above 4) sets ``pslverr`` and 
 Reserved bits are ignored on writes and read as 0. Writing 0 to ``COMMIT`` does nothing.
 ``CFG_HYST`` and ``ACT_HYST`` read back a written 0 as 0.
 
-=======  ================  ====  ==========  =======================================================
-offset   name              type  reset       fields
-=======  ================  ====  ==========  =======================================================
-0x000    ``ID``            RO    0x5241_0001 identification
-0x004    ``DECISION``      RO    0x0000_4FFF ``[3:0]`` decided hypothesis, ``[7:4]`` winner of the
-                                             last complete grid, ``[11:8]`` branch enables,
-                                             ``[14:12]`` rank cap, ``[19:16]`` hysteresis count
-0x008    ``GRID_COUNT``    RO    0           complete grids since ``rst_n``, 32 bits, wraps
-0x00C    ``REJECT_COUNT``  RO    0           rejected grids since ``rst_n``, 32 bits, wraps
-0x010    ``DROP_COUNT``    RO    0           dropped reports since ``rst_n``, 32 bits, wraps
-0x020    ``CFG_GRID``      RW    0x0000_0043 staging: ``[1:0]`` carriers, 1 to 3; ``[6:4]`` ports,
-                                             1 to 4
-0x024    ``CFG_SCALE``     RW    0x0000_0100 staging: ``[15:0]`` ``TPUT_SCALE``, unsigned Q8.8
-0x028    ``CFG_MARGIN``    RW    0           staging: ``[31:0]`` ``MARGIN``, in throughput units
-0x02C    ``CFG_HYST``      RW    0x0000_0002 staging: ``[3:0]`` ``HYST_COUNT``, 0 taken as 1
-0x030    ``COMMIT``        WO    0           ``[0]`` write 1 to copy the staging set to the active
-                                             set
-0x040    ``ACT_GRID``      RO    0x0000_0043 active set, as ``CFG_GRID``
-0x044    ``ACT_SCALE``     RO    0x0000_0100 active set, as ``CFG_SCALE``
-0x048    ``ACT_MARGIN``    RO    0           active set, as ``CFG_MARGIN``
-0x04C    ``ACT_HYST``      RO    0x0000_0002 active set, as ``CFG_HYST``
-=======  ================  ====  ==========  =======================================================
+=======  ================  ====  ===========  =======================================================
+offset   name              type  reset        fields
+=======  ================  ====  ===========  =======================================================
+0x000    ``ID``            RO    0x5241_0001  identification
+0x004    ``DECISION``      RO    0x0000_4FFF  ``[3:0]`` decided hypothesis, ``[7:4]`` winner of the
+                                              last complete grid, ``[11:8]`` branch enables,
+                                              ``[14:12]`` rank cap, ``[19:16]`` hysteresis count
+0x008    ``GRID_COUNT``    RO    0            complete grids since ``rst_n``, 32 bits, wraps
+0x00C    ``REJECT_COUNT``  RO    0            rejected grids since ``rst_n``, 32 bits, wraps
+0x010    ``DROP_COUNT``    RO    0            dropped reports since ``rst_n``, 32 bits, wraps
+0x020    ``CFG_GRID``      RW    0x0000_0043  staging: ``[1:0]`` carriers, 1 to 3; ``[6:4]`` ports,
+                                              1 to 4
+0x024    ``CFG_SCALE``     RW    0x0000_0100  staging: ``[15:0]`` ``TPUT_SCALE``, unsigned Q8.8
+0x028    ``CFG_MARGIN``    RW    0            staging: ``[31:0]`` ``MARGIN``, in throughput units
+0x02C    ``CFG_HYST``      RW    0x0000_0002  staging: ``[3:0]`` ``HYST_COUNT``, 0 taken as 1
+0x030    ``COMMIT``        WO    0            ``[0]`` write 1 to copy the staging set to the active
+                                              set
+0x040    ``ACT_GRID``      RO    0x0000_0043  active set, as ``CFG_GRID``
+0x044    ``ACT_SCALE``     RO    0x0000_0100  active set, as ``CFG_SCALE``
+0x048    ``ACT_MARGIN``    RO    0            active set, as ``CFG_MARGIN``
+0x04C    ``ACT_HYST``      RO    0x0000_0002  active set, as ``CFG_HYST``
+=======  ================  ====  ===========  =======================================================
 
 The status registers at 0x004 to 0x010 are copied together from the ``clk`` domain by a handshake
 that repeats continuously, so a read returns one coherent copy at most 16 ``pclk`` cycles old. After
