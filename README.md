@@ -36,7 +36,7 @@ and runs/README.rst, section "Fourth pass"). The figures below say which run gav
 | partition utilization | 54% | 51.1% placed, 53.1% after the tree, 53.9% routed (within 54% +- 2) | part-place-5, part-cts-3, part-final-2, `scripts/check_outline.py` |
 | channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-final-3, `scripts/check_outline.py` |
 | outline | 1.6:1, fixed at RTL freeze | partition 193.644 x 240.840 um, die 815.616 x 509.760 um (1.6000:1), built by the top's floorplan (proposed, not fixed) | top-final-3, `scripts/check_outline.py` |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.31% at its workload power of 44.1 mW; top 1.79% at the bump feed points; both pass in sign-off. The own split reads 9.8% in the partition at the timer's default activity (open) | part-final-2, top-final-3, signoff ir, `scripts/ir_split.py` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.31% at its workload power of 44.1 mW; top 1.79% at the bump feed points; both pass in sign-off. The own split, at the timer's default activity (29.9 W at the top), reads 9.8% in the partition and over 100% at the top (open) | part-final-2, top-final-3, signoff ir, `scripts/ir_split.py` |
 | port-register skew | within the port budgets | partition routed: 58.6 ps spread at 183 port registers at the slow corner, 67.3 ps at the fast one (open: 60 ps) | part-final-2, `scripts/port_skew.sh` |
 | function | testbench against the model | every bench run passes (sign-off bench: 14 of 14 items at the partition, 15 of 15 at the top); partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels; gate-level runs fail from random power-up states at a bench assertion (open, RTL change made for the next build) | signoff bench, mutants, coverage, gatesim / d72b049 |
 
