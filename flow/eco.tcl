@@ -148,7 +148,36 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$arguments
+  # On a routed level the router can stop with DRT-1231, a pin without an access point, on a net
+  # that the repair did not touch: the wires of neighbouring nets that it keeps leave the pin no
+  # access. The nets on those pins' cells then lose their wires too, and the route runs again.
+  set drt_log $::env(REPORTS_DIR)/5_route_eco_drt.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $drt_log [list detailed_route {*}$arguments]} message]} {
+      break
+    }
+    set stream [open $drt_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$message ne "DRT-1231" || $pins eq "" || $attempt >= 4} {
+      error "ECO: detailed route stopped ($message) in attempt $attempt"
+    }
+    set freed 0
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: DRT-1231 names $pin, whose cell is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    utl::report "ECO: DRT-1231 on [expr {[llength $pins] / 2}] pins, $freed nets on their cells lose their wires, route again"
+  }
   filler_placement [dict keys $fillers]
   global_connect
   check_placement -verbose
