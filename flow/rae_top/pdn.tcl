@@ -61,14 +61,18 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$pitch / 2 - 1.6}]
 add_pdn_stripe -grid top -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 2.0
 
 # Connections. Vias from M5 up to M8 and from M8 to M9 keep their cuts apart by the pitch
-# that the kit's spacing rules need, wider than pdngen's own.
+# that the kit's spacing rules need, wider than pdngen's own. A stack from M5 to M8 is as tall as
+# the M8 strap (up to 2 um), and its M6 landing takes that height, while the kit allows M6 at most
+# 640 nm across (M6.W.2, 7,027 pieces in the sign-off run of top-final-3): five rows of cuts keep
+# the landing to about 0.4 um.
+set stack_rows 5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: stacks from the M8 straps down to their M5 power pins. Their halo is narrower than
 # the rows' keep-out, so that the top's M5 straps reach the outermost rail of every row.
 define_pdn_grid -macro -name partition -cells [[[lindex [rae_partitions] 0] getMaster] getName] \
   -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.08 -max_rows $stack_rows
