@@ -9,6 +9,13 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# test_mode reaches every partition and both reset bypasses, and the functional constraints hold it
+# at 0, so repair_design leaves the net alone (2.2 ns of slew at sign-off on top-final-3). It is
+# repaired with the case analysis lifted for this step only.
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+
 # Hold is left to the clock tree, since with ideal clocks every partition input reads as a miss
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 detailed_placement
