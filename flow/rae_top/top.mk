@@ -114,7 +114,9 @@ route-top: cts-top
 # placed or clock-tree partition: the ECO then repairs against the routed partition's views.
 TOP_FINAL_VIEWS ?= $(TOP_PART_VIEWS)
 TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
-TOP_ORFS_FINAL = $(TOP_ORFS_LATE) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
+# The final step's timing ECO routes the whole top again, so it takes the router's threads
+TOP_FINAL_CORES ?= $(TOP_ROUTE_CORES)
+TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
 
 .PHONY: final-top
 final-top: route-top
