@@ -11,34 +11,37 @@ cells only, at 800 MHz.
 
 ![the routed partition, run part-final-2](runs/part-final-2_routed.png)
 
-The routed top (run top-final-3) is in `runs/top-final-3_routed.png`, and the partition's routing
+The routed top (run top-final-4) is in `runs/top-final-4_routed.png`, and the partition's routing
 congestion after its global route (run part-grt-3) in `runs/part-grt-3_congestion.png`.
 
 **The design is not signed off.** The fourth pass rebuilt both levels from an empty build folder
-on the RTL of d72b049, with the partition's core resized to 189.324 x 236.520 um. The top routed
-with no router violations; the partition's detailed route ran one pass and its GDS carries 34,239
-router violations. Both levels then had a complete `signoff run` in both modes and at every corner:
-both verdicts are SIGNOFF FAIL (runs/part-final-2_signoff.txt and runs/top-final-3_signoff.txt,
-and runs/README.rst, section "Fourth pass"). The figures below say which run gave them.
+on the RTL of d72b049 (partition core 189.324 x 236.520 um); the RTL of b37154a synthesizes to the
+same partition netlist byte for byte. The partition's detailed route ran one pass and its GDS
+carries 34,239 router violations. Its complete `signoff run` was repeated on b37154a: SIGNOFF FAIL
+with 18 checks passed, every other item open in signoff/pending (runs/part-final-2_signoff_b37154a.txt).
+The fifth pass rebuilt the top on the routed partition's views (run top-final-4): its route is
+clean, and a sign-off run without drc, bench, coverage and mutants passes 17 checks, gate-level
+runs included (runs/top-final-4_signoff.txt). The figures below say which run gave them, and
+runs/README.rst, sections "Fourth pass" and "Fifth pass", tells the story.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: -81.7 ps routed and extracted, 116 endpoints (-74.9 ps at global route); top: -57.2 ps, 13 endpoints; flat across both levels -81.7 ps; sign-off agrees at both levels (open) | part-final-2, part-grt-3, top-final-3, `scripts/flat_timing.py` / d72b049 |
-| hold at FF | >= 0 with 8 ps uncertainty | partition: -61.4 ps, 204 endpoints (scan inputs in the Gram unit); top: -23.8 ps, 471 endpoints; flat -59.5 ps (open) | part-final-2, top-final-3, sign-off slack / d72b049 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: -81.7 ps routed and extracted, 116 endpoints (-74.9 ps at global route); top: -44.4 ps, 23 endpoints; flat across both levels -81.7 ps; sign-off agrees at both levels (open) | part-final-2, part-grt-3, top-final-4, `scripts/flat_timing.py` / b37154a |
+| hold at FF | >= 0 with 8 ps uncertainty | partition: -61.4 ps, 204 endpoints (scan inputs in the Gram unit); top: -20.4 ps, 143 endpoints; flat -59.5 ps (open) | part-final-2, top-final-4, sign-off slack / b37154a |
 | decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
 | partition size | estimate 28,000 cells; sign-off bar 84,000 | 109,180 cells as sign-off counts them, 117,064 in all at synthesis, 11,944 flops (open) | signoff size / d72b049 |
-| top size | estimate 12,000 cells; bar 36,000 | 20,305 cells placed, 32,739 routed (hold buffers included) | top-place-4, top-final-3 |
+| top size | estimate 12,000 cells; bar 36,000 | 20,396 cells placed, 31,869 routed (hold buffers included) | top-place-5, top-final-4 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-2, top-final-3 |
-| RVT share | >= 30% of cells at each level | partition 70.3%, top 84.4% of logic cells, routed | part-final-2, top-final-3, `scripts/check_vt.py` |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-2, top-final-4 |
+| RVT share | >= 30% of cells at each level | partition 70.3%, top 84.2% of logic cells, routed | part-final-2, top-final-4, `scripts/check_vt.py` |
 | partition utilization | 54% | 51.1% placed, 53.1% after the tree, 53.9% routed (within 54% +- 2) | part-place-5, part-cts-3, part-final-2, `scripts/check_outline.py` |
-| channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-final-3, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze | partition 193.644 x 240.840 um, die 815.616 x 509.760 um (1.6000:1), built by the top's floorplan (proposed, not fixed) | top-final-3, `scripts/check_outline.py` |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.31% at its workload power of 44.1 mW; top 1.79% at the bump feed points; both pass in sign-off. The own split, at the timer's default activity (29.9 W at the top), reads 9.8% in the partition and over 100% at the top (open) | part-final-2, top-final-3, signoff ir, `scripts/ir_split.py` |
+| channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-final-4, `scripts/check_outline.py` |
+| outline | 1.6:1, fixed at RTL freeze | partition 193.644 x 240.840 um, die 815.616 x 509.760 um (1.6000:1), built by the top's floorplan (proposed, not fixed) | top-final-4, `scripts/check_outline.py` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.31% at its workload power of 44.1 mW; top 2.08% at the bump feed points on top-final-4 (1.79% on top-final-3, before the M5-to-M8 stacks were cut to five rows to meet the M6 width rule); both pass in sign-off. The own split, at the timer's default activity (29.9 W at the top), reads 9.8% in the partition and over 100% at the top (open) | part-final-2, top-final-3, top-final-4, signoff ir, `scripts/ir_split.py` |
 | port-register skew | within the port budgets | partition routed: 58.6 ps spread at 183 port registers at the slow corner, 67.3 ps at the fast one (open: 60 ps) | part-final-2, `scripts/port_skew.sh` |
-| function | testbench against the model | every bench run passes (sign-off bench: 14 of 14 items at the partition, 15 of 15 at the top); partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels; gate-level runs fail from random power-up states at a bench assertion (open, RTL change made for the next build) | signoff bench, mutants, coverage, gatesim / d72b049 |
+| function | testbench against the model | every bench run passes (sign-off bench: 14 of 14 items at the partition, 15 of 15 at the top); partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels; gate-level runs pass at both levels (22 of 22 each) | signoff bench, mutants, coverage on d72b049; gatesim on part-final-2 and top-final-4 / b37154a |
 
 ## Layout of the repository
 
