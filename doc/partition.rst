@@ -39,19 +39,31 @@ of the Gram unit, each sum register, the code register and each accumulator, 51 
 Resets
 ======
 
+Only control registers and the registers that drive the partition's output pins have a reset. The
+grid store's read flags and held read words and the accumulators also keep theirs (the
+specification, section Resets, lists every group). The estimate word at the pins, the Gram operands,
+products, sums and output registers, the solver's data registers and the MI map's code and table
+values have none.
+
 The registered ``rst_n`` drives only reset copies, one register each. ``rae_part`` makes one for the
 pin registers and one for each of the grid store, walk control, MI map and accumulators. The Gram
-unit makes its own, one for each lane, one for each sum register, one for the output registers and
-one for the pipeline's clock gate (38 at ``GRAM_MULTS`` = 8), and so does the solver (61, see
-:doc:`solver`, section Resets). So every register of the partition takes the reset through the pin
-register and exactly one copy, and all of them leave reset in the same cycle. The largest load of
-one copy is now about 1,000 registers (the Gram output registers, the solver's input registers),
-against all of the partition's 10,300 on the single registered reset before. Each copy is a scalar
-register marked ``keep``; copies written as one vector or array were merged back into one register
-by synthesis.
+unit makes its own, one for each lane, one for each sum register and one for the output slot (37 at
+``GRAM_MULTS`` = 8). A lane's copy resets its slot decodes, a sum's copy its write and second-writer
+flags. The solver makes 16 at ``GRAM_MULTS`` = 8 (see :doc:`solver`, section Resets). Every register
+with a reset takes it through the pin register and exactly one copy, so all of them leave reset in
+the same cycle. The largest load of one copy is now the grid store's, 516 registers (the read flag and
+the 128-bit held word of each SRAM). Each copy is a scalar register marked ``keep``, because synthesis
+merged copies written as one vector or array back into one register.
 
-With the two synchronizer flops of the top, the partition's logic takes ``rst_n`` at the fourth clock
-edge after the pin falls and leaves it four edges after the pin rises. That is within the
+A register without a reset is loaded before anything reads it. The Gram sums are the case to watch,
+because they accumulate. Every sum starts each sample with a load at its start slot, never with an
+add, so the arbitrary values and the stale products of the first frames of a walk are gone before the
+solver's first strobe. The clock gates of the Gram pipeline, the sum registers, the Gram output
+registers and the MI map have no reset term in their enables. The gates of the accumulators and of
+the SRAM hold registers keep ``~rst_n``.
+
+With the two synchronizer flops of the top, the partition's registers take ``rst_n`` at the fourth
+clock edge after the pin falls and leave it four edges after the pin rises. That is within the
 specification's minimum reset length of 8 cycles. The top's ports take the reset at the third edge
 as before, and from then on ``est_ready`` and ``rpt_valid`` are low, so nothing reaches a partition
 in the cycle in between. Leaving reset, the partitions are one cycle behind the top, which starts no
@@ -215,8 +227,8 @@ at ``GRAM_MULTS`` 8, 10 and 12. With the solver RTL of the same run it gives 107
 The flow's own synthesis step (Kogge-Stone adders, ABC speed script, 1.25 ns) of the partition at
 ``GRAM_MULTS`` = 10 with the solver as a black box gave 37,514 cells: 11,280 in the eight multipliers,
 1,447 in the two squarers, 17,677 in the rest of the Gram unit, and 7,110 elsewhere. In that flow a
-flop costs about three cells, because the flops in use have an inverted output and every register
-has a reset gate, and an adder of 33 bits costs about 200 cells.
+flop cost about three cells, because the flops in use have an inverted output and every register then
+had a reset gate, and an adder of 33 bits costs about 200 cells.
 
 The same synthesis step of the whole partition at ``GRAM_MULTS`` = 8 gave 117,472 cells with the
 solver on its 11-slot schedule (85,772 of them in the solver) and 97,627 cells with the solver on its

@@ -95,7 +95,9 @@ possible because every integer reciprocal reads an input register, and the next 
 register is known a cycle ahead (the captured port in the ``in_valid`` cycle, otherwise the register
 itself). The leading one is found from ``g`` beside the add: with ``x = g[24:8]`` it is at bit
 ``7 + len(x)``, or one higher when ``x`` has the form ``2^k - 1`` (which includes zero), where
-``len(x)`` is the bit length of ``x``. The registers reset to ``1 + 0``, so they always match ``g``.
+``len(x)`` is the bit length of ``x``. The registers have no reset and load from ``g_next`` in every
+cycle, so they hold ``1 + g`` from the cycle after ``in_valid`` on. No integer reciprocal can issue
+earlier, because it needs ``busy``.
 
 Dataflow
 ========
@@ -253,7 +255,7 @@ a hold register of that unit, loaded in the last cycle before the output changes
 one unit are shared by values whose lifetimes do not meet. A value that lives past a frame moves on
 through copy registers, one frame each, all loaded in the same slot. Finished layers travel only as
 8-bit codes. Each set of load slots has its own clock gate, so these registers need no enable
-multiplexer, and its own reset copy (see Resets).
+multiplexer. They have no reset (see Resets).
 
 =========================  ===========  ===========
 register bits              11 slots     16 slots
@@ -269,7 +271,7 @@ the slots that are left) and the register allocation, and prints the unit tables
 (``python3 model/solver_schedule.py [emit] [11|16]``). The tie-breaking seed of each schedule was picked
 by its ``search``, which ranks the seeds by frames of latency and then by register and multiplexer
 bits. The operand ``case`` tables, the early reciprocal inputs of the 16-slot solver, the hold and
-copy registers with their reset copies and the output assignment of ``rtl/rae_solver_frame11.sv`` and
+copy registers and the output assignment of ``rtl/rae_solver_frame11.sv`` and
 ``rtl/rae_solver_frame16.sv`` follow its ``emit`` output, and ``model/test_solver.py`` checks that
 every line of it is in the RTL. ``OUT_SLOT`` of each file is the slot of the output time, and
 ``STAGES`` is its frame plus one.
@@ -277,12 +279,32 @@ every line of it is in the RTL. ``OUT_SLOT`` of each file is the slot of the out
 Resets
 ======
 
-The solver's ``rst_n`` is the partition's registered reset. The solver makes its own copies of it,
-one for the frame timing, one for the input registers, one for each unit and one for each set of load
-slots of the hold and copy registers: 61 copies at 16 slots and 51 at 11. Every register of the solver
-takes the reset through exactly one copy, which is the same depth as in the other units of the
-partition (see :doc:`partition`). Each copy is a register of its own marked ``keep``, because
-synthesis merges the bits of a replicated register into one.
+The solver's ``rst_n`` is the partition's registered reset. Only the registers that decide when
+something is loaded take it: the frame's slot counter and sample valid bits, the 20 slot counter
+copies of the 16-slot solver, the valid bits of every unit, the integer-mode flags of the
+multipliers, and the pair unit's ``phase`` in the 11-slot solver. The input, hold and copy registers
+and the stage and result registers of the units have no reset. The schedule writes each of them for
+its own sample before anything reads it, so their power-up values never reach a valid bit or an
+enable. The Gram code unit and the determinant unit hold only data and have no ``rst_n`` port.
+
+The solver makes its own copies of the reset, one for the frame timing and one for each unit with
+valid bits: 16 at 16 slots and 23 at 11 (61 and 51 while every register had a reset). Each copy is a
+register of its own marked ``keep``, because synthesis merges the bits of a replicated register into
+one. Every register with a reset takes it through exactly one copy, which is the same depth as in the
+other units of the partition (see :doc:`partition`).
+
+A clock gate with only data registers behind it has no reset term in its enable. These are the input
+gate, the load gates of the hold and copy registers and the gates of the units' data registers, 65
+gates at 16 slots and 52 at 11. The run gates of the units keep ``~rst_n``, because valid bits or
+``phase`` sit behind them.
+
+Two consequences are worth knowing:
+
+* ``out_code`` is arbitrary (X in a four-state simulation) while ``out_valid`` is low, so every reader
+  must qualify it with ``out_valid``. The MI map loads it only on ``code_valid``.
+* While a walk fills the pipeline, the units also compute for the stages that hold no sample yet. Those
+  results go only to hold registers that the same empty stage reads, and they never reach an
+  ``out_valid``.
 
 Latency
 =======
@@ -336,9 +358,11 @@ solver is the 11-slot one, now with the smaller reciprocal, and was not measured
 
 The 16-slot solver alone is still well above the plan's estimate of 28,000 cells for the whole
 partition. Most of it is the seven 24 x 24 multipliers that the 106 products of a sample need, the two
-reciprocals, and the registers and operand multiplexers of the schedule. In this flow a flop costs two
-to three cells (an inverted output and a reset gate each), so the 3,093 bits of hold and copy registers
-and the 988 input bits make up about 10,000 of the 17,994 cells in the last row. A radix-4 Booth
+reciprocals, and the registers and operand multiplexers of the schedule. In that synthesis a flop cost
+two to three cells (an inverted output and a reset gate each), so the 3,093 bits of hold and copy
+registers and the 988 input bits made up about 10,000 of the 17,994 cells in the last row. These
+registers have since lost their reset (see Resets), which should remove the reset gate of each. The
+solver has not been synthesized again, so the table still shows them with their reset. A radix-4 Booth
 multiplier, written by hand, came out larger (3,535 cells for the array alone, against 3,717 for the
 whole plain float multiplier), because of the fan-out buffers of the digit selects, so the multipliers
 stay plain.
@@ -355,10 +379,12 @@ their tables stay as they are and the 11-slot solver only gains the unused ``g_n
 unit                   change
 =====================  ==============================================================================
 operand selection      16-slot solver: each operand ``case`` reads a copy of the slot counter of its
-                       own (``unit_slot``, 20 copies of 4 bits, also for the early reciprocal inputs,
-                       the determinant unit and the load decode), so one counter no longer drives
-                       the selects of every unit; the copies carry ``keep`` so that synthesis does
-                       not merge them back, and ``emit`` writes the copy names into the tables
+                       own (``g_slot_copy[k].copy``, 20 copies of 4 bits, also for the early
+                       reciprocal inputs, the determinant unit and the load decode), so one counter
+                       no longer drives the selects of every unit. The copies carry ``keep`` so that
+                       synthesis does not merge them back, and ``emit`` writes their names into the
+                       tables. Each copy sits in a generate block of its own, because Yosys reads an
+                       array written in a loop as a memory and widens and renames its flops
 reciprocal             add and leading-one search of an integer input a cycle early (above), 16-slot
                        solver only
 float multiplier       both exponents (sum and sum + 1) and their range checks are formed beside the

@@ -32,11 +32,168 @@ memory                    ``fakeram_256x128``, four per partition behind
 sizing parameter          ``GRAM_MULTS`` = 8 (accepted 8 to 12, planned 10)
 ========================  ==============================================================
 
-Every register has a synchronous reset. Each raw reset passes a two-flop synchronizer
-(``rae_reset_sync``) whose output is the domain's synchronous reset. ``test_mode`` bypasses the
-synchronizer so that the reset is controlled from its pin in test. Clock gates are the kit's ICG cells
-behind ``rae_clock_gate``, with the test enable tied to ``scan_en``. Crossings between ``clk`` and
-``pclk`` use ``rae_sync``.
+Each raw reset passes a two-flop synchronizer (``rae_reset_sync``) whose output is the domain's
+synchronous reset. ``test_mode`` bypasses the synchronizer so that the reset is controlled from its
+pin in test. Clock gates are the kit's ICG cells behind ``rae_clock_gate``, with the test enable tied
+to ``scan_en``. Crossings between ``clk`` and ``pclk`` use ``rae_sync``.
+
+Registers with a reset
+----------------------
+
+Control state has a synchronous reset and datapath registers have none. Control state means valid
+bits, handshakes, counters, state machines, configuration and status, every register that drives a
+port of ``rae_part`` or ``rae_top``, and every register that a status register or the RF command
+reads without a valid bit. A datapath register is loaded before anything reads it, so its
+power-up value never reaches a port, a status register or a control decision. That is the rule for
+every register without a reset: with all of them starting from arbitrary values, every output and
+status field must be the same after reset as with a full reset. A register that is cleared as part
+of its function (the Gram operands of a masked port, for example) keeps that clear.
+
+We dropped the datapath resets because a partition has about 12,000 flops that each carried a reset
+gate, and because the top's worst setup path ran from the reset synchronizer into the fan-out's tap
+data. A clock gate whose registers all lost their reset no longer has ``~rst_n`` in its enable. The
+reset copies that only fed such registers are gone, and the others stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 6 44
+
+   * - register group
+     - module
+     - reset
+     - why
+   * - synchronizer stages
+     - ``rae_reset_sync``
+     - yes
+     - they make the domain's reset
+   * - APB registers, staging and active set
+     - ``rae_apb_regs``
+     - yes
+     - configuration and bus handshake
+   * - request and acknowledge levels, hold, snapshot and status copies
+     - ``rae_cfg_cdc``, ``rae_sync``
+     - yes
+     - crossing handshakes, configuration and status
+   * - ingress state, ``est_ready``, first-word flags, place counters
+     - ``rae_est_ingress``
+     - yes
+     - control
+   * - ``word_valid``, ``word_part``, grid events, snapshot request
+     - ``rae_est_ingress``
+     - yes
+     - control, and ``word_part`` selects the fan-out's write enables
+   * - ``word_addr``, ``word_port``, ``word_data``
+     - ``rae_est_ingress``
+     - no
+     - read only with ``word_valid``
+   * - valid bits, walk start, ``cfg_samples``, ``cfg_ports`` copies
+     - ``rae_est_fanout``
+     - yes
+     - control and configuration at the partition pins
+   * - address, port and data, strip and tap stages
+     - ``rae_est_fanout``
+     - no
+     - read only with their valid bits
+   * - walk start, done flags, ``sum_read``, grid, reject and drop counts
+     - ``rae_grid_ctrl``
+     - yes
+     - control and status counters
+   * - valid and hypothesis tag of every stage, eligibility, scale copy
+     - ``rae_reduce``, ``rae_tput_map``
+     - yes
+     - the tag decides eligibility, the best search and the last beat
+   * - sums, slice products, pairs, scaled value, throughput and total
+     - ``rae_reduce``, ``rae_tput_map``
+     - no
+     - loaded every cycle and read only with their valid bit. An ineligible throughput is still
+       cleared to zero
+   * - best throughputs, pair plus ``MARGIN``
+     - ``rae_decide``
+     - no
+     - hypotheses 0 and 12 load them at the start of every search
+   * - best hypotheses, grid winner, last beat, winner valid
+     - ``rae_decide``
+     - yes
+     - they form the decision
+   * - decision, candidate, winner, hysteresis count, branch enables, rank cap, ``rf_valid``
+     - ``rae_decide``
+     - yes
+     - status registers and the RF command read them without a valid bit
+   * - send state (busy, beat, drop), ``rpt_data``
+     - ``rae_report``
+     - yes
+     - handshake and port
+   * - staging register, send slots
+     - ``rae_report``
+     - no
+     - all 16 entries are shifted in before the capture, and the slots are loaded whole
+   * - pin registers of ``est_valid``, ``walk_start``, ``sum_read``, the configuration and every
+       output
+     - ``rae_part``
+     - yes
+     - control, configuration and output pins
+   * - pin registers of estimate address, port and data
+     - ``rae_part``
+     - no
+     - read only with the pin's valid
+   * - walk state, slot, read address, frame valids, done count
+     - ``rae_walk_ctrl``
+     - yes
+     - control
+   * - read flag and held read word
+     - ``rae_sram_256x128``
+     - yes
+     - the macro wrapper is kept as it is
+   * - slot decodes (operand selects, keep, subtract, continue, sum write, second writer, output
+       slot)
+     - ``rae_gram``
+     - yes
+     - they decide what is accumulated and when
+   * - operands, magnitudes, products, sum registers, output registers
+     - ``rae_gram``
+     - no
+     - every sum starts each sample from zero, and the solver reads the outputs only on its strobe
+   * - frame slot, sample valid bits, slot counter copies of the 16-slot solver
+     - ``rae_solver_frame11``, ``rae_solver_frame16``
+     - yes
+     - frame timing. The slot copies drive the operand selects and the load gates
+   * - valid bits of every solver unit, integer-mode flags of the multipliers
+     - ``rae_solver_fmul``, ``rae_solver_fadd``, ``rae_solver_cvt``, ``rae_solver_code``,
+       ``rae_recip``
+     - yes
+     - they enable the units' output registers
+   * - slot state of the pair unit (``phase``, 11-slot solver)
+     - ``rae_solver_pair``
+     - yes
+     - it selects the operands, the accumulator load and the gate enables
+   * - solver input, hold and copy registers
+     - ``rae_solver_frame11``, ``rae_solver_frame16``
+     - no
+     - the schedule writes each one for its own sample before any unit reads it
+   * - stage and result registers of every solver unit, early reciprocal inputs (``g_one``,
+       ``g_top``)
+     - ``rae_solver_*``, ``rae_recip``
+     - no
+     - loaded by each sample before use, and ``out_code`` is read only with ``out_valid``. The early
+       inputs load from ``g_next`` in every cycle
+   * - differences, accumulator, addend, numerators and result of the determinant and pair units
+     - ``rae_solver_det``, ``rae_solver_pair``
+     - no
+     - each is loaded from the products of its own pair before it is read. The first product of a
+       pair loads the accumulator
+   * - step counter, lookup valid and step, even and odd valid and index, ``sample_done``
+     - ``rae_mi_map``
+     - yes
+     - control
+   * - code hold, table values, even and odd values
+     - ``rae_mi_map``
+     - no
+     - loaded for each sample before its valid bits rise
+   * - hypothesis sums, readout state
+     - ``rae_hyp_accum``
+     - yes
+     - the clear at the walk start already gates every bit, so the reset costs no gate, and a
+       ``sum_read`` before the first walk still returns zeros
 
 Number formats
 ==============

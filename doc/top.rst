@@ -33,8 +33,10 @@ wrappers           ``rae_reset_sync``,   reset synchronizers, two-flop synchroni
 
 Clock gates sit on the ingress hold register, the strip stage, each column tap, the report's
 staging register and send buffer, and the three wide status registers of the crossing, 11 in all.
-Each gate's enable includes the inverted reset, so the gated registers still see their synchronous
-reset.
+The ingress hold register, the strip stage, the column taps and the staging register hold data only
+and have no reset, so their gates open on the load alone. The send buffer's gate and the three gates
+of the crossing include the inverted reset in their enables, so that ``rpt_data`` and the status
+registers behind them still see their synchronous reset.
 
 Estimate path
 =============
@@ -155,9 +157,9 @@ Resets
 
 ``rae_reset_sync`` takes the raw pin as the synchronous reset of both of its flops, so its output
 falls after the first clock edge with the pin low and rises two edges after the pin is released. The
-domain's logic is cleared at the second edge, so ``est_ready``, ``rpt_valid`` and ``rf_valid`` are low
-and the RF command is 1111 at rank 4 from the third edge on. ``test_mode`` passes the pin straight
-through. The partitions take the synchronized ``clk`` reset.
+domain's control registers are cleared at the second edge, so ``est_ready``, ``rpt_valid`` and
+``rf_valid`` are low and the RF command is 1111 at rank 4 from the third edge on. ``test_mode``
+passes the pin straight through. The partitions take the synchronized ``clk`` reset.
 
 ``pready`` is the synchronized ``presetn`` itself, so an APB access waits while the registers are in
 reset and completes once they are out of it. With ``presetn`` low for 4 cycles, ``pready`` is low for

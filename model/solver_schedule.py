@@ -327,7 +327,7 @@ def port_expr(name, width):
 
 
 def emit_early(plan, out):
-    """Integer reciprocal inputs one slot ahead (16 slots), read on unit_slot[16] and [17]."""
+    """Integer reciprocal inputs one slot ahead (16 slots), read on slot counter copies 16 and 17."""
     out.write('  // Integer reciprocal inputs of the next slot, which the reciprocals normalise a cycle early. At\n'
               '  // a frame end the next slot is 0 and its inputs are the next values of the input registers.\n')
     for u in range(UNITS['rcp']):
@@ -342,7 +342,7 @@ def emit_early(plan, out):
                       % (target, port_expr(operand, 25), input_expr(operand, 25), describe(plan, first[0])))
         else:
             out.write("      %s = 25'd0;\n" % target)
-        out.write('    end else begin\n      case (unit_slot[%d])\n' % (16 + u))
+        out.write('    end else begin\n      case (g_slot_copy[%d].copy)\n' % (16 + u))
         for slot, name in ops:
             if slot == 0:
                 continue
@@ -422,7 +422,7 @@ def emit(out=sys.stdout):
         'code': "{1'b0, 1'b0, 33'd0}",
         'icode': "{1'b0, 25'd0}",
     }
-    # At 16 slots every unit's case reads a slot counter copy of its own, unit_slot[k] in table order.
+    # At 16 slots every unit's case reads a slot counter copy of its own, g_slot_copy[k] in table order.
     table_index = 0
     for cls in ['cvt', 'icode', 'rcp', 'mul', 'add', 'code']:
         if cls == 'rcp' and FRAME == 16:
@@ -432,7 +432,7 @@ def emit(out=sys.stdout):
             out.write('  // %s %d\n' % ({'mul': 'multiplier', 'add': 'adder', 'cvt': 'converter',
                                         'rcp': 'reciprocal', 'code': 'code', 'icode': 'Gram code'}[cls], u)
                       if cls != 'icode' else '  // Gram entry codes\n')
-            selector = 'unit_slot[%d]' % table_index if FRAME == 16 else 'slot'
+            selector = 'g_slot_copy[%d].copy' % table_index if FRAME == 16 else 'slot'
             table_index += 1
             out.write('  always_comb begin\n    case (%s)\n' % selector)
             for slot in range(FRAME):
@@ -512,28 +512,21 @@ def emit(out=sys.stdout):
     for slots in order:
         clock = 'load_clk_' + '_'.join(str(x) for x in slots)
         out.write('  logic %s;\n' % clock)
-    for slots in order:
-        out.write('  logic load_rst_n_%s;\n' % '_'.join(str(x) for x in slots))
     out.write('\n')
-    # one reset copy per load group, so that no single register resets all of them
+    # hold and copy registers carry data only, so they have no reset
     for slots in order:
         suffix = '_'.join(str(x) for x in slots)
         clock = 'load_clk_' + suffix
-        reset = 'load_rst_n_' + suffix
         enable = ' | '.join('at[%d]' % x for x in slots)
-        out.write('  (* keep *) always_ff @(posedge clk) %s <= rst_n;\n\n' % reset)
-        out.write('  rae_clock_gate u_%s (\n    .clk     (clk),\n    .en      (%s | ~%s),\n'
+        out.write('  rae_clock_gate u_%s (\n    .clk     (clk),\n    .en      (%s),\n'
                   '    .scan_en (scan_en),\n    .gclk    (%s)\n  );\n\n'
-                  % (clock.replace('_clk', '_gate'), enable, reset, clock))
+                  % (clock.replace('_clk', '_gate'), enable, clock))
         regs = groups[slots]
-        out.write('  always_ff @(posedge %s) begin\n    if (!%s) begin\n' % (clock, reset))
-        for reg, src in regs:
-            out.write("      %s <= '0;\n" % reg)
-        out.write('    end else begin\n')
+        out.write('  always_ff @(posedge %s) begin\n' % clock)
         pad = max(len(reg) for reg, _ in regs)
         for reg, src in regs:
-            out.write('      %s <= %s;\n' % (reg.ljust(pad), src))
-        out.write('    end\n  end\n\n')
+            out.write('    %s <= %s;\n' % (reg.ljust(pad), src))
+        out.write('  end\n\n')
     out.write('\n  // output\n')
     for layer, name in enumerate(sm.CODES):
         out.write("  assign out_code[%d +: 8] = %s;  // %s\n"

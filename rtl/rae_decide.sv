@@ -60,21 +60,30 @@ module rae_decide (
   assign pair_better = (in_tput > pair_tput) | ((in_tput == pair_tput) & (in_rank < hyp_rank(pair_hyp)));
   assign full_better = (in_tput > full_tput) | ((in_tput == full_tput) & (in_rank < hyp_rank(full_hyp)));
 
-  // Hypotheses 0 and 12 are rank 1 and always eligible, so they open each search
+  // Hypotheses 0 and 12 are rank 1 and always eligible, so they open each search. Each best
+  // throughput is therefore loaded before anything compares against it, and it has no reset. The
+  // best hypotheses keep theirs, since one of them becomes the winner.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_tput <= '0;
       pair_hyp <= '0;
-      full_tput <= '0;
       full_hyp <= 4'd12;
     end else if (in_valid & in_eligible) begin
       if (in_hyp == 4'd0 || (is_pair && pair_better)) begin
-        pair_tput <= in_tput;
         pair_hyp <= in_hyp;
       end
       if (in_hyp == 4'd12 || (!is_pair && full_better)) begin
-        full_tput <= in_tput;
         full_hyp <= in_hyp;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid & in_eligible) begin
+      if (in_hyp == 4'd0 || (is_pair && pair_better)) begin
+        pair_tput <= in_tput;
+      end
+      if (in_hyp == 4'd12 || (!is_pair && full_better)) begin
+        full_tput <= in_tput;
       end
     end
   end
@@ -87,14 +96,14 @@ module rae_decide (
   logic [3:0]  grid_winner;
   logic        winner_valid;
 
+  always_ff @(posedge clk) pair_with_margin <= {1'b0, pair_tput} + {1'b0, cfg_margin};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_with_margin <= '0;
       last_beat <= 1'b0;
       grid_winner <= 4'd15;
       winner_valid <= 1'b0;
     end else begin
-      pair_with_margin <= {1'b0, pair_tput} + {1'b0, cfg_margin};
       last_beat <= in_valid & (in_hyp == 4'd15);
       winner_valid <= last_beat;
       if (last_beat) begin

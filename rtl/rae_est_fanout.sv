@@ -41,8 +41,6 @@ module rae_est_fanout (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strip_valid <= '0;
-      strip_addr <= '0;
-      strip_port <= '0;
       strip_walk_start <= 1'b0;
       strip_carriers <= 2'd3;
       strip_ports <= 3'd4;
@@ -51,10 +49,14 @@ module rae_est_fanout (
       strip_walk_start <= walk_start;
       strip_carriers <= cfg_carriers;
       strip_ports <= cfg_ports;
-      if (word_valid) begin
-        strip_addr <= word_addr;
-        strip_port <= word_port;
-      end
+    end
+  end
+
+  // Word registers of both stages have no reset; the valid bits above qualify them.
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      strip_addr <= word_addr;
+      strip_port <= word_port;
     end
   end
 
@@ -62,18 +64,12 @@ module rae_est_fanout (
 
   rae_clock_gate u_strip_gate (
     .clk     (clk),
-    .en      (word_valid | ~rst_n),
+    .en      (word_valid),
     .scan_en (scan_en),
     .gclk    (strip_clk)
   );
 
-  always_ff @(posedge strip_clk) begin
-    if (!rst_n) begin
-      strip_data <= '0;
-    end else begin
-      strip_data <= word_data;
-    end
-  end
+  always_ff @(posedge strip_clk) strip_data <= word_data;
 
   // Samples owned by each partition, min(205, max(0, 546 * carriers - 205 p))
   function automatic logic [7:0] part_samples(input logic [1:0] carriers, input int part);
@@ -110,8 +106,6 @@ module rae_est_fanout (
       if (!rst_n) begin
         valid_north <= 1'b0;
         valid_south <= 1'b0;
-        addr <= '0;
-        port <= '0;
         walk <= 1'b0;
         samples_north <= part_samples(2'd3, column);
         samples_south <= part_samples(2'd3, column + 4);
@@ -123,27 +117,24 @@ module rae_est_fanout (
         samples_north <= part_samples(strip_carriers, column);
         samples_south <= part_samples(strip_carriers, column + 4);
         ports <= strip_ports;
-        if (load) begin
-          addr <= strip_addr;
-          port <= strip_port;
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        addr <= strip_addr;
+        port <= strip_port;
       end
     end
 
     rae_clock_gate u_tap_gate (
       .clk     (clk),
-      .en      (load | ~rst_n),
+      .en      (load),
       .scan_en (scan_en),
       .gclk    (data_clk)
     );
 
-    always_ff @(posedge data_clk) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= strip_data;
-      end
-    end
+    always_ff @(posedge data_clk) data <= strip_data;
 
     assign tap_valid_north[column] = valid_north;
     assign tap_valid_south[column] = valid_south;

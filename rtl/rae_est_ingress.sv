@@ -191,19 +191,24 @@ module rae_est_ingress (
   end
 
   // Outgoing word
+  // word_part keeps its reset because the fan-out shifts word_valid by it, and an unknown shift
+  // amount would make every write enable unknown in simulation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_part <= '0;
-      word_addr <= '0;
-      word_port <= '0;
     end else begin
       word_valid <= accept_word | (release_first & first_ok);
       if (handshake) begin
         word_part <= grid_start ? 3'd0 : part_count;
-        word_addr <= grid_start ? 8'd0 : addr_count;
-        word_port <= grid_start ? 2'd0 : port_count;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handshake) begin
+      word_addr <= grid_start ? 8'd0 : addr_count;
+      word_port <= grid_start ? 2'd0 : port_count;
     end
   end
 
@@ -211,18 +216,12 @@ module rae_est_ingress (
 
   rae_clock_gate u_data_gate (
     .clk     (clk),
-    .en      (handshake | ~rst_n),
+    .en      (handshake),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      word_data <= '0;
-    end else begin
-      word_data <= est_data;
-    end
-  end
+  always_ff @(posedge data_clk) word_data <= est_data;
 
   // Grid events
   logic reject_now;

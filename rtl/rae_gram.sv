@@ -199,17 +199,14 @@ module rae_gram #(
   logic [WIDE-1:0] sum_value [SUMS];
   logic [WIDE-1:0] lane_sum  [GRAM_MULTS];
 
-  // Reset copies, one for the pipeline gate, one for each lane and each sum register and one for the
-  // output registers, so that no register resets the whole unit. The unit gets the partition's
-  // registered reset, so every register here takes it through exactly one copy.
-  logic pipe_rst_n;
-
-  (* keep *) always_ff @(posedge clk) pipe_rst_n <= rst_n;
+  // Reset copies, one for each lane, each sum and the output slot decode, so that no register
+  // resets the whole unit. Only the slot decodes take a reset. Every sum starts each sample from
+  // zero, and the output registers are read only with the solver strobe, so the datapath needs none.
 
   // operand and product registers run only during a walk
   rae_clock_gate u_pipe_gate (
     .clk     (clk),
-    .en      (active | ~pipe_rst_n),
+    .en      (active),
     .scan_en (scan_en),
     .gclk    (pipe_clk)
   );
@@ -305,8 +302,8 @@ module rae_gram #(
       assign selected = chosen_a;
 
       always_ff @(posedge pipe_clk) begin
-        if (!lane_rst_n || !keep_now) magnitude <= '0;
-        else                     magnitude <= selected[15] ? 16'(-selected) : selected;
+        if (!keep_now) magnitude <= '0;
+        else           magnitude <= selected[15] ? 16'(-selected) : selected;
       end
 
       rae_gram_square u_square (
@@ -314,17 +311,14 @@ module rae_gram #(
         .square    (square)
       );
 
-      always_ff @(posedge pipe_clk) begin
-        if (!lane_rst_n) product <= '0;
-        else        product <= {1'b0, square};
-      end
+      always_ff @(posedge pipe_clk) product <= {1'b0, square};
     end else begin : g_multiply
       logic [15:0] operand_a;
       logic [15:0] operand_b;
       logic [31:0] full_product;
 
       always_ff @(posedge pipe_clk) begin
-        if (!lane_rst_n || !keep_now) begin
+        if (!keep_now) begin
           operand_a <= '0;
           operand_b <= '0;
         end else begin
@@ -339,10 +333,7 @@ module rae_gram #(
         .product      (full_product)
       );
 
-      always_ff @(posedge pipe_clk) begin
-        if (!lane_rst_n) product <= '0;
-        else        product <= full_product;
-      end
+      always_ff @(posedge pipe_clk) product <= full_product;
     end
 
     // accumulate
@@ -410,15 +401,12 @@ module rae_gram #(
 
     rae_clock_gate u_sum_gate (
       .clk     (clk),
-      .en      (load | ~sum_rst_n),
+      .en      (load),
       .scan_en (scan_en),
       .gclk    (sum_clk)
     );
 
-    always_ff @(posedge sum_clk) begin
-      if (!sum_rst_n) value <= '0;
-      else        value <= next[WIDTH-1:0];
-    end
+    always_ff @(posedge sum_clk) value <= next[WIDTH-1:0];
 
     if (sum_signed(t)) begin : g_sign
       assign sum_value[t] = {{(WIDE - WIDTH){value[WIDTH-1]}}, value};
@@ -503,29 +491,31 @@ module rae_gram #(
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
-    .en      ((active & at_two) | ~out_rst_n),
+    .en      (active & at_two),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
+  // The top two bits of every imaginary lane are equal, so one of them is stored and copied on the
+  // way out. As two registers, synthesis merged them and the netlist lost one of the RTL's names.
+  logic [6*25-1:0] full_im_low;
+  logic [6*24-1:0] pair_im_low;
+
   always_ff @(posedge out_clk) begin
-    if (!out_rst_n) begin
-      full_diag <= '0;
-      full_re   <= '0;
-      full_im   <= '0;
-      pair_g00  <= '0;
-      pair_g11  <= '0;
-      pair_re   <= '0;
-      pair_im   <= '0;
-    end else begin
-      full_diag <= final_full_diag;
-      full_re   <= final_full_re;
-      full_im   <= final_full_im;
-      pair_g00  <= final_pair_g00;
-      pair_g11  <= final_pair_g11;
-      pair_re   <= final_pair_re;
-      pair_im   <= final_pair_im;
+    full_diag <= final_full_diag;
+    full_re   <= final_full_re;
+    pair_g00  <= final_pair_g00;
+    pair_g11  <= final_pair_g11;
+    pair_re   <= final_pair_re;
+    for (int lane = 0; lane < 6; lane++) begin
+      full_im_low[25*lane +: 25] <= final_full_im[26*lane +: 25];
+      pair_im_low[24*lane +: 24] <= final_pair_im[25*lane +: 24];
     end
+  end
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_im_sign
+    assign full_im[26*lane +: 26] = {full_im_low[25*lane + 24], full_im_low[25*lane +: 25]};
+    assign pair_im[25*lane +: 25] = {pair_im_low[24*lane + 23], pair_im_low[24*lane +: 24]};
   end
 
 endmodule

@@ -35,15 +35,12 @@ module rae_mi_map (
   // code register
   rae_clock_gate u_code_gate (
     .clk     (clk),
-    .en      (code_valid | ~rst_n),
+    .en      (code_valid),
     .scan_en (scan_en),
     .gclk    (code_clk)
   );
 
-  always_ff @(posedge code_clk) begin
-    if (!rst_n) code_hold <= '0;
-    else        code_hold <= codes;
-  end
+  always_ff @(posedge code_clk) code_hold <= codes;
 
   // step counter
   always_ff @(posedge clk) begin
@@ -72,18 +69,16 @@ module rae_mi_map (
     );
   end
 
-  // Data registers load only while a sample is in flight; the valid flags below stay ungated.
+  // Data registers load only while a sample is in flight and have no reset. The valid flags and
+  // indices below stay ungated and reset.
   rae_clock_gate u_data_gate (
     .clk     (clk),
-    .en      (busy | lookup_valid | ~rst_n),
+    .en      (busy | lookup_valid),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    if (!rst_n) mi_hold <= '0;
-    else        mi_hold <= mi_value;
-  end
+  always_ff @(posedge data_clk) mi_hold <= mi_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,14 +94,9 @@ module rae_mi_map (
   assign middle_pair = {1'b0, mi_hold[1]} + {1'b0, mi_hold[2]};
 
   always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      even_value <= '0;
-      odd_value  <= '0;
-    end else begin
-      even_value <= {1'b0, mi_hold[0]} + ((lookup_step == 4'd7) ? middle_pair : 13'd0);
-      odd_value  <= {1'b0, middle_pair} +
-                    ((lookup_step == 4'd8) ? {2'b0, mi_hold[0]} + {2'b0, mi_hold[3]} : 14'd0);
-    end
+    even_value <= {1'b0, mi_hold[0]} + ((lookup_step == 4'd7) ? middle_pair : 13'd0);
+    odd_value  <= {1'b0, middle_pair} +
+                  ((lookup_step == 4'd8) ? {2'b0, mi_hold[0]} + {2'b0, mi_hold[3]} : 14'd0);
   end
 
   always_ff @(posedge clk) begin

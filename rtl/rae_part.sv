@@ -83,8 +83,8 @@ module rae_part #(
   end
 
   // Reset copies. Each unit has its own, so that no register drives the whole partition; the Gram
-  // unit and the solver make theirs themselves. Every register of the partition takes the reset
-  // through the pin register and exactly one copy, so all of them leave reset in the same cycle.
+  // unit and the solver make theirs themselves. Every register with a reset takes it through the
+  // pin register and exactly one copy, so all of them leave reset in the same cycle.
   (* keep *) always_ff @(posedge clk) begin
     pin_reset_n   <= reset_n;
     walk_reset_n  <= reset_n;
@@ -96,9 +96,6 @@ module rae_part #(
   always_ff @(posedge clk) begin
     if (!pin_reset_n) begin
       pin_est_valid   <= 1'b0;
-      pin_est_addr    <= '0;
-      pin_est_port    <= '0;
-      pin_est_data    <= '0;
       pin_walk_start  <= 1'b0;
       pin_sum_read    <= 1'b0;
       pin_cfg_samples <= '0;
@@ -109,9 +106,6 @@ module rae_part #(
       sum_value       <= '0;
     end else begin
       pin_est_valid   <= est_valid;
-      pin_est_addr    <= est_addr;
-      pin_est_port    <= est_port;
-      pin_est_data    <= est_data;
       pin_walk_start  <= walk_start;
       pin_sum_read    <= sum_read;
       pin_cfg_samples <= cfg_samples;
@@ -121,6 +115,13 @@ module rae_part #(
       sum_hyp         <= readout_hyp;
       sum_value       <= readout_value;
     end
+  end
+
+  // estimate word, used only with pin_est_valid
+  always_ff @(posedge clk) begin
+    pin_est_addr <= est_addr;
+    pin_est_port <= est_port;
+    pin_est_data <= est_data;
   end
 
   assign scan_out = '0;

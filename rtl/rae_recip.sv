@@ -115,15 +115,10 @@ module rae_recip #(
       end
     end
 
-    // the reset value is 1 + 0, so the registers always match g
+    // These follow g_next in every cycle, reset included, so they hold 1 + g whenever g is read.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        g_one <= 25'd256;
-        g_top <= 5'd8;
-      end else begin
-        g_one <= next_one;
-        g_top <= 5'd7 + next_length + 5'(next_ones);
-      end
+      g_one <= next_one;
+      g_top <= 5'd7 + next_length + 5'(next_ones);
     end
   end else begin : g_late
     assign g_one = g + 25'd256;
@@ -149,35 +144,25 @@ module rae_recip #(
     .slope (seed_slope)
   );
 
+  // valid bits
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid[0] <= 1'b0;
-      zero_a   <= 1'b0;
-      sign_a   <= 1'b0;
-      exp_a    <= '0;
-    end else if (int_mode) begin
-      valid[0] <= go;
-      zero_a   <= 1'b0;
-      sign_a   <= 1'b0;
-      exp_a    <= 8'(g_top) - 8'd8;
-    end else begin
-      valid[0] <= go;
-      zero_a   <= ~x[23];
-      sign_a   <= x[32];
-      exp_a    <= x[31:24];
-    end
+    if (!rst_n) valid <= '0;
+    else        valid <= {valid[3:0], go};
   end
 
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      mant_a  <= '0;
-      base_a  <= '0;
-      slope_a <= '0;
+    if (int_mode) begin
+      zero_a <= 1'b0;
+      sign_a <= 1'b0;
+      exp_a  <= 8'(g_top) - 8'd8;
     end else begin
-      mant_a  <= mant_next;
-      base_a  <= seed_base;
-      slope_a <= seed_slope;
+      zero_a <= ~x[23];
+      sign_a <= x[32];
+      exp_a  <= x[31:24];
     end
+    mant_a  <= mant_next;
+    base_a  <= seed_base;
+    slope_a <= seed_slope;
   end
 
   // Seed. base - floor(slope * p / 1024) is the same as the top 16 of the 26 bits of
@@ -185,21 +170,11 @@ module rae_recip #(
   assign seed_total = {base_a, 10'd1023} - 26'(slope_a * mant_a[17:8]);
 
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid[1] <= 1'b0;
-      zero_b   <= 1'b0;
-      sign_b   <= 1'b0;
-      exp_b    <= '0;
-      mant_b   <= '0;
-      seed_b   <= '0;
-    end else begin
-      valid[1] <= valid[0];
-      zero_b   <= zero_a;
-      sign_b   <= sign_a;
-      exp_b    <= exp_a;
-      mant_b   <= mant_a;
-      seed_b   <= seed_total[25:10];
-    end
+    zero_b <= zero_a;
+    sign_b <= sign_a;
+    exp_b  <= exp_a;
+    mant_b <= mant_a;
+    seed_b <= seed_total[25:10];
   end
 
   // f * y0 as a carry-save pair; only the low 28 bits of the product matter below
@@ -217,23 +192,12 @@ module rae_recip #(
   );
 
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid[2]   <= 1'b0;
-      zero_c     <= 1'b0;
-      sign_c     <= 1'b0;
-      exp_c      <= '0;
-      seed_c     <= '0;
-      fy_sum_c   <= '0;
-      fy_carry_c <= '0;
-    end else begin
-      valid[2]   <= valid[1];
-      zero_c     <= zero_b;
-      sign_c     <= sign_b;
-      exp_c      <= exp_b;
-      seed_c     <= seed_b;
-      fy_sum_c   <= fy_sum;
-      fy_carry_c <= fy_carry;
-    end
+    zero_c     <= zero_b;
+    sign_c     <= sign_b;
+    exp_c      <= exp_b;
+    seed_c     <= seed_b;
+    fy_sum_c   <= fy_sum;
+    fy_carry_c <= fy_carry;
   end
 
   // 2^39 - f * y0 in units of 2^-27 is below 2^15 in magnitude, so 16 bits of it, taken modulo 2^28,
@@ -241,21 +205,11 @@ module rae_recip #(
   assign miss = 28'd0 - fy_sum_c - fy_carry_c;
 
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid[3] <= 1'b0;
-      zero_d   <= 1'b0;
-      sign_d   <= 1'b0;
-      exp_d    <= '0;
-      seed_d   <= '0;
-      error_d  <= '0;
-    end else begin
-      valid[3] <= valid[2];
-      zero_d   <= zero_c;
-      sign_d   <= sign_c;
-      exp_d    <= exp_c;
-      seed_d   <= seed_c;
-      error_d  <= miss[27:12];
-    end
+    zero_d  <= zero_c;
+    sign_d  <= sign_c;
+    exp_d   <= exp_c;
+    seed_d  <= seed_c;
+    error_d <= miss[27:12];
   end
 
   // y0 * (1 - f * y0) modulo 2^32 as a carry-save pair: the error is taken as unsigned, and a last
@@ -278,23 +232,12 @@ module rae_recip #(
   );
 
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid[4]     <= 1'b0;
-      zero_e       <= 1'b0;
-      sign_e       <= 1'b0;
-      exp_e        <= '0;
-      seed_e       <= '0;
-      corr_sum_e   <= '0;
-      corr_carry_e <= '0;
-    end else begin
-      valid[4]     <= valid[3];
-      zero_e       <= zero_d;
-      sign_e       <= sign_d;
-      exp_e        <= exp_d;
-      seed_e       <= seed_d;
-      corr_sum_e   <= corr_sum;
-      corr_carry_e <= corr_carry;
-    end
+    zero_e       <= zero_d;
+    sign_e       <= sign_d;
+    exp_e        <= exp_d;
+    seed_e       <= seed_d;
+    corr_sum_e   <= corr_sum;
+    corr_carry_e <= corr_carry;
   end
 
   // Newton step; only the bits from 18 up of the correction are kept, which is the arithmetic shift
@@ -303,7 +246,7 @@ module rae_recip #(
   assign corr       = correction[31:18];
   assign refined    = {1'b0, seed_e, 9'd0} + {{12{corr[13]}}, corr};
 
-  assign out_en = (advance & valid[4]) | ~rst_n;
+  assign out_en = advance & valid[4];
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -314,9 +257,7 @@ module rae_recip #(
 
   // a zero input gives the largest value
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (zero_e) begin
+    if (zero_e) begin
       y <= {1'b0, 8'd127, 24'hffffff};
     end else begin
       y <= {sign_e, ~exp_e, refined[24:1]};

@@ -36,17 +36,21 @@ module rae_reduce (
   logic             column_valid;
   logic [3:0]       column_hyp;
 
+  // The hypothesis tags keep their reset with the valid bits, because the decision compares them.
+  // The sums have none.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      column_sum <= '0;
       column_valid <= 1'b0;
       column_hyp <= '0;
     end else begin
       column_valid <= sum_valid[0];
       column_hyp <= sum_hyp[0];
-      for (int column = 0; column < 4; column++) begin
-        column_sum[column] <= {1'b0, sum_value[column]} + {1'b0, sum_value[column + 4]};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 4; column++) begin
+      column_sum[column] <= {1'b0, sum_value[column]} + {1'b0, sum_value[column + 4]};
     end
   end
 
@@ -57,28 +61,30 @@ module rae_reduce (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half_sum <= '0;
       half_valid <= 1'b0;
       half_hyp <= '0;
     end else begin
       half_valid <= column_valid;
       half_hyp <= column_hyp;
-      half_sum[0] <= {1'b0, column_sum[0]} + {1'b0, column_sum[1]};
-      half_sum[1] <= {1'b0, column_sum[2]} + {1'b0, column_sum[3]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    half_sum[0] <= {1'b0, column_sum[0]} + {1'b0, column_sum[1]};
+    half_sum[1] <= {1'b0, column_sum[2]} + {1'b0, column_sum[3]};
   end
 
   // Total
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      total <= '0;
       total_valid <= 1'b0;
       total_hyp <= '0;
     end else begin
       total_valid <= half_valid;
       total_hyp <= half_hyp;
-      total <= {1'b0, half_sum[0]} + {1'b0, half_sum[1]};
     end
   end
+
+  always_ff @(posedge clk) total <= {1'b0, half_sum[0]} + {1'b0, half_sum[1]};
 
 endmodule

@@ -33,23 +33,18 @@ module rae_report (
 );
 
   // Staging, filled in hypothesis order
+  // No reset: all 16 entries are shifted in before the decision that captures them.
   logic [15:0][59:0] staging;
   logic              staging_clk;
 
   rae_clock_gate u_staging_gate (
     .clk     (clk),
-    .en      (in_valid | ~rst_n),
+    .en      (in_valid),
     .scan_en (scan_en),
     .gclk    (staging_clk)
   );
 
-  always_ff @(posedge staging_clk) begin
-    if (!rst_n) begin
-      staging <= '0;
-    end else begin
-      staging <= {in_eligible, in_total, in_tput, staging[15:1]};
-    end
-  end
+  always_ff @(posedge staging_clk) staging <= {in_eligible, in_total, in_tput, staging[15:1]};
 
   // Send control
   logic       busy;
@@ -82,6 +77,8 @@ module rae_report (
   end
 
   // Send buffer
+  // rpt_data resets because it drives the port, so the gate keeps its reset term. The slots have
+  // no reset: they are loaded whole before the first beat is accepted.
   logic [15:0][59:0] slots;
   logic              send_clk;
 
@@ -95,15 +92,17 @@ module rae_report (
   always_ff @(posedge send_clk) begin
     if (!rst_n) begin
       rpt_data <= '0;
-      slots <= '0;
     end else if (load) begin
       rpt_data <= {grid_count, winner, decided, branch_en, 1'b0, rank_cap,
                    hyst_count, 1'b0, cfg_ports, 2'd0, cfg_carriers, 20'd0};
-      slots <= staging;
     end else begin
       rpt_data <= {beat[3:0], slots[0]};
-      slots <= {60'd0, slots[15:1]};
     end
+  end
+
+  always_ff @(posedge send_clk) begin
+    if (load) slots <= staging;
+    else      slots <= {60'd0, slots[15:1]};
   end
 
 endmodule

@@ -42,24 +42,20 @@ module rae_solver_code (
   assign one_at = 24'h800000 >> a[28:24];
 
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid_1 <= 1'b0;
-      zero_1  <= 1'b0;
-      large_1 <= 1'b0;
-      exp_1   <= '0;
-      mant_1  <= '0;
+    if (!rst_n) valid_1 <= 1'b0;
+    else        valid_1 <= go;
+  end
+
+  always_ff @(posedge run_clk) begin
+    exp_1 <= a[31:24];
+    if (minus_one) begin
+      zero_1  <= a[32] | a_zero | a[31];
+      large_1 <= ~a[31] & (a[30:24] > 7'd23);
+      mant_1  <= a[23:0] - one_at;
     end else begin
-      valid_1 <= go;
-      exp_1   <= a[31:24];
-      if (minus_one) begin
-        zero_1  <= a[32] | a_zero | a[31];
-        large_1 <= ~a[31] & (a[30:24] > 7'd23);
-        mant_1  <= a[23:0] - one_at;
-      end else begin
-        zero_1  <= a[32] | a_zero;
-        large_1 <= 1'b0;
-        mant_1  <= a[23:0];
-      end
+      zero_1  <= a[32] | a_zero;
+      large_1 <= 1'b0;
+      mant_1  <= a[23:0];
     end
   end
 
@@ -76,7 +72,7 @@ module rae_solver_code (
   assign mant_norm = mant_1 << (5'd23 - top);
   assign exp_norm  = {{2{exp_1[7]}}, exp_1} - 10'd23 + {5'd0, top};
 
-  assign out_en = (advance & valid_1) | ~rst_n;
+  assign out_en = advance & valid_1;
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -86,9 +82,7 @@ module rae_solver_code (
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (zero_1) begin
+    if (zero_1) begin
       y <= 8'd0;
     end else if (large_1) begin
       y <= 8'd129;

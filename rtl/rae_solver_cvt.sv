@@ -22,6 +22,10 @@ module rae_solver_cvt (
   logic [4:0]  top;
   logic [25:0] mag_norm;
 
+  logic        y_sign;
+  logic [5:0]  y_exp;
+  logic [23:0] y_mant;
+
   assign run_en = advance | ~rst_n;
 
   rae_clock_gate u_run_gate (
@@ -33,20 +37,18 @@ module rae_solver_cvt (
 
   // magnitude; a diagonal entry is unsigned and never above 2^24, so the sum fits 26 bits
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid_1 <= 1'b0;
-      sign_1  <= 1'b0;
-      mag_1   <= '0;
+    if (!rst_n) valid_1 <= 1'b0;
+    else        valid_1 <= go;
+  end
+
+  always_ff @(posedge run_clk) begin
+    sign_1 <= ~plus_one & x[25];
+    if (plus_one) begin
+      mag_1 <= x + 26'd256;
+    end else if (x[25]) begin
+      mag_1 <= -x;
     end else begin
-      valid_1 <= go;
-      sign_1  <= ~plus_one & x[25];
-      if (plus_one) begin
-        mag_1 <= x + 26'd256;
-      end else if (x[25]) begin
-        mag_1 <= -x;
-      end else begin
-        mag_1 <= x;
-      end
+      mag_1 <= x;
     end
   end
 
@@ -62,7 +64,7 @@ module rae_solver_cvt (
 
   assign mag_norm = mag_1 << (5'd25 - top);
 
-  assign out_en = (advance & valid_1) | ~rst_n;
+  assign out_en = advance & valid_1;
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -71,15 +73,21 @@ module rae_solver_cvt (
     .gclk    (out_clk)
   );
 
-  // value = mag * 2^-8, so the exponent is top - 8
+  // The value is mag * 2^-8, so the exponent is top - 8, which lies in -8 to 23. Only its low six
+  // bits are registered, because two more flops would only repeat the sign and synthesis would
+  // merge them.
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (mag_1 == 26'd0) begin
-      y <= '0;
+    if (mag_1 == 26'd0) begin
+      y_sign <= 1'b0;
+      y_exp  <= '0;
+      y_mant <= '0;
     end else begin
-      y <= {sign_1, 8'(top) - 8'd8, mag_norm[25:2]};
+      y_sign <= sign_1;
+      y_exp  <= 6'(top) - 6'd8;
+      y_mant <= mag_norm[25:2];
     end
   end
+
+  assign y = {y_sign, {2{y_exp[5]}}, y_exp, y_mant};
 
 endmodule

@@ -7,7 +7,6 @@
 // in slot 2q + 7 and pn1 in slot 2q + 8; pair 5 wraps into slots 0 to 2 of the next frame.
 module rae_solver_det (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         advance,
   input  logic [3:0]   slot,
@@ -38,9 +37,12 @@ module rae_solver_det (
   logic [5:0]  top;
   logic [46:0] num_norm;
 
+  logic [6:0]  y_exp;
+  logic [23:0] y_mant;
+
   // g00*g11 - re^2 in the odd slots 3 to 13, minus im^2 in the even slots 4 to 14
-  assign diff_en = (advance & slot[0] & (slot >= 4'd3) & (slot <= 4'd13)) | ~rst_n;
-  assign det_en  = (advance & ~slot[0] & (slot >= 4'd4) & (slot <= 4'd14)) | ~rst_n;
+  assign diff_en = advance & slot[0] & (slot >= 4'd3) & (slot <= 4'd13);
+  assign det_en  = advance & ~slot[0] & (slot >= 4'd4) & (slot <= 4'd14);
 
   rae_clock_gate u_diff_gate (
     .clk     (clk),
@@ -57,19 +59,11 @@ module rae_solver_det (
   );
 
   always_ff @(posedge diff_clk) begin
-    if (!rst_n) begin
-      diff <= '0;
-    end else begin
-      diff <= {1'b0, prod_a} - {1'b0, prod_b};
-    end
+    diff <= {1'b0, prod_a} - {1'b0, prod_b};
   end
 
   always_ff @(posedge det_clk) begin
-    if (!rst_n) begin
-      det <= '0;
-    end else begin
-      det <= diff - {1'b0, prod_a};
-    end
+    det <= diff - {1'b0, prod_a};
   end
 
   // Numerators in slots 5 to 15 and 0, g00 of pair q in slot 2q + 5 and g11 in slot 2q + 6 (slot 0
@@ -89,12 +83,11 @@ module rae_solver_det (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) addend <= '0;
-    else        addend <= addend_after;
+    addend <= addend_after;
   end
 
   assign sum    = det + {17'd0, addend, 8'd0};
-  assign num_en = (advance & ((slot >= 4'd5) | (slot == 4'd0))) | ~rst_n;
+  assign num_en = advance & ((slot >= 4'd5) | (slot == 4'd0));
 
   rae_clock_gate u_num_gate (
     .clk     (clk),
@@ -104,11 +97,7 @@ module rae_solver_det (
   );
 
   always_ff @(posedge num_clk) begin
-    if (!rst_n) begin
-      num <= '0;
-    end else begin
-      num <= sum[48] ? 47'd0 : sum[46:0];
-    end
+    num <= sum[48] ? 47'd0 : sum[46:0];
   end
 
   // conversion to float in slots 6 to 15, 0 and 1, value = num * 2^-16
@@ -122,7 +111,7 @@ module rae_solver_det (
   end
 
   assign num_norm = num << (6'd46 - top);
-  assign out_en   = (advance & ((slot >= 4'd6) | (slot <= 4'd1))) | ~rst_n;
+  assign out_en   = advance & ((slot >= 4'd6) | (slot <= 4'd1));
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -131,14 +120,18 @@ module rae_solver_det (
     .gclk    (out_clk)
   );
 
+  // The exponent top - 16 is registered in seven bits, because an eighth would only repeat the sign
+  // and synthesis would merge it.
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (num == 47'd0) begin
-      y <= '0;
+    if (num == 47'd0) begin
+      y_exp  <= '0;
+      y_mant <= '0;
     end else begin
-      y <= {1'b0, 8'(top) - 8'd16, num_norm[46:23]};
+      y_exp  <= 7'(top) - 7'd16;
+      y_mant <= num_norm[46:23];
     end
   end
+
+  assign y = {1'b0, y_exp[6], y_exp, y_mant};
 
 endmodule

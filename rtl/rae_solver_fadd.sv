@@ -78,42 +78,33 @@ module rae_solver_fadd (
 
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
-      valid_1    <= 1'b0;
-      subtract_1 <= 1'b0;
-      sign_1     <= 1'b0;
-      exp_1      <= '0;
-      major_1    <= '0;
-      minor_1    <= '0;
-      shift_1    <= '0;
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
     end else begin
-      valid_1    <= go;
-      subtract_1 <= major_sign ^ minor_sign;
-      sign_1     <= major_sign;
-      exp_1      <= major[31:24];
-      major_1    <= major[23:0];
-      minor_1    <= minor[23] ? minor[23:0] : 24'd0;
-      shift_1    <= a_first ? shift_ab : shift_ba;
+      valid_1 <= go;
+      valid_2 <= valid_1;
     end
+  end
+
+  always_ff @(posedge run_clk) begin
+    subtract_1 <= major_sign ^ minor_sign;
+    sign_1     <= major_sign;
+    exp_1      <= major[31:24];
+    major_1    <= major[23:0];
+    minor_1    <= minor[23] ? minor[23:0] : 24'd0;
+    shift_1    <= a_first ? shift_ab : shift_ba;
   end
 
   // align with three guard bits and add
   assign aligned = {minor_1, 3'b000} >> shift_1;
 
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      valid_2 <= 1'b0;
-      sign_2  <= 1'b0;
-      exp_2   <= '0;
-      sum_2   <= '0;
+    sign_2 <= sign_1;
+    exp_2  <= exp_1;
+    if (subtract_1) begin
+      sum_2 <= {1'b0, major_1, 3'b000} - {1'b0, aligned};
     end else begin
-      valid_2 <= valid_1;
-      sign_2  <= sign_1;
-      exp_2   <= exp_1;
-      if (subtract_1) begin
-        sum_2 <= {1'b0, major_1, 3'b000} - {1'b0, aligned};
-      end else begin
-        sum_2 <= {1'b0, major_1, 3'b000} + {1'b0, aligned};
-      end
+      sum_2 <= {1'b0, major_1, 3'b000} + {1'b0, aligned};
     end
   end
 
@@ -130,7 +121,7 @@ module rae_solver_fadd (
   assign sum_norm = sum_2 << lead_zeros;
   assign exp_norm = {{2{exp_2[7]}}, exp_2} + 10'd1 - {5'd0, lead_zeros};
 
-  assign out_en = (advance & valid_2) | ~rst_n;
+  assign out_en = advance & valid_2;
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -140,9 +131,7 @@ module rae_solver_fadd (
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (sum_2 == 28'd0 || $signed(exp_norm) < -10'sd128) begin
+    if (sum_2 == 28'd0 || $signed(exp_norm) < -10'sd128) begin
       y <= '0;
     end else if ($signed(exp_norm) > 10'sd127) begin
       y <= {sign_2, 8'd127, 24'hffffff};

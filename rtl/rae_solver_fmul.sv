@@ -34,11 +34,12 @@ module rae_solver_fmul #(
   logic        int_1;
   logic        zero_1;
   logic        sign_1;
-  logic [9:0]  exp_sum;
+  logic [8:0]  exp_sum;
   logic [47:0] sum_1;
   logic [47:0] carry_1;
 
   logic [47:0] product;
+  logic [9:0]  exp_wide;
   logic [9:0]  exp_carry;
   logic        low_sum;
   logic        high_sum;
@@ -65,14 +66,15 @@ module rae_solver_fmul #(
     if (!rst_n) begin
       valid_0 <= 1'b0;
       int_0   <= 1'b0;
-      a_0     <= '0;
-      b_0     <= '0;
     end else begin
       valid_0 <= go;
       int_0   <= INTEGER & int_mode;
-      a_0     <= a;
-      b_0     <= b;
     end
+  end
+
+  always_ff @(posedge run_clk) begin
+    a_0 <= a;
+    b_0 <= b;
   end
 
   // partial products into a carry-save pair
@@ -93,20 +95,20 @@ module rae_solver_fmul #(
     if (!rst_n) begin
       valid_1 <= 1'b0;
       int_1   <= 1'b0;
-      zero_1  <= 1'b0;
-      sign_1  <= 1'b0;
-      exp_sum <= '0;
-      sum_1   <= '0;
-      carry_1 <= '0;
     end else begin
       valid_1 <= valid_0;
       int_1   <= int_0;
-      zero_1  <= ~a_0[23] | ~b_0[23];
-      sign_1  <= a_0[32] ^ b_0[32];
-      exp_sum <= {{2{a_0[31]}}, a_0[31:24]} + {{2{b_0[31]}}, b_0[31:24]};
-      sum_1   <= tree_sum;
-      carry_1 <= tree_carry;
     end
+  end
+
+  // The sum of two 8-bit exponents fits 9 bits. A tenth bit would only repeat the sign, and synthesis
+  // would merge it away.
+  always_ff @(posedge run_clk) begin
+    zero_1  <= ~a_0[23] | ~b_0[23];
+    sign_1  <= a_0[32] ^ b_0[32];
+    exp_sum <= {a_0[31], a_0[31:24]} + {b_0[31], b_0[31:24]};
+    sum_1   <= tree_sum;
+    carry_1 <= tree_carry;
   end
 
   // final add; both mantissas have bit 23 set, so the leading one is bit 47 or 46
@@ -115,9 +117,10 @@ module rae_solver_fmul #(
 
   // Range checks for both positions of the leading one run beside the product, so that bit 47
   // only drives the final selects.
-  assign exp_carry  = exp_sum + 10'd1;
-  assign low_sum    = $signed(exp_sum) < -10'sd128;
-  assign high_sum   = $signed(exp_sum) > 10'sd127;
+  assign exp_wide   = {exp_sum[8], exp_sum};
+  assign exp_carry  = exp_wide + 10'd1;
+  assign low_sum    = $signed(exp_wide) < -10'sd128;
+  assign high_sum   = $signed(exp_wide) > 10'sd127;
   assign low_carry  = $signed(exp_carry) < -10'sd128;
   assign high_carry = $signed(exp_carry) > 10'sd127;
   assign low        = product[47] ? low_carry : low_sum;
@@ -125,7 +128,7 @@ module rae_solver_fmul #(
   assign exp_out    = product[47] ? exp_carry[7:0] : exp_sum[7:0];
 
   // result holds until the next operation completes
-  assign out_en = (advance & valid_1 & ~int_1) | ~rst_n;
+  assign out_en = advance & valid_1 & ~int_1;
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -135,9 +138,7 @@ module rae_solver_fmul #(
   );
 
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (zero_1 || low) begin
+    if (zero_1 || low) begin
       y <= '0;
     end else if (high) begin
       y <= {sign_1, 8'd127, 24'hffffff};
@@ -151,7 +152,7 @@ module rae_solver_fmul #(
     logic int_en;
     logic int_clk;
 
-    assign int_en = (advance & int_1) | ~rst_n;
+    assign int_en = advance & int_1;
 
     rae_clock_gate u_int_gate (
       .clk     (clk),
@@ -161,11 +162,7 @@ module rae_solver_fmul #(
     );
 
     always_ff @(posedge int_clk) begin
-      if (!rst_n) begin
-        p <= '0;
-      end else begin
-        p <= product;
-      end
+      p <= product;
     end
   end else begin : g_float
     assign p = '0;

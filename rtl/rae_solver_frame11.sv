@@ -37,8 +37,6 @@ module rae_solver_frame11 #(
   logic [SLOTS-1:0]  at;
 
   logic              frame_rst_n;
-  logic              in_rst_n;
-  logic              icode_rst_n;
 
   logic              in_en;
   logic              in_clk;
@@ -264,7 +262,7 @@ module rae_solver_frame11 #(
   logic [32:0] h02_copy1;
   logic [32:0] r1_copy1;
 
-  // clocks and reset copies of the hold and copy registers, one of each per set of load slots
+  // clocks of the hold and copy registers, one per set of load slots
   logic load_clk_0;
   logic load_clk_1;
   logic load_clk_2;
@@ -291,42 +289,12 @@ module rae_solver_frame11 #(
   logic load_clk_1_8_10;
   logic load_clk_3_5_7;
   logic load_clk_4_5_8;
-  logic load_rst_n_0;
-  logic load_rst_n_1;
-  logic load_rst_n_2;
-  logic load_rst_n_3;
-  logic load_rst_n_4;
-  logic load_rst_n_5;
-  logic load_rst_n_6;
-  logic load_rst_n_7;
-  logic load_rst_n_8;
-  logic load_rst_n_9;
-  logic load_rst_n_10;
-  logic load_rst_n_0_3;
-  logic load_rst_n_0_4;
-  logic load_rst_n_0_5;
-  logic load_rst_n_0_8;
-  logic load_rst_n_1_5;
-  logic load_rst_n_1_8;
-  logic load_rst_n_3_9;
-  logic load_rst_n_4_10;
-  logic load_rst_n_5_10;
-  logic load_rst_n_0_3_6;
-  logic load_rst_n_0_6_9;
-  logic load_rst_n_1_6_9;
-  logic load_rst_n_1_8_10;
-  logic load_rst_n_3_5_7;
-  logic load_rst_n_4_5_8;
 
-  // Reset copies for the frame timing, the input registers and each unit (those of the generated units
-  // sit in their generate blocks, the hold and copy registers have theirs further down). Every register
-  // of the solver takes rst_n through exactly one copy. Each copy is a scalar register with keep:
-  // synthesis merged copies kept in a vector or an array into one.
-  (* keep *) always_ff @(posedge clk) begin
-    frame_rst_n <= rst_n;
-    in_rst_n    <= rst_n;
-    icode_rst_n <= rst_n;
-  end
+  // Reset copies for the frame timing and for each unit with valid bits (those of the units sit in
+  // their generate blocks). The input, hold and copy registers and the Gram code unit hold only data
+  // and have no reset. Each copy is a scalar register with keep, because synthesis merged copies kept
+  // in a vector or an array into one.
+  (* keep *) always_ff @(posedge clk) frame_rst_n <= rst_n;
 
   // frame timing; in_valid starts a frame, so the first sample of a walk sets the phase
   assign frame_end = in_valid | (slot == 4'(CYCLES - 1));
@@ -353,7 +321,7 @@ module rae_solver_frame11 #(
   end
 
   // input capture; the pair off-diagonal is only squared, so its magnitude is kept
-  assign in_en = in_valid | ~in_rst_n;
+  assign in_en = in_valid;
 
   rae_clock_gate u_in_gate (
     .clk     (clk),
@@ -363,30 +331,16 @@ module rae_solver_frame11 #(
   );
 
   always_ff @(posedge in_clk) begin
-    if (!in_rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        fd_q[k] <= '0;
-      end
-      for (int o = 0; o < 6; o++) begin
-        fre_q[o] <= '0;
-        fim_q[o] <= '0;
-        g00_q[o] <= '0;
-        g11_q[o] <= '0;
-        re_q[o]  <= '0;
-        im_q[o]  <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        fd_q[k] <= full_diag[25 * k +: 25];
-      end
-      for (int o = 0; o < 6; o++) begin
-        fre_q[o] <= full_re[26 * o +: 26];
-        fim_q[o] <= full_im[26 * o +: 26];
-        g00_q[o] <= pair_g00[24 * o +: 24];
-        g11_q[o] <= pair_g11[24 * o +: 24];
-        re_q[o]  <= magnitude(pair_re[25 * o +: 25]);
-        im_q[o]  <= magnitude(pair_im[25 * o +: 25]);
-      end
+    for (int k = 0; k < 4; k++) begin
+      fd_q[k] <= full_diag[25 * k +: 25];
+    end
+    for (int o = 0; o < 6; o++) begin
+      fre_q[o] <= full_re[26 * o +: 26];
+      fim_q[o] <= full_im[26 * o +: 26];
+      g00_q[o] <= pair_g00[24 * o +: 24];
+      g11_q[o] <= pair_g11[24 * o +: 24];
+      re_q[o]  <= magnitude(pair_re[25 * o +: 25]);
+      im_q[o]  <= magnitude(pair_im[25 * o +: 25]);
     end
   end
 
@@ -506,7 +460,6 @@ module rae_solver_frame11 #(
 
   rae_solver_icode u_icode (
     .clk     (clk),
-    .rst_n   (icode_rst_n),
     .scan_en (scan_en),
     .advance (run),
     .go      (icode_go),
@@ -862,757 +815,447 @@ module rae_solver_frame11 #(
     endcase
   end
 
-  // Hold and copy registers, with a reset copy for each set of load slots. A hold register loads from
+  // Hold and copy registers, with a clock gate for each set of load slots. A hold register loads from
   // its unit in the last slot before the unit's next result; a copy loads from the register before it
   // in the same slot, one frame later.
-  (* keep *) always_ff @(posedge clk) load_rst_n_0 <= rst_n;
-
   rae_clock_gate u_load_gate_0 (
     .clk     (clk),
-    .en      (at[0] | ~load_rst_n_0),
+    .en      (at[0]),
     .scan_en (scan_en),
     .gclk    (load_clk_0)
   );
 
   always_ff @(posedge load_clk_0) begin
-    if (!load_rst_n_0) begin
-      code0_hold6 <= '0;
-      rcp0_hold0 <= '0;
-      fc1_copy1 <= '0;
-      fc1_copy2 <= '0;
-      r1_copy1 <= '0;
-    end else begin
-      code0_hold6 <= code_y[0];
-      rcp0_hold0  <= rcp_y[0];
-      fc1_copy1   <= code0_hold6;
-      fc1_copy2   <= fc1_copy1;
-      r1_copy1    <= rcp0_hold0;
-    end
+    code0_hold6 <= code_y[0];
+    rcp0_hold0  <= rcp_y[0];
+    fc1_copy1   <= code0_hold6;
+    fc1_copy2   <= fc1_copy1;
+    r1_copy1    <= rcp0_hold0;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1 <= rst_n;
 
   rae_clock_gate u_load_gate_1 (
     .clk     (clk),
-    .en      (at[1] | ~load_rst_n_1),
+    .en      (at[1]),
     .scan_en (scan_en),
     .gclk    (load_clk_1)
   );
 
   always_ff @(posedge load_clk_1) begin
-    if (!load_rst_n_1) begin
-      add1_hold3 <= '0;
-      add4_hold0 <= '0;
-      code0_hold0 <= '0;
-      code1_hold0 <= '0;
-      mul2_hold1 <= '0;
-      rcp0_hold1 <= '0;
-      pc2_0_copy1 <= '0;
-      pc2_0_copy2 <= '0;
-      pc2_0_copy3 <= '0;
-      pc2_0_copy4 <= '0;
-      pc2_3_copy1 <= '0;
-      pc2_3_copy2 <= '0;
-      pc2_3_copy3 <= '0;
-      pc2_3_copy4 <= '0;
-    end else begin
-      add1_hold3  <= add_y[1];
-      add4_hold0  <= add_y[4];
-      code0_hold0 <= code_y[0];
-      code1_hold0 <= code_y[1];
-      mul2_hold1  <= mul_y[2];
-      rcp0_hold1  <= rcp_y[0];
-      pc2_0_copy1 <= code0_hold0;
-      pc2_0_copy2 <= pc2_0_copy1;
-      pc2_0_copy3 <= pc2_0_copy2;
-      pc2_0_copy4 <= pc2_0_copy3;
-      pc2_3_copy1 <= code1_hold0;
-      pc2_3_copy2 <= pc2_3_copy1;
-      pc2_3_copy3 <= pc2_3_copy2;
-      pc2_3_copy4 <= pc2_3_copy3;
-    end
+    add1_hold3  <= add_y[1];
+    add4_hold0  <= add_y[4];
+    code0_hold0 <= code_y[0];
+    code1_hold0 <= code_y[1];
+    mul2_hold1  <= mul_y[2];
+    rcp0_hold1  <= rcp_y[0];
+    pc2_0_copy1 <= code0_hold0;
+    pc2_0_copy2 <= pc2_0_copy1;
+    pc2_0_copy3 <= pc2_0_copy2;
+    pc2_0_copy4 <= pc2_0_copy3;
+    pc2_3_copy1 <= code1_hold0;
+    pc2_3_copy2 <= pc2_3_copy1;
+    pc2_3_copy3 <= pc2_3_copy2;
+    pc2_3_copy4 <= pc2_3_copy3;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_2 <= rst_n;
 
   rae_clock_gate u_load_gate_2 (
     .clk     (clk),
-    .en      (at[2] | ~load_rst_n_2),
+    .en      (at[2]),
     .scan_en (scan_en),
     .gclk    (load_clk_2)
   );
 
   always_ff @(posedge load_clk_2) begin
-    if (!load_rst_n_2) begin
-      code0_hold7 <= '0;
-      code1_hold1 <= '0;
-      fc9_copy1 <= '0;
-      pc3_3_copy1 <= '0;
-      pc3_3_copy2 <= '0;
-      pc3_3_copy3 <= '0;
-      pc3_3_copy4 <= '0;
-    end else begin
-      code0_hold7 <= code_y[0];
-      code1_hold1 <= code_y[1];
-      fc9_copy1   <= code0_hold7;
-      pc3_3_copy1 <= code1_hold1;
-      pc3_3_copy2 <= pc3_3_copy1;
-      pc3_3_copy3 <= pc3_3_copy2;
-      pc3_3_copy4 <= pc3_3_copy3;
-    end
+    code0_hold7 <= code_y[0];
+    code1_hold1 <= code_y[1];
+    fc9_copy1   <= code0_hold7;
+    pc3_3_copy1 <= code1_hold1;
+    pc3_3_copy2 <= pc3_3_copy1;
+    pc3_3_copy3 <= pc3_3_copy2;
+    pc3_3_copy4 <= pc3_3_copy3;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3 <= rst_n;
 
   rae_clock_gate u_load_gate_3 (
     .clk     (clk),
-    .en      (at[3] | ~load_rst_n_3),
+    .en      (at[3]),
     .scan_en (scan_en),
     .gclk    (load_clk_3)
   );
 
   always_ff @(posedge load_clk_3) begin
-    if (!load_rst_n_3) begin
-      add1_hold4 <= '0;
-      code0_hold4 <= '0;
-      code1_hold7 <= '0;
-      mul5_hold0 <= '0;
-      pc3_2_copy1 <= '0;
-      pc3_2_copy2 <= '0;
-      pc3_2_copy3 <= '0;
-      pc2_2_copy1 <= '0;
-      pc2_2_copy2 <= '0;
-      pc2_2_copy3 <= '0;
-      s02_copy1 <= '0;
-    end else begin
-      add1_hold4  <= add_y[1];
-      code0_hold4 <= code_y[0];
-      code1_hold7 <= code_y[1];
-      mul5_hold0  <= mul_y[5];
-      pc3_2_copy1 <= code0_hold4;
-      pc3_2_copy2 <= pc3_2_copy1;
-      pc3_2_copy3 <= pc3_2_copy2;
-      pc2_2_copy1 <= code1_hold7;
-      pc2_2_copy2 <= pc2_2_copy1;
-      pc2_2_copy3 <= pc2_2_copy2;
-      s02_copy1   <= mul5_hold0;
-    end
+    add1_hold4  <= add_y[1];
+    code0_hold4 <= code_y[0];
+    code1_hold7 <= code_y[1];
+    mul5_hold0  <= mul_y[5];
+    pc3_2_copy1 <= code0_hold4;
+    pc3_2_copy2 <= pc3_2_copy1;
+    pc3_2_copy3 <= pc3_2_copy2;
+    pc2_2_copy1 <= code1_hold7;
+    pc2_2_copy2 <= pc2_2_copy1;
+    pc2_2_copy3 <= pc2_2_copy2;
+    s02_copy1   <= mul5_hold0;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_4 <= rst_n;
 
   rae_clock_gate u_load_gate_4 (
     .clk     (clk),
-    .en      (at[4] | ~load_rst_n_4),
+    .en      (at[4]),
     .scan_en (scan_en),
     .gclk    (load_clk_4)
   );
 
   always_ff @(posedge load_clk_4) begin
-    if (!load_rst_n_4) begin
-      add4_hold1 <= '0;
-      code0_hold1 <= '0;
-      icode0_hold6 <= '0;
-      mul5_hold2 <= '0;
-      mul7_hold1 <= '0;
-      pc3_0_copy1 <= '0;
-      pc3_0_copy2 <= '0;
-      pc3_0_copy3 <= '0;
-      pc3_0_copy4 <= '0;
-      pc1_0_copy1 <= '0;
-      pc1_0_copy2 <= '0;
-      pc1_0_copy3 <= '0;
-      pc1_0_copy4 <= '0;
-      h24_copy1 <= '0;
-    end else begin
-      add4_hold1   <= add_y[4];
-      code0_hold1  <= code_y[0];
-      icode0_hold6 <= icode_y;
-      mul5_hold2   <= mul_y[5];
-      mul7_hold1   <= mul_y[7];
-      pc3_0_copy1  <= code0_hold1;
-      pc3_0_copy2  <= pc3_0_copy1;
-      pc3_0_copy3  <= pc3_0_copy2;
-      pc3_0_copy4  <= pc3_0_copy3;
-      pc1_0_copy1  <= icode0_hold6;
-      pc1_0_copy2  <= pc1_0_copy1;
-      pc1_0_copy3  <= pc1_0_copy2;
-      pc1_0_copy4  <= pc1_0_copy3;
-      h24_copy1    <= mul5_hold2;
-    end
+    add4_hold1   <= add_y[4];
+    code0_hold1  <= code_y[0];
+    icode0_hold6 <= icode_y;
+    mul5_hold2   <= mul_y[5];
+    mul7_hold1   <= mul_y[7];
+    pc3_0_copy1  <= code0_hold1;
+    pc3_0_copy2  <= pc3_0_copy1;
+    pc3_0_copy3  <= pc3_0_copy2;
+    pc3_0_copy4  <= pc3_0_copy3;
+    pc1_0_copy1  <= icode0_hold6;
+    pc1_0_copy2  <= pc1_0_copy1;
+    pc1_0_copy3  <= pc1_0_copy2;
+    pc1_0_copy4  <= pc1_0_copy3;
+    h24_copy1    <= mul5_hold2;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_5 <= rst_n;
 
   rae_clock_gate u_load_gate_5 (
     .clk     (clk),
-    .en      (at[5] | ~load_rst_n_5),
+    .en      (at[5]),
     .scan_en (scan_en),
     .gclk    (load_clk_5)
   );
 
   always_ff @(posedge load_clk_5) begin
-    if (!load_rst_n_5) begin
-      code0_hold8 <= '0;
-      code1_hold2 <= '0;
-      icode0_hold0 <= '0;
-      mul0_hold1 <= '0;
-      fc4_copy1 <= '0;
-      pc2_4_copy1 <= '0;
-      pc2_4_copy2 <= '0;
-      pc2_4_copy3 <= '0;
-      pc2_4_copy4 <= '0;
-      fc0_copy1 <= '0;
-      fc0_copy2 <= '0;
-      fc0_copy3 <= '0;
-      fc0_copy4 <= '0;
-      fc0_copy5 <= '0;
-    end else begin
-      code0_hold8  <= code_y[0];
-      code1_hold2  <= code_y[1];
-      icode0_hold0 <= icode_y;
-      mul0_hold1   <= mul_y[0];
-      fc4_copy1    <= code0_hold8;
-      pc2_4_copy1  <= code1_hold2;
-      pc2_4_copy2  <= pc2_4_copy1;
-      pc2_4_copy3  <= pc2_4_copy2;
-      pc2_4_copy4  <= pc2_4_copy3;
-      fc0_copy1    <= icode0_hold0;
-      fc0_copy2    <= fc0_copy1;
-      fc0_copy3    <= fc0_copy2;
-      fc0_copy4    <= fc0_copy3;
-      fc0_copy5    <= fc0_copy4;
-    end
+    code0_hold8  <= code_y[0];
+    code1_hold2  <= code_y[1];
+    icode0_hold0 <= icode_y;
+    mul0_hold1   <= mul_y[0];
+    fc4_copy1    <= code0_hold8;
+    pc2_4_copy1  <= code1_hold2;
+    pc2_4_copy2  <= pc2_4_copy1;
+    pc2_4_copy3  <= pc2_4_copy2;
+    pc2_4_copy4  <= pc2_4_copy3;
+    fc0_copy1    <= icode0_hold0;
+    fc0_copy2    <= fc0_copy1;
+    fc0_copy3    <= fc0_copy2;
+    fc0_copy4    <= fc0_copy3;
+    fc0_copy5    <= fc0_copy4;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_6 <= rst_n;
 
   rae_clock_gate u_load_gate_6 (
     .clk     (clk),
-    .en      (at[6] | ~load_rst_n_6),
+    .en      (at[6]),
     .scan_en (scan_en),
     .gclk    (load_clk_6)
   );
 
   always_ff @(posedge load_clk_6) begin
-    if (!load_rst_n_6) begin
-      add1_hold1 <= '0;
-      add2_hold2 <= '0;
-      code0_hold10 <= '0;
-      code1_hold8 <= '0;
-      icode0_hold1 <= '0;
-      rcp0_hold2 <= '0;
-      pc1_5_copy1 <= '0;
-      pc1_5_copy2 <= '0;
-      pc1_5_copy3 <= '0;
-      pc1_5_copy4 <= '0;
-      pc1_5_copy5 <= '0;
-    end else begin
-      add1_hold1   <= add_y[1];
-      add2_hold2   <= add_y[2];
-      code0_hold10 <= code_y[0];
-      code1_hold8  <= code_y[1];
-      icode0_hold1 <= icode_y;
-      rcp0_hold2   <= rcp_y[0];
-      pc1_5_copy1  <= icode0_hold1;
-      pc1_5_copy2  <= pc1_5_copy1;
-      pc1_5_copy3  <= pc1_5_copy2;
-      pc1_5_copy4  <= pc1_5_copy3;
-      pc1_5_copy5  <= pc1_5_copy4;
-    end
+    add1_hold1   <= add_y[1];
+    add2_hold2   <= add_y[2];
+    code0_hold10 <= code_y[0];
+    code1_hold8  <= code_y[1];
+    icode0_hold1 <= icode_y;
+    rcp0_hold2   <= rcp_y[0];
+    pc1_5_copy1  <= icode0_hold1;
+    pc1_5_copy2  <= pc1_5_copy1;
+    pc1_5_copy3  <= pc1_5_copy2;
+    pc1_5_copy4  <= pc1_5_copy3;
+    pc1_5_copy5  <= pc1_5_copy4;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_7 <= rst_n;
 
   rae_clock_gate u_load_gate_7 (
     .clk     (clk),
-    .en      (at[7] | ~load_rst_n_7),
+    .en      (at[7]),
     .scan_en (scan_en),
     .gclk    (load_clk_7)
   );
 
   always_ff @(posedge load_clk_7) begin
-    if (!load_rst_n_7) begin
-      add0_hold0 <= '0;
-      add1_hold0 <= '0;
-      add2_hold0 <= '0;
-      add3_hold0 <= '0;
-      code0_hold2 <= '0;
-      code1_hold3 <= '0;
-      icode0_hold2 <= '0;
-      mul6_hold2 <= '0;
-      a1_22_copy1 <= '0;
-      fc2_copy1 <= '0;
-      fc2_copy2 <= '0;
-      fc2_copy3 <= '0;
-      fc2_copy4 <= '0;
-      pc2_1_copy1 <= '0;
-      pc2_1_copy2 <= '0;
-      pc2_1_copy3 <= '0;
-      pc2_1_copy4 <= '0;
-      pc1_4_copy1 <= '0;
-      pc1_4_copy2 <= '0;
-      pc1_4_copy3 <= '0;
-      pc1_4_copy4 <= '0;
-      pc1_4_copy5 <= '0;
-    end else begin
-      add0_hold0   <= add_y[0];
-      add1_hold0   <= add_y[1];
-      add2_hold0   <= add_y[2];
-      add3_hold0   <= add_y[3];
-      code0_hold2  <= code_y[0];
-      code1_hold3  <= code_y[1];
-      icode0_hold2 <= icode_y;
-      mul6_hold2   <= mul_y[6];
-      a1_22_copy1  <= add1_hold0;
-      fc2_copy1    <= code0_hold2;
-      fc2_copy2    <= fc2_copy1;
-      fc2_copy3    <= fc2_copy2;
-      fc2_copy4    <= fc2_copy3;
-      pc2_1_copy1  <= code1_hold3;
-      pc2_1_copy2  <= pc2_1_copy1;
-      pc2_1_copy3  <= pc2_1_copy2;
-      pc2_1_copy4  <= pc2_1_copy3;
-      pc1_4_copy1  <= icode0_hold2;
-      pc1_4_copy2  <= pc1_4_copy1;
-      pc1_4_copy3  <= pc1_4_copy2;
-      pc1_4_copy4  <= pc1_4_copy3;
-      pc1_4_copy5  <= pc1_4_copy4;
-    end
+    add0_hold0   <= add_y[0];
+    add1_hold0   <= add_y[1];
+    add2_hold0   <= add_y[2];
+    add3_hold0   <= add_y[3];
+    code0_hold2  <= code_y[0];
+    code1_hold3  <= code_y[1];
+    icode0_hold2 <= icode_y;
+    mul6_hold2   <= mul_y[6];
+    a1_22_copy1  <= add1_hold0;
+    fc2_copy1    <= code0_hold2;
+    fc2_copy2    <= fc2_copy1;
+    fc2_copy3    <= fc2_copy2;
+    fc2_copy4    <= fc2_copy3;
+    pc2_1_copy1  <= code1_hold3;
+    pc2_1_copy2  <= pc2_1_copy1;
+    pc2_1_copy3  <= pc2_1_copy2;
+    pc2_1_copy4  <= pc2_1_copy3;
+    pc1_4_copy1  <= icode0_hold2;
+    pc1_4_copy2  <= pc1_4_copy1;
+    pc1_4_copy3  <= pc1_4_copy2;
+    pc1_4_copy4  <= pc1_4_copy3;
+    pc1_4_copy5  <= pc1_4_copy4;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_8 <= rst_n;
 
   rae_clock_gate u_load_gate_8 (
     .clk     (clk),
-    .en      (at[8] | ~load_rst_n_8),
+    .en      (at[8]),
     .scan_en (scan_en),
     .gclk    (load_clk_8)
   );
 
   always_ff @(posedge load_clk_8) begin
-    if (!load_rst_n_8) begin
-      add0_hold1 <= '0;
-      add1_hold2 <= '0;
-      code0_hold5 <= '0;
-      code1_hold4 <= '0;
-      cvt0_hold2 <= '0;
-      icode0_hold3 <= '0;
-      mul3_hold1 <= '0;
-      fc5_copy1 <= '0;
-      fc5_copy2 <= '0;
-      fc5_copy3 <= '0;
-      pc2_5_copy1 <= '0;
-      pc2_5_copy2 <= '0;
-      pc2_5_copy3 <= '0;
-      pc2_5_copy4 <= '0;
-      pc1_3_copy1 <= '0;
-      pc1_3_copy2 <= '0;
-      pc1_3_copy3 <= '0;
-      pc1_3_copy4 <= '0;
-      pc1_3_copy5 <= '0;
-    end else begin
-      add0_hold1   <= add_y[0];
-      add1_hold2   <= add_y[1];
-      code0_hold5  <= code_y[0];
-      code1_hold4  <= code_y[1];
-      cvt0_hold2   <= cvt_y[0];
-      icode0_hold3 <= icode_y;
-      mul3_hold1   <= mul_y[3];
-      fc5_copy1    <= code0_hold5;
-      fc5_copy2    <= fc5_copy1;
-      fc5_copy3    <= fc5_copy2;
-      pc2_5_copy1  <= code1_hold4;
-      pc2_5_copy2  <= pc2_5_copy1;
-      pc2_5_copy3  <= pc2_5_copy2;
-      pc2_5_copy4  <= pc2_5_copy3;
-      pc1_3_copy1  <= icode0_hold3;
-      pc1_3_copy2  <= pc1_3_copy1;
-      pc1_3_copy3  <= pc1_3_copy2;
-      pc1_3_copy4  <= pc1_3_copy3;
-      pc1_3_copy5  <= pc1_3_copy4;
-    end
+    add0_hold1   <= add_y[0];
+    add1_hold2   <= add_y[1];
+    code0_hold5  <= code_y[0];
+    code1_hold4  <= code_y[1];
+    cvt0_hold2   <= cvt_y[0];
+    icode0_hold3 <= icode_y;
+    mul3_hold1   <= mul_y[3];
+    fc5_copy1    <= code0_hold5;
+    fc5_copy2    <= fc5_copy1;
+    fc5_copy3    <= fc5_copy2;
+    pc2_5_copy1  <= code1_hold4;
+    pc2_5_copy2  <= pc2_5_copy1;
+    pc2_5_copy3  <= pc2_5_copy2;
+    pc2_5_copy4  <= pc2_5_copy3;
+    pc1_3_copy1  <= icode0_hold3;
+    pc1_3_copy2  <= pc1_3_copy1;
+    pc1_3_copy3  <= pc1_3_copy2;
+    pc1_3_copy4  <= pc1_3_copy3;
+    pc1_3_copy5  <= pc1_3_copy4;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_9 <= rst_n;
 
   rae_clock_gate u_load_gate_9 (
     .clk     (clk),
-    .en      (at[9] | ~load_rst_n_9),
+    .en      (at[9]),
     .scan_en (scan_en),
     .gclk    (load_clk_9)
   );
 
   always_ff @(posedge load_clk_9) begin
-    if (!load_rst_n_9) begin
-      code0_hold3 <= '0;
-      code1_hold5 <= '0;
-      icode0_hold4 <= '0;
-      mul0_hold0 <= '0;
-      mul1_hold0 <= '0;
-      mul2_hold0 <= '0;
-      mul3_hold0 <= '0;
-      mul4_hold0 <= '0;
-      mul5_hold1 <= '0;
-      mul6_hold0 <= '0;
-      pc3_1_copy1 <= '0;
-      pc3_1_copy2 <= '0;
-      pc3_1_copy3 <= '0;
-      pc3_1_copy4 <= '0;
-      pc3_5_copy1 <= '0;
-      pc3_5_copy2 <= '0;
-      pc3_5_copy3 <= '0;
-      pc3_5_copy4 <= '0;
-      pc1_2_copy1 <= '0;
-      pc1_2_copy2 <= '0;
-      pc1_2_copy3 <= '0;
-      pc1_2_copy4 <= '0;
-      pc1_2_copy5 <= '0;
-      l30i_copy1 <= '0;
-      l20r_copy1 <= '0;
-      l30r_copy1 <= '0;
-      l20i_copy1 <= '0;
-      l10r_copy1 <= '0;
-      l10i_copy1 <= '0;
-      h02_copy1 <= '0;
-    end else begin
-      code0_hold3  <= code_y[0];
-      code1_hold5  <= code_y[1];
-      icode0_hold4 <= icode_y;
-      mul0_hold0   <= mul_y[0];
-      mul1_hold0   <= mul_y[1];
-      mul2_hold0   <= mul_y[2];
-      mul3_hold0   <= mul_y[3];
-      mul4_hold0   <= mul_y[4];
-      mul5_hold1   <= mul_y[5];
-      mul6_hold0   <= mul_y[6];
-      pc3_1_copy1  <= code0_hold3;
-      pc3_1_copy2  <= pc3_1_copy1;
-      pc3_1_copy3  <= pc3_1_copy2;
-      pc3_1_copy4  <= pc3_1_copy3;
-      pc3_5_copy1  <= code1_hold5;
-      pc3_5_copy2  <= pc3_5_copy1;
-      pc3_5_copy3  <= pc3_5_copy2;
-      pc3_5_copy4  <= pc3_5_copy3;
-      pc1_2_copy1  <= icode0_hold4;
-      pc1_2_copy2  <= pc1_2_copy1;
-      pc1_2_copy3  <= pc1_2_copy2;
-      pc1_2_copy4  <= pc1_2_copy3;
-      pc1_2_copy5  <= pc1_2_copy4;
-      l30i_copy1   <= mul0_hold0;
-      l20r_copy1   <= mul1_hold0;
-      l30r_copy1   <= mul2_hold0;
-      l20i_copy1   <= mul3_hold0;
-      l10r_copy1   <= mul4_hold0;
-      l10i_copy1   <= mul5_hold1;
-      h02_copy1    <= mul6_hold0;
-    end
+    code0_hold3  <= code_y[0];
+    code1_hold5  <= code_y[1];
+    icode0_hold4 <= icode_y;
+    mul0_hold0   <= mul_y[0];
+    mul1_hold0   <= mul_y[1];
+    mul2_hold0   <= mul_y[2];
+    mul3_hold0   <= mul_y[3];
+    mul4_hold0   <= mul_y[4];
+    mul5_hold1   <= mul_y[5];
+    mul6_hold0   <= mul_y[6];
+    pc3_1_copy1  <= code0_hold3;
+    pc3_1_copy2  <= pc3_1_copy1;
+    pc3_1_copy3  <= pc3_1_copy2;
+    pc3_1_copy4  <= pc3_1_copy3;
+    pc3_5_copy1  <= code1_hold5;
+    pc3_5_copy2  <= pc3_5_copy1;
+    pc3_5_copy3  <= pc3_5_copy2;
+    pc3_5_copy4  <= pc3_5_copy3;
+    pc1_2_copy1  <= icode0_hold4;
+    pc1_2_copy2  <= pc1_2_copy1;
+    pc1_2_copy3  <= pc1_2_copy2;
+    pc1_2_copy4  <= pc1_2_copy3;
+    pc1_2_copy5  <= pc1_2_copy4;
+    l30i_copy1   <= mul0_hold0;
+    l20r_copy1   <= mul1_hold0;
+    l30r_copy1   <= mul2_hold0;
+    l20i_copy1   <= mul3_hold0;
+    l10r_copy1   <= mul4_hold0;
+    l10i_copy1   <= mul5_hold1;
+    h02_copy1    <= mul6_hold0;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_10 <= rst_n;
 
   rae_clock_gate u_load_gate_10 (
     .clk     (clk),
-    .en      (at[10] | ~load_rst_n_10),
+    .en      (at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_10)
   );
 
   always_ff @(posedge load_clk_10) begin
-    if (!load_rst_n_10) begin
-      code0_hold9 <= '0;
-      code1_hold6 <= '0;
-      icode0_hold5 <= '0;
-      fc3_copy1 <= '0;
-      pc3_4_copy1 <= '0;
-      pc3_4_copy2 <= '0;
-      pc3_4_copy3 <= '0;
-      pc3_4_copy4 <= '0;
-      pc1_1_copy1 <= '0;
-      pc1_1_copy2 <= '0;
-      pc1_1_copy3 <= '0;
-      pc1_1_copy4 <= '0;
-      pc1_1_copy5 <= '0;
-    end else begin
-      code0_hold9  <= code_y[0];
-      code1_hold6  <= code_y[1];
-      icode0_hold5 <= icode_y;
-      fc3_copy1    <= code0_hold9;
-      pc3_4_copy1  <= code1_hold6;
-      pc3_4_copy2  <= pc3_4_copy1;
-      pc3_4_copy3  <= pc3_4_copy2;
-      pc3_4_copy4  <= pc3_4_copy3;
-      pc1_1_copy1  <= icode0_hold5;
-      pc1_1_copy2  <= pc1_1_copy1;
-      pc1_1_copy3  <= pc1_1_copy2;
-      pc1_1_copy4  <= pc1_1_copy3;
-      pc1_1_copy5  <= pc1_1_copy4;
-    end
+    code0_hold9  <= code_y[0];
+    code1_hold6  <= code_y[1];
+    icode0_hold5 <= icode_y;
+    fc3_copy1    <= code0_hold9;
+    pc3_4_copy1  <= code1_hold6;
+    pc3_4_copy2  <= pc3_4_copy1;
+    pc3_4_copy3  <= pc3_4_copy2;
+    pc3_4_copy4  <= pc3_4_copy3;
+    pc1_1_copy1  <= icode0_hold5;
+    pc1_1_copy2  <= pc1_1_copy1;
+    pc1_1_copy3  <= pc1_1_copy2;
+    pc1_1_copy4  <= pc1_1_copy3;
+    pc1_1_copy5  <= pc1_1_copy4;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_3 <= rst_n;
 
   rae_clock_gate u_load_gate_0_3 (
     .clk     (clk),
-    .en      (at[0] | at[3] | ~load_rst_n_0_3),
+    .en      (at[0] | at[3]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_3)
   );
 
   always_ff @(posedge load_clk_0_3) begin
-    if (!load_rst_n_0_3) begin
-      mul1_hold2 <= '0;
-    end else begin
-      mul1_hold2 <= mul_y[1];
-    end
+    mul1_hold2 <= mul_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_4 <= rst_n;
 
   rae_clock_gate u_load_gate_0_4 (
     .clk     (clk),
-    .en      (at[0] | at[4] | ~load_rst_n_0_4),
+    .en      (at[0] | at[4]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_4)
   );
 
   always_ff @(posedge load_clk_0_4) begin
-    if (!load_rst_n_0_4) begin
-      cvt0_hold1 <= '0;
-    end else begin
-      cvt0_hold1 <= cvt_y[0];
-    end
+    cvt0_hold1 <= cvt_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_5 <= rst_n;
 
   rae_clock_gate u_load_gate_0_5 (
     .clk     (clk),
-    .en      (at[0] | at[5] | ~load_rst_n_0_5),
+    .en      (at[0] | at[5]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_5)
   );
 
   always_ff @(posedge load_clk_0_5) begin
-    if (!load_rst_n_0_5) begin
-      cvt1_hold1 <= '0;
-    end else begin
-      cvt1_hold1 <= cvt_y[1];
-    end
+    cvt1_hold1 <= cvt_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_8 <= rst_n;
 
   rae_clock_gate u_load_gate_0_8 (
     .clk     (clk),
-    .en      (at[0] | at[8] | ~load_rst_n_0_8),
+    .en      (at[0] | at[8]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_8)
   );
 
   always_ff @(posedge load_clk_0_8) begin
-    if (!load_rst_n_0_8) begin
-      pair0_hold1 <= '0;
-    end else begin
-      pair0_hold1 <= pair_y[0];
-    end
+    pair0_hold1 <= pair_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_5 <= rst_n;
 
   rae_clock_gate u_load_gate_1_5 (
     .clk     (clk),
-    .en      (at[1] | at[5] | ~load_rst_n_1_5),
+    .en      (at[1] | at[5]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_5)
   );
 
   always_ff @(posedge load_clk_1_5) begin
-    if (!load_rst_n_1_5) begin
-      add0_hold2 <= '0;
-      mul1_hold1 <= '0;
-    end else begin
-      add0_hold2 <= add_y[0];
-      mul1_hold1 <= mul_y[1];
-    end
+    add0_hold2 <= add_y[0];
+    mul1_hold1 <= mul_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_8 <= rst_n;
 
   rae_clock_gate u_load_gate_1_8 (
     .clk     (clk),
-    .en      (at[1] | at[8] | ~load_rst_n_1_8),
+    .en      (at[1] | at[8]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_8)
   );
 
   always_ff @(posedge load_clk_1_8) begin
-    if (!load_rst_n_1_8) begin
-      add2_hold1 <= '0;
-      add3_hold1 <= '0;
-      mul5_hold3 <= '0;
-      mul8_hold0 <= '0;
-    end else begin
-      add2_hold1 <= add_y[2];
-      add3_hold1 <= add_y[3];
-      mul5_hold3 <= mul_y[5];
-      mul8_hold0 <= mul_y[8];
-    end
+    add2_hold1 <= add_y[2];
+    add3_hold1 <= add_y[3];
+    mul5_hold3 <= mul_y[5];
+    mul8_hold0 <= mul_y[8];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3_9 <= rst_n;
 
   rae_clock_gate u_load_gate_3_9 (
     .clk     (clk),
-    .en      (at[3] | at[9] | ~load_rst_n_3_9),
+    .en      (at[3] | at[9]),
     .scan_en (scan_en),
     .gclk    (load_clk_3_9)
   );
 
   always_ff @(posedge load_clk_3_9) begin
-    if (!load_rst_n_3_9) begin
-      cvt0_hold0 <= '0;
-      cvt1_hold0 <= '0;
-    end else begin
-      cvt0_hold0 <= cvt_y[0];
-      cvt1_hold0 <= cvt_y[1];
-    end
+    cvt0_hold0 <= cvt_y[0];
+    cvt1_hold0 <= cvt_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_4_10 <= rst_n;
 
   rae_clock_gate u_load_gate_4_10 (
     .clk     (clk),
-    .en      (at[4] | at[10] | ~load_rst_n_4_10),
+    .en      (at[4] | at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_4_10)
   );
 
   always_ff @(posedge load_clk_4_10) begin
-    if (!load_rst_n_4_10) begin
-      mul4_hold1 <= '0;
-    end else begin
-      mul4_hold1 <= mul_y[4];
-    end
+    mul4_hold1 <= mul_y[4];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_5_10 <= rst_n;
 
   rae_clock_gate u_load_gate_5_10 (
     .clk     (clk),
-    .en      (at[5] | at[10] | ~load_rst_n_5_10),
+    .en      (at[5] | at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_5_10)
   );
 
   always_ff @(posedge load_clk_5_10) begin
-    if (!load_rst_n_5_10) begin
-      cvt0_hold3 <= '0;
-    end else begin
-      cvt0_hold3 <= cvt_y[0];
-    end
+    cvt0_hold3 <= cvt_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_3_6 <= rst_n;
 
   rae_clock_gate u_load_gate_0_3_6 (
     .clk     (clk),
-    .en      (at[0] | at[3] | at[6] | ~load_rst_n_0_3_6),
+    .en      (at[0] | at[3] | at[6]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_3_6)
   );
 
   always_ff @(posedge load_clk_0_3_6) begin
-    if (!load_rst_n_0_3_6) begin
-      rcp1_hold0 <= '0;
-    end else begin
-      rcp1_hold0 <= rcp_y[1];
-    end
+    rcp1_hold0 <= rcp_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_6_9 <= rst_n;
 
   rae_clock_gate u_load_gate_0_6_9 (
     .clk     (clk),
-    .en      (at[0] | at[6] | at[9] | ~load_rst_n_0_6_9),
+    .en      (at[0] | at[6] | at[9]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_6_9)
   );
 
   always_ff @(posedge load_clk_0_6_9) begin
-    if (!load_rst_n_0_6_9) begin
-      pair1_hold0 <= '0;
-    end else begin
-      pair1_hold0 <= pair_y[1];
-    end
+    pair1_hold0 <= pair_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_6_9 <= rst_n;
 
   rae_clock_gate u_load_gate_1_6_9 (
     .clk     (clk),
-    .en      (at[1] | at[6] | at[9] | ~load_rst_n_1_6_9),
+    .en      (at[1] | at[6] | at[9]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_6_9)
   );
 
   always_ff @(posedge load_clk_1_6_9) begin
-    if (!load_rst_n_1_6_9) begin
-      pair0_hold0 <= '0;
-    end else begin
-      pair0_hold0 <= pair_y[0];
-    end
+    pair0_hold0 <= pair_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_8_10 <= rst_n;
 
   rae_clock_gate u_load_gate_1_8_10 (
     .clk     (clk),
-    .en      (at[1] | at[8] | at[10] | ~load_rst_n_1_8_10),
+    .en      (at[1] | at[8] | at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_8_10)
   );
 
   always_ff @(posedge load_clk_1_8_10) begin
-    if (!load_rst_n_1_8_10) begin
-      cvt1_hold2 <= '0;
-    end else begin
-      cvt1_hold2 <= cvt_y[1];
-    end
+    cvt1_hold2 <= cvt_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3_5_7 <= rst_n;
 
   rae_clock_gate u_load_gate_3_5_7 (
     .clk     (clk),
-    .en      (at[3] | at[5] | at[7] | ~load_rst_n_3_5_7),
+    .en      (at[3] | at[5] | at[7]),
     .scan_en (scan_en),
     .gclk    (load_clk_3_5_7)
   );
 
   always_ff @(posedge load_clk_3_5_7) begin
-    if (!load_rst_n_3_5_7) begin
-      mul7_hold0 <= '0;
-    end else begin
-      mul7_hold0 <= mul_y[7];
-    end
+    mul7_hold0 <= mul_y[7];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_4_5_8 <= rst_n;
 
   rae_clock_gate u_load_gate_4_5_8 (
     .clk     (clk),
-    .en      (at[4] | at[5] | at[8] | ~load_rst_n_4_5_8),
+    .en      (at[4] | at[5] | at[8]),
     .scan_en (scan_en),
     .gclk    (load_clk_4_5_8)
   );
 
   always_ff @(posedge load_clk_4_5_8) begin
-    if (!load_rst_n_4_5_8) begin
-      mul6_hold1 <= '0;
-    end else begin
-      mul6_hold1 <= mul_y[6];
-    end
+    mul6_hold1 <= mul_y[6];
   end
 
   // codes at the output, in layer order

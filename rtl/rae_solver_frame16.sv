@@ -34,13 +34,9 @@ module rae_solver_frame16 (
   logic [STAGES-1:0] stage_valid;
   logic              busy;
   logic [SLOTS-1:0]  at;
-  logic [3:0]        unit_slot [SLOT_COPIES];
 
   logic              frame_rst_n;
-  logic              in_rst_n;
   logic              cvt_rst_n;
-  logic              icode_rst_n;
-  logic              det_rst_n;
 
   logic              in_en;
   logic              in_clk;
@@ -273,7 +269,7 @@ module rae_solver_frame16 (
   logic [32:0] l10r_copy1;
   logic [32:0] r1_copy1;
 
-  // clocks and reset copies of the hold and copy registers, one of each per set of load slots
+  // clocks of the hold and copy registers, one per set of load slots
   logic load_clk_0;
   logic load_clk_1;
   logic load_clk_2;
@@ -316,59 +312,14 @@ module rae_solver_frame16 (
   logic load_clk_0_8_9_12;
   logic load_clk_2_4_8_11;
   logic load_clk_3_8_12_15;
-  logic load_rst_n_0;
-  logic load_rst_n_1;
-  logic load_rst_n_2;
-  logic load_rst_n_3;
-  logic load_rst_n_4;
-  logic load_rst_n_5;
-  logic load_rst_n_6;
-  logic load_rst_n_7;
-  logic load_rst_n_8;
-  logic load_rst_n_9;
-  logic load_rst_n_10;
-  logic load_rst_n_11;
-  logic load_rst_n_12;
-  logic load_rst_n_13;
-  logic load_rst_n_14;
-  logic load_rst_n_15;
-  logic load_rst_n_0_1;
-  logic load_rst_n_0_8;
-  logic load_rst_n_1_3;
-  logic load_rst_n_1_4;
-  logic load_rst_n_1_5;
-  logic load_rst_n_1_8;
-  logic load_rst_n_1_9;
-  logic load_rst_n_1_10;
-  logic load_rst_n_3_10;
-  logic load_rst_n_3_15;
-  logic load_rst_n_5_13;
-  logic load_rst_n_6_10;
-  logic load_rst_n_9_12;
-  logic load_rst_n_9_14;
-  logic load_rst_n_11_12;
-  logic load_rst_n_11_13;
-  logic load_rst_n_0_4_13;
-  logic load_rst_n_1_6_13;
-  logic load_rst_n_1_7_12;
-  logic load_rst_n_2_8_15;
-  logic load_rst_n_3_14_15;
-  logic load_rst_n_4_6_11;
-  logic load_rst_n_5_11_12;
-  logic load_rst_n_0_8_9_12;
-  logic load_rst_n_2_4_8_11;
-  logic load_rst_n_3_8_12_15;
 
-  // Reset copies for the frame timing, the input registers and each unit (those of the generated units
-  // sit in their generate blocks, the hold and copy registers have theirs further down). Every register
-  // of the solver takes rst_n through exactly one copy. Each copy is a scalar register with keep:
-  // synthesis merged copies kept in a vector or an array into one.
+  // Reset copies for the frame timing and for each unit with valid bits (those of the generated units
+  // sit in their generate blocks). The input, hold and copy registers, the Gram code unit and the
+  // determinant unit hold only data and have no reset. Each copy is a scalar register with keep,
+  // because synthesis merged copies kept in a vector or an array into one.
   (* keep *) always_ff @(posedge clk) begin
     frame_rst_n <= rst_n;
-    in_rst_n    <= rst_n;
     cvt_rst_n   <= rst_n;
-    icode_rst_n <= rst_n;
-    det_rst_n   <= rst_n;
   end
 
   // frame timing; in_valid starts a frame, so the first sample of a walk sets the phase
@@ -389,23 +340,27 @@ module rae_solver_frame16 (
   assign busy = |stage_valid;
 
   // Copies of the slot counter, one for each operand case, the determinant unit and the load
-  // decode. They are kept apart in synthesis, so that each drives only its own unit.
+  // decode. They are kept apart in synthesis, so that each drives only its own unit. Each copy is a
+  // register of its own generate block, because Yosys reads an array written in a loop as a memory
+  // and renames its flops.
   for (genvar k = 0; k < SLOT_COPIES; k++) begin : g_slot_copy
+    logic [3:0] copy;
+
     (* keep *) always_ff @(posedge clk) begin
-      if (!frame_rst_n)   unit_slot[k] <= '0;
-      else if (frame_end) unit_slot[k] <= '0;
-      else                unit_slot[k] <= unit_slot[k] + 4'd1;
+      if (!frame_rst_n)   copy <= '0;
+      else if (frame_end) copy <= '0;
+      else                copy <= copy + 4'd1;
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      at[s] = busy & (unit_slot[19] == 4'(s));
+      at[s] = busy & (g_slot_copy[19].copy == 4'(s));
     end
   end
 
   // input capture; the pair off-diagonal is only squared, so its magnitude is kept
-  assign in_en = in_valid | ~in_rst_n;
+  assign in_en = in_valid;
 
   rae_clock_gate u_in_gate (
     .clk     (clk),
@@ -415,30 +370,16 @@ module rae_solver_frame16 (
   );
 
   always_ff @(posedge in_clk) begin
-    if (!in_rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        fd_q[k] <= '0;
-      end
-      for (int o = 0; o < 6; o++) begin
-        fre_q[o] <= '0;
-        fim_q[o] <= '0;
-        g00_q[o] <= '0;
-        g11_q[o] <= '0;
-        re_q[o]  <= '0;
-        im_q[o]  <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        fd_q[k] <= full_diag[25 * k +: 25];
-      end
-      for (int o = 0; o < 6; o++) begin
-        fre_q[o] <= full_re[26 * o +: 26];
-        fim_q[o] <= full_im[26 * o +: 26];
-        g00_q[o] <= pair_g00[24 * o +: 24];
-        g11_q[o] <= pair_g11[24 * o +: 24];
-        re_q[o]  <= magnitude(pair_re[25 * o +: 25]);
-        im_q[o]  <= magnitude(pair_im[25 * o +: 25]);
-      end
+    for (int k = 0; k < 4; k++) begin
+      fd_q[k] <= full_diag[25 * k +: 25];
+    end
+    for (int o = 0; o < 6; o++) begin
+      fre_q[o] <= full_re[26 * o +: 26];
+      fim_q[o] <= full_im[26 * o +: 26];
+      g00_q[o] <= pair_g00[24 * o +: 24];
+      g11_q[o] <= pair_g11[24 * o +: 24];
+      re_q[o]  <= magnitude(pair_re[25 * o +: 25]);
+      im_q[o]  <= magnitude(pair_im[25 * o +: 25]);
     end
   end
 
@@ -539,7 +480,6 @@ module rae_solver_frame16 (
 
   rae_solver_icode u_icode (
     .clk     (clk),
-    .rst_n   (icode_rst_n),
     .scan_en (scan_en),
     .advance (busy),
     .go      (icode_go),
@@ -556,10 +496,9 @@ module rae_solver_frame16 (
 
   rae_solver_det u_det (
     .clk     (clk),
-    .rst_n   (det_rst_n),
     .scan_en (scan_en),
     .advance (busy),
-    .slot    (unit_slot[18]),
+    .slot    (g_slot_copy[18].copy),
     .g00     (det_g00),
     .g11     (det_g11),
     .prod_a  (mul_p[MULS-2]),
@@ -571,7 +510,7 @@ module rae_solver_frame16 (
   // the schedule and the register of every operand come from model/solver_schedule.py.
   // converter 0
   always_comb begin
-    case (unit_slot[0])
+    case (g_slot_copy[0].copy)
       4'd1:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fim_q[1]};  // B20i = float(fim1)
       4'd2:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fim_q[0]};  // B10i = float(fim0)
       4'd3:    {cvt_go[0], cvt_plus[0], cvt_x[0]} = {1'b1, 1'b0, fre_q[1]};  // B20r = float(fre1)
@@ -593,7 +532,7 @@ module rae_solver_frame16 (
 
   // Gram entry codes
   always_comb begin
-    case (unit_slot[1])
+    case (g_slot_copy[1].copy)
       4'd9:    {icode_go, icode_x} = {1'b1, fd_q[0]};  // fc0 = code(fd0)
       4'd10:   {icode_go, icode_x} = {1'b1, {1'd0, g00_q[5]}};  // pc1_5 = code(g00_5)
       4'd11:   {icode_go, icode_x} = {1'b1, {1'd0, g00_q[4]}};  // pc1_4 = code(g00_4)
@@ -611,7 +550,7 @@ module rae_solver_frame16 (
     if (frame_end) begin
       rcp_g_next[0] = in_valid ? full_diag[24:0] : fd_q[0];  // r0 = 1 / (1 + fd0)
     end else begin
-      case (unit_slot[16])
+      case (g_slot_copy[16].copy)
         4'd0:    rcp_g_next[0] = {1'd0, g11_q[5]};  // pr0_5 = 1 / (1 + g11_5)
         4'd1:    rcp_g_next[0] = {1'd0, g00_q[4]};  // pr1_4 = 1 / (1 + g00_4)
         4'd4:    rcp_g_next[0] = {1'd0, g11_q[0]};  // pr0_0 = 1 / (1 + g11_0)
@@ -627,7 +566,7 @@ module rae_solver_frame16 (
     if (frame_end) begin
       rcp_g_next[1] = 25'd0;
     end else begin
-      case (unit_slot[17])
+      case (g_slot_copy[17].copy)
         4'd0:    rcp_g_next[1] = {1'd0, g00_q[2]};  // pr1_2 = 1 / (1 + g00_2)
         4'd1:    rcp_g_next[1] = {1'd0, g11_q[3]};  // pr0_3 = 1 / (1 + g11_3)
         4'd4:    rcp_g_next[1] = {1'd0, g11_q[2]};  // pr0_2 = 1 / (1 + g11_2)
@@ -641,7 +580,7 @@ module rae_solver_frame16 (
 
   // reciprocal 0
   always_comb begin
-    case (unit_slot[2])
+    case (g_slot_copy[2].copy)
       4'd0:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, fd_q[0]};  // r0 = 1 / (1 + fd0)
       4'd1:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[5]}};  // pr0_5 = 1 / (1 + g11_5)
       4'd2:    {rcp_go[0], rcp_int[0], rcp_x[0], rcp_g[0]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[4]}};  // pr1_4 = 1 / (1 + g00_4)
@@ -660,7 +599,7 @@ module rae_solver_frame16 (
 
   // reciprocal 1
   always_comb begin
-    case (unit_slot[3])
+    case (g_slot_copy[3].copy)
       4'd0:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b0, add_y[1], 25'd0};  // r2 = 1 / a2_22
       4'd1:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g00_q[2]}};  // pr1_2 = 1 / (1 + g00_2)
       4'd2:    {rcp_go[1], rcp_int[1], rcp_x[1], rcp_g[1]} = {1'b1, 1'b1, 33'd0, {1'd0, g11_q[3]}};  // pr0_3 = 1 / (1 + g11_3)
@@ -677,7 +616,7 @@ module rae_solver_frame16 (
 
   // multiplier 0
   always_comb begin
-    case (unit_slot[4])
+    case (g_slot_copy[4].copy)
       4'd0:    {mul_go[0], mul_int[0], mul_a[0], mul_b[0]} = {1'b1, 1'b0, add0_hold3, mul1_hold1};  // h14 = det23 * p12
       4'd1:    {mul_go[0], mul_int[0], mul_a[0], mul_b[0]} = {1'b1, 1'b0, h24_copy1, rcp_y[0]};  // s24 = h24 * r3
       4'd2:    {mul_go[0], mul_int[0], mul_a[0], mul_b[0]} = {1'b1, 1'b0, add_y[2], rcp0_hold5};  // z30 = q30 * r3
@@ -700,7 +639,7 @@ module rae_solver_frame16 (
 
   // multiplier 1
   always_comb begin
-    case (unit_slot[5])
+    case (g_slot_copy[5].copy)
       4'd0:    {mul_go[1], mul_int[1], mul_a[1], mul_b[1]} = {1'b1, 1'b0, rcp1_hold0, add1_hold2};  // z32 = q32 * r2
       4'd1:    {mul_go[1], mul_int[1], mul_a[1], mul_b[1]} = {1'b1, 1'b0, mul0_hold2, rcp_y[0]};  // s14 = h14 * r3
       4'd2:    {mul_go[1], mul_int[1], mul_a[1], mul_b[1]} = {1'b1, 1'b0, rcp1_hold0, add_y[1]};  // z20 = q20 * r2
@@ -723,7 +662,7 @@ module rae_solver_frame16 (
 
   // multiplier 2
   always_comb begin
-    case (unit_slot[6])
+    case (g_slot_copy[6].copy)
       4'd0:    {mul_go[2], mul_int[2], mul_a[2], mul_b[2]} = {1'b1, 1'b0, a1_22_copy1, mul1_hold1};  // s13 = a1_22 * p12
       4'd1:    {mul_go[2], mul_int[2], mul_a[2], mul_b[2]} = {1'b1, 1'b0, pair0_hold1, rcp_y[1]};  // ps1_0 = pn1_0 * pr1_0
       4'd2:    {mul_go[2], mul_int[2], mul_a[2], mul_b[2]} = {1'b1, 1'b0, pair0_hold8, rcp0_hold3};  // ps0_4 = pn0_4 * pr0_4
@@ -745,7 +684,7 @@ module rae_solver_frame16 (
 
   // multiplier 3
   always_comb begin
-    case (unit_slot[7])
+    case (g_slot_copy[7].copy)
       4'd0:    {mul_go[3], mul_int[3], mul_a[3], mul_b[3]} = {1'b1, 1'b0, pair_y[0], rcp0_hold3};  // ps1_4 = pn1_4 * pr1_4
       4'd1:    {mul_go[3], mul_int[3], mul_a[3], mul_b[3]} = {1'b1, 1'b0, pair0_hold2, rcp1_hold5};  // ps0_1 = pn0_1 * pr0_1
       4'd2:    {mul_go[3], mul_int[3], mul_a[3], mul_b[3]} = {1'b1, 1'b0, pair0_hold1, rcp0_hold1};  // ps0_5 = pn0_5 * pr0_5
@@ -766,7 +705,7 @@ module rae_solver_frame16 (
 
   // multiplier 4
   always_comb begin
-    case (unit_slot[8])
+    case (g_slot_copy[8].copy)
       4'd0:    {mul_go[4], mul_int[4], mul_a[4], mul_b[4]} = {1'b1, 1'b0, mul6_hold1, add0_hold6};  // w32_ir = l32i * M20r
       4'd1:    {mul_go[4], mul_int[4], mul_a[4], mul_b[4]} = {1'b1, 1'b0, pair0_hold4, rcp0_hold5};  // ps1_1 = pn1_1 * pr1_1
       4'd2:    {mul_go[4], mul_int[4], mul_a[4], mul_b[4]} = {1'b1, 1'b0, pair0_hold5, rcp1_hold1};  // ps0_3 = pn0_3 * pr0_3
@@ -787,7 +726,7 @@ module rae_solver_frame16 (
 
   // multiplier 5
   always_comb begin
-    case (unit_slot[9])
+    case (g_slot_copy[9].copy)
       4'd0:    {mul_go[5], mul_int[5], mul_a[5], mul_b[5]} = {1'b1, 1'b1, {9'd0, g00_q[0]}, {9'd0, g11_q[0]}};  // dp_0 = g00_0 * g11_0 (integer)
       4'd1:    {mul_go[5], mul_int[5], mul_a[5], mul_b[5]} = {1'b1, 1'b1, {9'd0, im_q[0]}, {9'd0, im_q[0]}};  // di_0 = im_0 * im_0 (integer)
       4'd2:    {mul_go[5], mul_int[5], mul_a[5], mul_b[5]} = {1'b1, 1'b1, {9'd0, g00_q[1]}, {9'd0, g11_q[1]}};  // dp_1 = g00_1 * g11_1 (integer)
@@ -810,7 +749,7 @@ module rae_solver_frame16 (
 
   // multiplier 6
   always_comb begin
-    case (unit_slot[10])
+    case (g_slot_copy[10].copy)
       4'd0:    {mul_go[6], mul_int[6], mul_a[6], mul_b[6]} = {1'b1, 1'b1, {9'd0, re_q[0]}, {9'd0, re_q[0]}};  // dr_0 = re_0 * re_0 (integer)
       4'd1:    {mul_go[6], mul_int[6], mul_a[6], mul_b[6]} = {1'b1, 1'b0, pair0_hold6, rcp1_hold2};  // ps1_2 = pn1_2 * pr1_2
       4'd2:    {mul_go[6], mul_int[6], mul_a[6], mul_b[6]} = {1'b1, 1'b1, {9'd0, re_q[1]}, {9'd0, re_q[1]}};  // dr_1 = re_1 * re_1 (integer)
@@ -832,7 +771,7 @@ module rae_solver_frame16 (
 
   // adder 0
   always_comb begin
-    case (unit_slot[11])
+    case (g_slot_copy[11].copy)
       4'd0:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt0_hold6, mul_y[2]};  // a1_11 = A1 - z10
       4'd1:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, add0_hold3, mul2_hold3};  // a1_22 = a1_22_u - a1_22_ii
       4'd2:    {add_go[0], add_neg_a[0], add_neg_b[0], add_a[0], add_b[0]} = {1'b1, 1'b0, 1'b1, cvt0_hold5, mul_y[0]};  // a1_31_ui = B31i - a1_31_ir
@@ -855,7 +794,7 @@ module rae_solver_frame16 (
 
   // adder 1
   always_comb begin
-    case (unit_slot[12])
+    case (g_slot_copy[12].copy)
       4'd0:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt0_hold4, mul_y[0]};  // a1_21i = B21i - k21i
       4'd1:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt_y[0], mul0_hold4};  // a1_33_u = A3 - a1_33_rr
       4'd2:    {add_go[1], add_neg_a[1], add_neg_b[1], add_a[1], add_b[1]} = {1'b1, 1'b0, 1'b1, cvt0_hold7, mul_y[1]};  // a1_32_ui = B32i - a1_32_ir
@@ -878,7 +817,7 @@ module rae_solver_frame16 (
 
   // adder 2
   always_comb begin
-    case (unit_slot[13])
+    case (g_slot_copy[13].copy)
       4'd0:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, cvt_y[0], mul_y[1]};  // a1_21r = B21r - k21r
       4'd1:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b0, mul_y[6], mul_y[3]};  // x20_i = w20_ri + w20_ir
       4'd2:    {add_go[2], add_neg_a[2], add_neg_b[2], add_a[2], add_b[2]} = {1'b1, 1'b0, 1'b1, add0_hold5, mul_y[3]};  // a1_31r = a1_31_ur - a1_31_ii
@@ -899,7 +838,7 @@ module rae_solver_frame16 (
 
   // code 0
   always_comb begin
-    case (unit_slot[14])
+    case (g_slot_copy[14].copy)
       4'd0:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[1]};  // fc5 = code(a2_22 - 1)
       4'd2:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, rcp_y[0]};  // fc3 = code(i03 - 1)
       4'd3:    {code_go[0], code_m1[0], code_a[0]} = {1'b1, 1'b1, add_y[0]};  // fc2 = code(a1_11 - 1)
@@ -917,7 +856,7 @@ module rae_solver_frame16 (
 
   // code 1
   always_comb begin
-    case (unit_slot[15])
+    case (g_slot_copy[15].copy)
       4'd2:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b1, rcp_y[1]};  // fc6 = code(i04 - 1)
       4'd3:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[3]};  // pc3_4 = code(ps1_4)
       4'd4:    {code_go[1], code_m1[1], code_a[1]} = {1'b1, 1'b0, mul_y[6]};  // pc3_2 = code(ps1_2)
@@ -932,1009 +871,613 @@ module rae_solver_frame16 (
     endcase
   end
 
-  // Hold and copy registers, with a reset copy for each set of load slots. A hold register loads from
+  // Hold and copy registers, with a clock gate for each set of load slots. A hold register loads from
   // its unit in the last slot before the unit's next result; a copy loads from the register before it
   // in the same slot, one frame later.
-  (* keep *) always_ff @(posedge clk) load_rst_n_0 <= rst_n;
-
   rae_clock_gate u_load_gate_0 (
     .clk     (clk),
-    .en      (at[0] | ~load_rst_n_0),
+    .en      (at[0]),
     .scan_en (scan_en),
     .gclk    (load_clk_0)
   );
 
   always_ff @(posedge load_clk_0) begin
-    if (!load_rst_n_0) begin
-      mul5_hold0 <= '0;
-      mul6_hold2 <= '0;
-    end else begin
-      mul5_hold0 <= mul_y[5];
-      mul6_hold2 <= mul_y[6];
-    end
+    mul5_hold0 <= mul_y[5];
+    mul6_hold2 <= mul_y[6];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1 <= rst_n;
 
   rae_clock_gate u_load_gate_1 (
     .clk     (clk),
-    .en      (at[1] | ~load_rst_n_1),
+    .en      (at[1]),
     .scan_en (scan_en),
     .gclk    (load_clk_1)
   );
 
   always_ff @(posedge load_clk_1) begin
-    if (!load_rst_n_1) begin
-      code0_hold8 <= '0;
-      mul5_hold1 <= '0;
-      fc9_copy1 <= '0;
-    end else begin
-      code0_hold8 <= code_y[0];
-      mul5_hold1  <= mul_y[5];
-      fc9_copy1   <= code0_hold8;
-    end
+    code0_hold8 <= code_y[0];
+    mul5_hold1  <= mul_y[5];
+    fc9_copy1   <= code0_hold8;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_2 <= rst_n;
 
   rae_clock_gate u_load_gate_2 (
     .clk     (clk),
-    .en      (at[2] | ~load_rst_n_2),
+    .en      (at[2]),
     .scan_en (scan_en),
     .gclk    (load_clk_2)
   );
 
   always_ff @(posedge load_clk_2) begin
-    if (!load_rst_n_2) begin
-      mul4_hold3 <= '0;
-    end else begin
-      mul4_hold3 <= mul_y[4];
-    end
+    mul4_hold3 <= mul_y[4];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3 <= rst_n;
 
   rae_clock_gate u_load_gate_3 (
     .clk     (clk),
-    .en      (at[3] | ~load_rst_n_3),
+    .en      (at[3]),
     .scan_en (scan_en),
     .gclk    (load_clk_3)
   );
 
   always_ff @(posedge load_clk_3) begin
-    if (!load_rst_n_3) begin
-      code0_hold5 <= '0;
-      code1_hold7 <= '0;
-      cvt0_hold0 <= '0;
-      fc5_copy1 <= '0;
-      fc5_copy2 <= '0;
-      fc5_copy3 <= '0;
-      pc2_2_copy1 <= '0;
-      pc2_2_copy2 <= '0;
-      pc2_2_copy3 <= '0;
-    end else begin
-      code0_hold5 <= code_y[0];
-      code1_hold7 <= code_y[1];
-      cvt0_hold0  <= cvt_y[0];
-      fc5_copy1   <= code0_hold5;
-      fc5_copy2   <= fc5_copy1;
-      fc5_copy3   <= fc5_copy2;
-      pc2_2_copy1 <= code1_hold7;
-      pc2_2_copy2 <= pc2_2_copy1;
-      pc2_2_copy3 <= pc2_2_copy2;
-    end
+    code0_hold5 <= code_y[0];
+    code1_hold7 <= code_y[1];
+    cvt0_hold0  <= cvt_y[0];
+    fc5_copy1   <= code0_hold5;
+    fc5_copy2   <= fc5_copy1;
+    fc5_copy3   <= fc5_copy2;
+    pc2_2_copy1 <= code1_hold7;
+    pc2_2_copy2 <= pc2_2_copy1;
+    pc2_2_copy3 <= pc2_2_copy2;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_4 <= rst_n;
 
   rae_clock_gate u_load_gate_4 (
     .clk     (clk),
-    .en      (at[4] | ~load_rst_n_4),
+    .en      (at[4]),
     .scan_en (scan_en),
     .gclk    (load_clk_4)
   );
 
   always_ff @(posedge load_clk_4) begin
-    if (!load_rst_n_4) begin
-      add0_hold0 <= '0;
-      code0_hold9 <= '0;
-      cvt0_hold1 <= '0;
-      a1_22_copy1 <= '0;
-    end else begin
-      add0_hold0  <= add_y[0];
-      code0_hold9 <= code_y[0];
-      cvt0_hold1  <= cvt_y[0];
-      a1_22_copy1 <= add0_hold0;
-    end
+    add0_hold0  <= add_y[0];
+    code0_hold9 <= code_y[0];
+    cvt0_hold1  <= cvt_y[0];
+    a1_22_copy1 <= add0_hold0;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_5 <= rst_n;
 
   rae_clock_gate u_load_gate_5 (
     .clk     (clk),
-    .en      (at[5] | ~load_rst_n_5),
+    .en      (at[5]),
     .scan_en (scan_en),
     .gclk    (load_clk_5)
   );
 
   always_ff @(posedge load_clk_5) begin
-    if (!load_rst_n_5) begin
-      add2_hold0 <= '0;
-      code0_hold0 <= '0;
-      code1_hold0 <= '0;
-      cvt0_hold2 <= '0;
-      fc2_copy1 <= '0;
-      fc2_copy2 <= '0;
-      fc2_copy3 <= '0;
-      pc3_4_copy1 <= '0;
-      pc3_4_copy2 <= '0;
-      pc3_4_copy3 <= '0;
-    end else begin
-      add2_hold0  <= add_y[2];
-      code0_hold0 <= code_y[0];
-      code1_hold0 <= code_y[1];
-      cvt0_hold2  <= cvt_y[0];
-      fc2_copy1   <= code0_hold0;
-      fc2_copy2   <= fc2_copy1;
-      fc2_copy3   <= fc2_copy2;
-      pc3_4_copy1 <= code1_hold0;
-      pc3_4_copy2 <= pc3_4_copy1;
-      pc3_4_copy3 <= pc3_4_copy2;
-    end
+    add2_hold0  <= add_y[2];
+    code0_hold0 <= code_y[0];
+    code1_hold0 <= code_y[1];
+    cvt0_hold2  <= cvt_y[0];
+    fc2_copy1   <= code0_hold0;
+    fc2_copy2   <= fc2_copy1;
+    fc2_copy3   <= fc2_copy2;
+    pc3_4_copy1 <= code1_hold0;
+    pc3_4_copy2 <= pc3_4_copy1;
+    pc3_4_copy3 <= pc3_4_copy2;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_6 <= rst_n;
 
   rae_clock_gate u_load_gate_6 (
     .clk     (clk),
-    .en      (at[6] | ~load_rst_n_6),
+    .en      (at[6]),
     .scan_en (scan_en),
     .gclk    (load_clk_6)
   );
 
   always_ff @(posedge load_clk_6) begin
-    if (!load_rst_n_6) begin
-      add0_hold1 <= '0;
-      add1_hold4 <= '0;
-      code0_hold6 <= '0;
-      code1_hold1 <= '0;
-      rcp1_hold0 <= '0;
-      fc1_copy1 <= '0;
-      fc1_copy2 <= '0;
-      pc3_2_copy1 <= '0;
-      pc3_2_copy2 <= '0;
-      pc3_2_copy3 <= '0;
-    end else begin
-      add0_hold1  <= add_y[0];
-      add1_hold4  <= add_y[1];
-      code0_hold6 <= code_y[0];
-      code1_hold1 <= code_y[1];
-      rcp1_hold0  <= rcp_y[1];
-      fc1_copy1   <= code0_hold6;
-      fc1_copy2   <= fc1_copy1;
-      pc3_2_copy1 <= code1_hold1;
-      pc3_2_copy2 <= pc3_2_copy1;
-      pc3_2_copy3 <= pc3_2_copy2;
-    end
+    add0_hold1  <= add_y[0];
+    add1_hold4  <= add_y[1];
+    code0_hold6 <= code_y[0];
+    code1_hold1 <= code_y[1];
+    rcp1_hold0  <= rcp_y[1];
+    fc1_copy1   <= code0_hold6;
+    fc1_copy2   <= fc1_copy1;
+    pc3_2_copy1 <= code1_hold1;
+    pc3_2_copy2 <= pc3_2_copy1;
+    pc3_2_copy3 <= pc3_2_copy2;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_7 <= rst_n;
 
   rae_clock_gate u_load_gate_7 (
     .clk     (clk),
-    .en      (at[7] | ~load_rst_n_7),
+    .en      (at[7]),
     .scan_en (scan_en),
     .gclk    (load_clk_7)
   );
 
   always_ff @(posedge load_clk_7) begin
-    if (!load_rst_n_7) begin
-      add0_hold2 <= '0;
-      code0_hold1 <= '0;
-      code1_hold2 <= '0;
-      cvt0_hold3 <= '0;
-      mul0_hold5 <= '0;
-      mul1_hold3 <= '0;
-      pair0_hold0 <= '0;
-      rcp0_hold1 <= '0;
-      rcp1_hold2 <= '0;
-      pc2_4_copy1 <= '0;
-      pc2_4_copy2 <= '0;
-      pc2_4_copy3 <= '0;
-      pc2_3_copy1 <= '0;
-      pc2_3_copy2 <= '0;
-      pc2_3_copy3 <= '0;
-    end else begin
-      add0_hold2  <= add_y[0];
-      code0_hold1 <= code_y[0];
-      code1_hold2 <= code_y[1];
-      cvt0_hold3  <= cvt_y[0];
-      mul0_hold5  <= mul_y[0];
-      mul1_hold3  <= mul_y[1];
-      pair0_hold0 <= pair_y[0];
-      rcp0_hold1  <= rcp_y[0];
-      rcp1_hold2  <= rcp_y[1];
-      pc2_4_copy1 <= code0_hold1;
-      pc2_4_copy2 <= pc2_4_copy1;
-      pc2_4_copy3 <= pc2_4_copy2;
-      pc2_3_copy1 <= code1_hold2;
-      pc2_3_copy2 <= pc2_3_copy1;
-      pc2_3_copy3 <= pc2_3_copy2;
-    end
+    add0_hold2  <= add_y[0];
+    code0_hold1 <= code_y[0];
+    code1_hold2 <= code_y[1];
+    cvt0_hold3  <= cvt_y[0];
+    mul0_hold5  <= mul_y[0];
+    mul1_hold3  <= mul_y[1];
+    pair0_hold0 <= pair_y[0];
+    rcp0_hold1  <= rcp_y[0];
+    rcp1_hold2  <= rcp_y[1];
+    pc2_4_copy1 <= code0_hold1;
+    pc2_4_copy2 <= pc2_4_copy1;
+    pc2_4_copy3 <= pc2_4_copy2;
+    pc2_3_copy1 <= code1_hold2;
+    pc2_3_copy2 <= pc2_3_copy1;
+    pc2_3_copy3 <= pc2_3_copy2;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_8 <= rst_n;
 
   rae_clock_gate u_load_gate_8 (
     .clk     (clk),
-    .en      (at[8] | ~load_rst_n_8),
+    .en      (at[8]),
     .scan_en (scan_en),
     .gclk    (load_clk_8)
   );
 
   always_ff @(posedge load_clk_8) begin
-    if (!load_rst_n_8) begin
-      add1_hold1 <= '0;
-      code0_hold2 <= '0;
-      code1_hold3 <= '0;
-      cvt0_hold4 <= '0;
-      mul0_hold6 <= '0;
-      rcp1_hold1 <= '0;
-      pc3_1_copy1 <= '0;
-      pc3_1_copy2 <= '0;
-      pc3_1_copy3 <= '0;
-      pc2_0_copy1 <= '0;
-      pc2_0_copy2 <= '0;
-      pc2_0_copy3 <= '0;
-    end else begin
-      add1_hold1  <= add_y[1];
-      code0_hold2 <= code_y[0];
-      code1_hold3 <= code_y[1];
-      cvt0_hold4  <= cvt_y[0];
-      mul0_hold6  <= mul_y[0];
-      rcp1_hold1  <= rcp_y[1];
-      pc3_1_copy1 <= code0_hold2;
-      pc3_1_copy2 <= pc3_1_copy1;
-      pc3_1_copy3 <= pc3_1_copy2;
-      pc2_0_copy1 <= code1_hold3;
-      pc2_0_copy2 <= pc2_0_copy1;
-      pc2_0_copy3 <= pc2_0_copy2;
-    end
+    add1_hold1  <= add_y[1];
+    code0_hold2 <= code_y[0];
+    code1_hold3 <= code_y[1];
+    cvt0_hold4  <= cvt_y[0];
+    mul0_hold6  <= mul_y[0];
+    rcp1_hold1  <= rcp_y[1];
+    pc3_1_copy1 <= code0_hold2;
+    pc3_1_copy2 <= pc3_1_copy1;
+    pc3_1_copy3 <= pc3_1_copy2;
+    pc2_0_copy1 <= code1_hold3;
+    pc2_0_copy2 <= pc2_0_copy1;
+    pc2_0_copy3 <= pc2_0_copy2;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_9 <= rst_n;
 
   rae_clock_gate u_load_gate_9 (
     .clk     (clk),
-    .en      (at[9] | ~load_rst_n_9),
+    .en      (at[9]),
     .scan_en (scan_en),
     .gclk    (load_clk_9)
   );
 
   always_ff @(posedge load_clk_9) begin
-    if (!load_rst_n_9) begin
-      code0_hold3 <= '0;
-      code1_hold4 <= '0;
-      icode0_hold6 <= '0;
-      mul0_hold0 <= '0;
-      mul1_hold0 <= '0;
-      mul2_hold0 <= '0;
-      mul3_hold0 <= '0;
-      pair0_hold2 <= '0;
-      rcp0_hold0 <= '0;
-      pc2_1_copy1 <= '0;
-      pc2_1_copy2 <= '0;
-      pc2_1_copy3 <= '0;
-      pc3_5_copy1 <= '0;
-      pc3_5_copy2 <= '0;
-      pc3_5_copy3 <= '0;
-      pc1_0_copy1 <= '0;
-      pc1_0_copy2 <= '0;
-      pc1_0_copy3 <= '0;
-      l30r_copy1 <= '0;
-      l20r_copy1 <= '0;
-      l20i_copy1 <= '0;
-      l10i_copy1 <= '0;
-      r1_copy1 <= '0;
-    end else begin
-      code0_hold3  <= code_y[0];
-      code1_hold4  <= code_y[1];
-      icode0_hold6 <= icode_y;
-      mul0_hold0   <= mul_y[0];
-      mul1_hold0   <= mul_y[1];
-      mul2_hold0   <= mul_y[2];
-      mul3_hold0   <= mul_y[3];
-      pair0_hold2  <= pair_y[0];
-      rcp0_hold0   <= rcp_y[0];
-      pc2_1_copy1  <= code0_hold3;
-      pc2_1_copy2  <= pc2_1_copy1;
-      pc2_1_copy3  <= pc2_1_copy2;
-      pc3_5_copy1  <= code1_hold4;
-      pc3_5_copy2  <= pc3_5_copy1;
-      pc3_5_copy3  <= pc3_5_copy2;
-      pc1_0_copy1  <= icode0_hold6;
-      pc1_0_copy2  <= pc1_0_copy1;
-      pc1_0_copy3  <= pc1_0_copy2;
-      l30r_copy1   <= mul0_hold0;
-      l20r_copy1   <= mul1_hold0;
-      l20i_copy1   <= mul2_hold0;
-      l10i_copy1   <= mul3_hold0;
-      r1_copy1     <= rcp0_hold0;
-    end
+    code0_hold3  <= code_y[0];
+    code1_hold4  <= code_y[1];
+    icode0_hold6 <= icode_y;
+    mul0_hold0   <= mul_y[0];
+    mul1_hold0   <= mul_y[1];
+    mul2_hold0   <= mul_y[2];
+    mul3_hold0   <= mul_y[3];
+    pair0_hold2  <= pair_y[0];
+    rcp0_hold0   <= rcp_y[0];
+    pc2_1_copy1  <= code0_hold3;
+    pc2_1_copy2  <= pc2_1_copy1;
+    pc2_1_copy3  <= pc2_1_copy2;
+    pc3_5_copy1  <= code1_hold4;
+    pc3_5_copy2  <= pc3_5_copy1;
+    pc3_5_copy3  <= pc3_5_copy2;
+    pc1_0_copy1  <= icode0_hold6;
+    pc1_0_copy2  <= pc1_0_copy1;
+    pc1_0_copy3  <= pc1_0_copy2;
+    l30r_copy1   <= mul0_hold0;
+    l20r_copy1   <= mul1_hold0;
+    l20i_copy1   <= mul2_hold0;
+    l10i_copy1   <= mul3_hold0;
+    r1_copy1     <= rcp0_hold0;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_10 <= rst_n;
 
   rae_clock_gate u_load_gate_10 (
     .clk     (clk),
-    .en      (at[10] | ~load_rst_n_10),
+    .en      (at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_10)
   );
 
   always_ff @(posedge load_clk_10) begin
-    if (!load_rst_n_10) begin
-      add0_hold6 <= '0;
-      code0_hold4 <= '0;
-      code1_hold5 <= '0;
-      icode0_hold0 <= '0;
-      mul3_hold1 <= '0;
-      pair0_hold4 <= '0;
-      pc3_0_copy1 <= '0;
-      pc3_0_copy2 <= '0;
-      pc3_0_copy3 <= '0;
-      pc2_5_copy1 <= '0;
-      pc2_5_copy2 <= '0;
-      pc2_5_copy3 <= '0;
-      fc0_copy1 <= '0;
-      fc0_copy2 <= '0;
-      fc0_copy3 <= '0;
-      fc0_copy4 <= '0;
-      l10r_copy1 <= '0;
-    end else begin
-      add0_hold6   <= add_y[0];
-      code0_hold4  <= code_y[0];
-      code1_hold5  <= code_y[1];
-      icode0_hold0 <= icode_y;
-      mul3_hold1   <= mul_y[3];
-      pair0_hold4  <= pair_y[0];
-      pc3_0_copy1  <= code0_hold4;
-      pc3_0_copy2  <= pc3_0_copy1;
-      pc3_0_copy3  <= pc3_0_copy2;
-      pc2_5_copy1  <= code1_hold5;
-      pc2_5_copy2  <= pc2_5_copy1;
-      pc2_5_copy3  <= pc2_5_copy2;
-      fc0_copy1    <= icode0_hold0;
-      fc0_copy2    <= fc0_copy1;
-      fc0_copy3    <= fc0_copy2;
-      fc0_copy4    <= fc0_copy3;
-      l10r_copy1   <= mul3_hold1;
-    end
+    add0_hold6   <= add_y[0];
+    code0_hold4  <= code_y[0];
+    code1_hold5  <= code_y[1];
+    icode0_hold0 <= icode_y;
+    mul3_hold1   <= mul_y[3];
+    pair0_hold4  <= pair_y[0];
+    pc3_0_copy1  <= code0_hold4;
+    pc3_0_copy2  <= pc3_0_copy1;
+    pc3_0_copy3  <= pc3_0_copy2;
+    pc2_5_copy1  <= code1_hold5;
+    pc2_5_copy2  <= pc2_5_copy1;
+    pc2_5_copy3  <= pc2_5_copy2;
+    fc0_copy1    <= icode0_hold0;
+    fc0_copy2    <= fc0_copy1;
+    fc0_copy3    <= fc0_copy2;
+    fc0_copy4    <= fc0_copy3;
+    l10r_copy1   <= mul3_hold1;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_11 <= rst_n;
 
   rae_clock_gate u_load_gate_11 (
     .clk     (clk),
-    .en      (at[11] | ~load_rst_n_11),
+    .en      (at[11]),
     .scan_en (scan_en),
     .gclk    (load_clk_11)
   );
 
   always_ff @(posedge load_clk_11) begin
-    if (!load_rst_n_11) begin
-      code0_hold7 <= '0;
-      code1_hold6 <= '0;
-      cvt0_hold6 <= '0;
-      icode0_hold1 <= '0;
-      pair0_hold3 <= '0;
-      rcp0_hold2 <= '0;
-      rcp1_hold3 <= '0;
-      fc4_copy1 <= '0;
-      pc3_3_copy1 <= '0;
-      pc3_3_copy2 <= '0;
-      pc3_3_copy3 <= '0;
-      pc1_5_copy1 <= '0;
-      pc1_5_copy2 <= '0;
-      pc1_5_copy3 <= '0;
-      pc1_5_copy4 <= '0;
-    end else begin
-      code0_hold7  <= code_y[0];
-      code1_hold6  <= code_y[1];
-      cvt0_hold6   <= cvt_y[0];
-      icode0_hold1 <= icode_y;
-      pair0_hold3  <= pair_y[0];
-      rcp0_hold2   <= rcp_y[0];
-      rcp1_hold3   <= rcp_y[1];
-      fc4_copy1    <= code0_hold7;
-      pc3_3_copy1  <= code1_hold6;
-      pc3_3_copy2  <= pc3_3_copy1;
-      pc3_3_copy3  <= pc3_3_copy2;
-      pc1_5_copy1  <= icode0_hold1;
-      pc1_5_copy2  <= pc1_5_copy1;
-      pc1_5_copy3  <= pc1_5_copy2;
-      pc1_5_copy4  <= pc1_5_copy3;
-    end
+    code0_hold7  <= code_y[0];
+    code1_hold6  <= code_y[1];
+    cvt0_hold6   <= cvt_y[0];
+    icode0_hold1 <= icode_y;
+    pair0_hold3  <= pair_y[0];
+    rcp0_hold2   <= rcp_y[0];
+    rcp1_hold3   <= rcp_y[1];
+    fc4_copy1    <= code0_hold7;
+    pc3_3_copy1  <= code1_hold6;
+    pc3_3_copy2  <= pc3_3_copy1;
+    pc3_3_copy3  <= pc3_3_copy2;
+    pc1_5_copy1  <= icode0_hold1;
+    pc1_5_copy2  <= pc1_5_copy1;
+    pc1_5_copy3  <= pc1_5_copy2;
+    pc1_5_copy4  <= pc1_5_copy3;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_12 <= rst_n;
 
   rae_clock_gate u_load_gate_12 (
     .clk     (clk),
-    .en      (at[12] | ~load_rst_n_12),
+    .en      (at[12]),
     .scan_en (scan_en),
     .gclk    (load_clk_12)
   );
 
   always_ff @(posedge load_clk_12) begin
-    if (!load_rst_n_12) begin
-      code0_hold10 <= '0;
-      code1_hold8 <= '0;
-      cvt0_hold8 <= '0;
-      icode0_hold2 <= '0;
-      pair0_hold6 <= '0;
-      rcp0_hold4 <= '0;
-      rcp1_hold4 <= '0;
-      pc1_4_copy1 <= '0;
-      pc1_4_copy2 <= '0;
-      pc1_4_copy3 <= '0;
-      pc1_4_copy4 <= '0;
-    end else begin
-      code0_hold10 <= code_y[0];
-      code1_hold8  <= code_y[1];
-      cvt0_hold8   <= cvt_y[0];
-      icode0_hold2 <= icode_y;
-      pair0_hold6  <= pair_y[0];
-      rcp0_hold4   <= rcp_y[0];
-      rcp1_hold4   <= rcp_y[1];
-      pc1_4_copy1  <= icode0_hold2;
-      pc1_4_copy2  <= pc1_4_copy1;
-      pc1_4_copy3  <= pc1_4_copy2;
-      pc1_4_copy4  <= pc1_4_copy3;
-    end
+    code0_hold10 <= code_y[0];
+    code1_hold8  <= code_y[1];
+    cvt0_hold8   <= cvt_y[0];
+    icode0_hold2 <= icode_y;
+    pair0_hold6  <= pair_y[0];
+    rcp0_hold4   <= rcp_y[0];
+    rcp1_hold4   <= rcp_y[1];
+    pc1_4_copy1  <= icode0_hold2;
+    pc1_4_copy2  <= pc1_4_copy1;
+    pc1_4_copy3  <= pc1_4_copy2;
+    pc1_4_copy4  <= pc1_4_copy3;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_13 <= rst_n;
 
   rae_clock_gate u_load_gate_13 (
     .clk     (clk),
-    .en      (at[13] | ~load_rst_n_13),
+    .en      (at[13]),
     .scan_en (scan_en),
     .gclk    (load_clk_13)
   );
 
   always_ff @(posedge load_clk_13) begin
-    if (!load_rst_n_13) begin
-      icode0_hold3 <= '0;
-      mul2_hold5 <= '0;
-      pair0_hold5 <= '0;
-      rcp1_hold5 <= '0;
-      pc1_3_copy1 <= '0;
-      pc1_3_copy2 <= '0;
-      pc1_3_copy3 <= '0;
-      pc1_3_copy4 <= '0;
-    end else begin
-      icode0_hold3 <= icode_y;
-      mul2_hold5   <= mul_y[2];
-      pair0_hold5  <= pair_y[0];
-      rcp1_hold5   <= rcp_y[1];
-      pc1_3_copy1  <= icode0_hold3;
-      pc1_3_copy2  <= pc1_3_copy1;
-      pc1_3_copy3  <= pc1_3_copy2;
-      pc1_3_copy4  <= pc1_3_copy3;
-    end
+    icode0_hold3 <= icode_y;
+    mul2_hold5   <= mul_y[2];
+    pair0_hold5  <= pair_y[0];
+    rcp1_hold5   <= rcp_y[1];
+    pc1_3_copy1  <= icode0_hold3;
+    pc1_3_copy2  <= pc1_3_copy1;
+    pc1_3_copy3  <= pc1_3_copy2;
+    pc1_3_copy4  <= pc1_3_copy3;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_14 <= rst_n;
 
   rae_clock_gate u_load_gate_14 (
     .clk     (clk),
-    .en      (at[14] | ~load_rst_n_14),
+    .en      (at[14]),
     .scan_en (scan_en),
     .gclk    (load_clk_14)
   );
 
   always_ff @(posedge load_clk_14) begin
-    if (!load_rst_n_14) begin
-      icode0_hold4 <= '0;
-      mul0_hold3 <= '0;
-      mul2_hold1 <= '0;
-      pair0_hold7 <= '0;
-      pc1_2_copy1 <= '0;
-      pc1_2_copy2 <= '0;
-      pc1_2_copy3 <= '0;
-      pc1_2_copy4 <= '0;
-      s02_copy1 <= '0;
-    end else begin
-      icode0_hold4 <= icode_y;
-      mul0_hold3   <= mul_y[0];
-      mul2_hold1   <= mul_y[2];
-      pair0_hold7  <= pair_y[0];
-      pc1_2_copy1  <= icode0_hold4;
-      pc1_2_copy2  <= pc1_2_copy1;
-      pc1_2_copy3  <= pc1_2_copy2;
-      pc1_2_copy4  <= pc1_2_copy3;
-      s02_copy1    <= mul2_hold1;
-    end
+    icode0_hold4 <= icode_y;
+    mul0_hold3   <= mul_y[0];
+    mul2_hold1   <= mul_y[2];
+    pair0_hold7  <= pair_y[0];
+    pc1_2_copy1  <= icode0_hold4;
+    pc1_2_copy2  <= pc1_2_copy1;
+    pc1_2_copy3  <= pc1_2_copy2;
+    pc1_2_copy4  <= pc1_2_copy3;
+    s02_copy1    <= mul2_hold1;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_15 <= rst_n;
 
   rae_clock_gate u_load_gate_15 (
     .clk     (clk),
-    .en      (at[15] | ~load_rst_n_15),
+    .en      (at[15]),
     .scan_en (scan_en),
     .gclk    (load_clk_15)
   );
 
   always_ff @(posedge load_clk_15) begin
-    if (!load_rst_n_15) begin
-      icode0_hold5 <= '0;
-      mul0_hold1 <= '0;
-      mul2_hold2 <= '0;
-      pair0_hold8 <= '0;
-      pc1_1_copy1 <= '0;
-      pc1_1_copy2 <= '0;
-      pc1_1_copy3 <= '0;
-      pc1_1_copy4 <= '0;
-      l30i_copy1 <= '0;
-      h24_copy1 <= '0;
-    end else begin
-      icode0_hold5 <= icode_y;
-      mul0_hold1   <= mul_y[0];
-      mul2_hold2   <= mul_y[2];
-      pair0_hold8  <= pair_y[0];
-      pc1_1_copy1  <= icode0_hold5;
-      pc1_1_copy2  <= pc1_1_copy1;
-      pc1_1_copy3  <= pc1_1_copy2;
-      pc1_1_copy4  <= pc1_1_copy3;
-      l30i_copy1   <= mul0_hold1;
-      h24_copy1    <= mul2_hold2;
-    end
+    icode0_hold5 <= icode_y;
+    mul0_hold1   <= mul_y[0];
+    mul2_hold2   <= mul_y[2];
+    pair0_hold8  <= pair_y[0];
+    pc1_1_copy1  <= icode0_hold5;
+    pc1_1_copy2  <= pc1_1_copy1;
+    pc1_1_copy3  <= pc1_1_copy2;
+    pc1_1_copy4  <= pc1_1_copy3;
+    l30i_copy1   <= mul0_hold1;
+    h24_copy1    <= mul2_hold2;
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_1 <= rst_n;
 
   rae_clock_gate u_load_gate_0_1 (
     .clk     (clk),
-    .en      (at[0] | at[1] | ~load_rst_n_0_1),
+    .en      (at[0] | at[1]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_1)
   );
 
   always_ff @(posedge load_clk_0_1) begin
-    if (!load_rst_n_0_1) begin
-      add0_hold3 <= '0;
-    end else begin
-      add0_hold3 <= add_y[0];
-    end
+    add0_hold3 <= add_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_8 <= rst_n;
 
   rae_clock_gate u_load_gate_0_8 (
     .clk     (clk),
-    .en      (at[0] | at[8] | ~load_rst_n_0_8),
+    .en      (at[0] | at[8]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_8)
   );
 
   always_ff @(posedge load_clk_0_8) begin
-    if (!load_rst_n_0_8) begin
-      rcp0_hold3 <= '0;
-    end else begin
-      rcp0_hold3 <= rcp_y[0];
-    end
+    rcp0_hold3 <= rcp_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_3 <= rst_n;
 
   rae_clock_gate u_load_gate_1_3 (
     .clk     (clk),
-    .en      (at[1] | at[3] | ~load_rst_n_1_3),
+    .en      (at[1] | at[3]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_3)
   );
 
   always_ff @(posedge load_clk_1_3) begin
-    if (!load_rst_n_1_3) begin
-      mul0_hold2 <= '0;
-    end else begin
-      mul0_hold2 <= mul_y[0];
-    end
+    mul0_hold2 <= mul_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_4 <= rst_n;
 
   rae_clock_gate u_load_gate_1_4 (
     .clk     (clk),
-    .en      (at[1] | at[4] | ~load_rst_n_1_4),
+    .en      (at[1] | at[4]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_4)
   );
 
   always_ff @(posedge load_clk_1_4) begin
-    if (!load_rst_n_1_4) begin
-      mul4_hold2 <= '0;
-    end else begin
-      mul4_hold2 <= mul_y[4];
-    end
+    mul4_hold2 <= mul_y[4];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_5 <= rst_n;
 
   rae_clock_gate u_load_gate_1_5 (
     .clk     (clk),
-    .en      (at[1] | at[5] | ~load_rst_n_1_5),
+    .en      (at[1] | at[5]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_5)
   );
 
   always_ff @(posedge load_clk_1_5) begin
-    if (!load_rst_n_1_5) begin
-      mul1_hold2 <= '0;
-    end else begin
-      mul1_hold2 <= mul_y[1];
-    end
+    mul1_hold2 <= mul_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_8 <= rst_n;
 
   rae_clock_gate u_load_gate_1_8 (
     .clk     (clk),
-    .en      (at[1] | at[8] | ~load_rst_n_1_8),
+    .en      (at[1] | at[8]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_8)
   );
 
   always_ff @(posedge load_clk_1_8) begin
-    if (!load_rst_n_1_8) begin
-      pair0_hold1 <= '0;
-    end else begin
-      pair0_hold1 <= pair_y[0];
-    end
+    pair0_hold1 <= pair_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_9 <= rst_n;
 
   rae_clock_gate u_load_gate_1_9 (
     .clk     (clk),
-    .en      (at[1] | at[9] | ~load_rst_n_1_9),
+    .en      (at[1] | at[9]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_9)
   );
 
   always_ff @(posedge load_clk_1_9) begin
-    if (!load_rst_n_1_9) begin
-      add2_hold2 <= '0;
-    end else begin
-      add2_hold2 <= add_y[2];
-    end
+    add2_hold2 <= add_y[2];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_10 <= rst_n;
 
   rae_clock_gate u_load_gate_1_10 (
     .clk     (clk),
-    .en      (at[1] | at[10] | ~load_rst_n_1_10),
+    .en      (at[1] | at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_10)
   );
 
   always_ff @(posedge load_clk_1_10) begin
-    if (!load_rst_n_1_10) begin
-      add1_hold3 <= '0;
-    end else begin
-      add1_hold3 <= add_y[1];
-    end
+    add1_hold3 <= add_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3_10 <= rst_n;
 
   rae_clock_gate u_load_gate_3_10 (
     .clk     (clk),
-    .en      (at[3] | at[10] | ~load_rst_n_3_10),
+    .en      (at[3] | at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_3_10)
   );
 
   always_ff @(posedge load_clk_3_10) begin
-    if (!load_rst_n_3_10) begin
-      add2_hold1 <= '0;
-      mul4_hold1 <= '0;
-    end else begin
-      add2_hold1 <= add_y[2];
-      mul4_hold1 <= mul_y[4];
-    end
+    add2_hold1 <= add_y[2];
+    mul4_hold1 <= mul_y[4];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3_15 <= rst_n;
 
   rae_clock_gate u_load_gate_3_15 (
     .clk     (clk),
-    .en      (at[3] | at[15] | ~load_rst_n_3_15),
+    .en      (at[3] | at[15]),
     .scan_en (scan_en),
     .gclk    (load_clk_3_15)
   );
 
   always_ff @(posedge load_clk_3_15) begin
-    if (!load_rst_n_3_15) begin
-      add1_hold2 <= '0;
-    end else begin
-      add1_hold2 <= add_y[1];
-    end
+    add1_hold2 <= add_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_5_13 <= rst_n;
 
   rae_clock_gate u_load_gate_5_13 (
     .clk     (clk),
-    .en      (at[5] | at[13] | ~load_rst_n_5_13),
+    .en      (at[5] | at[13]),
     .scan_en (scan_en),
     .gclk    (load_clk_5_13)
   );
 
   always_ff @(posedge load_clk_5_13) begin
-    if (!load_rst_n_5_13) begin
-      mul0_hold4 <= '0;
-    end else begin
-      mul0_hold4 <= mul_y[0];
-    end
+    mul0_hold4 <= mul_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_6_10 <= rst_n;
 
   rae_clock_gate u_load_gate_6_10 (
     .clk     (clk),
-    .en      (at[6] | at[10] | ~load_rst_n_6_10),
+    .en      (at[6] | at[10]),
     .scan_en (scan_en),
     .gclk    (load_clk_6_10)
   );
 
   always_ff @(posedge load_clk_6_10) begin
-    if (!load_rst_n_6_10) begin
-      cvt0_hold5 <= '0;
-    end else begin
-      cvt0_hold5 <= cvt_y[0];
-    end
+    cvt0_hold5 <= cvt_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_9_12 <= rst_n;
 
   rae_clock_gate u_load_gate_9_12 (
     .clk     (clk),
-    .en      (at[9] | at[12] | ~load_rst_n_9_12),
+    .en      (at[9] | at[12]),
     .scan_en (scan_en),
     .gclk    (load_clk_9_12)
   );
 
   always_ff @(posedge load_clk_9_12) begin
-    if (!load_rst_n_9_12) begin
-      add0_hold4 <= '0;
-    end else begin
-      add0_hold4 <= add_y[0];
-    end
+    add0_hold4 <= add_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_9_14 <= rst_n;
 
   rae_clock_gate u_load_gate_9_14 (
     .clk     (clk),
-    .en      (at[9] | at[14] | ~load_rst_n_9_14),
+    .en      (at[9] | at[14]),
     .scan_en (scan_en),
     .gclk    (load_clk_9_14)
   );
 
   always_ff @(posedge load_clk_9_14) begin
-    if (!load_rst_n_9_14) begin
-      cvt0_hold7 <= '0;
-    end else begin
-      cvt0_hold7 <= cvt_y[0];
-    end
+    cvt0_hold7 <= cvt_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_11_12 <= rst_n;
 
   rae_clock_gate u_load_gate_11_12 (
     .clk     (clk),
-    .en      (at[11] | at[12] | ~load_rst_n_11_12),
+    .en      (at[11] | at[12]),
     .scan_en (scan_en),
     .gclk    (load_clk_11_12)
   );
 
   always_ff @(posedge load_clk_11_12) begin
-    if (!load_rst_n_11_12) begin
-      add1_hold0 <= '0;
-    end else begin
-      add1_hold0 <= add_y[1];
-    end
+    add1_hold0 <= add_y[1];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_11_13 <= rst_n;
 
   rae_clock_gate u_load_gate_11_13 (
     .clk     (clk),
-    .en      (at[11] | at[13] | ~load_rst_n_11_13),
+    .en      (at[11] | at[13]),
     .scan_en (scan_en),
     .gclk    (load_clk_11_13)
   );
 
   always_ff @(posedge load_clk_11_13) begin
-    if (!load_rst_n_11_13) begin
-      mul6_hold0 <= '0;
-    end else begin
-      mul6_hold0 <= mul_y[6];
-    end
+    mul6_hold0 <= mul_y[6];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_4_13 <= rst_n;
 
   rae_clock_gate u_load_gate_0_4_13 (
     .clk     (clk),
-    .en      (at[0] | at[4] | at[13] | ~load_rst_n_0_4_13),
+    .en      (at[0] | at[4] | at[13]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_4_13)
   );
 
   always_ff @(posedge load_clk_0_4_13) begin
-    if (!load_rst_n_0_4_13) begin
-      mul3_hold3 <= '0;
-    end else begin
-      mul3_hold3 <= mul_y[3];
-    end
+    mul3_hold3 <= mul_y[3];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_6_13 <= rst_n;
 
   rae_clock_gate u_load_gate_1_6_13 (
     .clk     (clk),
-    .en      (at[1] | at[6] | at[13] | ~load_rst_n_1_6_13),
+    .en      (at[1] | at[6] | at[13]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_6_13)
   );
 
   always_ff @(posedge load_clk_1_6_13) begin
-    if (!load_rst_n_1_6_13) begin
-      rcp0_hold5 <= '0;
-    end else begin
-      rcp0_hold5 <= rcp_y[0];
-    end
+    rcp0_hold5 <= rcp_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_1_7_12 <= rst_n;
 
   rae_clock_gate u_load_gate_1_7_12 (
     .clk     (clk),
-    .en      (at[1] | at[7] | at[12] | ~load_rst_n_1_7_12),
+    .en      (at[1] | at[7] | at[12]),
     .scan_en (scan_en),
     .gclk    (load_clk_1_7_12)
   );
 
   always_ff @(posedge load_clk_1_7_12) begin
-    if (!load_rst_n_1_7_12) begin
-      mul2_hold3 <= '0;
-    end else begin
-      mul2_hold3 <= mul_y[2];
-    end
+    mul2_hold3 <= mul_y[2];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_2_8_15 <= rst_n;
 
   rae_clock_gate u_load_gate_2_8_15 (
     .clk     (clk),
-    .en      (at[2] | at[8] | at[15] | ~load_rst_n_2_8_15),
+    .en      (at[2] | at[8] | at[15]),
     .scan_en (scan_en),
     .gclk    (load_clk_2_8_15)
   );
 
   always_ff @(posedge load_clk_2_8_15) begin
-    if (!load_rst_n_2_8_15) begin
-      add0_hold5 <= '0;
-    end else begin
-      add0_hold5 <= add_y[0];
-    end
+    add0_hold5 <= add_y[0];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3_14_15 <= rst_n;
 
   rae_clock_gate u_load_gate_3_14_15 (
     .clk     (clk),
-    .en      (at[3] | at[14] | at[15] | ~load_rst_n_3_14_15),
+    .en      (at[3] | at[14] | at[15]),
     .scan_en (scan_en),
     .gclk    (load_clk_3_14_15)
   );
 
   always_ff @(posedge load_clk_3_14_15) begin
-    if (!load_rst_n_3_14_15) begin
-      mul6_hold1 <= '0;
-    end else begin
-      mul6_hold1 <= mul_y[6];
-    end
+    mul6_hold1 <= mul_y[6];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_4_6_11 <= rst_n;
 
   rae_clock_gate u_load_gate_4_6_11 (
     .clk     (clk),
-    .en      (at[4] | at[6] | at[11] | ~load_rst_n_4_6_11),
+    .en      (at[4] | at[6] | at[11]),
     .scan_en (scan_en),
     .gclk    (load_clk_4_6_11)
   );
 
   always_ff @(posedge load_clk_4_6_11) begin
-    if (!load_rst_n_4_6_11) begin
-      add2_hold3 <= '0;
-    end else begin
-      add2_hold3 <= add_y[2];
-    end
+    add2_hold3 <= add_y[2];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_5_11_12 <= rst_n;
 
   rae_clock_gate u_load_gate_5_11_12 (
     .clk     (clk),
-    .en      (at[5] | at[11] | at[12] | ~load_rst_n_5_11_12),
+    .en      (at[5] | at[11] | at[12]),
     .scan_en (scan_en),
     .gclk    (load_clk_5_11_12)
   );
 
   always_ff @(posedge load_clk_5_11_12) begin
-    if (!load_rst_n_5_11_12) begin
-      mul3_hold2 <= '0;
-    end else begin
-      mul3_hold2 <= mul_y[3];
-    end
+    mul3_hold2 <= mul_y[3];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_0_8_9_12 <= rst_n;
 
   rae_clock_gate u_load_gate_0_8_9_12 (
     .clk     (clk),
-    .en      (at[0] | at[8] | at[9] | at[12] | ~load_rst_n_0_8_9_12),
+    .en      (at[0] | at[8] | at[9] | at[12]),
     .scan_en (scan_en),
     .gclk    (load_clk_0_8_9_12)
   );
 
   always_ff @(posedge load_clk_0_8_9_12) begin
-    if (!load_rst_n_0_8_9_12) begin
-      mul4_hold0 <= '0;
-    end else begin
-      mul4_hold0 <= mul_y[4];
-    end
+    mul4_hold0 <= mul_y[4];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_2_4_8_11 <= rst_n;
 
   rae_clock_gate u_load_gate_2_4_8_11 (
     .clk     (clk),
-    .en      (at[2] | at[4] | at[8] | at[11] | ~load_rst_n_2_4_8_11),
+    .en      (at[2] | at[4] | at[8] | at[11]),
     .scan_en (scan_en),
     .gclk    (load_clk_2_4_8_11)
   );
 
   always_ff @(posedge load_clk_2_4_8_11) begin
-    if (!load_rst_n_2_4_8_11) begin
-      mul2_hold4 <= '0;
-    end else begin
-      mul2_hold4 <= mul_y[2];
-    end
+    mul2_hold4 <= mul_y[2];
   end
-
-  (* keep *) always_ff @(posedge clk) load_rst_n_3_8_12_15 <= rst_n;
 
   rae_clock_gate u_load_gate_3_8_12_15 (
     .clk     (clk),
-    .en      (at[3] | at[8] | at[12] | at[15] | ~load_rst_n_3_8_12_15),
+    .en      (at[3] | at[8] | at[12] | at[15]),
     .scan_en (scan_en),
     .gclk    (load_clk_3_8_12_15)
   );
 
   always_ff @(posedge load_clk_3_8_12_15) begin
-    if (!load_rst_n_3_8_12_15) begin
-      mul1_hold1 <= '0;
-    end else begin
-      mul1_hold1 <= mul_y[1];
-    end
+    mul1_hold1 <= mul_y[1];
   end
 
   // codes at the output, in layer order

@@ -1,7 +1,6 @@
 // SINR code of a non-negative Q8 Gram entry, one cycle.
 module rae_solver_icode (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        advance,
   input  logic        go,
@@ -25,7 +24,7 @@ module rae_solver_icode (
 
   assign x_norm = x << (5'd24 - top);
 
-  assign out_en = (advance & go) | ~rst_n;
+  assign out_en = advance & go;
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -36,9 +35,7 @@ module rae_solver_icode (
 
   // the SINR exponent is top - 8, so the code is 1 + 8 * top + three mantissa bits up to top 15
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (x == 25'd0) begin
+    if (x == 25'd0) begin
       y <= 8'd0;
     end else if (top > 5'd15) begin
       y <= 8'd129;

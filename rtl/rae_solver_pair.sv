@@ -39,6 +39,9 @@ module rae_solver_pair (
   logic [5:0]  top;
   logic [46:0] conv_norm;
 
+  logic [6:0]  y_exp;
+  logic [23:0] y_mant;
+
   assign run_en = advance | ~rst_n;
 
   rae_clock_gate u_run_gate (
@@ -76,18 +79,14 @@ module rae_solver_pair (
     endcase
   end
 
-  // product, then accumulate one slot later
+  // Product, then accumulate one slot later. The accumulator needs no reset, because the first
+  // product of each pair loads it (slots 1, 4 and 7) before the numerators read it.
   always_ff @(posedge run_clk) begin
-    if (!rst_n) begin
-      product <= '0;
-      det     <= '0;
+    product <= mult_a * mult_b;
+    if (phase[1] || phase[4] || phase[7]) begin
+      det <= {1'b0, product};
     end else begin
-      product <= mult_a * mult_b;
-      if (phase[1] || phase[4] || phase[7]) begin
-        det <= {1'b0, product};
-      end else begin
-        det <= det - {1'b0, product};
-      end
+      det <= det - {1'b0, product};
     end
   end
 
@@ -102,7 +101,7 @@ module rae_solver_pair (
 
   assign sum0   = det + {17'd0, num_g00, 8'd0};
   assign sum1   = det + {17'd0, num_g11, 8'd0};
-  assign num_en = (advance & (phase[4] | phase[7] | phase[10])) | ~rst_n;
+  assign num_en = advance & (phase[4] | phase[7] | phase[10]);
 
   rae_clock_gate u_num_gate (
     .clk     (clk),
@@ -112,13 +111,8 @@ module rae_solver_pair (
   );
 
   always_ff @(posedge num_clk) begin
-    if (!rst_n) begin
-      num0 <= '0;
-      num1 <= '0;
-    end else begin
-      num0 <= sum0[48] ? 47'd0 : sum0[46:0];
-      num1 <= sum1[48] ? 47'd0 : sum1[46:0];
-    end
+    num0 <= sum0[48] ? 47'd0 : sum0[46:0];
+    num1 <= sum1[48] ? 47'd0 : sum1[46:0];
   end
 
   // conversion to float, value = num * 2^-16
@@ -134,7 +128,7 @@ module rae_solver_pair (
   end
 
   assign conv_norm = conv_in << (6'd46 - top);
-  assign out_en    = (advance & (phase[5] | phase[6] | phase[8] | phase[9] | phase[0] | phase[1])) | ~rst_n;
+  assign out_en    = advance & (phase[5] | phase[6] | phase[8] | phase[9] | phase[0] | phase[1]);
 
   rae_clock_gate u_out_gate (
     .clk     (clk),
@@ -143,14 +137,18 @@ module rae_solver_pair (
     .gclk    (out_clk)
   );
 
+  // The exponent top - 16 is registered in seven bits, because an eighth would only repeat the sign
+  // and synthesis would merge it.
   always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      y <= '0;
-    end else if (conv_in == 47'd0) begin
-      y <= '0;
+    if (conv_in == 47'd0) begin
+      y_exp  <= '0;
+      y_mant <= '0;
     end else begin
-      y <= {1'b0, 8'(top) - 8'd16, conv_norm[46:23]};
+      y_exp  <= 7'(top) - 7'd16;
+      y_mant <= conv_norm[46:23];
     end
   end
+
+  assign y = {1'b0, y_exp[6], y_exp, y_mant};
 
 endmodule

@@ -53,26 +53,25 @@ module rae_tput_map (
   logic        slice_eligible;
   logic [26:0] slice_total;
 
+  // Valid, tag and eligibility reset in every stage, the products and totals in none.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_0 <= '0;
-      product_1 <= '0;
-      product_2 <= '0;
-      product_3 <= '0;
       slice_valid <= 1'b0;
       slice_hyp <= '0;
       slice_eligible <= 1'b0;
-      slice_total <= '0;
     end else begin
-      product_0 <= in_total[6:0] * scale;
-      product_1 <= in_total[13:7] * scale;
-      product_2 <= in_total[20:14] * scale;
-      product_3 <= in_total[26:21] * scale;
       slice_valid <= in_valid;
       slice_hyp <= in_hyp;
       slice_eligible <= in_eligible;
-      slice_total <= in_total;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product_0 <= in_total[6:0] * scale;
+    product_1 <= in_total[13:7] * scale;
+    product_2 <= in_total[20:14] * scale;
+    product_3 <= in_total[26:21] * scale;
+    slice_total <= in_total;
   end
 
   // Slice pairs
@@ -89,20 +88,20 @@ module rae_tput_map (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lower_pair <= '0;
-      upper_pair <= '0;
       pair_valid <= 1'b0;
       pair_hyp <= '0;
       pair_eligible <= 1'b0;
-      pair_total <= '0;
     end else begin
-      lower_pair <= lower_full[29:8];
-      upper_pair <= {6'd0, product_2} + {product_3, 7'd0};
       pair_valid <= slice_valid;
       pair_hyp <= slice_hyp;
       pair_eligible <= slice_eligible;
-      pair_total <= slice_total;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lower_pair <= lower_full[29:8];
+    upper_pair <= {6'd0, product_2} + {product_3, 7'd0};
+    pair_total <= slice_total;
   end
 
   // Product shifted right by 8
@@ -114,39 +113,41 @@ module rae_tput_map (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scaled <= '0;
       scaled_valid <= 1'b0;
       scaled_hyp <= '0;
       scaled_eligible <= 1'b0;
-      scaled_total <= '0;
     end else begin
-      scaled <= {13'd0, lower_pair} + {upper_pair, 6'd0};
       scaled_valid <= pair_valid;
       scaled_hyp <= pair_hyp;
       scaled_eligible <= pair_eligible;
-      scaled_total <= pair_total;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    scaled <= {13'd0, lower_pair} + {upper_pair, 6'd0};
+    scaled_total <= pair_total;
   end
 
   // Saturation and eligibility
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_tput <= '0;
       out_valid <= 1'b0;
       out_hyp <= '0;
       out_eligible <= 1'b0;
-      out_total <= '0;
     end else begin
       out_valid <= scaled_valid;
       out_hyp <= scaled_hyp;
       out_eligible <= scaled_eligible;
-      if (!scaled_eligible) begin
-        out_tput <= '0;
-        out_total <= '0;
-      end else begin
-        out_tput <= (|scaled[34:32]) ? 32'hffff_ffff : scaled[31:0];
-        out_total <= scaled_total;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!scaled_eligible) begin
+      out_tput <= '0;
+      out_total <= '0;
+    end else begin
+      out_tput <= (|scaled[34:32]) ? 32'hffff_ffff : scaled[31:0];
+      out_total <= scaled_total;
     end
   end
 

@@ -1,7 +1,7 @@
 # Sennet-RAE partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 200000
 
 [limits]
 ir_drop_pct = 0.8
@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 46640

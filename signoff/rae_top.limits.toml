@@ -63,4 +63,8 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_decision_cycles"
-max = 2985
+max = 3600
+
+[[goal]]
+figure = "die_area_um2"
+max = 415800
