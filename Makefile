@@ -60,13 +60,17 @@ floorplan-part: synth-part
 	  --outputs $(PART_RESULTS)/2_floorplan.odb -- \
 	  $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-2_4_floorplan_pdn do-2_floorplan
 
-# Global placement, scan stitching and the flow's own checks: the CI flow
+# Global placement, scan stitching and the flow's own checks: the CI flow. Timing-driven placement
+# takes about half an hour at this size, so CI gives GPL_TIMING_DRIVEN=0.
+GPL_TIMING_DRIVEN ?= 1
+
 .PHONY: gpl-part
 gpl-part: floorplan-part
 	$(STAGE) --name global_place --inputs $(PART_SETUP) $(PART_RESULTS)/2_floorplan.odb $(PART_RESULTS)/2_floorplan.sdc \
 	  flow/rae_part/scan_stitch.tcl \
 	  --outputs $(PART_RESULTS)/3_3_place_gp.odb $(PART_WORK)/scan_chains.txt -- \
-	  $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	  $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(PART_RESULTS)/3_3_place_gp.odb $(PART_WORK)/gpl.odb
 	for mode in func shift; do \
 	  $(STAGE) --name check_gpl_$$mode --inputs $(PART_SETUP) $(PART_WORK)/gpl.odb flow/rae_part/check_gpl.tcl $(PART_SDC) \
@@ -104,10 +108,9 @@ check-floorplan:
 # The detailed router's memory grows with its threads: on 8 it reached 39.5 GB in its first pass
 # over the partition and was stopped by the system's memory limit, so it runs on fewer.
 PART_ROUTE_CORES ?= 6
-# Its first pass leaves some 40,000 violations, and each further pass takes about 90 minutes
-# (part-route-2), so the route stops after pass PART_ROUTE_LAST_PASS (counted from 0) and the GDS
-# keeps what is left
-PART_ROUTE_LAST_PASS ?= 1
+# The route runs to the router's last pass (64, counted from 0). PART_ROUTE_LAST_PASS=0 stops it after
+# the first pass, whose table of violations by layer judges a placement.
+PART_ROUTE_LAST_PASS ?= 63
 PART_LATE = flow/rae_part/late.mk
 PART_LATE_SETUP = $(PART_LATE) $(PART_SETUP)
 ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \

@@ -631,5 +631,13 @@ fourth pass built exactly this die on this partition. The earlier core of 185.00
 had been sized for 13% growth; the partition placed at 53.5% there but reached 56.4% at global
 route (run part-grt-2), 0.4 points over the 54% +- 2 band, because its cell area grew by 20%. On
 the new core the partition placed at 51.1% and stood at 53.1% after its tree (run part-cts-3).
-The outline is proposed for the RTL freeze in this form; the RTL is not frozen while the top's
-reset path across the die (see the run records) is open.
+RTL freeze
+----------
+
+The RTL is frozen at commit 2c6d360, the change that took the reset off the datapath registers.
+From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs
+sign-off's coverage check at both levels. The partition's core is sized from that commit's
+synthesis (14,600.6 um2 of cells) at 54%, as ``flow/rae_part/config.mk`` derives it: 185.112 x
+231.660 um, or 189.432 x 235.980 um with its margins (44,702 um2, under the partition's ceiling of
+46,640 um2). The table above gives the outline of the fifth pass; the top's die follows from the new
+partition by the same arithmetic and stays under its ceiling of 415,800 um2.

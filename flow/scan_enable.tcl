@@ -18,6 +18,92 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Tree for the enable
+# repair_design alone strings the enable's thousands of loads into a chain of buffers (3.6 ns on
+# the partition). The loads are cut here into groups of nearby pins by halving along the longer
+# side, a buffer is placed at each group's centre, and the buffers are grouped again, level by level,
+# until the port's net drives few enough.
+set tree_fanout 24
+set block [ord::get_db_block]
+set enable_net [[$block findBTerm scan_en] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} break
+  set stage [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$stage getMaster] getName]] && ![string match input* [$stage getName]]} break
+  set enable_net [[$stage findITerm Y] getNet]
+}
+
+proc rae_groups {points fanout} {
+  if {[llength $points] <= $fanout} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [rae_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+    [rae_groups [lrange $sorted $half end] $fanout]]
+}
+
+set points {}
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  lappend points [list $iterm $x $y]
+}
+
+# Buffers are made in the database directly: insert_buffer updates the timer at each call, which
+# took minutes for a few hundred buffers at this size.
+set db [ord::get_db]
+set level 0
+set buffer_count 0
+while {[llength $points] > $tree_fanout} {
+  set master [$db findMaster [expr {$level == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R"}]]
+  set next {}
+  set index 0
+  foreach group [rae_groups $points $tree_fanout] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set name "scan_en_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $enable_net
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+    incr buffer_count
+  }
+  set points $next
+  incr level
+}
+global_connect
+utl::info FLW 940 "Scan enable tree: $buffer_count buffers in $level levels on [$enable_net getName]"
+estimate_parasitics -placement
+
 report_net scan_en
 repair_design -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -27,7 +113,10 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Hold on the scan enable's own paths, now that it has a tree of buffers
+# Delay cells freed for hold repair alone
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,15 +8,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The core holds the finished cells and the SRAMs at 54%. Synthesis gives 15,474 um2 of cells, and
-# placement repair, the clock tree, the scan enable's buffers and the repair at global route add
-# about 20% (part-grt-2: 18,526 um2 at 56.4% on a core sized for 13%), so
-# (15,474 * 1.20 + 5,618 um2) / 0.54 = 44,790 um2, at the width to height ratio of 0.8 that gives
-# the die its 1.6:1 shape with two rows of four: 3,506 sites by 876 rows. Width is a whole number
-# of sites (0.054 um), height of rows (0.27 um). The margin is a multiple of both the row height
-# and the M4 pitch (0.048 um), so the SRAMs stand flush with the core and their pins on the M4 tracks.
-RAE_CORE_WIDTH  ?= 189.324
-RAE_CORE_HEIGHT ?= 236.52
+# The core holds the finished cells and the SRAMs at 54%. Synthesis of the frozen RTL gives
+# 14,600.6 um2 of cells, and placement repair, the clock tree, the scan enable's tree and the repair
+# at global route added about 20% on the earlier passes (part-grt-2: 15,474 to 18,526 um2), so
+# (14,600.6 * 1.20 + 5,617.9 um2) / 0.54 = 42,849 um2, at the width to height ratio of 0.8 that
+# gives the die its 1.6:1 shape with two rows of four: 3,428 sites by 858 rows. Width is a whole
+# number of sites (0.054 um), height of rows (0.27 um). The margin is a multiple of both the row
+# height and the M4 pitch (0.048 um), so the SRAMs stand flush with the core and their pins on the
+# M4 tracks.
+RAE_CORE_WIDTH  ?= 185.112
+RAE_CORE_HEIGHT ?= 231.66
 RAE_CORE_MARGIN  = 2.16
 export DIE_AREA  = 0 0 $(shell echo "$(RAE_CORE_WIDTH) + 2 * $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + 2 * $(RAE_CORE_MARGIN)" | bc)
 export CORE_AREA = $(RAE_CORE_MARGIN) $(RAE_CORE_MARGIN) $(shell echo "$(RAE_CORE_WIDTH) + $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + $(RAE_CORE_MARGIN)" | bc)
@@ -36,10 +37,15 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
 # Placement
-# Timing-driven global placement took 26 minutes at 124,000 cells, most of the CI budget, so
-# global placement goes by wire length and routability, and timing is repaired after it.
-export PLACE_DENSITY         = 0.62
-export GPL_TIMING_DRIVEN     = 0
+# The standard cells fill about half of the core outside the SRAMs, so the placer's target density
+# sits just above that share and the cells spread over the whole core. One site of padding on each
+# side of every cell keeps room for pin access on M2 between neighbours (most of the detailed
+# router's violations on earlier passes were M2 end-of-line keep-outs between abutted cells).
+# Global placement is timing-driven in the production flow; CI turns that off for its time budget.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN     ?= 1
 export POST_GLOBAL_PLACE_TCL = $(RAE_FLOW)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 0
 export SETUP_SLACK_MARGIN    = 0

@@ -90,7 +90,11 @@ report_worst_slack -min -digits 1
 # The worst endpoints are cycle-boundary misses of the RTL that sizing can't close; a full TNS
 # pass ran 25 minutes for 15% of TNS and no WNS, so the pass is capped.
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations 600 -skip_last_gasp -verbose
+# The platform bars every *xp* cell. The kit's delay cells (HB*xp67) are freed for hold repair
+# alone, since one of them stands in for a chain of buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -22,7 +22,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks from the rails to the M5 straps take two cuts a level, with their M3 and M4 landings on
+# the routing tracks. With pdngen's default three-cut V2 array, the M3 landing was 90 nm wide and
+# reached into the tracks on both sides, and 3,006 of the router's M3 spacing markers on the earlier
+# one-pass route lay against such a landing.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2 -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M4 M5}
 
 # SRAMs

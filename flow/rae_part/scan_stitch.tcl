@@ -1,8 +1,8 @@
 # Scan chains of rae_part, stitched by location after global placement
 
 # All scan flops are put on one serpentine through horizontal bands, from the north-west corner
-# down to the south, and the serpentine is cut into four chains of nearly equal length, so each
-# chain is one compact region. Chain c runs from scan_in[c] to scan_out[c].
+# down to the south, clock branch by clock branch, and the serpentine is cut into four chains of
+# nearly equal length. Chain c runs from scan_in[c] to scan_out[c].
 set chain_count 4
 set band_height 5.4
 
@@ -91,19 +91,49 @@ set synchronizers [rae_synchronizer_paths $::env(RESULTS_DIR)/1_2_yosys.v $::env
 set first_stages [rae_first_stages $block $synchronizers]
 utl::info FLW 930 "[llength $synchronizers] synchronizers, [llength $first_stages] first stages kept off chain ends"
 
-# Serpentine order
+# Serpentine order, one clock branch at a time
+# A link between a gated and a free branch of the tree sees their skew as hold, and such links took
+# most of the 8,000 hold buffers of the earlier passes. The flops are therefore grouped by the net at
+# their clock pin (a clock gate's output, or the free clock), the groups are visited in serpentine
+# order of their centres, and each group is walked in serpentine order within itself.
 set band_dbu [expr {round($band_height * $dbu)}]
 set die_top [[$block getDieArea] yMax]
-set ordered {}
+proc rae_serpentine {x y} {
+  upvar 1 band_dbu band_dbu die_top die_top
+  set band [expr {($die_top - $y) / $band_dbu}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+set members [dict create]
 foreach inst [$block getInsts] {
   if {![rae_is_register $inst]} continue
-  lassign [rae_center $inst] x y
-  set band [expr {($die_top - $y) / $band_dbu}]
-  set along [expr {$band % 2 ? -$x : $x}]
-  lappend ordered [list $band $along [$inst getName]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set branch [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+  dict lappend members $branch $inst
 }
-set ordered [lsort -integer -index 1 $ordered]
-set ordered [lsort -integer -index 0 $ordered]
+
+set ordered {}
+dict for {branch insts} $members {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [rae_center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $insts]
+  lassign [rae_serpentine [expr {$sum_x / $count}] [expr {$sum_y / $count}]] branch_band branch_along
+  foreach inst $insts {
+    lassign [rae_center $inst] x y
+    lassign [rae_serpentine $x $y] band along
+    lappend ordered [list $branch_band $branch_along $branch $band $along [$inst getName]]
+  }
+}
+foreach index {4 3 2 1 0} {
+  set ordered [lsort -index $index [expr {$index == 2 ? "-ascii" : "-integer"}] $ordered]
+}
+set ordered [lmap entry $ordered { list 0 0 [lindex $entry 5] }]
+utl::info FLW 935 "[dict size $members] clock branches on the chains"
 set register_count [llength $ordered]
 if {$register_count < $chain_count} {
   utl::error FLW 931 "Only $register_count scan flops for $chain_count chains"

@@ -254,6 +254,148 @@ detailed_placement
 # Only the listed nets get a tree, so the trunk and the H-tree above them stay as built.
 clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets \
   -root_buf $trunk_cell -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Long leaf nets
+# The builder's H-tree expects its sinks spread evenly. A gated net whose registers sit in two
+# clumps along the channel gets leaf buffers in the empty stretch between them, each wired to
+# registers up to 200 um away (over 170 ps of clock slew at TT). Such a leaf is split where its
+# registers part, and every piece gets a buffer of the same cell at its centre. The buffer is fed
+# from the nearest net at the same depth of the same tree, so the number of stages to every
+# register stays the same. A leaf whose registers lie close together but far from their buffer
+# keeps one buffer, moved and fed in the same way.
+proc rae_leaf_clusters {points limit} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || $width + $height <= $limit} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set split 1
+  set widest -1.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split $index
+    }
+  }
+  return [concat [rae_leaf_clusters [lrange $points 0 [expr {$split - 1}]] $limit] \
+    [rae_leaf_clusters [lrange $points $split end] $limit]]
+}
+
+# Every net of the trees that drives registers and no further buffer, with its tree and depth
+set pending [lmap name $tree_nets {list [$block findNet $name] $name 0}]
+set leaves {}
+set feeds {}
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry net root depth
+  set leaf 0
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pending [list [$output getNet] $root [expr {$depth + 1}]]
+      set branch 1
+    } elseif {![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      set leaf 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {!$leaf || $branch || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lappend leaves [list $net $root $depth]
+  set feed [[[$driver getInst] findITerm A] getNet]
+  if {![dict exists $feeds $root,$depth] || $feed ni [dict get $feeds $root,$depth]} {
+    dict lappend feeds $root,$depth $feed
+  }
+}
+
+# On the tree step's own output, every register within 60 um (Manhattan) of its leaf buffer saw
+# under 50 ps of clock slew at TT with placement parasitics, and every one beyond 70 um over 50 ps.
+set leaf_reach 60.0
+set split_count 0
+foreach entry $leaves {
+  lassign $entry net root depth
+  set driver [[$net getFirstOutput] getInst]
+  lassign [rae_centre $driver] driver_x driver_y
+  set points {}
+  set dummies {}
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend dummies $inst
+      continue
+    }
+    lassign [rae_centre $inst] x y
+    lappend points [list $iterm $x $y]
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach <= $leaf_reach} continue
+  set clusters [rae_leaf_clusters $points $leaf_reach]
+
+  # The cluster nearest the buffer keeps it, and its dummy loads
+  set centres {}
+  set kept 0
+  set nearest -1.0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+      set kept [llength $centres]
+    }
+    lappend centres [list $x $y]
+  }
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    lassign [lindex $centres $index] x y
+
+    # Fed from the nearest net at the same depth of the same tree
+    set feed ""
+    set nearest -1.0
+    foreach candidate [dict get $feeds $root,$depth] {
+      lassign [rae_centre [[$candidate getFirstOutput] getInst]] feed_x feed_y
+      set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+        set feed $candidate
+      }
+    }
+
+    if {$index == $kept} {
+      foreach inst [list $driver {*}$dummies] {
+        set master [$inst getMaster]
+        $inst setLocation [expr {[rae_dbu $x] - [$master getWidth] / 2}] \
+          [expr {[rae_dbu $y] - [$master getHeight] / 2}]
+      }
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $feed
+      continue
+    }
+    set piece [rae_clock_net [$net getName]_split$index]
+    rae_buffer [$driver getName]_split$index [[$driver getMaster] getName] $x $y $feed $piece
+    foreach point [lindex $clusters $index] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $piece
+    }
+  }
+  utl::report [format "Leaf %s: %d registers up to %.1f um from the buffer, %d nets after the split" \
+    [$net getName] [llength $points] $reach [llength $clusters]]
+  incr split_count
+}
+utl::report "Leaf nets moved or split: $split_count of [llength $leaves]"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
