@@ -2,6 +2,7 @@
 """Static IR drop of rae_part or rae_top against the level's share of the drop, with a voltage map of the top."""
 
 import argparse
+import json
 import os
 import pathlib
 import re
@@ -22,7 +23,7 @@ CELL_LIBRARIES = [
     "asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib",
     "asap7sc7p5t_SIMPLE_{vt}_TT_nldm_211120.lib.gz",
 ]
-RESULTS = ["total_power_mw", "VDD_drop_pct", "VSS_drop_pct", "VDD_drop_mv", "VSS_drop_mv"]
+RESULTS = ["annotated_pct", "total_power_mw", "VDD_drop_pct", "VSS_drop_pct", "VDD_drop_mv", "VSS_drop_mv"]
 
 
 def feed_points(config, bumps):
@@ -37,6 +38,54 @@ def feed_points(config, bumps):
                 sys.exit(f"ir_split: {path} has sources for {sorted(sources)}, not VDD and VSS")
             return path, sources
     sys.exit("ir_split: no [power] sources in " + ", ".join(str(path) for path in (config, bumps) if path))
+
+
+def window_of(config):
+    """The power window that the sign-off configuration asks for, as sign-off prints it."""
+    try:
+        with open(config, "rb") as stream:
+            power = tomllib.load(stream).get("power", {})
+    except (OSError, ValueError) as error:
+        sys.exit(f"ir_split: cannot read {config}: {error}")
+    return tuple(power.get(key) for key in ("from_ns", "to_ns"))
+
+
+def walk_activity(folder, config):
+    """Sign-off's activity script of its power check, and the window that it was counted over."""
+    script = folder / "activity" / "activity.tcl"
+    summary = folder / "report.json"
+    try:
+        text = script.read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        sys.exit(f"ir_split: cannot read the activity {script}: {error}")
+    rates = re.findall(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$', text, re.MULTILINE)
+    if not rates:
+        sys.exit(f"ir_split: {script} holds no pin activity")
+    try:
+        toggling = sum(float(rate) > 0 for _, rate, _ in rates)
+    except ValueError as error:
+        sys.exit(f"ir_split: {script}: unreadable rate ({error})")
+    if toggling == 0:
+        sys.exit(f"ir_split: the window of {script} holds no activity (no pin toggles)")
+
+    try:
+        power = json.loads(summary.read_text())["checks"]["power"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"ir_split: no power check in {summary}: {error}")
+    counted = next((found for note in power.get("notes", [])
+                    if (found := re.match(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", note))), None)
+    asked = window_of(config)
+    if counted is None:
+        if asked != (None, None):
+            sys.exit(f"ir_split: {summary} counts activity over the whole run, {config} asks for "
+                     f"{asked[0]} to {asked[1]} ns; run sign-off's power check again")
+        window = "the whole run"
+    else:
+        if all(isinstance(time, (int, float)) for time in asked) and (f"{asked[0]:g}", f"{asked[1]:g}") != counted.group(1, 2):
+            sys.exit(f"ir_split: {summary} counts activity from {counted[1]} to {counted[2]} ns, {config} asks for "
+                     f"{asked[0]} to {asked[1]} ns; run sign-off's power check again")
+        window = f"{counted[1]} to {counted[2]} ns of {counted[3]}"
+    return script, window, len(rates), toggling
 
 
 def write_png(path, pixels, width, height):
@@ -105,9 +154,11 @@ def main():
     parser.add_argument("--sram-mw", type=float, default=4.0)
     parser.add_argument("--part-mw", type=float, help="top: power of each partition")
     parser.add_argument("--part-report", type=pathlib.Path, help="top: a partition run's report, for its total power")
-    parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff" / "rae_top.toml")
+    parser.add_argument("--config", type=pathlib.Path, help="sign-off configuration; default: the level's")
     parser.add_argument("--bumps", type=pathlib.Path, default=ROOT / "flow" / "rae_top" / "bumps.toml")
-    parser.add_argument("--activity", help="switching activity of every net; default: the timer's")
+    parser.add_argument("--signoff", type=pathlib.Path,
+                        help="output folder of the level's sign-off power check; default: build/signoff/LEVEL")
+    parser.add_argument("--check-inputs", action="store_true", help="check the activity and stop before the analysis")
     parser.add_argument("--platform", type=pathlib.Path, default=ROOT / "build" / "platform" / "asap7_rl")
     parser.add_argument("--map-layer", default="M8", help="top: layer of the voltage map")
     parser.add_argument("--threads", type=int, default=2)
@@ -115,6 +166,12 @@ def main():
 
     design, default_share = LEVELS[args.level]
     share = default_share if args.share_pct is None else args.share_pct
+    config = args.config or ROOT / "signoff" / f"{design}.toml"
+    folder = args.signoff or ROOT / "build" / "signoff" / design
+    activity, window, pins, toggling = walk_activity(folder, config)
+    print(f"ir_split: activity of {pins} pins ({toggling} toggling) over {window}, from {activity}")
+    if args.check_inputs:
+        return 0
     args.out.mkdir(parents=True, exist_ok=True)
     library_dir = args.platform / "lib" / "NLDM"
     libraries = [library_dir / pattern.format(vt=vt) for vt in ("RVT", "LVT") for pattern in CELL_LIBRARIES]
@@ -130,7 +187,7 @@ def main():
         "IR_LIBERTY": " ".join(str(path) for path in libraries),
         "IR_PLATFORM_RC": str(args.platform / "setRC.tcl"),
         "IR_LAYER_RC": str(ROOT / "flow" / "rae_top" / "layer_rc.tcl"),
-        "IR_ACTIVITY": args.activity or "none",
+        "IR_ACTIVITY": str(activity),
         "IR_MAP_LAYER": args.map_layer,
         "QT_QPA_PLATFORM": "offscreen",
     })
@@ -144,7 +201,7 @@ def main():
         if args.part_mw is None:
             parser.error("the top needs --part-mw or --part-report")
         env["IR_PART_MW"] = str(args.part_mw)
-        source_file, sources = feed_points(args.config, args.bumps)
+        source_file, sources = feed_points(config, args.bumps)
         print(f"ir_split: feed points from {source_file}")
         for net, points in sources.items():
             vsrc = args.out / f"sources_{net}.csv"

@@ -51,13 +51,36 @@ proc run_ir {} {
   source [need_file [setting PLATFORM_RC]]
   source [need_file [setting LAYER_RC]]
 
-  # Workload
-  if {[setting ACTIVITY none] ne "none"} {
-    set_power_activity -input -activity [setting ACTIVITY]
-    set_power_activity -global -activity [setting ACTIVITY]
-    line "activity: [setting ACTIVITY] on every net"
-  } else {
-    line "activity: the timer's default"
+  # Workload: the activity of sign-off's power window, which its script keeps in ::so
+  namespace eval ::so {}
+  source [need_file [setting ACTIVITY]]
+  set pins 0
+  set annotated 0
+  foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+        continue
+      }
+      incr pins
+      if {[lindex [get_property $pin activity] 2] eq "user"} {
+        incr annotated
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "no cell pins in [setting DB]"
+  }
+  set annotated_pct [expr {100.0 * $annotated / $pins}]
+  line "activity: [setting ACTIVITY]"
+  result annotated_pct [format %.2f $annotated_pct]
+
+  # A pin that the script does not name keeps the timer's default activity, which is many times
+  # the workload's, so a script of another netlist must stop the run.
+  if {$annotated_pct < 95.0} {
+    error "the activity covers $annotated of $pins pins, so it is not of this netlist"
   }
   estimate_parasitics -placement
 

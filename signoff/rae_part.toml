@@ -11,6 +11,9 @@ gds = "build/rae_part/results/asap7/rae_part/base/6_final.gds"
 [power]
 # Each SRAM at 4 mW, as the specification assumes
 macro_mw.fakeram_256x128 = 4.0
+# The first walk of the workload, a full grid (3 carriers, 4 ports): walk_start to walk_done of u_part_0
+from_ns = 8425.625
+to_ns = 12655.625
 
 [[macro]]
 name = "fakeram_256x128"

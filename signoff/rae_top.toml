@@ -9,6 +9,11 @@ synth = "build/rae_top/results/asap7/rae_top/base/1_2_yosys.v"
 odb = "build/rae_top/results/asap7/rae_top/base/6_final.odb"
 gds = "build/rae_top/results/asap7/rae_top/base/6_final.gds"
 
+[power]
+# The first walk of the workload, a full grid (3 carriers, 4 ports) in all eight partitions at once
+from_ns = 8425.625
+to_ns = 12655.625
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

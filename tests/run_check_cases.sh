@@ -81,5 +81,20 @@ expect pass "check_outline: PASS, 0 failed" outline_clean_part \
 expect pass "check_outline: PASS, 0 failed" outline_clean_top \
   "$python" scripts/check_outline.py --top $outline/top_ok.def --lef $lef --top-cell-area 2680.2
 
+# ir_split: the activity of sign-off's power window, read before any analysis
+ir=tests/cases/ir
+ir_split=("$python" scripts/ir_split.py --level part --db build/rae_part/results/asap7/rae_part/base/6_final.odb
+  --config $ir/walk.toml --out "$work/ir")
+expect fail "ir_split: .*empty/activity/activity\.tcl holds no pin activity" ir_empty_activity \
+  "${ir_split[@]}" --signoff $ir/empty
+expect fail "ir_split: the window of .*idle/activity/activity\.tcl holds no activity" ir_idle_window \
+  "${ir_split[@]}" --signoff $ir/idle
+expect fail "ir_split: cannot read the activity .*no_such_run/activity/activity\.tcl" ir_missing_activity \
+  "${ir_split[@]}" --signoff $ir/no_such_run
+expect fail "ir_split: .*whole_run/report\.json counts activity over the whole run" ir_whole_run \
+  "${ir_split[@]}" --signoff $ir/whole_run
+expect pass "ir_split: activity of 3 pins \(2 toggling\) over 8425\.62 to 12655\.6 ns" ir_walk_window \
+  "${ir_split[@]}" --signoff $ir/walk --check-inputs
+
 echo "check cases: $passed as expected, $failed not"
 ((failed == 0))
