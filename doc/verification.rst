@@ -93,8 +93,8 @@ Bench
 
 ``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 10.007 ns, so that its phase against
 ``clk`` drifts through a whole ``clk`` period every 1.8 us and the crossings are hit at every
-alignment. Both resets are asserted from time zero, and no output is judged until both have been
-released.
+alignment. Both resets are asserted from time zero. The reset values are judged from the edge that
+takes each reset, at power-up as well, and the traffic checks start once both have been released.
 
 The bench changes the design's inputs on falling clock edges only and samples its outputs on rising
 edges. Verilator lets a process resumed at a rising edge write an input before the design has
@@ -117,11 +117,18 @@ grid start                    ``est_ready`` is low in the cycle after a grid's f
 failed grid                   ``est_ready`` stays high after the failing word.
 ``rst_n``                     From the third rising edge with ``rst_n`` low (the second with
                               ``test_mode`` high, which bypasses the synchronizers), ``est_ready``,
-                              ``rpt_valid`` and ``rf_valid`` are low and the RF command is 1111 at rank
-                              4. What was expected is given up.
-APB                           ``pready`` is low for at most 6 cycles, and only after ``presetn``.
+                              ``rpt_valid`` and ``rf_valid`` are low, the RF command is 1111 at rank
+                              4 and ``rpt_data`` and ``rpt_last`` are 0, since the report buffer is
+                              cleared. This holds at power-up too. What was expected is given up.
+``presetn``                   From the third ``pclk`` edge with ``presetn`` low, ``pready`` is low and
+                              ``prdata`` and ``pslverr`` are known.
+APB                           ``pready`` is low for at most 6 cycles, and only after ``presetn``. Read
+                              data and ``pslverr`` are never X.
 status                        ``DECISION`` and the counts are read 20 ``pclk`` cycles after the event.
-unknown outputs               No output is X once both resets have acted.
+status after a reset          See below. It runs after power-up and after every reset that a run
+                              applies.
+unknown outputs               No ``clk`` output is X from the edge that takes ``rst_n``, and no other
+                              output once both resets have acted.
 decision latency              The cycles from the last word's handshake to ``rf_valid`` are counted,
                               and the worst case is printed as ``FIGURE decision_cycles``.
 ============================  =========================================================================
@@ -129,6 +136,63 @@ decision latency              The cycles from the last word's handshake to ``rf_
 At the first two rising edges with ``rst_n`` low the ports may either go on as before or close at
 once, as the specification only fixes the third edge. A beat that moves at those edges is checked
 as usual.
+
+Status after a reset
+--------------------
+
+After each reset the bench reads ``DECISION`` over APB in the first ``pclk`` cycle after the
+release, beside whatever the run does next, and all four status registers once the bus is free
+again at least 20 ``pclk`` cycles later. At power-up the counts are read at once as well. The
+runs must not decide or reject a grid before that last read, and the failure message gives the
+cycles since the reset so that a late read can be told from a real fault. The expected values
+depend on the reset:
+
+============  ===========================================================================
+reset         expected reads
+============  ===========================================================================
+power-up      Every read gives the reset values (``DECISION`` 0x0000_4FFF, counts 0). The
+              first read comes while ``rst_n`` is still low.
+``rst_n``     The first read may give the copy from before the reset. The last reads give
+(or both)     the reset values.
+``presetn``   ``DECISION`` gives either its reset value or the ``clk`` side's decision,
+alone         which ``presetn`` does not touch, and the same decision in both reads.
+============  ===========================================================================
+
+A register that keeps a grid's result across ``rst_n`` shows up in the final read, as long as the
+result before the reset differs from the reset value. Both reset runs reach that case: the first
+``rst_n`` of ``resets`` comes after a winner of 13 with a hysteresis count of 1, and the sweep's
+checked grids decide for hypothesis 2 (pair 1 at rank 1). A register that starts from a random value but gets no reset
+shows up at power-up, where the simulator's start value decides. Verilator starts from zeros unless
+``+verilator+rand+reset+1`` (ones) or ``+2`` (random) is given. The sign-off bench check starts
+from zeros, and the mutants check runs every mutant from ones.
+
+Verilator is a two-state simulator and never shows X, so the ``$isunknown`` checks only act in a
+four-state simulator. The value checks above are what catches a missing reset in Verilator. For
+the same reason ``rpt_data`` is compared with 0 during ``rst_n``, which clears the report buffer,
+rather than only checked for X. The bench also builds with Icarus Verilog 13, but that version's
+``$isunknown`` reports X for a known vector of 65 bits, and the ``apb`` run took the workload's
+branch of the run selection there, so it cannot stand in as the four-state run.
+
+These checks were seen to fail on copies of the RTL with one reset removed each:
+
+==========================  ===================  ======================================================
+copy                        start                first failure
+==========================  ===================  ======================================================
+``winner`` without reset    zeros                ``resets``, ``reset_sweep`` and ``stalls``:
+                                                 ``DECISION`` reads 0x4F0F at the end of the
+                                                 power-up window
+                            random (seed 3)      ``resets``: the same with 0x4FCF
+                            ones                 ``resets``: ``DECISION`` reads 0x4FDF 23 ``pclk``
+                                                 cycles after ``rst_n``, ``reset_sweep`` 0x4F2F
+``rpt_data`` without reset  zeros                ``resets``: a beat of 0x0002_CFF4_2110_0000 during
+                                                 ``rst_n`` (the reset during a stalled report)
+                            random (seed 3)      ``apb``: a random beat during ``rst_n`` at power-up
+                            ones                 ``stalls``: 0xFFFF_FFFF_FFFF_FFFF during ``rst_n``
+==========================  ===================  ======================================================
+
+From ones, ``winner`` starts at its reset value 15, so only the read after a later ``rst_n`` can
+see it. From zeros, ``rpt_data`` starts at its reset value, so only a reset in the middle of a
+report can.
 
 Runs
 ====
@@ -174,11 +238,14 @@ run               what it does                                                  
                   A last section runs with ``test_mode`` high: a decision, ``rst_n``
                   across the next grid, a full grid in the first cycle after it,
                   then ``presetn``. The grid that starts during ``presetn`` holds
-                  the lost-carry samples in every partition.
+                  the lost-carry samples in every partition. The status
+                  registers are read after every reset.
 ``reset_sweep``   The snapshot transfer at a grid start is measured, then ``rst_n``,     DR-1, PR-2
                   ``presetn`` or both land in each cycle of it and a few beyond. After
                   each, a grid under another port count must be accepted, and every
-                  24th is decided and checked in full.
+                  24th is decided and checked in full. Those grids decide for a
+                  pair, which the status read after the next reset must see
+                  cleared.
 ``ranks``         2, 3 and 1 ports, with ranks above the port count reported as zero.    PR-3
                   Identical branches with a silent port 1 make all pairs tie and rank
                   2 tie rank 1. A scale of 0 makes every throughput tie. A last
@@ -510,6 +577,49 @@ The lost-carry samples were seen to catch a planted fault (``lost_carry_tree`` i
 planted faults under Coverage). With the vectors as they were before, all eleven runs pass with
 that fault in place.
 
+After the reset change
+----------------------
+
+Once the datapath registers lost their reset (commit 2c6d360), the draw was run again with the
+status checks after each reset in place::
+
+   signoff run signoff/rae_top.toml --only mutants -j 4
+
+The draw moved where reset terms were removed. Two of the old control survivors (the determinant's
+numerator enable and the reset of ``g00_q[1]``) and two of the first group (the converter's
+output reset and the reset value of ``pin_est_addr[7]``) are no longer drawn.
+
+==========================  ======================  ======================
+draw                        before (0afa433)        after (2c6d360)
+==========================  ======================  ======================
+all modules (bar 26 of 30)  25 caught               25 caught
+control (bar 14 of 20)      13 caught               15 caught, passes
+==========================  ======================  ======================
+
+The control bar is now met. The first bar is still missed by one. Two survivors are new:
+
+=====  ===================================  ================================================
+no.    mutant                               verdict
+=====  ===================================  ================================================
+18     ``rae_solver_cvt``, ``mag_1 == 0``   Not reached. The converter of ``u_part_5`` then
+       read with bit 15 inverted            gives zero for a magnitude of exactly 0x8000
+       (``u_part_5``)                       (128.0 in Q8) and a zero mantissa at exponent -8
+                                            for a true zero. A full-set entry of exactly
+                                            2^15 in Q8 would catch it, for example a sample
+                                            of partition 5 with ``h(0,0)`` = ``h(0,1)`` =
+                                            4096 and every other component 0, which makes
+                                            ``re(g10)`` exactly 0x8000. No vector has such a
+                                            sample yet.
+25     ``rae_est_fanout``, tap 2 loads in   Listed miss. Tap 2's address, port and data
+       every cycle (``strip_valid[6]``      registers load without a word for partition 6.
+       stuck at 1)                          The valid flags are separate registers, so the
+                                            extra loads are not used, by reading of the RTL.
+=====  ===================================  ================================================
+
+The other eight survivors are the same as in the table above (nos. 1, 4, 19, 91, 95, 98, 100 and
+102 there, renumbered 0, 3, 16, 91, 95, 97, 99 and 100 in this draw). No formal proof has been
+written for any of them, so the verdicts of "equivalent" still rest on reading the RTL.
+
 Known weaknesses
 ================
 
@@ -531,3 +641,9 @@ These were found while the checks were written or run, and are open:
 * The scan enable is buffered by repair_design into a chain of about 3.6 ns in the partition, not a
   tree, which leaves less of the shift cycle than a tree would.
 * The arguments for the top's equivalent mutants are by reading the RTL, not by proof.
+* The bench runs in Verilator, which has no X, so its ``$isunknown`` checks never fire there. A
+  missing reset is found only where a value check sees the wrong value, which depends on the start
+  value (zeros in the bench check, ones in the mutants check).
+* The status reads after a reset assume that the run decides and rejects no grid until the last
+  read is done, which is at least 20 ``pclk`` cycles after the release and later when the run
+  holds the bus. The current runs keep to this, but a change to a run's order can break it.

@@ -337,18 +337,44 @@ module rae_top_tb;
       rf_branch_hold = 4'hF;
       rf_rank_hold = 3'd4;
     end
-    if (judged && reset_age >= reset_taken) begin
-      if (est_ready) fail("est_ready high during rst_n");
-      if (rpt_valid) fail("rpt_valid high during rst_n");
-      if (rf_valid) fail("rf_valid high during rst_n");
-      if (rf_branch_en != 4'hF || rf_rank_cap != 3'd4) begin
+    // These hold at power-up too, from the edge that takes rst_n. The report buffer is cleared, so
+    // rpt_data reads 0 even though rpt_valid is low.
+    if (reset_age >= reset_taken) begin
+      if (est_ready !== 1'b0) fail("est_ready not low during rst_n");
+      if (rpt_valid !== 1'b0) fail("rpt_valid not low during rst_n");
+      if (rf_valid !== 1'b0) fail("rf_valid not low during rst_n");
+      if (rf_branch_en !== 4'hF || rf_rank_cap !== 3'd4) begin
         fail($sformatf("RF command %b/%0d during rst_n, expected 1111/4", rf_branch_en, rf_rank_cap));
+      end
+      if (rpt_data !== 64'd0 || rpt_last !== 1'b0) begin
+        fail($sformatf("report beat %h last %b during rst_n, expected 0", rpt_data, rpt_last));
       end
     end
 
-    if (judged && $isunknown({est_ready, rpt_valid, rpt_data, rpt_last, rf_valid, rf_branch_en, rf_rank_cap,
-                              prdata, pready, pslverr, scan_out})) begin
+    if ((judged || reset_age >= reset_taken)
+        && $isunknown({est_ready, rpt_valid, rpt_data, rpt_last, rf_valid, rf_branch_en, rf_rank_cap})) begin
+      fail($sformatf("a clk-domain output is unknown: est_ready %b rpt_valid %b rpt_data %h rpt_last %b rf %b %b/%0d",
+                     est_ready, rpt_valid, rpt_data, rpt_last, rf_valid, rf_branch_en, rf_rank_cap));
+    end
+    if (judged && $isunknown({prdata, pready, pslverr, scan_out})) begin
       fail("an output is unknown");
+    end
+  end
+
+  // Monitor of the pclk domain
+  longint pclk_cycle = 0;
+  int apb_reset_age = 0;
+
+  always @(posedge pclk) begin
+    pclk_cycle <= pclk_cycle + 1;
+    if (presetn) begin
+      apb_reset_age = 0;
+    end else if (apb_reset_age < 1000000) begin
+      apb_reset_age++;
+    end
+    if (apb_reset_age >= (test_mode ? RESET_TAKEN_TEST : RESET_TAKEN)) begin
+      if (pready !== 1'b0) fail("pready not low during presetn");
+      if ($isunknown({prdata, pslverr})) fail("an APB output is unknown during presetn");
     end
   end
 
@@ -452,9 +478,15 @@ module rae_top_tb;
   // at once.
   localparam int APB_WAIT_LIMIT = 6;
 
+  // The status reads after a reset run beside the test's own accesses, so each access holds the bus.
+  // A plain flag does it, as no process yields between the test and the set.
+  bit apb_busy = 1'b0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, input bit now = 1'b0);
     int waits;
+    while (apb_busy) @(negedge pclk);
+    apb_busy = 1'b1;
     if (!now) begin
       @(negedge pclk);
     end
@@ -477,10 +509,14 @@ module rae_top_tb;
     end
     read_data = prdata;
     error = pslverr;
+    if ($isunknown({pslverr, write ? 32'd0 : prdata})) begin
+      fail($sformatf("unknown %s of %h: data %h, pslverr %b", write ? "write" : "read", address, prdata, pslverr));
+    end
     @(negedge pclk);
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
+    apb_busy = 1'b0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -516,6 +552,53 @@ module rae_top_tb;
     repeat (20) @(posedge pclk);
     apb_read(address, data);
     if (data != value) fail($sformatf("status register %h reads %h, expected %h", address, data, value));
+  endtask
+
+  // Status reads after a reset: one at once and all four at the end of the window, beside whatever
+  // the run does next. After power-up every read gives the reset values. After rst_n the old copy
+  // may still show at first. After presetn alone DECISION gives its reset value or the clk side's
+  // decision, which no grid changes inside the window.
+  localparam int POWER_UP = 0;
+  localparam int CLK_RESET = 1;
+  localparam int APB_RESET = 2;
+  localparam int STATUS_WINDOW = 20;
+
+  task automatic watch_status(input int kind);
+    logic [11:0] address [4];
+    logic [31:0] reset_value [4];
+    logic [31:0] data;
+    logic [31:0] first_decision;
+    longint started;
+    string event_name;
+
+    address = '{A_DECISION, A_GRID_COUNT, A_REJECT_COUNT, A_DROP_COUNT};
+    reset_value = '{RESET_DECISION, 32'd0, 32'd0, 32'd0};
+    event_name = kind == POWER_UP ? "power-up" : "rst_n";
+    started = pclk_cycle;
+
+    // At once
+    foreach (address[i]) begin
+      if (i > 0 && kind != POWER_UP) break;
+      apb_read(address[i], data);
+      if (kind == POWER_UP && data != reset_value[i]) begin
+        fail($sformatf("status register %h reads %h after power-up, expected %h", address[i], data,
+                       reset_value[i]));
+      end
+      if (i == 0) first_decision = data;
+    end
+    while (pclk_cycle - started < STATUS_WINDOW) @(negedge pclk);
+
+    // End of the window
+    foreach (address[i]) begin
+      apb_read(address[i], data);
+      if (kind != APB_RESET && data != reset_value[i]) begin
+        fail($sformatf("status register %h reads %h %0d pclk cycles after %s, expected %h", address[i], data,
+                       pclk_cycle - started, event_name, reset_value[i]));
+      end
+      if (kind == APB_RESET && i == 0 && first_decision != RESET_DECISION && first_decision != data) begin
+        fail($sformatf("DECISION read %h after presetn, then %h", first_decision, data));
+      end
+    end
   endtask
 
   task automatic expect_segment_status(input int segment);
@@ -566,9 +649,12 @@ module rae_top_tb;
     repeat (cycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    fork
+      watch_status(CLK_RESET);
+    join_none
   endtask
 
-  task automatic release_presetn(input int cycles);
+  task automatic release_presetn(input int cycles, input bit watch = 1'b1);
     repeat (cycles) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
@@ -576,6 +662,11 @@ module rae_top_tb;
     active_scale = RESET_SCALE;
     active_margin = RESET_MARGIN;
     active_hyst = RESET_HYST;
+    if (watch) begin
+      fork
+        watch_status(APB_RESET);
+      join_none
+    end
   endtask
 
   // presetn is asserted on a falling edge of clk, as the pin is asynchronous
@@ -596,8 +687,11 @@ module rae_top_tb;
         @(negedge clk);
         rst_n = 1'b1;
       end
-      release_presetn(PRESETN_CYCLES);
+      release_presetn(PRESETN_CYCLES, 1'b0);
     join
+    fork
+      watch_status(CLK_RESET);
+    join_none
   endtask
 
   task automatic check_counts(input int segment, input int drops);
@@ -1115,6 +1209,9 @@ module rae_top_tb;
     repeat (6) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
+    fork
+      watch_status(POWER_UP);
+    join_none
     repeat (16) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
