@@ -257,6 +257,11 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
+# Four-state run of the top in Icarus: no control output unknown after either reset
+.PHONY: four-state
+four-state:
+	tests/four_state/run_four_state.sh build/four_state
+
 # Unit tests: models and unit benches
 .PHONY: test
 test:

@@ -204,3 +204,61 @@ findings above taken as known.
      - minor
      - Decision latency section, itemized budget in the partition and top pages.
      - FIGURE ``decision_cycles`` of run ``workload``
+
+Review of the revised plan
+==========================
+
+A review of the plan as revised for the sixth pass found the cases below. The covering run or test
+was run on the design, and its record names the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - The partition's grid was sized on the bench run's average power. A partition walks for
+       about a third of that run, and a walk lasts 4.2 us, so the grid must carry the walk's power,
+       which the average hides.
+     - serious
+     - Sign-off's power check averages over the first walk of the workload at both levels
+       (``power.from_ns``, ``power.to_ns``). Over the walk a partition drew 66.8 mW, not the
+       99 mW that the plan feared, since the SRAMs' share stays the same, and the partition's
+       drop stayed at 0.32%.
+     - ir check at the walk, run power-walk-1
+   * - R-2
+     - Drop grows with the square of the strap pitch, so a wider pitch in the partition saves at
+       most about 12% of the straps. Fewer straps also mean fewer stacks from the top's M8, and
+       the top's drop was already 2.08% of its 2.2% share.
+     - serious
+     - The partition keeps its 2.7 um pitch, since at the walk the top reads 3.14% on the fifth
+       pass's partition, over its share. The routability gain comes from placement and from
+       narrower stack landings.
+     - first detailed pass's table per layer, and the top's ir check on the new partition views
+   * - R-3
+     - The own IR split at the timer's default activity fails at any pitch, so it could not tell
+       a good grid from a bad one.
+     - serious
+     - ``scripts/ir_split.py`` reads the activity that sign-off's power check writes for the walk,
+       and stops when that file is missing, empty or idle, or covers another window.
+     - bad-input cases of the IR split in ``tests/run_check_cases.sh``
+   * - R-4
+     - A size taken before the reset change hides the cells that the change removes, and the
+       outline drawn on it would leave the partition under its utilization band.
+     - minor
+     - The core is sized from the synthesis of the frozen RTL (107,688 cells and 14,600.6 um2,
+       from 117,064 cells and 15,474 um2 before the change).
+     - synthesis counts before and after, and the placement check on the new core
+   * - R-5
+     - A ``DECISION`` read after power-up returns random bits if ``winner`` loses its reset, and
+       ``rpt_data`` without a reset would put unknown data on the report port.
+     - minor
+     - Both keep their reset. The bench reads ``DECISION`` in the first cycles after each reset and
+       checks ``rpt_data`` during ``rst_n``. The bench's X check cannot fire in the two-state
+       simulator that sign-off uses, so a separate four-state run covers unknown outputs.
+     - runs ``resets``, ``reset_sweep`` and ``apb``, and the four-state run
+
