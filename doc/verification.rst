@@ -608,17 +608,121 @@ no.    mutant                               verdict
                                             2^15 in Q8 would catch it, for example a sample
                                             of partition 5 with ``h(0,0)`` = ``h(0,1)`` =
                                             4096 and every other component 0, which makes
-                                            ``re(g10)`` exactly 0x8000. No vector has such a
-                                            sample yet.
+                                            ``re(g10)`` exactly 0x8000. Caught now, see
+                                            Power-of-two samples below.
 25     ``rae_est_fanout``, tap 2 loads in   Listed miss. Tap 2's address, port and data
        every cycle (``strip_valid[6]``      registers load without a word for partition 6.
        stuck at 1)                          The valid flags are separate registers, so the
-                                            extra loads are not used, by reading of the RTL.
+                                            extra loads are not used. The fan-out part of
+                                            this is now proved, see Proofs below.
 =====  ===================================  ================================================
 
 The other eight survivors are the same as in the table above (nos. 1, 4, 19, 91, 95, 98, 100 and
-102 there, renumbered 0, 3, 16, 91, 95, 97, 99 and 100 in this draw). No formal proof has been
-written for any of them, so the verdicts of "equivalent" still rest on reading the RTL.
+102 there, renumbered 0, 3, 16, 91, 95, 97, 99 and 100 in this draw).
+
+Power-of-two samples
+--------------------
+
+Survivor 18 needs a converter input whose magnitude is exactly 2^15 (128.0 in Q8). Such a value
+has a single bit set, which is a corner of the converter's zero test and normalisation, and drawn
+channels never give one. The ``resets`` grid that starts during ``presetn`` now carries four
+hand-made samples at addresses 100 to 103 of every partition, beside the lost-carry samples. Every
+component not listed is zero.
+
+=======  =====================================  ===========================================
+address  components                             converter input
+=======  =====================================  ===========================================
+100      ``h(0,0)`` = 4096, ``h(0,1)`` = 4096   ``re(g10)`` = 0x8000
+101      ``h(0,0)`` = 4096, ``h(0,1)`` = -4096  ``re(g10)`` = -0x8000, through the negation
+102      ``h(0,0)`` = 4096, ``h(0,1)`` = 4096j  ``im(g10)`` = 0x8000
+103      ``h(1,0)`` = 4096, ``h(0,1)`` = 4080   ``g11`` = 0x7F00, so ``1 + g11`` = 0x8000
+=======  =====================================  ===========================================
+
+In the first one, 4096 x 4096 = 2^24 and the Gram unit's shift by 9 leaves 2^15. The generator
+stops if a sample no longer changes a code when the converter takes a magnitude of 2^15 as zero.
+The grid keeps its length, so the run takes exactly as many cycles as before.
+
+With mutant 18 applied to ``u_part_5`` alone, in a copy of the RTL, ``resets`` fails from zeros
+and from ones with::
+
+   report 5 beat 14: d83a6c1d003a6c1d last 0, expected d83a4d73003a4d73 last 0
+
+Beat 14 is hypothesis 13 (full set, rank 2), whose total rises because ``re(g10)`` was lost. The
+unchanged RTL passes all eleven runs of the sign-off bench check.
+
+Proofs
+------
+
+``tests/formal/prove.sh`` takes a work folder and proves mutants with SymbiYosys. For each, it
+copies the module, changes the one line and renames the copy, and a miter checks that the original
+and the copy give the same outputs from the first ``clk`` edge that takes ``rst_n``, for any inputs
+and any power-up state. The engine is ``abc pdr``, which gives an unbounded proof. The kit's clock
+gate is modelled with its latch (``multiclock on``), and the inputs change only after a rising edge
+of ``clk``, as they do in the design. ``scan_en`` is left free.
+
+=====  ===================  =====================================  ======
+no.    miter                outputs compared                       result
+=====  ===================  =====================================  ======
+25     ``fanout_tap_load``  every output of ``rae_est_fanout``,    proved
+                            a tap's word only while one of its
+                            valid bits is high
+91     ``map_data_gate``    ``rae_mi_map`` with ``rae_hyp_accum``  fails
+                            behind it, every output that leaves
+                            the pair in ``rae_part``
+=====  ===================  =====================================  ======
+
+The proof of no. 25 stops at the fan-out. To reach the ports of ``rae_top`` we also rely on reading
+``rae_part``, which registers ``est_addr``, ``est_port`` and ``est_data`` without a condition and
+passes them only to ``rae_grid_store``. There they select the SRAM address and give the write
+enable and data, all only while ``est_valid`` is high. A copy of the miter that compares a tap's
+word in every cycle fails, and one whose tap 2 never loads fails too, so the miter is not vacuous.
+
+The miter of no. 91 fails. ``abc pdr`` gives a trace of four time steps in which
+``readout_value`` differs just after the first reset edge. The trace has not been analysed yet, so
+we cannot say whether it is a real difference or comes from the miter's start (the clock-gate
+latches power up in any state, and the x of the code select past step 8 is a free value in each
+copy). Until it is, no. 91 stays equivalent by reading only.
+
+The other survivors were not proved, for these reasons:
+
+* 0, 3 and 16 differ at their own module's ports. Whether they can reach an output depends on the
+  values that the Gram unit and the solver's float path give for every legal estimate (an exact
+  zero into reciprocal 1, a product near 2^-120, a numerator of 2^46 or more). A bit-level proof
+  through the multipliers is far beyond what SAT or PDR can do, so none was tried.
+* 95 makes the pipeline of reciprocal 1 shift in every cycle out of reset. The outputs match only
+  because of how the 16-slot schedule drives ``advance``, ``go`` and ``x``, so a miter would need
+  the solver core, which is too large.
+* 97 depends on ``rae_top`` never asking for a readout of the sums between a reset and the next
+  walk start. The miter would need the top's grid control as well as the partition, and was not
+  written.
+* 99 and 100 sit in ``rae_gram``. Its outputs differ while no walk is active, and the miter would
+  need the Gram unit's multipliers in both copies. It was not written.
+
+Results
+-------
+
+The draw was run again with the new samples on the same RTL (2c6d360)::
+
+   signoff run signoff/rae_top.toml --only mutants -j 4
+
+It drew one mutant differently. The old no. 18 was not drawn, and its place went to the
+converter's ``~plus_one`` stuck at 1 in the sign of ``u_part_7``, which survived. The rest of the
+draw is the same. That mutant takes the sign from bit 25 of ``x`` for a diagonal entry as well.
+The operand select of ``rae_solver_frame16`` feeds every diagonal entry in as ``{1'b0, fd_q[k]}``,
+so that bit is 0 whenever ``plus_one`` is set, and we believe the mutant equivalent. This is by
+reading, not by proof.
+
+==========================  ======================  ======================
+draw                        before                  after
+==========================  ======================  ======================
+all modules (bar 26 of 30)  25 caught, 83.3%        25 caught, 83.3%
+control (bar 14 of 20)      15 caught, 75%, passes  15 caught, 75%, passes
+==========================  ======================  ======================
+
+The old no. 18 was also run in the bench that the earlier draw compiled, with the new vectors.
+``resets`` fails on it with the message above and passes with no mutant on. So the new samples
+catch it, but the draw no longer holds it, and the first bar is still missed by one. The sign-off
+tool does not count the proof above either, since it does not try proofs on a design of this size.
 
 Known weaknesses
 ================

@@ -109,6 +109,53 @@ def find_carry(count):
         seed += 1
 
 
+# Converter inputs at a power of two
+#
+# A Q8 magnitude of exactly 2^15 (128.0) has a single bit set, which is a corner of the converter's
+# zero test and normalisation that drawn channels never reach. These samples give it on each path
+# into the converter: re(g10) of +2^15 and -2^15, im(g10) of 2^15, and a diagonal g11 of 0x7F00,
+# which becomes 1 + g11 = 2^15. Each is a dict of the nonzero components, (branch, port): (I, Q).
+POWER_SAMPLES = ({(0, 0): (4096, 0), (0, 1): (4096, 0)},
+                 {(0, 0): (4096, 0), (0, 1): (-4096, 0)},
+                 {(0, 0): (4096, 0), (0, 1): (0, 4096)},
+                 {(1, 0): (4096, 0), (0, 1): (4080, 0)})
+POWER_ADDRESS = 100
+
+
+def power_sample(components):
+    h = [[(0, 0)] * 4 for _ in range(4)]
+    for (branch, port), value in components.items():
+        h[branch][port] = value
+    return h
+
+
+def convert_losing_power(value, plus_one):
+    """The converter with a magnitude of exactly 2^15 taken as zero"""
+    value += 256 if plus_one else 0
+    if abs(value) == 1 << 15:
+        return rae_float.ZERO
+    return rae_float.from_int(value, 8)
+
+
+def power_shows(h, ports):
+    """True when losing the 2^15 input in the converter changes a code of the sample."""
+    gram = rae_part_model.gram(rae_part_model.mask_ports(h, ports))
+    faulty = {result: convert_losing_power for result, kind, _ in rae_solver_model.GRAPH if kind == "cvt"}
+    return rae_solver_model.solve(gram) != rae_solver_model.solve(gram, faulty)
+
+
+def plant_power_samples(samples, ports):
+    """Puts the power-of-two samples at the same addresses of every partition that has them."""
+    for part in range(PARTS):
+        for offset, components in enumerate(POWER_SAMPLES):
+            position = SAMPLES_PER_PART * part + POWER_ADDRESS + offset
+            if position < len(samples):
+                samples[position] = power_sample(components)
+    for number, components in enumerate(POWER_SAMPLES):
+        if not power_shows(power_sample(components), ports):
+            raise SystemExit(f"power-of-two sample {number} no longer reaches the converter at 2^15")
+
+
 class Run:
     """The segments of one run, and what the model says of them."""
 
@@ -318,10 +365,12 @@ def resets(rng):
     run.add(first, written, reset=True, complete=True)
     # presetn alone in mid-grid, then a full grid that starts during presetn
     run.add(second, written, complete=True)
-    # The grid that starts during presetn also carries the lost-carry samples in every partition
+    # The grid that starts during presetn also carries the lost-carry and power-of-two samples in every
+    # partition
     defaults = Config()
     samples = channel(rng, SAMPLES_PER_CARRIER * defaults.carriers, (3, 2, 4, 3))
     plant_carry_samples(samples, defaults.ports)
+    plant_power_samples(samples, defaults.ports)
     run.add(grid_words(samples, defaults), defaults, complete=True)
     # presetn alone again, and a 1-carrier grid checked against the reset values
     one_port = Config(1, 1, 0x0E0, 0, 3)
