@@ -2,54 +2,250 @@
 Integration notes
 =================
 
-Sennet-RAE is delivered as one hard macro, ``rae_top``, with its own power grid up to M9. This page
-lists what the chip has to provide around it and what it gets.
+Sennet-RAE goes to the chip as one hard macro, ``rae_top``. It contains the eight partitions
+(``rae_part``, ``u_part_0`` to ``u_part_7``) and the top's own logic, and carries its own power
+grid up to M9, which the package's bumps feed directly. The chip connects the signal pins along
+three edges and routes nothing over the macro. The design is not signed off yet (see Open items).
+A figure that depends on the layout names the run it came from, or reads [release run] where the
+release build will fill it in.
 
-Hand-off views
-==============
+Outline
+=======
 
-``make views`` writes the views of both levels under ``build/views/``:
+The partitions stand in two rows of four with their pin edges facing across the interface channel.
+The north row (``u_part_0`` to ``u_part_3``, west to east) is mirrored (MX) and the south row
+(``u_part_4`` to ``u_part_7``) is placed R0. The top's own cells sit in the channel and in a strip
+along the north edge. The die is set to 1.6:1 with the long edge north, and its size follows from
+the partition as the specification derives it (section Outline, RTL freeze).
 
-=============  ==============================================================
-view           files
-=============  ==============================================================
-layout         ``rae_top.gds``, ``rae_part.gds``
-abstract       ``rae_top.lef``, ``rae_part.lef``
-timing         ``rae_top_{slow,typical,fast}.lib``, ``rae_part_{slow,typical,fast}.lib``, one corner a file
-netlist        ``rae_top.v``, ``rae_part.v``
-parasitics     ``rae_top.spef``, ``rae_part.spef``
-constraints    ``rae_top.func.sdc``, ``rae_top.shift.sdc``, and the same for ``rae_part``
-=============  ==============================================================
+==================  =====================  =============  =====================================
+item                size (um)              ceiling (um2)  note
+==================  =====================  =============  =====================================
+partition           189.432 x 235.980      46,640         44,702 um2, RTL of 2c6d360
+channel             11.880                                between the rows
+column gaps         11.664                                12 um at most
+core margin         2.16                                  on every side of the die
+die (``rae_top``)   [release run]          415,800        815.616 x 509.760 on top-final-4
+==================  =====================  =============  =====================================
 
-Clocks and resets
-=================
-
-``clk`` runs at 800 MHz and ``pclk`` at 100 MHz, asynchronous to each other. ``pclk`` must run for the
-block to work, because every grid waits for its configuration snapshot from the ``pclk`` side.
-
-``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized inside. ``rst_n`` must be low
-for at least 8 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. The RF front-end
-controller must be reset together with ``rst_n``, since the block's decision after ``rst_n`` is the
-full set at rank cap 4, which is assumed to be the controller's reset state as well.
-
-Links
-=====
-
-The estimate link and the report link are valid/ready links on ``clk`` with their budgets in the
-constraints (500 ps on the estimate link, 560 ps on the report link, 680 ps on the RF command, all
-measured from the mean clock arrival at the block's registers). The estimator must send each grid in
-the order of the specification, and may restart a grid at sample 0 at any time. A grid start word
-accepted just before ``rst_n`` is lost, and the grid must be sent again.
-
-Software
-========
-
-Configuration is written to the staging registers and takes effect with a write to ``COMMIT``. The
-next grid that starts after the commit has crossed uses the new set; a grid in progress keeps its own.
-
-Test
+Pins
 ====
 
-Scan has 36 chains. Chains 0 to 31 run through the partitions, four each, and chains 32 to 35
-through the top's own registers. ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
-clocks at 10 ns.
+Every signal pin sits on the die edge, on a routing track. North pins are on M5 (0.024 x 0.216 um)
+and side pins on M4 (0.216 x 0.024 um). Positions along the north edge are given as fractions of the
+die width, so the release run's LEF gives the final coordinates.
+
+=====  ===================================================  ====================================
+edge   pins, in order                                       span
+=====  ===================================================  ====================================
+north  ``est_data``, ``est_side[15:0]``, ``est_valid``,     4% to 44% of the width from the west
+       ``est_ready``
+north  ``clk``, ``rst_n``                                   die centre -2 um and +2 um
+north  ``rpt_data[63:0]``, ``rpt_last``, ``rpt_valid``,     60% to 86% of the width
+       ``rpt_ready``
+east   ``rf_valid``, ``rf_branch_en[3:0]``,                 from 6 um below the north-east
+       ``rf_rank_cap[2:0]``                                 corner, 2 um apart
+west   ``pclk``, ``presetn``, ``psel``, ``penable``,        from 4 um below the north-west
+       ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,       corner to 45% of the height
+       ``prdata[31:0]``, ``pready``, ``pslverr``
+west   ``scan_en``, ``test_mode``, ``scan_in[35:0]``,       50% of the height to 4 um above the
+       ``scan_out[35:0]``                                   south-west corner
+=====  ===================================================  ====================================
+
+Buses run from the high bit down, west to east on the north edge and north to south on the sides.
+The estimate word follows the estimator's order, branch 0 first with I before Q, so the north edge
+starts with ``est_data[31:0]`` and continues with ``[63:32]``, ``[95:64]`` and ``[127:96]``. The
+order follows the buses of the neighbouring units (the estimator and the link-adaptation unit).
+There are 380 signal pins, 215 of them on the north edge.
+
+Ports and budgets
+=================
+
+The ports themselves are tabled in the interface document (section Top level). The table below
+gives each group's budget, the chip's share of the cycle as the maximum input or output delay
+outside the pin. It is counted from the mean arrival of the port's clock at the block's registers,
+and the block takes the rest of the cycle. Every minimum delay is 0. Both modes assume a
+``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output.
+
+======  ==============  ==========  ============================================================
+clock   func (ps)       shift (ps)  ports
+======  ==============  ==========  ============================================================
+clk     500             4,000       ``est_valid``, ``est_data``, ``est_side`` (in), ``est_ready``
+                                    (out)
+clk     560             4,000       ``rpt_ready`` (in), ``rpt_valid``, ``rpt_data``, ``rpt_last``
+                                    (out)
+clk     680             4,000       ``rf_valid``, ``rf_branch_en``, ``rf_rank_cap`` (out)
+pclk    4,000           4,000       ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata`` (in),
+                                    ``prdata``, ``pready``, ``pslverr`` (out)
+clk     not timed       4,000       ``scan_in[34:0]``, ``scan_out[34:0]``
+pclk    not timed       4,000       ``scan_in[35]``, ``scan_out[35]``
+clk     1,250 to sync   held at 1   ``rst_n``
+pclk    10,000 to sync  held at 1   ``presetn``
+none    held at 0       held at 1   ``scan_en``, ``test_mode``
+======  ==============  ==========  ============================================================
+
+The resets are bounded from the pin to the two flops of their synchronizer and have no hold check.
+Note that ``prdata`` and ``pslverr`` are decoded from the APB inputs without a register in between,
+so the APB input and output budgets share one ``pclk`` period. The same budgets are locked in
+the top's sign-off limits.
+
+Clocks
+======
+
+=========  ===================  ==============  =====================================
+clock      func                 shift           insertion delay (min to max)
+=========  ===================  ==============  =====================================
+``clk``    1.25 ns (800 MHz)    10 ns           [release run], per corner
+``pclk``   10 ns (100 MHz)      10 ns           [release run], per corner
+=========  ===================  ==============  =====================================
+
+The two clocks are asynchronous and every crossing is synchronized inside, so the chip needs no
+phase relation between them. Both modes use 35 ps of setup and 8 ps of hold uncertainty and a
+derate of 0.95 (early) and 1.05 (late). The Liberty views carry the insertion delays as the clock
+pins' ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip should balance its registers
+on the links against them. ``pclk`` must run whenever ``clk`` does, because every grid waits for its
+configuration snapshot from the ``pclk`` side (specification, section Configuration snapshot).
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each passes a two-flop synchronizer, so
+the block takes the reset at the third clock edge after the pin falls. The full behaviour is in the
+specification (section Resets).
+
+===========  ======  ==================  ==========================================================
+reset        clock   minimum length      alone
+===========  ======  ==================  ==========================================================
+``rst_n``    clk     8 ``clk`` cycles    clears the ``clk`` side, decision back to the full set at
+                                         rank cap 4, APB registers kept
+``presetn``  pclk    4 ``pclk`` cycles   clears the APB registers, ``pready`` low meanwhile, a grid
+                                         in progress keeps its snapshot
+===========  ======  ==================  ==========================================================
+
+The RF front-end controller must be reset together with ``rst_n``. After ``rst_n`` the block's
+decision is the full set at rank cap 4, which it takes to be the controller's state as well, and a
+controller that kept another state would be switched without a hysteresis count (specification,
+section Hysteresis). A grid start word accepted just before ``rst_n`` is lost, so the estimator must
+send that grid again. ``test_mode`` bypasses both synchronizers, so in test the reset pins reach the
+registers directly.
+
+Supplies and IR drop
+====================
+
+The supply nets are ``VDD`` and ``VSS``. The top's pins are its M9 straps, 3.2 um wide and running
+north to south over the whole die, with a ``VDD`` and a ``VSS`` strap in every 10.8 um. The
+partitions' own pins are M5 straps (0.12 um at a 2.7 um pitch) that the top's grid reaches through
+stacks from M8, so the chip never connects to them.
+
+The static drop is split between the levels. The top's share covers the path from the bumps to the
+partitions' pins, and the partition's share the path from its pins to its cells.
+
+=========  =======  =======================  ====================================================
+level      share    fed at                   static drop over a walk (VDD / VSS)
+=========  =======  =======================  ====================================================
+partition  0.8%     its M5 supply pins       0.31% / 0.32% on part-final-2 (run power-walk-1)
+top        2.2%     bump feed points on M9   3.14% / 3.11% on top-final-4 (open, see rae_top:ir)
+=========  =======  =======================  ====================================================
+
+The top's figure holds only for the bumps that the analysis assumes. Each supply has bumps on a
+50 um grid, the densest that the package allows for one rail. Both supplies use the same rows, which
+are 50 um apart and centred on the die, and along a row the bumps alternate between ``VDD`` and
+``VSS`` every 25 um. Each bump has a 16 um pad on M9. We model a pad as feed points 4 um apart along
+every M9 strap of its net that runs under it, rather than as one point, and
+``flow/rae_top/bumps.py`` writes them from the floorplan (``make bumps-top``). A package with fewer
+bumps than this raises the drop, and the analysis must then be repeated.
+
+The power over the first walk of the workload, which sets the drop, was 538.0 mW for the top with
+all eight partitions (66.8 mW each) in run power-walk-1, against 359.1 mW averaged over the whole
+workload. The release figures and the bump count are [release run].
+
+Routing and blockages
+=====================
+
+The top routes its signals on M2 to M7 (clocks from M4 up) and uses M8 and M9 for its power grid
+only. The abstract LEF obstructs the whole die on every layer that the block occupies, M1 to M9,
+so the chip may route nothing over the macro and reaches each pin from outside the edge. We
+obstruct the whole die because an abstract that followed the drawn shapes let the top's wires
+short into the partitions on top-final-3 (the run records, section Fourth pass).
+
+Scan and test
+=============
+
+In functional use ``scan_en`` and ``test_mode`` must be held at 0, and ``scan_in`` is not read.
+To load a pattern, hold ``scan_en`` and ``test_mode`` at 1 and both resets at 1, and run both clocks
+at 10 ns. Chain 35 shifts on ``pclk``, so the tester pulses both clocks. The specification (section
+Scan and test) describes the chains.
+
+=================  ===============================  ======  =========================  ==========
+scan pins          chain                            clock   length                     inverting
+=================  ===============================  ======  =========================  ==========
+``[4p + c]``       ``u_part_p``, chain ``c``        clk     2,986 (part-final-2)       no
+``[34:32]``        top, ``clk`` registers           clk     1,307 each (top-final-4)   yes
+``[35]``           top, ``pclk`` registers          pclk    413 (top-final-4)          yes
+=================  ===============================  ======  =========================  ==========
+
+A load takes as many shift cycles as the longest chain, 2,986 on those runs (about 30 us at 10 ns).
+The release lengths are [release run]. The flow writes each level's chain list, flop by flop, to
+``build/rae_part/scan_chains.txt`` and ``build/rae_top/scan_chains.txt``, and the flush simulation
+passed on all 36 chains of top-final-4 (verification document, section Scan flush). Only the shift
+has a constraint set. Capture cycles, with ``scan_en`` low and ``test_mode`` high, are not timed.
+
+Views
+=====
+
+``make views`` writes the hand-off views of both levels to ``build/views``. It first brings each
+level through routing and GDS, and reruns a stage only when its inputs changed.
+
+=============  ===========================================================================
+view           files
+=============  ===========================================================================
+layout         ``rae_top.gds``, ``rae_part.gds``
+abstract       ``rae_top.lef``, ``rae_part.lef``
+timing         ``rae_top_slow.lib``, ``rae_top_typical.lib``, ``rae_top_fast.lib``, and the
+               same three for ``rae_part``
+netlist        ``rae_top.v``, ``rae_part.v``
+parasitics     ``rae_top.spef``, ``rae_part.spef``
+constraints    ``rae_top.func.sdc``, ``rae_top.shift.sdc``, and the same two for ``rae_part``
+=============  ===========================================================================
+
+The corners are SS at 0.63 V and 100 C (slow), TT at 0.70 V and 25 C (typical) and FF at 0.77 V
+and 0 C (fast). ``rae_top.gds`` contains the partitions' layout, but the kit has no layout for
+the SRAM (``fakeram_256x128``), so its 32 instances are empty in it. There is one SPEF a level,
+extracted with the kit's single rule set, and no SPEF per corner. The Liberty views are written from
+the functional constraints alone, so ``scan_in`` carries no timing arc in them (as in the views of
+top-final-4), and the shift is timed with ``rae_top.shift.sdc`` on the netlist and SPEF.
+
+Open items
+==========
+
+These are the rows of ``signoff/pending`` with the figures of the runs named. The release run
+will replace them.
+
+========================  ==========================================================================
+row                       figure
+========================  ==========================================================================
+``rae_top:slack``         setup -44.4 ps at SS (23 endpoints), hold -20.4 ps at FF (143),
+                          top-final-4 with its ECO stopped
+``rae_top:clocks``        clock slew 172.4 ps at TT against 60 ps at 59 pins in the fan-out taps,
+                          top-final-4
+``rae_top:electrical``    99 pins over the slew limit at SS, worst 0.449 ns, top-final-4
+``rae_top:lvs``           1 short, VDD to VSS, through the partition's own shorts, top-final-4
+``rae_top:drc``           15 of 18 rule groups failed on top-final-3, deck not run on top-final-4
+``rae_top:ir``            3.14% (VDD), 3.11% (VSS) at the walk's 538 mW against 2.2%, top-final-4
+``rae_top:mutants``       25 of 30 caught against a bar of 26, control-logic bar met (15 of 20)
+``rae_top:levels``        the partition's run on part-final-2 says FAIL
+``rae_part:slack``        setup -81.7 ps at SS (116 endpoints), hold -61.4 ps at FF (204),
+                          part-final-2
+``rae_part:electrical``   623 pins over the slew limit at SS, worst 0.457 ns, part-final-2
+``rae_part:clocks``       clock slew 197 ps at TT against 60 ps at 26 pins, part-final-2
+``rae_part:routing``      24,000 rule violations, 3,028 shorts after one routing pass, part-route-4
+``rae_part:drc``          12 of 15 rule groups fail, part-route-4
+``rae_part:lvs``          1,763 shorts, VDD to VSS among them, part-route-4
+``rae_part:rtl``          5,274 of 11,935 next states not proved equal to the RTL, part-final-2
+``part_route``            34,239 violations after one pass of the partition's detailed route
+``port_skew``             67.3 ps of spread at the partition's port registers at FF against 60 ps
+``flat_timing``           across both levels, setup -81.66 ps at SS and hold -59.46 ps at FF in
+                          func, hold -16.28 ps at FF in shift
+``ir_split``              the project's own split at the walk reads 2.63% (VDD) and 2.60% (VSS) at
+                          the top against 2.2%, and 0.25% and 0.27% in the partition
+========================  ==========================================================================
