@@ -138,46 +138,123 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
       odb::dbWire_destroy $wire
     }
   }
-  utl::report "ECO: [dict size $touched] nets routed again"
-
-  # The detailed router then routes the whole level again from the guides, which costs about as
-  # much as its first run.
+  utl::report "ECO: [dict size $touched] nets lose their wires"
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend arguments -or_seed $::env(OR_SEED)
-  }
-  # On a routed level the router can stop with DRT-1231, a pin without an access point, on a net
-  # that the repair did not touch: the wires of neighbouring nets that it keeps leave the pin no
-  # access. The nets on those pins' cells then lose their wires too, and the route runs again.
-  set drt_log $::env(REPORTS_DIR)/5_route_eco_drt.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $drt_log [list detailed_route {*}$arguments]} message]} {
-      break
-    }
-    set stream [open $drt_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    if {$message ne "DRT-1231" || $pins eq "" || $attempt >= 4} {
-      error "ECO: detailed route stopped ($message) in attempt $attempt"
-    }
-    set freed 0
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: DRT-1231 names $pin, whose cell is not in the database"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
+  # Held nets
+  # The router rips up and routes again every signal net, wired or not. On this level that took as
+  # long as the first route and stopped with DRT-1231 on nets that the ECO never touched. Every net
+  # that keeps its wires is therefore held as a special net while the router runs, with its wires
+  # copied into special wires, which the router only avoids. Its pins are disconnected meanwhile,
+  # because the router crashes when it writes access points to a special net's pins
+  # (dbITerm::setAccessPoint). Ports stay connected, since it crashes reading them without a net.
+  proc rae_hold {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set step [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        set shape [$step cget -shape]
+        if {[$shape isVia]} {
+          set point [$step cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         }
       }
     }
-    utl::report "ECO: DRT-1231 on [expr {[llength $pins] / 2}] pins, $freed nets on their cells lose their wires, route again"
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $step
+
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    return [list $wire $iterms $guides]
   }
+  proc rae_release {net record} {
+    lassign $record wire iterms guides
+    $net destroySWires
+    $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested jumper term
+      set box [odb::new_Rect $x0 $y0 $x1 $y1]
+      set copy [odb::dbGuide_create $net $layer $via $box $congested]
+      odb::delete_Rect $box
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $term
+    }
+  }
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set held [$net getName] [rae_hold $net]
+  }
+  utl::report "ECO: [dict size $held] nets held with their wires"
+
+  # Route of the touched nets
+  # Violations against held wires and pins stay through all 64 of the router's iterations, since
+  # it cannot move them, so it stops after RAE_ECO_ROUTE_ITERATIONS (6). Do not route a second
+  # time in this session to free the held nets that the violations name: that route stopped with
+  # DRT-0218 on every released net, although the same nets route from a fresh session.
+  set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+  set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
+  set arguments [list -output_drc $drc_report -droute_end_iter $iterations -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  set routing 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr routing
+    }
+  }
+  set start [clock seconds]
+  detailed_route {*}$arguments
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  set stream [open $drc_report]
+  set markers [regexp -all {violation type:} [read $stream]]
+  close $stream
+  utl::report [format "ECO: %d nets routed in %.1f minutes, %d violations left" $routing $minutes $markers]
+
+  dict for {name record} $held {
+    rae_release [$block findNet $name] $record
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    utl::warn FLW 902 "ECO: $unrouted nets left without wires"
+  }
+
   filler_placement [dict keys $fillers]
   global_connect
   check_placement -verbose
