@@ -607,30 +607,30 @@ Outline
 =======
 
 The outline follows from the partition. The core is sized for 54% utilization of the finished
-partition from the synthesized area: 15,474 um2 of cells grown by 20% for repair, the tree, the
-scan enable's buffers and the repair at global route (the growth that run part-grt-2 measured),
-plus 5,618 um2 of SRAMs, at a width to height ratio of 0.8. That gives 189.324 x 236.520 um
-(3,506 sites by 876 rows), and with its 2.16 um margin the partition measures 193.644 x 240.840
-um. Two rows of four, column gaps of 11.664 um and an interface channel of 11.88 um (both under the
-12 um limit) give partition rows of 809.568 x 493.560 um. The top strip is sized for the top's cells
+partition from the synthesized area of the frozen RTL: 14,600.6 um2 of cells grown by 20% for
+repair, the tree, the scan enable's buffers and the repair at global route (the growth that run
+part-grt-2 measured), plus 5,618 um2 of SRAMs, at a width to height ratio of 0.8. That gives
+185.112 x 231.660 um (3,428 sites by 858 rows), and with its 2.16 um margin the partition measures
+189.432 x 235.980 um. Two rows of four, column gaps of 11.688 um and an interface channel of
+11.88 um (both under the 12 um limit) give partition rows of 792.792 x 483.840 um. The top strip is sized for the top's cells
 (2,690 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45% utilization), and the die
 is then set to 1.6:1 on the placement grids:
 
 ==========================  ======================  ====================================
 item                        size (um)               source
 ==========================  ======================  ====================================
-partition core              189.324 x 236.520       ``flow/rae_part/config.mk``
-partition                   193.644 x 240.840       core plus 2.16 um on each side
-partition rows              809.568 x 493.560       four columns, two rows, channels
+partition core              185.112 x 231.660       ``flow/rae_part/config.mk``
+partition                   189.432 x 235.980       core plus 2.16 um on each side
+partition rows              792.792 x 483.840       four columns, two rows, channels
 top strip                   11.880 high             top cells at 45%
-die                         815.616 x 509.760       1.6000:1, long edge north
+die                         798.336 x 498.960       1.6000:1, long edge north
 ==========================  ======================  ====================================
 
 These figures are the arithmetic of ``flow/rae_top/die.tcl``, and the top's floorplan of the
-fourth pass built exactly this die on this partition. The earlier core of 185.004 x 231.390 um
-had been sized for 13% growth; the partition placed at 53.5% there but reached 56.4% at global
-route (run part-grt-2), 0.4 points over the 54% +- 2 band, because its cell area grew by 20%. On
-the new core the partition placed at 51.1% and stood at 53.1% after its tree (run part-cts-3).
+sixth pass built exactly this die on this partition (run top-place-6; 398,338 um2 against the
+ceiling of 415,800 um2). On this core the partition placed at 50.2% and stood at 51.5% after its
+tree (runs part-place-6 and part-cts-6).
+
 RTL freeze
 ----------
 
@@ -639,5 +639,4 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 sign-off's coverage check at both levels. The partition's core is sized from that commit's
 synthesis (14,600.6 um2 of cells) at 54%, as ``flow/rae_part/config.mk`` derives it: 185.112 x
 231.660 um, or 189.432 x 235.980 um with its margins (44,702 um2, under the partition's ceiling of
-46,640 um2). The table above gives the outline of the fifth pass; the top's die follows from the new
-partition by the same arithmetic and stays under its ceiling of 415,800 um2.
+46,640 um2). The table above gives the frozen outline.

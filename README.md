@@ -9,39 +9,40 @@ placements of one hardened partition, `rae_part` (four 256x128 SRAMs, a Gram uni
 LDL solver, an MI table and 16 accumulators), and a top level, `rae_top`, on ASAP7 with RVT and LVT
 cells only, at 800 MHz.
 
-![the routed partition, run part-final-2](runs/part-final-2_routed.png)
+![the partition after its clock tree, cells coloured by unit, run part-cts-6](runs/part-cts-6_units.png)
 
-The routed top (run top-final-4) is in `runs/top-final-4_routed.png`, and the partition's routing
-congestion after its global route (run part-grt-3) in `runs/part-grt-3_congestion.png`.
+The top of the fifth pass, coloured by unit with its partitions, strip, channel and fan-out taps, is
+in `runs/top-final-4_units.png`.
 
-**The design is not signed off.** The fourth pass rebuilt both levels from an empty build folder
-on the RTL of d72b049 (partition core 189.324 x 236.520 um); the RTL of b37154a synthesizes to the
-same partition netlist byte for byte. The partition's detailed route ran one pass and its GDS
-carries 34,239 router violations. Its complete `signoff run` was repeated on b37154a: SIGNOFF FAIL
-with 18 checks passed, every other item open in signoff/pending (runs/part-final-2_signoff_b37154a.txt).
-The fifth pass rebuilt the top on the routed partition's views (run top-final-4): its route is
-clean, and a sign-off run without drc, bench, coverage and mutants passes 17 checks, gate-level
-runs included (runs/top-final-4_signoff.txt). The figures below say which run gave them, and
-runs/README.rst, sections "Fourth pass" and "Fifth pass", tells the story.
+**The design is not signed off, and release 1.0 has not been cut.** The sixth pass took the reset
+off the datapath registers and froze the RTL at 2c6d360. The partition was placed again on a core
+sized from that RTL (185.112 x 231.660 um), with padded cells, timing-driven placement, scan chains
+stitched by clock branch and a tree for the scan enable: it meets setup after placement and after
+its tree, and its global route has no overflow (runs part-place-6 to part-grt-6). Its detailed route
+is running to convergence and has not finished, so neither level has a new GDS or a new sign-off
+run. The top was placed, given its tree and globally routed on the new partition's views (top-grt-6:
+-16.6 ps of setup, +9.0 ps of hold). The last complete sign-off runs are those of the fourth and
+fifth passes (SIGNOFF FAIL at both levels). runs/README.rst, section "Sixth pass", tells the story,
+and signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: -81.7 ps routed and extracted, 116 endpoints (-74.9 ps at global route); top: -44.4 ps, 23 endpoints; flat across both levels -81.7 ps; sign-off agrees at both levels (open) | part-final-2, part-grt-3, top-final-4, `scripts/flat_timing.py` / b37154a |
-| hold at FF | >= 0 with 8 ps uncertainty | partition: -61.4 ps, 204 endpoints (scan inputs in the Gram unit); top: -20.4 ps, 143 endpoints; flat -59.5 ps (open) | part-final-2, top-final-4, sign-off slack / b37154a |
-| decision latency | walk + 320 cycles (3,600 at GRAM_MULTS 8) | 3,418 cycles (locked goal 2,985 assumes 10 multipliers: open) | bench workload / d72b049 |
-| partition size | estimate 28,000 cells; sign-off bar 84,000 | 109,180 cells as sign-off counts them, 117,064 in all at synthesis, 11,944 flops (open) | signoff size / d72b049 |
-| top size | estimate 12,000 cells; bar 36,000 | 20,396 cells placed, 31,869 routed (hold buffers included) | top-place-5, top-final-4 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: +2.0 ps placed and after its tree, -8.3 ps at global route; routed and extracted -81.7 ps on the fifth pass (open); top: -16.6 ps at global route (report unit's send gate enable), -44.4 ps routed on the fifth pass (open) | part-place-6, part-cts-6, part-grt-6, top-grt-6 / 2c6d360; part-final-2, top-final-4 / b37154a |
+| hold at FF | >= 0 with 8 ps uncertainty | partition: +10.0 ps after its tree with 570 hold buffers (about 8,000 before), -55.8 ps at global route on one endpoint after the setup pass; top: +9.0 ps at global route; routed -61.4 and -20.4 ps on the fifth pass (open) | part-cts-6, part-grt-6, top-grt-6 / 2c6d360 |
+| decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, workload / 2c6d360 |
+| partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 11,898 flops | part-synth-6 / 2c6d360 |
+| top size | estimate 12,000 cells; bar 36,000 | 18,089 cells placed | top-place-6 / 2c6d360 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
 | no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-2, top-final-4 |
-| RVT share | >= 30% of cells at each level | partition 70.3%, top 84.2% of logic cells, routed | part-final-2, top-final-4, `scripts/check_vt.py` |
-| partition utilization | 54% | 51.1% placed, 53.1% after the tree, 53.9% routed (within 54% +- 2) | part-place-5, part-cts-3, part-final-2, `scripts/check_outline.py` |
-| channels | at most 12 um | 11.880 um channel, 11.652 to 11.700 um column gaps | top-final-4, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze | partition 193.644 x 240.840 um, die 815.616 x 509.760 um (1.6000:1), built by the top's floorplan (proposed, not fixed) | top-final-4, `scripts/check_outline.py` |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.31% at its workload power of 44.1 mW; top 2.08% at the bump feed points on top-final-4 (1.79% on top-final-3, before the M5-to-M8 stacks were cut to five rows to meet the M6 width rule); both pass in sign-off. The own split, at the timer's default activity (29.9 W at the top), reads 9.8% in the partition and over 100% at the top (open) | part-final-2, top-final-3, top-final-4, signoff ir, `scripts/ir_split.py` |
-| port-register skew | within the port budgets | partition routed: 58.6 ps spread at 183 port registers at the slow corner, 67.3 ps at the fast one (open: 60 ps) | part-final-2, `scripts/port_skew.sh` |
-| function | testbench against the model | every bench run passes (sign-off bench: 14 of 14 items at the partition, 15 of 15 at the top); partition mutants pass; top mutants 25 of 30 and 13 of 20 (bars 26 and 14: open); coverage above 99% of lines and branches at both levels; gate-level runs pass at both levels (22 of 22 each) | signoff bench, mutants, coverage on d72b049; gatesim on part-final-2 and top-final-4 / b37154a |
+| RVT share | >= 30% of cells at each level | partition 74.0% placed (70.3% routed on the fifth pass), top 85.7% placed | part-place-6, top-place-6, `scripts/check_vt.py` on part-final-2 |
+| partition utilization | 54% | core sized at 54.0% from the frozen RTL; 50.2% placed, 51.5% after the tree | part-place-6, part-cts-6, `make check-floorplan` |
+| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; the top's die follows from it by the floorplan's arithmetic | part-place-6 / 2c6d360 |
+| channels | at most 12 um | 11.880 um channel, 11.664 um column gaps by construction; last measured on top-final-4 | `scripts/check_outline.py` |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | partition 0.32% over a walk (66.8 mW); top 3.14% over a walk (538 mW) on the fifth pass's grid (open), 1.68% and 1.75% with the new grid rebuilt on top-final-4's database (no routed run yet); own split at the walk's activity 0.25% and 2.63% | power-walk-1, part-final-2, top-final-4 |
+| port-register skew | within the port budgets | 67.3 ps at the fast corner against 60 on the fifth pass (open) | part-final-2, `scripts/port_skew.sh` |
+| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; four-state run passes; top mutants 25 of 30 (bar 26, open) and 15 of 20 in control logic (bar 14); coverage above 99% on the fifth pass's RTL | signoff bench, mutants / 2c6d360; `make four-state` |
 
 ## Layout of the repository
 
@@ -50,10 +51,10 @@ runs/README.rst, sections "Fourth pass" and "Fifth pass", tells the story.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact Python model, generators of the MI table and reciprocal seeds, model tests |
 | `tb/` | the top-level testbench, unit benches, the scan flush bench, simulation models of the kit SRAM and clock gates |
-| `tests/` | vectors written by the model, inputs of the own checks and their bad cases |
+| `tests/` | vectors written by the model, inputs of the own checks and their bad cases, the four-state run, formal proofs of mutant survivors |
 | `constraints/` | `func` and `shift` SDC of both levels |
 | `flow/` | ORFS configuration and the project's Tcl and Python hooks |
-| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split |
+| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split; the layout pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interfaces, microarchitecture, verification plan, design review, integration notes |
 | `runs/` | run table, records, pictures and report excerpts |
@@ -68,6 +69,7 @@ Python 3 with numpy and pytest.
 ## Use
 
     make test            # model tests, unit benches, bad cases of the own checks (the test command)
+    make four-state      # four-state run of the top in Icarus: no control output unknown after reset
     make place-part      # partition through placement and repair
     make final-part      # partition through clock tree, routing and GDS
     make views           # hand-off views of both levels in build/views
@@ -79,24 +81,13 @@ changes.
 
 ## Open
 
-Listed in `signoff/pending`: the locked latency goal, which was set for 10 multipliers, the
-partition's size, the top's mutants, whose survivors give no difference at the ports, the spread
-at the partition's port registers (67.3 ps at the fast corner against 60), the own IR split, which
-takes the timer's default activity, and the misses of the complete sign-off runs on the routed
-levels of the fourth pass: at the partition, setup, hold, slew and clock slew, the router's faults
-after one pass (routing, drc, lvs), gate-level runs, the proof against the RTL and the record of
-figures; at the top, setup, hold, slew, clock slew, DRC, LVS, its partition abstract (below) and
-the gate-level runs.
+Everything open is listed in `signoff/pending` with its figure. In short: the partition's detailed
+route has not converged on any pass yet, so its routing, DRC, LVS, slack, slew, clock and rtl items
+read the fifth pass; the top's items follow from the partition's; the top's IR over a walk on the
+fifth pass's grid; the spread at the partition's port registers; flat timing; the top's mutants.
 
-The partition's detailed router needs about 41 GB of the machine's 47. On the resized core its
-first pass takes 28 minutes and leaves 34,239 violations; it was stopped there in the fourth pass
-so that both levels could reach sign-off, and a converged route needs several more passes. The
-gate-level runs fail from random power-up states at bench assertions that look before reset has
-acted; the RTL now waits for the reset in those assertions, which the next build takes in. The
-top was routed on the partition's abstract from its tree, whose obstructions stop 1.76 um inside
-the partition's edge, while the routed partition has wires to 0.5 um of it: the top's LVS found top
-nets shorted into four partitions. Abstracts now obstruct the whole die. The routed-database ECO
-(`ECO=1`) has not yet completed on either level: on the routed top its route stopped in its
-third pass with a pin that had lost its access point. The outline above is proposed for the RTL freeze;
-the RTL is not frozen while the proof against the RTL is undiagnosed and the gate-level runs are
-to be repeated.
+The partition's detailed router needs about 40 GB of the machine's 47, so it runs alone and must
+reach its last pass within one session: continuing a routed database in a new session redoes track
+assignment and stops with DRT-1231. The routed-database ECO (`ECO=1`) now finishes as a stage and
+routes only the nets it changed, but leaves M2 violations where a new cell's pins have no free
+track (tried on top-final-4).
