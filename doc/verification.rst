@@ -740,11 +740,12 @@ These were found while the checks were written or run, and are open:
 * The port-skew script takes the late arrival, not the midpoint of early and late, and finds the
   tree by its buffers' names (``clkbuf_*``).
 * The IR split feeds each partition's current in at its pins, so the SRAM bands' density inside the
-  partitions is not modelled at the top, and it uses the timer's default activity, which overstates
-  the power several times. Its figures are estimates until the workload's activity is given.
-* The scan enable is buffered by repair_design into a chain of about 3.6 ns in the partition, not a
-  tree, which leaves less of the shift cycle than a tree would.
-* The arguments for the top's equivalent mutants are by reading the RTL, not by proof.
+  partitions is not modelled at the top. It takes the walk's activity from sign-off's power check,
+  but counts each SRAM at 4 mW only and uses placement parasitics, so it reads below sign-off.
+* The scan enable's tree is built by halving its loads; its delay has been read only at placement,
+  not on a routed partition.
+* The arguments for the top's equivalent mutants are by reading the RTL, except for no. 25, which
+  has a proof up to the fan-out (see Proofs); the miter for no. 91 fails and is not yet analysed.
 * The bench runs in Verilator, which has no X, so its ``$isunknown`` checks never fire there. A
   missing reset is found only where a value check sees the wrong value, which depends on the start
   value (zeros in the bench check, ones in the mutants check).
