@@ -19,8 +19,8 @@ off the datapath registers and froze the RTL at 2c6d360. The partition was place
 sized from that RTL (185.112 x 231.660 um), with padded cells, timing-driven placement, scan chains
 stitched by clock branch and a tree for the scan enable: it meets setup after placement and after
 its tree, and its global route has no overflow (runs part-place-6 to part-grt-6). Its detailed route
-is running to convergence and has not finished, so neither level has a new GDS or a new sign-off
-run. The top was placed, given its tree and globally routed on the new partition's views (top-grt-6:
+went from 31,336 to 4,209 violations in three passes (part-route-6) and was ended by the stop
+before it converged, so neither level has a new GDS or a new sign-off run. The top was placed, given its tree and globally routed on the new partition's views (top-grt-6:
 -16.6 ps of setup, +9.0 ps of hold). The last complete sign-off runs are those of the fourth and
 fifth passes (SIGNOFF FAIL at both levels). runs/README.rst, section "Sixth pass", tells the story,
 and signoff/pending lists every open item with its figure.
