@@ -187,7 +187,7 @@ abstract-part: place-part
 # Top level
 include flow/rae_top/top.mk
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
 VIEWS := build/views
 
 .PHONY: views
@@ -199,7 +199,7 @@ views: views-part views-top
 	  cp $$results/$$name.lef $(VIEWS)/$$name.lef; \
 	  cp $$results/$${name}_slow.lib $$results/$${name}_fast.lib $$results/$${name}_typical.lib $(VIEWS)/; \
 	  cp $$results/6_final.v $(VIEWS)/$$name.v; \
-	  cp $$results/6_final.spef $(VIEWS)/$$name.spef; \
+	  cp $$results/$${name}_slow.spef $$results/$${name}_fast.spef $$results/$${name}_typical.spef $(VIEWS)/; \
 	  cp constraints/$$name.func.sdc constraints/$$name.shift.sdc $(VIEWS)/; \
 	done
 
@@ -237,6 +237,14 @@ scan-flush:
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_FINAL).v --part-netlist $(PART_FINAL).v \
 	  --top-spef $(TOP_FINAL).spef --part-spef $(PART_FINAL).spef --threads 4 --out $(CHECKS)/flat
+
+# The top on the partition's Liberty views, against flat timing (run flat-timing and views first)
+.PHONY: view-timing
+view-timing:
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_FINAL).v --part-views $(VIEWS) \
+	  --top-spef $(TOP_FINAL).spef --threads 4 --out $(CHECKS)/views || true
+	$(PYTHON) scripts/compare_views.py --flat $(CHECKS)/flat/flat_summary.csv \
+	  --views $(CHECKS)/views/views_summary.csv --out $(CHECKS)/views/compare.md
 
 # The port budgets of the partition assume at most 60 ps of spread at its port registers
 port-skew:

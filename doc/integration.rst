@@ -204,16 +204,28 @@ abstract       ``rae_top.lef``, ``rae_part.lef``
 timing         ``rae_top_slow.lib``, ``rae_top_typical.lib``, ``rae_top_fast.lib``, and the
                same three for ``rae_part``
 netlist        ``rae_top.v``, ``rae_part.v``
-parasitics     ``rae_top.spef``, ``rae_part.spef``
+parasitics     ``rae_top_slow.spef``, ``rae_top_typical.spef``, ``rae_top_fast.spef``, and
+               the same three for ``rae_part``
 constraints    ``rae_top.func.sdc``, ``rae_top.shift.sdc``, and the same two for ``rae_part``
 =============  ===========================================================================
 
 The corners are SS at 0.63 V and 100 C (slow), TT at 0.70 V and 25 C (typical) and FF at 0.77 V
 and 0 C (fast). ``rae_top.gds`` contains the partitions' layout, but the kit has no layout for
-the SRAM (``fakeram_256x128``), so its 32 instances are empty in it. There is one SPEF a level,
-extracted with the kit's single rule set, and no SPEF per corner. The Liberty views are written from
+the SRAM (``fakeram_256x128``), so its 32 instances are empty in it. Each corner's SPEF is
+extracted in the session that writes that corner's Liberty. The kit has a single extraction rule
+set, so the three files of a level carry the same wires, and the corners differ only in the cells'
+Liberty. The Liberty views are written from
 the functional constraints alone, so ``scan_in`` carries no timing arc in them (as in the views of
 top-final-4), and the shift is timed with ``rae_top.shift.sdc`` on the netlist and SPEF.
+
+Checks of the views
+-------------------
+
+``make view-timing`` times the top on the partition's Liberty views, one mode and corner a session,
+and compares each worst slack with the flat timing of both netlists (``make flat-timing``). It lists
+every difference over 5 ps. Sign-off's levels and macros checks at the top compare the abstract's
+pins and obstructions with the partition's GDS, and its LVS at the top reads the partition's GDS
+merged into the top's.
 
 Open items
 ==========

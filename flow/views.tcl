@@ -9,8 +9,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Routed views carry the tree's insertion delay and the extracted wires; placed ones have ideal
 # clocks. The wires come first, since the port budgets are read off the registers' clock arrival.
 set ::clock_tree_built [expr {![string match 3_* $source]}]
+set name $::env(DESIGN_NAME)
+set corner $::env(RAE_VIEW_CORNER)
 if {$source eq "6_final"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  # SPEF of this corner. The kit has one extraction rule set, so the three corners' files carry the
+  # same wires and differ only in their header.
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RAE_VIEW_DIR)/${name}_$corner.spef
+  read_spef $::env(RAE_VIEW_DIR)/${name}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -18,7 +25,6 @@ if {$source eq "6_final"} {
 # write_timing_model counts an input's driving cell into every arc from it, so the views come from
 # a copy of the constraints without set_driving_cell (written by the Makefile).
 read_sdc $::env(RAE_VIEW_SDC)
-set corner $::env(RAE_VIEW_CORNER)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
@@ -27,7 +33,6 @@ if {$::clock_tree_built} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set name $::env(DESIGN_NAME)
 write_timing_model -scene $corner -library_name ${name}_$corner $::env(RAE_VIEW_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
   set lef $::env(RAE_VIEW_DIR)/$name.lef

@@ -69,7 +69,7 @@ def check_session(report, log, code):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", required=True, type=pathlib.Path)
-    parser.add_argument("--part-netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--part-netlist", type=pathlib.Path)
     parser.add_argument("--top-spef", type=pathlib.Path)
     parser.add_argument("--part-spef", type=pathlib.Path)
     parser.add_argument("--estimate", action="store_true",
@@ -84,9 +84,13 @@ def main():
     parser.add_argument("--max-unannotated", type=int, default=10)
     parser.add_argument("--paths", type=int, default=5)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--part-views", type=pathlib.Path,
+                        help="time the top on the partition's Liberty views (rae_part_CORNER.lib) in this folder")
     args = parser.parse_args()
 
-    if not args.estimate and not (args.top_spef and args.part_spef):
+    if not (args.part_netlist or args.part_views):
+        parser.error("--part-netlist or --part-views is required")
+    if not args.estimate and not (args.top_spef and (args.part_spef or args.part_views)):
         parser.error("--top-spef and --part-spef are required unless --estimate is given")
     if args.ideal_clocks and not args.estimate:
         parser.error("--ideal-clocks needs --estimate")
@@ -97,7 +101,9 @@ def main():
     failed = False
     for mode in args.modes:
         for corner in args.corners:
-            stem = args.out / f"flat_{mode}_{corner}"
+            kind = "views" if args.part_views else "flat"
+            stem = args.out / f"{kind}_{mode}_{corner}"
+            part_view = args.part_views / f"rae_part_{corner}.lib" if args.part_views else None
             report = stem.with_suffix(".rpt")
             log = stem.with_suffix(".log")
             report.unlink(missing_ok=True)
@@ -112,6 +118,7 @@ def main():
                 "FLAT_PART_NETLIST": str(args.part_netlist),
                 "FLAT_TOP_SPEF": str(args.top_spef) if args.top_spef else "none",
                 "FLAT_PART_SPEF": str(args.part_spef) if args.part_spef else "none",
+                "FLAT_PART_VIEW": str(part_view) if part_view else "none",
                 "FLAT_SDC": str(args.sdc_dir / f"rae_top.{mode}.sdc"),
                 "FLAT_REPORT": str(report),
                 "FLAT_COPIES": str(args.copies),
@@ -136,20 +143,26 @@ def main():
                 print(f"  {problem}")
 
     header = ["mode", "corner"] + RESULTS + ["minutes", "status"]
-    with open(args.out / "flat_summary.csv", "w", newline="") as stream:
+    kind = "views" if args.part_views else "flat"
+    with open(args.out / f"{kind}_summary.csv", "w", newline="") as stream:
         csv.writer(stream).writerows([header] + rows)
-    lines = ["# Flat timing of rae_top", ""]
+    title = "on the partition's Liberty views" if args.part_views else "flat"
+    lines = [f"# Timing of rae_top, {title}", ""]
     if args.estimate:
         lines += ["ESTIMATE: development run, no sign-off figures."
                   + (" No SPEF was read (pin loads only)." if not args.top_spef else "")
                   + (" Clocks are ideal." if args.ideal_clocks else ""), ""]
-    lines += [f"Top netlist {args.top_netlist}, partition netlist {args.part_netlist}, "
-              f"SPEF {args.top_spef or 'none'} and {args.part_spef or 'none'}.", ""]
+    if args.part_views:
+        lines += [f"Top netlist {args.top_netlist}, partition views in {args.part_views}, "
+                  f"SPEF {args.top_spef or 'none'}.", ""]
+    else:
+        lines += [f"Top netlist {args.top_netlist}, partition netlist {args.part_netlist}, "
+                  f"SPEF {args.top_spef or 'none'} and {args.part_spef or 'none'}.", ""]
     lines.append("| " + " | ".join(header) + " |")
     lines.append("|" + "---|" * len(header))
     lines += ["| " + " | ".join(row) + " |" for row in rows]
-    (args.out / "flat_summary.md").write_text("\n".join(lines) + "\n")
-    print((args.out / "flat_summary.md").read_text())
+    (args.out / f"{kind}_summary.md").write_text("\n".join(lines) + "\n")
+    print((args.out / f"{kind}_summary.md").read_text())
     return 1 if failed else 0
 
 

@@ -1,4 +1,5 @@
-# Flat timing of rae_top with every rae_part copy, one mode and one corner a session (OpenSTA)
+# Flat timing of rae_top with every rae_part copy, one mode and one corner a session (OpenSTA).
+# With FLAT_PART_VIEW, the top is timed on the partition's Liberty view instead.
 #
 # Run by scripts/flat_timing.py, which passes everything in FLAT_* environment variables. Any
 # file that cannot be read, a cell without timing, unannotated nets over the limit or a negative
@@ -62,8 +63,14 @@ proc run_flat {} {
   }
   line "liberty: [llength $libraries] files read"
 
-  # Netlists, linked flat
-  read_verilog [need_file [setting PART_NETLIST]]
+  # Netlists, linked flat, or the top alone on the partition's Liberty view
+  set part_view [setting PART_VIEW none]
+  if {$part_view eq "none"} {
+    read_verilog [need_file [setting PART_NETLIST]]
+  } else {
+    read_liberty [need_file $part_view]
+    line "partition: Liberty view $part_view"
+  }
   read_verilog [need_file [setting TOP_NETLIST]]
   if {![link_design rae_top]} {
     error "rae_top did not link"
@@ -123,10 +130,14 @@ proc run_flat {} {
     line "parasitics: none read, pin loads only"
   } else {
     read_spef [need_file $top_spef]
-    foreach part $parts {
-      read_spef -path [get_full_name $part] [need_file $part_spef]
+    if {$part_view eq "none"} {
+      foreach part $parts {
+        read_spef -path [get_full_name $part] [need_file $part_spef]
+      }
+      line "parasitics: $top_spef and $part_spef (x[llength $parts])"
+    } else {
+      line "parasitics: $top_spef"
     }
-    line "parasitics: $top_spef and $part_spef (x[llength $parts])"
   }
 
   # Constraints
