@@ -119,6 +119,65 @@ foreach iterm [$clk_net getITerms] {
     [llength $across] [expr {$gate_side eq "strip" ? "channel" : "strip"}] $name]
 }
 
+# Large clock gates
+# The report unit's two gates each clock about 1,000 registers, and the tree below such a gate took
+# 390 ps at SS, so its clock pin came that much ahead of its registers and the enable from
+# rpt_ready missed the gate's setup by 20 ps. A gate with more registers than the limit gets copies
+# with the same enables, each taking one cluster of its registers by location.
+set gate_limit 128
+proc rae_sink_clusters {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [rae_sink_clusters [lrange $points 0 [expr {$half - 1}]] $limit] \
+    [rae_sink_clusters [lrange $points $half end] $limit]]
+}
+foreach iterm [$clk_net getITerms] {
+  set gate [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} continue
+    lappend points [list $sink {*}[rae_centre [$sink getInst]]]
+  }
+  if {[llength $points] <= $gate_limit} continue
+  set clusters [rae_sink_clusters $points $gate_limit]
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
+    if {$index == 0} {
+      $gate setLocation [rae_dbu $x] [rae_dbu $y]
+      continue
+    }
+    set name [$gate getName]_split$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin [$gate getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$pin isOutputSignal]} continue
+      [$copy findITerm [[$pin getMTerm] getName]] connect $net
+    }
+    set copy_net [rae_clock_net ${name}_gclk]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach point $cluster {
+      set sink [lindex $point 0]
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $copy setLocation [rae_dbu $x] [rae_dbu $y]
+    $copy setPlacementStatus PLACED
+  }
+  utl::report [format "Clock gate %s: %d registers in %d clusters" [$gate getName] [llength $points] \
+    [llength $clusters]]
+}
+
 # Sinks of clk by group
 # Each partition column, the free registers of each column and of the strip, and each clock gate
 # form a group. Every group gets a head buffer, and a delay chain ahead of it balances the groups.
