@@ -666,7 +666,8 @@ no.    miter                outputs compared                       result
 25     ``fanout_tap_load``  every output of ``rae_est_fanout``,    proved
                             a tap's word only while one of its
                             valid bits is high
-91     ``map_data_gate``    ``rae_mi_map`` with ``rae_hyp_accum``  fails
+91     ``map_data_gate``    ``rae_mi_map`` with ``rae_hyp_accum``  failed, now
+                                                                   proved (see below)
                             behind it, every output that leaves
                             the pair in ``rae_part``
 =====  ===================  =====================================  ======
@@ -681,7 +682,8 @@ The miter of no. 91 fails. ``abc pdr`` gives a trace of four time steps in which
 ``readout_value`` differs just after the first reset edge. The trace has not been analysed yet, so
 we cannot say whether it is a real difference or comes from the miter's start (the clock-gate
 latches power up in any state, and the x of the code select past step 8 is a free value in each
-copy). Until it is, no. 91 stays equivalent by reading only.
+copy). Until it is, no. 91 stays equivalent by reading only. The trace has since been analysed and
+the miter reworked, and no. 91 is now proved (see Survivors of the last draw).
 
 The other survivors were not proved, for these reasons:
 
@@ -710,7 +712,7 @@ converter's ``~plus_one`` stuck at 1 in the sign of ``u_part_7``, which survived
 draw is the same. That mutant takes the sign from bit 25 of ``x`` for a diagonal entry as well.
 The operand select of ``rae_solver_frame16`` feeds every diagonal entry in as ``{1'b0, fd_q[k]}``,
 so that bit is 0 whenever ``plus_one`` is set, and we believe the mutant equivalent. This is by
-reading, not by proof.
+reading, not by proof. A proof has since been added (see Survivors of the last draw).
 
 ==========================  ======================  ======================
 draw                        before                  after
@@ -723,6 +725,133 @@ The old no. 18 was also run in the bench that the earlier draw compiled, with th
 ``resets`` fails on it with the message above and passes with no mutant on. So the new samples
 catch it, but the draw no longer holds it, and the first bar is still missed by one. The sign-off
 tool does not count the proof above either, since it does not try proofs on a design of this size.
+
+Survivors of the last draw
+--------------------------
+
+The draw was run again on the RTL of 2c6d360, with the bench and vectors of 2e09d09 (its logs in a
+folder of its own)::
+
+   signoff run signoff/rae_top.toml --only mutants -j 3
+
+It took 622 s, and its survivors are those of the draw under Results above.
+
+==========================  ======================
+draw                        caught
+==========================  ======================
+all modules (bar 26 of 30)  25 caught, 83.3%
+control (bar 14 of 20)      15 caught, 75%, passes
+==========================  ======================
+
+The survivors are nos. 0, 3, 16, 18 and 25 in the first group and 91, 95, 97, 99 and 100 in
+control logic. Only a survivor of the first group can lift the first bar, so each of those five was
+looked at again for a test through the ports of ``rae_top``. None was found:
+
+=====  ==================================  ==============================================
+no.    mutant                              finding
+=====  ==================================  ==============================================
+0      ``rae_recip``, ``zero_c`` stuck at  Reciprocal 1 of the 16-slot frame takes in float
+       0 (reciprocal 1, ``u_part_7``)      mode only ``a2_22``, ``s13``, ``s24`` and
+                                           ``s04``. These are a pivot of I + G and
+                                           entries of its inverse's diagonal, all positive
+                                           and far from the flush bound, so no zero reaches
+                                           it. By reading.
+3      ``rae_solver_fmul``, underflow      Multiplier 5 makes in float mode ``q30_i``,
+       bound at -120 (multiplier 5,        ``w30_ri``, ``w20_ii`` and ``a2_33_ii``. Each
+       ``u_part_2``)                       ends, through squares, in ``s03``, ``s04`` or
+                                           ``a2_33``, which are at least about 2^-17 (1 for
+                                           ``a2_33``). A term below 2^-120 is shifted out
+                                           of the adder's 27 bits there, or is squared
+                                           below 2^-128 first, flushed or not. By reading.
+16     ``rae_solver_det``, leading-one     A numerator of 2^46 needs g00 at least
+       index 46 read as 47 (``u_part_1``)  2^23 - 255 and g11 at least 2^23 - 256 (or the
+                                           other way round), so every component of one
+                                           port is -32768 or +-32767 and every component of
+                                           the other lies within two codes of full scale.
+                                           All 50,625 such pairs, each both ways
+                                           round, give at most 2^46 - 2^14 through the
+                                           partition model's Gram arithmetic, so bit 46
+                                           is never set. By an exhaustive search
+                                           (``tests/formal/det_numerator_bound.py``), not
+                                           by a proof of the RTL.
+18     ``rae_solver_cvt``, ``~plus_one``   Proved (``cvt_plus_sign``, below).
+       stuck at 1 in the sign
+       (``u_part_7``)
+25     ``rae_est_fanout``, tap 2 loads in  Proved up to the fan-out (``fanout_tap_load``,
+       every cycle                         see Proofs), by reading beyond it.
+=====  ==================================  ==============================================
+
+If the readings of nos. 0 and 3 hold, no test of the ports can meet the first bar on this draw. It
+is missed by one, and the top's mutants check fails. The bench and vectors were left as they were.
+On them the sign-off bench check passes 15 of 15 items, with 13.3 s of RTL runs summed against
+the 40 s allowed, on a machine shared with a detailed route::
+
+   signoff run signoff/rae_top.toml --only design,bench -j 1
+
+The sign-off tool does not count the proofs below, as it does not try proofs on a design of this
+size. Of the control survivors only no. 91 was taken up again. Nos. 95, 97, 99 and 100 stay
+equivalent by reading (see Mutants at the top and Proofs above).
+
+The trace of the failing miter of no. 91 was read. In its first cycle after the edge that takes
+``rst_n``, ``scan_en`` is high. That opens every clock gate, so the 16 sums load the sum of
+themselves and the unreset ``even_value``, with no valid value. The two copies' ``even_value``
+differ there (each powers up in its own state, and the mutant's loads in the reset cycle through
+the open gate), so the sums and ``readout_value`` differ one cycle later. Both copies load the
+sums in this way, and the difference comes only from ``scan_en`` being high in functional
+operation. The specification (section Scan and test) has two modes: ``func``, where ``scan_en``
+is 0, and ``shift``, where every flip-flop is a scan flop and the functional outputs mean
+nothing. The sign-off tool sets aside a survivor
+that shows only when a clock gate's test pin rises, for the same reason. The free latch state and
+the free x past step 8 play no part in the trace.
+
+The miter now holds ``scan_en`` at 0 from the edge that takes ``rst_n``. Before that edge it is
+free, so any state that a scan load leaves is covered as a power-up state. Nothing else is
+constrained. Two further changes made the proof go through:
+
+* ``abc pdr`` did not decide the constrained miter. It was stopped after 53 minutes at frame 31,
+  and a run with signal correspondence before it after 17 minutes. The miter now names the
+  invariants that make it inductive, and the engine is ``smtbmc yices`` (k-induction, depth 4).
+  The invariants are asserted, so they are proved with the outputs: the control registers, the
+  16 sums and the readout state are equal in both copies, the step never passes 8, and the codes,
+  the table values and ``even_value`` and ``odd_value`` are equal whenever the flag that
+  qualifies each is set.
+* The miter is read with the ``slang`` frontend, which allows those names across the hierarchy.
+  The inputs now pass through ``clk`` flip-flops in the miter, as they do in ``rae_part``, so they
+  change only at a rising edge, and the clock itself is free. The MI table is mapped to logic,
+  since an induction step would take the contents of a ROM as free state.
+
+The check ``cvt_plus_sign`` covers no. 18. The mutant changes only the next value of ``sign_1``,
+from ``~plus_one & x[25]`` to ``x[25]``. The two differ only in a cycle where the frame gives the
+converter ``plus_one`` and bit 25 together. The check asserts that no state and no input of
+``rae_solver_frame16`` does that, so the register loads the same value in every cycle and the
+mutant matches the original from any start that both share.
+
+``tests/formal/prove.sh`` gives, in 51 s in all::
+
+   fanout_tap_load: proved
+   map_data_gate: proved
+   cvt_plus_sign: proved
+
+The new and reworked checks were seen to fail on bad inputs, the proofs in copies of the work
+folder:
+
+=================  ====================================  =====================================
+check              change                                result
+=================  ====================================  =====================================
+``map_data_gate``  ``scan_en`` left free                 fails at step 3, on the invariant that
+                                                         the sums are equal, with ``scan_en``
+                                                         high after the reset (as above)
+``map_data_gate``  the copy's data gate enabled by       ``readout_value`` differs at step 9
+                   ``lookup_valid`` alone, invariants    (bounded run of 40 steps)
+                   left out
+``map_data_gate``  the copy's data gate enabled by       the induction fails on an invariant.
+                   ``lookup_valid`` or by ``busy``       The bounded run for ``busy`` was
+                   alone                                 stopped at step 12 after 5 minutes.
+``cvt_plus_sign``  the A1 row of the converter's         fails
+                   operand select with bit 25 taken
+                   from ``fd_q[1][24]``
+numerator search   the limit lowered to 2^46 - 2^14      fails (the search takes 1 s)
+=================  ====================================  =====================================
 
 Known weaknesses
 ================
@@ -744,8 +873,14 @@ These were found while the checks were written or run, and are open:
   but counts each SRAM at 4 mW only and uses placement parasitics, so it reads below sign-off.
 * The scan enable's tree is built by halving its loads; its delay has been read only at placement,
   not on a routed partition.
-* The arguments for the top's equivalent mutants are by reading the RTL, except for no. 25, which
-  has a proof up to the fan-out (see Proofs); the miter for no. 91 fails and is not yet analysed.
+* The arguments for the top's equivalent mutants are by reading the RTL, except for nos. 18 and
+  91, which are proved, and no. 25, which has a proof up to the fan-out (see Survivors of the last
+  draw). No. 16 rests on an exhaustive search of the estimates, and nos. 0 and 3 on reading the
+  solver's value ranges. If those readings hold, no test of the ports can catch a survivor of
+  the first group on the current draw, and the top's first mutants bar (26 of 30) stays missed by
+  one.
+* The proof of no. 91 holds ``scan_en`` at 0 after the reset. It says nothing about the functional
+  outputs while ``scan_en`` is high.
 * The bench runs in Verilator, which has no X, so its ``$isunknown`` checks never fire there. A
   missing reset is found only where a value check sees the wrong value, which depends on the start
   value (zeros in the bench check, ones in the mutants check).
