@@ -145,14 +145,18 @@ route-part: cts-part
 # full memory), so it is off unless ECO=1 is given.
 ECO ?= 0
 ECO_HOLD_MARGIN ?= 10
+# Rounds that route the nets named by the ECO route's violations again (flow/eco_clean.tcl)
+ECO_CLEAN_ROUNDS ?= 1 2
 
 .PHONY: final-part
 final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
-	  flow/final.tcl flow/eco.tcl flow/eco_extract.tcl \
+	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
 	  bash -c '$(ORFS_LATE) RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb \
 	  --outputs $(PART_RESULTS)/6_final.gds -- \

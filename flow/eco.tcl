@@ -22,6 +22,9 @@ foreach net [$block getNets] {
 }
 utl::report "ECO: $renamed nets renamed apart from instances"
 
+# The clean-up rounds read this run's route markers only
+file delete $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+
 if {![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0} {
   set_propagated_clock [all_clocks]
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -141,78 +144,9 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
   utl::report "ECO: [dict size $touched] nets lose their wires"
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # Held nets
-  # The router rips up and routes again every signal net, wired or not. On this level that took as
-  # long as the first route and stopped with DRT-1231 on nets that the ECO never touched. Every net
-  # that keeps its wires is therefore held as a special net while the router runs, with its wires
-  # copied into special wires, which the router only avoids. Its pins are disconnected meanwhile,
-  # because the router crashes when it writes access points to a special net's pins
-  # (dbITerm::setAccessPoint). Ports stay connected, since it crashes reading them without a net.
-  proc rae_hold {net} {
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set step [odb::new_dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $step]} {
-        set shape [$step cget -shape]
-        if {[$shape isVia]} {
-          set point [$step cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    odb::delete_dbWirePathItr $paths
-    odb::delete_dbWirePath $path
-    odb::delete_dbWirePathShape $step
-
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    set iterms [$net getITerms]
-    foreach iterm $iterms {
-      $iterm disconnect
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    return [list $wire $iterms $guides]
-  }
-  proc rae_release {net record} {
-    lassign $record wire iterms guides
-    $net destroySWires
-    $net clearSpecial
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via x0 y0 x1 y1 congested jumper term
-      set box [odb::new_Rect $x0 $y0 $x1 $y1]
-      set copy [odb::dbGuide_create $net $layer $via $box $congested]
-      odb::delete_Rect $box
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $term
-    }
-  }
-  set held [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    dict set held [$net getName] [rae_hold $net]
-  }
+  # Held nets (flow/eco_hold.tcl)
+  source [file join [file dirname [info script]] eco_hold.tcl]
+  set held [rae_hold_all $block]
   utl::report "ECO: [dict size $held] nets held with their wires"
 
   # Route of the touched nets
@@ -226,13 +160,7 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
-  set routing 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr routing
-    }
-  }
+  set routing [rae_unrouted $block]
   set start [clock seconds]
   detailed_route {*}$arguments
   set minutes [expr {([clock seconds] - $start) / 60.0}]
@@ -241,16 +169,8 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
   close $stream
   utl::report [format "ECO: %d nets routed in %.1f minutes, %d violations left" $routing $minutes $markers]
 
-  dict for {name record} $held {
-    rae_release [$block findNet $name] $record
-  }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
+  rae_release_all $block $held
+  set unrouted [rae_unrouted $block]
   if {$unrouted > 0} {
     utl::warn FLW 902 "ECO: $unrouted nets left without wires"
   }

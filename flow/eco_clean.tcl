@@ -1,0 +1,94 @@
+# Clean-up rounds of the ECO's route, each in a session of its own
+#
+# The ECO's route leaves violations where a new cell's pins find no free track beside wires that
+# it holds. Each round here frees the nets that the markers name, and the nets on the pins of the
+# instances that they name, holds every other wired net, and routes the freed ones again. A round
+# in the ECO's own session stopped with DRT-0218 on every freed net, so each runs in a new session.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [info script]] eco_hold.tcl]
+set block [ord::get_db_block]
+
+# Each round reads the markers of the route before it; the first clears older rounds' reports
+set round [expr {[env_var_exists_and_non_empty RAE_ECO_CLEAN_ROUND] ? $::env(RAE_ECO_CLEAN_ROUND) : 1}]
+if {$round == 1} {
+  file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/5_route_eco_clean*_drc.rpt]
+  set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+} else {
+  set report $::env(REPORTS_DIR)/5_route_eco_clean[expr {$round - 1}]_drc.rpt
+}
+if {![env_var_exists_and_non_empty RAE_ECO] || $::env(RAE_ECO) == 0 || ![file exists $report]} {
+  utl::report "ECO clean-up round $round: no route before it in this run"
+  exit
+}
+set stream [open $report]
+set text [read $stream]
+close $stream
+set markers [regexp -all {violation type:} $text]
+if {$markers == 0} {
+  utl::report "ECO clean-up round $round: no violation in $report"
+  exit
+}
+
+# Nets named by the markers, directly or through an instance
+set freed [dict create]
+foreach {all kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
+  if {$kind eq "net"} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set freed $name $net
+    }
+  } else {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set freed [$net getName] $net
+      }
+    }
+  }
+}
+if {[dict size $freed] == 0} {
+  utl::error FLW 903 "ECO clean-up: $markers violations in $report name no signal net"
+}
+utl::report "ECO clean-up round $round: $markers violations, [dict size $freed] nets freed"
+
+# Fresh guides for every net, then the freed nets lose their wires
+set fillers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers [[$inst getMaster] getName] 1
+  }
+}
+remove_fillers
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clean$round.rpt
+foreach net [dict values $freed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set held [rae_hold_all $block]
+set routing [rae_unrouted $block]
+
+set drc_report $::env(REPORTS_DIR)/5_route_eco_clean${round}_drc.rpt
+set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
+set start [clock seconds]
+detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+set stream [open $drc_report]
+set left [regexp -all {violation type:} [read $stream]]
+close $stream
+utl::report [format "ECO clean-up round %d: %d nets routed in %.1f minutes, %d violations left (%d before)" \
+  $round $routing [expr {([clock seconds] - $start) / 60.0}] $left $markers]
+
+rae_release_all $block $held
+set unrouted [rae_unrouted $block]
+if {$unrouted > 0} {
+  utl::warn FLW 904 "ECO clean-up: $unrouted nets left without wires"
+}
+filler_placement [dict keys $fillers]
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,97 @@
+# Held nets for the ECO's detailed routes
+#
+# The router rips up and routes again every signal net, wired or not. On a routed level that took
+# as long as the first route and stopped with DRT-1231 on nets that the ECO never touched. Every net
+# that keeps its wires is therefore held as a special net while the router runs, with its wires
+# copied into special wires, which the router only avoids. Its pins are disconnected meanwhile,
+# because the router crashes when it writes access points to a special net's pins
+# (dbITerm::setAccessPoint). Ports stay connected, since it crashes reading them without a net.
+
+proc rae_hold {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set step [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set point [$step cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $step
+
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  return [list $wire $iterms $guides]
+}
+proc rae_release {net record} {
+  lassign $record wire iterms guides
+  $net destroySWires
+  $net clearSpecial
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1 congested jumper term
+    set box [odb::new_Rect $x0 $y0 $x1 $y1]
+    set copy [odb::dbGuide_create $net $layer $via $box $congested]
+    odb::delete_Rect $box
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $term
+  }
+}
+
+# Every wired signal net, held; returns the records for rae_release_all
+proc rae_hold_all {block} {
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    dict set held [$net getName] [rae_hold $net]
+  }
+  return $held
+}
+
+proc rae_release_all {block held} {
+  dict for {name record} $held {
+    rae_release [$block findNet $name] $record
+  }
+}
+
+# Signal nets with pins and no wires
+proc rae_unrouted {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
