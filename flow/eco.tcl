@@ -47,12 +47,27 @@ if {![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0} {
   report_check_types -max_slew -max_capacitance -violators
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
+
+  # Inputs that reach a cell other than a buffer
+  # Scan stitching after placement joins a scan input to its chain's first flop directly.
+  set bare_inputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare_inputs [$bterm getName]
+        break
+      }
+    }
+  }
+  utl::report "ECO: [llength $bare_inputs] inputs without a buffer: $bare_inputs"
   set hold_margin [expr {[info exists ::env(RAE_ECO_HOLD_MARGIN)] ? $::env(RAE_ECO_HOLD_MARGIN) : 0}]
   set cell_pad [expr {[info exists ::env(RAE_ECO_CELL_PAD)] ? $::env(RAE_ECO_CELL_PAD) : 0}]
   utl::report "ECO: $slew_misses slew and $cap_misses capacitance misses, hold margin $hold_margin ps"
 }
 if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
-    ($setup_before < 0 || $hold_before < 0 || $slew_misses > 0 || $cap_misses > 0)} {
+    ($setup_before < 0 || $hold_before < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs])} {
   # Filler masters as placed by the flow, to place them again after the repair
   set fillers [dict create]
   foreach inst [$block getInsts] {
@@ -87,6 +102,14 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
   global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
   read_spef $spef
   global_route -start_incremental
+  foreach name $bare_inputs {
+    set port [get_ports -quiet [list $name]]
+    if {[llength $port] != 1} {
+      utl::warn FLW 905 "ECO: input $name not found in the timer"
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port]
+  }
   foreach repair [list {repair_design -verbose} \
       {repair_timing -setup -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose} \
       [list repair_timing -hold -hold_margin $hold_margin -max_iterations 400 -verbose]] {

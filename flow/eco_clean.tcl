@@ -31,23 +31,39 @@ if {$markers == 0} {
   exit
 }
 
-# Nets named by the markers, directly or through an instance
-set freed [dict create]
-foreach {all kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
-  if {$kind eq "net"} {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set freed $name $net
-    }
-  } else {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set freed [$net getName] $net
+# Nets to free, marker by marker
+# A marker that names an SRAM frees none of its pins' nets, and a clock net is freed only where the
+# marker names no signal net: on the partition, the first version of this step freed all 540 nets of
+# two SRAMs, their clock among them, and the SRAM clock's new wire added 320 ps at its pin.
+proc rae_marker_nets {block sources} {
+  set signal {}
+  set clock {}
+  foreach {all kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {
+    set nets {}
+    if {$kind eq "net"} {
+      lappend nets [$block findNet $name]
+    } else {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        lappend nets [$iterm getNet]
       }
     }
+    foreach net $nets {
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clock $net
+      } else {
+        lappend signal $net
+      }
+    }
+  }
+  return [expr {[llength $signal] ? $signal : $clock}]
+}
+set freed [dict create]
+foreach sources [regexp -all -inline {srcs:[^\n]*} $text] {
+  foreach net [rae_marker_nets $block $sources] {
+    dict set freed [$net getName] $net
   }
 }
 if {[dict size $freed] == 0} {

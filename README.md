@@ -9,40 +9,42 @@ placements of one hardened partition, `rae_part` (four 256x128 SRAMs, a Gram uni
 LDL solver, an MI table and 16 accumulators), and a top level, `rae_top`, on ASAP7 with RVT and LVT
 cells only, at 800 MHz.
 
-![the partition after its clock tree, cells coloured by unit, run part-cts-6](runs/part-cts-6_units.png)
+![the routed partition, cells coloured by unit, run part-final-7](runs/part-final-7_units.png)
 
-The top of the fifth pass, coloured by unit with its partitions, strip, channel and fan-out taps, is
-in `runs/top-final-4_units.png`.
+The routed top of the seventh pass, coloured by unit with its partitions, strip, channel and fan-out
+taps, is in `runs/top-final-8_units.png`.
 
-**The design is not signed off, and release 1.0 has not been cut.** The sixth pass took the reset
-off the datapath registers and froze the RTL at 2c6d360. The partition was placed again on a core
-sized from that RTL (185.112 x 231.660 um), with padded cells, timing-driven placement, scan chains
-stitched by clock branch and a tree for the scan enable: it meets setup after placement and after
-its tree, and its global route has no overflow (runs part-place-6 to part-grt-6). Its detailed route
-went from 31,336 to 4,209 violations in three passes (part-route-6) and was ended by the stop
-before it converged, so neither level has a new GDS or a new sign-off run. The top was placed, given its tree and globally routed on the new partition's views (top-grt-6:
--16.6 ps of setup, +9.0 ps of hold). The last complete sign-off runs are those of the fourth and
-fifth passes (SIGNOFF FAIL at both levels). runs/README.rst, section "Sixth pass", tells the story,
-and signoff/pending lists every open item with its figure.
+**The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
+In the seventh pass the partition's detailed route converged (31,336 violations in the first pass,
+none after the sixth, part-route-7), and both levels went through GDS and a complete sign-off run:
+SIGNOFF FAIL at both (part-final-7 at commit f918943 with the ECO on, top-final-8 at 6a0e0a3 with
+the ECO off). The partition now passes LVS, the rtl check and IR. Its timing is within 3 ps of
+setup, but the ECO's routes against held wires left 333 corner-spacing and end-of-line violations
+and rerouted an SRAM clock into 30 ps of hold misses; the routed database before the ECO passes the
+routing check. The top passes routing and IR, and misses setup by 28.3 ps and hold by 5.0 ps, with
+port-register skew, slew misses and one short open. runs/README.rst, section "Seventh pass", tells
+the story, and signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
+Figures are sign-off's unless an own script is named.
+
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition: +2.0 ps placed and after its tree, -8.3 ps at global route; routed and extracted -81.7 ps on the fifth pass (open); top: -16.6 ps at global route (report unit's send gate enable), -44.4 ps routed on the fifth pass (open) | part-place-6, part-cts-6, part-grt-6, top-grt-6 / 2c6d360; part-final-2, top-final-4 / b37154a |
-| hold at FF | >= 0 with 8 ps uncertainty | partition: +10.0 ps after its tree with 570 hold buffers (about 8,000 before), -55.8 ps at global route on one endpoint after the setup pass; top: +9.0 ps at global route; routed -61.4 and -20.4 ps on the fifth pass (open) | part-cts-6, part-grt-6, top-grt-6 / 2c6d360 |
-| decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, workload / 2c6d360 |
-| partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 11,898 flops | part-synth-6 / 2c6d360 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition -2.7 ps (3 endpoints, open); top -28.3 ps (6 endpoints, open); flat across both levels -84.9 ps on the reset path into the partitions (open) | part-final-7 / f918943, top-final-8 / 6a0e0a3 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition -29.6 ps at SRAM data inputs (open); top -5.0 ps (open); flat -28.3 ps (open) | part-final-7, top-final-8 |
+| decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-7 |
+| partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,139 placed, 11,898 flops | part-final-7 / 2c6d360 |
 | top size | estimate 12,000 cells; bar 36,000 | 18,089 cells placed | top-place-6 / 2c6d360 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-2, top-final-4 |
-| RVT share | >= 30% of cells at each level | partition 74.0% placed (70.3% routed on the fifth pass), top 85.7% placed | part-place-6, top-place-6, `scripts/check_vt.py` on part-final-2 |
-| partition utilization | 54% | core sized at 54.0% from the frozen RTL; 50.2% placed, 51.5% after the tree | part-place-6, part-cts-6, `make check-floorplan` |
-| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; the top's die follows from it by the floorplan's arithmetic | part-place-6 / 2c6d360 |
-| channels | at most 12 um | 11.880 um channel, 11.664 um column gaps by construction; last measured on top-final-4 | `scripts/check_outline.py` |
-| static IR drop | 0.8% partition, 2.2% top, at a walk's power | partition 0.32% over a walk (66.8 mW); top 3.14% over a walk (538 mW) on the fifth pass's grid (open), 1.68% and 1.75% with the new grid rebuilt on top-final-4's database (no routed run yet); own split at the walk's activity 0.25% and 2.63% | power-walk-1, part-final-2, top-final-4 |
-| port-register skew | within the port budgets | 67.3 ps at the fast corner against 60 on the fifth pass (open) | part-final-2, `scripts/port_skew.sh` |
-| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; four-state run passes; top mutants 25 of 30 (bar 26, open) and 15 of 20 in control logic (bar 14); coverage above 99% on the fifth pass's RTL | signoff bench, mutants / 2c6d360; `make four-state` |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-7, top-final-8 |
+| RVT share | >= 30% of cells at each level | partition 72.5% of logic cells; top 85.6% | `scripts/check_vt.py` on part-final-7, top-final-8 |
+| partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.7% routed (open, the own check holds 54% within two points) | part-final-7, `scripts/check_outline.py` |
+| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-7, top-final-8 |
+| channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-8 |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | partition 0.26% at 62.0 mW; top passes sign-off's ir check; own split 0.26% in the partition (the top's split not yet run) | part-final-7, top-final-8 |
+| port-register skew | within the port budgets | partition: sign-off passes, own script 60.12 ps at SS against 60 (open); top 75.8 ps at SS against 62.5 (open) | part-final-7, top-final-8 |
+| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains; top mutants 25 of 30 (bar 26, open) and 15 of 20 in control logic (bar 14); coverage 99.75% of lines at the partition | part-final-7, top-final-8; `make four-state` |
 
 ## Layout of the repository
 
