@@ -236,28 +236,20 @@ will replace them.
 ========================  ==========================================================================
 row                       figure
 ========================  ==========================================================================
-``rae_top:slack``         setup -44.4 ps at SS (23 endpoints), hold -20.4 ps at FF (143),
-                          top-final-4 with its ECO stopped
-``rae_top:clocks``        clock slew 172.4 ps at TT against 60 ps at 59 pins in the fan-out taps,
-                          top-final-4
-``rae_top:electrical``    99 pins over the slew limit at SS, worst 0.449 ns, top-final-4
-``rae_top:lvs``           1 short, VDD to VSS, through the partition's own shorts, top-final-4
-``rae_top:drc``           15 of 18 rule groups failed on top-final-3, deck not run on top-final-4
-``rae_top:ir``            3.14% (VDD), 3.11% (VSS) at the walk's 538 mW against 2.2%, top-final-4
+``rae_top:slack``         setup -28.3 ps at SS (6 endpoints), hold -5.0 ps at FF (6), top-final-8
+``rae_top:clocks``        port-register skew 75.8 ps at SS against 62.5 ps (14 of 268), top-final-8
+``rae_top:electrical``    84 pins over the slew limit at SS, worst 0.457 ns, top-final-8
+``rae_top:lvs``           1 short, VDD to VSS to two signal nets, on M4 in a column gap, top-final-8
+``rae_top:drc``           see signoff/pending (top-final-8)
 ``rae_top:mutants``       25 of 30 caught against a bar of 26, control-logic bar met (15 of 20)
-``rae_top:levels``        the partition's run on part-final-2 says FAIL
-``rae_part:slack``        setup -81.7 ps at SS (116 endpoints), hold -61.4 ps at FF (204),
-                          part-final-2
-``rae_part:electrical``   623 pins over the slew limit at SS, worst 0.457 ns, part-final-2
-``rae_part:clocks``       clock slew 197 ps at TT against 60 ps at 26 pins, part-final-2
-``rae_part:routing``      24,000 rule violations, 3,028 shorts after one routing pass, part-route-4
-``rae_part:drc``          12 of 15 rule groups fail, part-route-4
-``rae_part:lvs``          1,763 shorts, VDD to VSS among them, part-route-4
-``rae_part:rtl``          5,274 of 11,935 next states not proved equal to the RTL, part-final-2
-``part_route``            34,239 violations after one pass of the partition's detailed route
-``port_skew``             67.3 ps of spread at the partition's port registers at FF against 60 ps
-``flat_timing``           across both levels, setup -81.66 ps at SS and hold -59.46 ps at FF in
-                          func, hold -16.28 ps at FF in shift
-``ir_split``              the project's own split at the walk reads 2.63% (VDD) and 2.60% (VSS) at
-                          the top against 2.2%, and 0.25% and 0.27% in the partition
+``rae_top:levels``        the partition's run on part-final-7 says FAIL
+``rae_part:slack``        setup -2.7 ps at SS (3 endpoints), hold -29.6 ps at FF (41), part-final-7
+``rae_part:electrical``   54 pins over the slew limit at SS, worst 0.385 ns; ``scan_in[2]`` unbuffered
+``rae_part:clocks``       clock slew 141.5 ps at TT against 60 ps at 13 pins, part-final-7
+``rae_part:routing``      333 rule violations from the ECO's routes, part-final-7
+``rae_part:drc``          58 corner-spacing markers on 92 of 456 windows, part-final-7
+``port_skew``             60.12 ps of spread at the partition's port registers at SS against 60 ps
+``flat_timing``           setup -84.92 ps at SS (reset path into the partitions), hold -28.33 ps at FF
+``ir_split``              0.26% in the partition; the top's split not yet run on top-final-8
+``utilization``           the partition's core is 51.7% full against 54% within two points
 ========================  ==========================================================================

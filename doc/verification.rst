@@ -853,6 +853,17 @@ check              change                                result
 numerator search   the limit lowered to 2^46 - 2^14      fails (the search takes 1 s)
 =================  ====================================  =====================================
 
+Views and timing excerpts
+=========================
+
+``scripts/compare_views.py`` compares the top timed on the partition's Liberty views with flat
+timing, mode by mode and corner by corner (``make view-timing``). It was seen to fail on a missing
+summary and on a pair of summaries whose hold slack differs by 8 ps. It has not yet run on routed
+layouts, since ``make view-timing`` needs the views in ``build/views`` and both levels' flat run.
+``scripts/timing_excerpt.py`` writes the run excerpts under runs/ from a sign-off run's reports and
+its printed output. It fails on a missing report, a path without a slack line, and printed output
+without the slack, electrical and clock lines (seen on a five-line copy of a run's output).
+
 Known weaknesses
 ================
 
