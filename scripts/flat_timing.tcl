@@ -123,7 +123,7 @@ proc run_flat {} {
   # Parasitics: the top's SPEF and the partition's once for every copy
   set top_spef [setting TOP_SPEF none]
   set part_spef [setting PART_SPEF none]
-  if {$top_spef eq "none" || $part_spef eq "none"} {
+  if {$top_spef eq "none" || ($part_spef eq "none" && $part_view eq "none")} {
     if {!$estimate} {
       error "both SPEF files are required outside an estimate run"
     }
