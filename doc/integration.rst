@@ -240,7 +240,7 @@ row                       figure
 ``rae_top:clocks``        port-register skew 75.8 ps at SS against 62.5 ps (14 of 268), top-final-8
 ``rae_top:electrical``    84 pins over the slew limit at SS, worst 0.457 ns, top-final-8
 ``rae_top:lvs``           1 short, VDD to VSS to two signal nets, on M4 in a column gap, top-final-8
-``rae_top:drc``           see signoff/pending (top-final-8)
+``rae_top:drc``           corner spacing on M2 and M3, M4 shapes in the top strip, top-final-8
 ``rae_top:mutants``       25 of 30 caught against a bar of 26, control-logic bar met (15 of 20)
 ``rae_top:levels``        the partition's run on part-final-7 says FAIL
 ``rae_part:slack``        setup -2.7 ps at SS (3 endpoints), hold -29.6 ps at FF (41), part-final-7
@@ -250,6 +250,5 @@ row                       figure
 ``rae_part:drc``          58 corner-spacing markers on 92 of 456 windows, part-final-7
 ``port_skew``             60.12 ps of spread at the partition's port registers at SS against 60 ps
 ``flat_timing``           setup -84.92 ps at SS (reset path into the partitions), hold -28.33 ps at FF
-``ir_split``              0.26% in the partition; the top's split not yet run on top-final-8
 ``utilization``           the partition's core is 51.7% full against 54% within two points
 ========================  ==========================================================================

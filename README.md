@@ -42,7 +42,7 @@ Figures are sign-off's unless an own script is named.
 | partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.7% routed (open, the own check holds 54% within two points) | part-final-7, `scripts/check_outline.py` |
 | outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-7, top-final-8 |
 | channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-8 |
-| static IR drop | 0.8% partition, 2.2% top, at a walk's power | partition 0.26% at 62.0 mW; top passes sign-off's ir check; own split 0.26% in the partition (the top's split not yet run) | part-final-7, top-final-8 |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | partition 0.26% at 62.0 mW; top passes sign-off's ir check; own split 0.26% in the partition and 1.58% at the top | part-final-7, top-final-8 |
 | port-register skew | within the port budgets | partition: sign-off passes, own script 60.12 ps at SS against 60 (open); top 75.8 ps at SS against 62.5 (open) | part-final-7, top-final-8 |
 | function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains; top mutants 25 of 30 (bar 26, open) and 15 of 20 in control logic (bar 14); coverage 99.75% of lines at the partition | part-final-7, top-final-8; `make four-state` |
 
