@@ -147,20 +147,33 @@ ECO ?= 0
 ECO_HOLD_MARGIN ?= 10
 # Rounds that route the nets named by the ECO route's violations again (flow/eco_clean.tcl)
 ECO_CLEAN_ROUNDS ?= 1 2
+# How the ECO routes: 'held' routes only the nets that it changed, beside every other wire held as
+# special wiring; 'full' clears every signal wire after the repair and routes the whole level again
+# from its guides (flow/eco_route.tcl), on the route step's threads.
+ECO_ROUTE ?= full
+# Setup margin of the ECO's repair in ps, since a full route moves every wire
+ECO_SETUP_MARGIN ?= 5
+ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  RAE_ECO_ROUTE=$(ECO_ROUTE)
 
 .PHONY: final-part
 final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
-	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl \
+	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
+	  flow/rae_part/grt_layers.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
-	  bash -c '$(ORFS_LATE) RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_route && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
-	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb \
-	  --outputs $(PART_RESULTS)/6_final.gds -- \
-	  $(ORFS_LATE) do-gds
+	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb scripts/gds_unique_vias.py \
+	  --outputs $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds -- \
+	  bash -c '$(ORFS_LATE) do-gds && \
+	  $(PYTHON_EXE) scripts/gds_unique_vias.py $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds rae_part_'
 
 # Partition views for the top: LEF and one Liberty per corner, each corner in a session of its own
 # (with both loaded, the fast view takes the slow clock-to-output). The Liberty comes from a copy
@@ -199,7 +212,8 @@ views: views-part views-top
 	mkdir -p $(VIEWS)
 	for level in rae_part:$(PART_RESULTS) rae_top:$(TOP_RESULTS); do \
 	  name=$${level%%:*}; results=$${level#*:}; \
-	  cp $$results/6_final.gds $(VIEWS)/$$name.gds; \
+	  if [ $$name = rae_part ]; then cp $$results/rae_part.gds $(VIEWS)/$$name.gds; \
+	  else cp $$results/6_final.gds $(VIEWS)/$$name.gds; fi; \
 	  cp $$results/$$name.lef $(VIEWS)/$$name.lef; \
 	  cp $$results/$${name}_slow.lib $$results/$${name}_fast.lib $$results/$${name}_typical.lib $(VIEWS)/; \
 	  cp $$results/6_final.v $(VIEWS)/$$name.v; \

@@ -61,10 +61,12 @@ if {![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0} {
       }
     }
   }
-  utl::report "ECO: [llength $bare_inputs] inputs without a buffer: $bare_inputs"
+  utl::report "ECO: [llength $bare_inputs] inputs without a buffer: [join $bare_inputs]"
   set hold_margin [expr {[info exists ::env(RAE_ECO_HOLD_MARGIN)] ? $::env(RAE_ECO_HOLD_MARGIN) : 0}]
+  # A full route moves every wire, so the repair can aim above zero (RAE_ECO_SETUP_MARGIN, ps)
+  set setup_margin [expr {[env_var_exists_and_non_empty RAE_ECO_SETUP_MARGIN] ? $::env(RAE_ECO_SETUP_MARGIN) : 0}]
   set cell_pad [expr {[info exists ::env(RAE_ECO_CELL_PAD)] ? $::env(RAE_ECO_CELL_PAD) : 0}]
-  utl::report "ECO: $slew_misses slew and $cap_misses capacitance misses, hold margin $hold_margin ps"
+  utl::report "ECO: $slew_misses slew and $cap_misses capacitance misses, hold margin $hold_margin ps, setup margin $setup_margin ps"
 }
 if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
     ($setup_before < 0 || $hold_before < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs])} {
@@ -99,19 +101,33 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
   # edits crash it (addDirtyNet) or find no tree (RSZ-0074): route afresh first. Timing keeps the
   # extracted parasitics of untouched nets. A repair that stops (RSZ-0060) keeps what it did.
   remove_fillers
+  # The level's own global-route layer adjustments, so that the guides match those of its route
+  if {[env_var_exists_and_non_empty RAE_ECO_GRT_TCL]} {
+    source $::env(RAE_ECO_GRT_TCL)
+  }
   global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
   read_spef $spef
   global_route -start_incremental
+  # A level's own edits ahead of the repair (RAE_ECO_PRE_REPAIR_TCL), on the extracted timing
+  if {[env_var_exists_and_non_empty RAE_ECO_PRE_REPAIR_TCL]} {
+    source $::env(RAE_ECO_PRE_REPAIR_TCL)
+  }
+  set buffered {}
   foreach name $bare_inputs {
-    set port [get_ports -quiet [list $name]]
-    if {[llength $port] != 1} {
-      utl::warn FLW 905 "ECO: input $name not found in the timer"
+    # The timer's get_nets takes no port as -of_objects (STA-0100): the net comes from the database
+    set bterm [$block findBTerm $name]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    if {$net eq "NULL" || [llength [get_nets -quiet [list [$net getName]]]] != 1} {
+      utl::warn FLW 905 "ECO: the net of input $name is not found in the timer"
       continue
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port]
+    # Without -buffer_name the command crashed in naming the buffer (signal 11, makeNewInstName)
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [list [$net getName]]] \
+      -buffer_name eco_input_buf_[llength $buffered] -net_name eco_input_net_[llength $buffered]
+    lappend buffered $name
   }
   foreach repair [list {repair_design -verbose} \
-      {repair_timing -setup -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose} \
+      [list repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose] \
       [list repair_timing -hold -hold_margin $hold_margin -max_iterations 400 -verbose]] {
     if {[catch {{*}$repair} message]} {
       utl::warn FLW 901 "ECO: [lindex $repair 0] [lindex $repair 1] stopped: $message"
@@ -165,7 +181,40 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
     }
   }
   utl::report "ECO: [dict size $touched] nets lose their wires"
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # No -congestion_report_file here: with -end_incremental the router wrote its report to a file
+  # with an unprintable name in the working folder (part-final-8)
+  global_route -end_incremental -allow_congestion
+}
+set eco_route [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE] ? $::env(RAE_ECO_ROUTE) : "held"}]
+if {[info exists touched] && $eco_route eq "full"} {
+  # Full route (RAE_ECO_ROUTE = full): every signal net loses its wires and keeps its guides, and
+  # flow/eco_route.tcl routes the whole level from them in a session of its own. Routes against
+  # wires held as special wiring (the other mode) left corner-spacing faults that the router did
+  # not report (part-final-7: 333 in sign-off's routing check).
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    utl::error FLW 906 "ECO: $unguided nets to route have no global-route guide"
+  }
+  utl::report "ECO: $cleared nets lose their wires for the full route (flow/eco_route.tcl)"
+  filler_placement [dict keys $fillers]
+  global_connect
+  check_placement -verbose
+} elseif {[info exists touched]} {
 
   # Held nets (flow/eco_hold.tcl)
   source [file join [file dirname [info script]] eco_hold.tcl]

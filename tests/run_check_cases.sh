@@ -96,5 +96,23 @@ expect fail "ir_split: .*whole_run/report\.json counts activity over the whole r
 expect pass "ir_split: activity of 3 pins \(2 toggling\) over 8425\.62 to 12655\.6 ns" ir_walk_window \
   "${ir_split[@]}" --signoff $ir/walk --check-inputs
 
+# gds_unique_vias: the partition's GDS for the top's merge, with its via cells renamed
+gds="$work/gds"
+if ! "$python" "$root/tests/cases/gds/gen_gds_cases.py" --out "$gds" > "$work/gds_generate.log" 2>&1; then
+  failed=$((failed + 1))
+  echo "tests/cases/gds/gen_gds_cases.py: stopped"
+  tail -5 "$work/gds_generate.log"
+fi
+expect fail "two_tops\.gds has 2 top cells" gds_two_tops \
+  "$python" scripts/gds_unique_vias.py "$gds/two_tops.gds" "$gds/out.gds" p_
+expect fail "no_vias\.gds has no via cell" gds_no_vias \
+  "$python" scripts/gds_unique_vias.py "$gds/no_vias.gds" "$gds/out.gds" p_
+expect fail "p_VIA_VIA45 already exists" gds_name_taken \
+  "$python" scripts/gds_unique_vias.py "$gds/taken.gds" "$gds/out.gds" p_
+expect fail "Unable to open file: .*no_such\.gds" gds_missing \
+  "$python" scripts/gds_unique_vias.py "$gds/no_such.gds" "$gds/out.gds" p_
+expect pass "2 via cells of A renamed with prefix p_" gds_clean \
+  "$python" scripts/gds_unique_vias.py "$gds/clean.gds" "$gds/out.gds" p_
+
 echo "check cases: $passed as expected, $failed not"
 ((failed == 0))
