@@ -160,10 +160,11 @@ ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SET
 final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
 	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
-	  flow/rae_part/grt_layers.tcl \
+	  flow/rae_part/grt_layers.tcl flow/eco_clock_sinks.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
 	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl \
+	    RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
 	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_route && \

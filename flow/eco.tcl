@@ -108,9 +108,12 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
   global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
   read_spef $spef
   global_route -start_incremental
-  # A level's own edits ahead of the repair (RAE_ECO_PRE_REPAIR_TCL), on the extracted timing
+  # A level's own edits ahead of the repair (RAE_ECO_PRE_REPAIR_TCL, a list of scripts), on the
+  # extracted timing
   if {[env_var_exists_and_non_empty RAE_ECO_PRE_REPAIR_TCL]} {
-    source $::env(RAE_ECO_PRE_REPAIR_TCL)
+    foreach script $::env(RAE_ECO_PRE_REPAIR_TCL) {
+      source $script
+    }
   }
   set buffered {}
   foreach name $bare_inputs {
