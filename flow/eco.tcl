@@ -48,14 +48,17 @@ if {![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0} {
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
 
-  # Inputs that reach a cell other than a buffer
-  # Scan stitching after placement joins a scan input to its chain's first flop directly.
+  # Inputs that reach a register directly, which sign-off's electrical check fails
+  # Scan stitching after placement joins a scan input to its chain's first flop directly. A first
+  # version of this test counted any cell other than a BUF*, and took the partition's 143 inputs
+  # that meet a hold buffer for unbuffered.
   set bare_inputs {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
         lappend bare_inputs [$bterm getName]
         break
       }

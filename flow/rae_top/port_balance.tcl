@@ -8,14 +8,19 @@
 #
 # This step reads the arrivals of the port registers on the extracted database: registers that an
 # input port reaches through logic, or that reach an output port, clocked by clk. A group whose
-# latest port register stands more than RAE_PORT_BALANCE_PS (default 40) after the mean at the
-# slow corner loses stages from the end of its chain, one for each CHAIN_STAGE_SLOW ps of excess,
+# latest port register stands more than RAE_PORT_BALANCE_PS (default 45) after the mean at the
+# slow corner loses stages from the end of its chain, one for each chain stage (18 ps) of excess,
 # as long as its earliest port register stays within that bound below the mean at the fast corner.
 # The repair that follows mends the setup and hold that the shift moves. The whole level is routed
 # again afterwards (RAE_ECO_ROUTE = full). RAE_PORT_BALANCE_DRY = 1 reports without changing.
+#
+# The measure here reads later than sign-off's (rpt_data[46]: +94.7 ps here, +75.8 ps in sign-off
+# on top-final-8), since it takes the derated arrival and its own set of port registers (277 here,
+# 268 there). On top-final-8 it took 3 stages off the chain of gate4 and 1 each off gate3 and
+# gate5; the hold repair after it then found about 450 endpoints to mend in the report unit.
 
 set rae_pb_block [ord::get_db_block]
-set rae_pb_bound [expr {[env_var_exists_and_non_empty RAE_PORT_BALANCE_PS] ? $::env(RAE_PORT_BALANCE_PS) : 40.0}]
+set rae_pb_bound [expr {[env_var_exists_and_non_empty RAE_PORT_BALANCE_PS] ? $::env(RAE_PORT_BALANCE_PS) : 45.0}]
 set rae_pb_dry [expr {[env_var_exists_and_non_empty RAE_PORT_BALANCE_DRY] && $::env(RAE_PORT_BALANCE_DRY)}]
 # Delay of one chain stage (BUFx2 LVT into its twin), as the tree step measured it
 set rae_pb_stage [dict create slow 18.0 fast 10.0]
