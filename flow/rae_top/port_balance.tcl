@@ -16,8 +16,9 @@
 #
 # The measure here reads later than sign-off's (rpt_data[46]: +94.7 ps here, +75.8 ps in sign-off
 # on top-final-8), since it takes the derated arrival and its own set of port registers (277 here,
-# 268 there). On top-final-8 it took 3 stages off the chain of gate4 and 1 each off gate3 and
-# gate5; the hold repair after it then found about 450 endpoints to mend in the report unit.
+# 268 there). A trial on top-final-8 with a bound of 40 ps took 3 stages off the chain of gate4,
+# 2 off gate3 and 1 off gate1, and the hold repair after it found 452 endpoints to mend, most of
+# them in the report unit; hence the bound of 45.
 
 set rae_pb_block [ord::get_db_block]
 set rae_pb_bound [expr {[env_var_exists_and_non_empty RAE_PORT_BALANCE_PS] ? $::env(RAE_PORT_BALANCE_PS) : 45.0}]
