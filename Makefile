@@ -139,11 +139,12 @@ route-part: cts-part
 	  --outputs $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc -- \
 	  $(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, extraction and GDS. The timing ECO in the fill step (flow/eco.tcl) repairs hold
-# with the margin that the tree's repair used (HOLD_SLACK_MARGIN of the late settings, in ps). Its
-# detailed route takes the whole level again (about four hours at the top, and the partition's
-# full memory), so it is off unless ECO=1 is given.
-ECO ?= 0
+# Final database, extraction and GDS. The timing ECO in the fill step (flow/eco.tcl) repairs setup,
+# slew and hold (with the margin that the tree's repair used, HOLD_SLACK_MARGIN of the late
+# settings, in ps) on the routed and extracted level, then routes it again. Its route takes about
+# as long as the route step (an hour at the partition, with its full memory; half an hour at the
+# top). ECO=0 leaves the routed database as it is.
+ECO ?= 1
 ECO_HOLD_MARGIN ?= 10
 # Rounds that route the nets named by the ECO route's violations again (flow/eco_clean.tcl)
 ECO_CLEAN_ROUNDS ?= 1 2
