@@ -132,7 +132,14 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
       -buffer_name eco_input_buf_[llength $buffered] -net_name eco_input_net_[llength $buffered]
     lappend buffered $name
   }
-  foreach repair [list {repair_design -verbose} \
+  # The repairs estimate parasitics from the global route. Without that, the resizer judges the nets
+  # that it inspects on wire-load models (EST-0027), not on the SPEF read above: on part-route-7 it
+  # found 56 slew misses where the timer counted 118, and sign-off then found 53 pins over the
+  # limit at SS, at the same registers as before the ECO (part-final-8). The margin covers the
+  # difference between the global route's estimate and the extracted wires.
+  estimate_parasitics -global_routing
+  set slew_margin [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_MARGIN] ? $::env(RAE_ECO_SLEW_MARGIN) : 10}]
+  foreach repair [list [list repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose] \
       [list repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose] \
       [list repair_timing -hold -hold_margin $hold_margin -max_iterations 400 -verbose]] {
     if {[catch {{*}$repair} message]} {
