@@ -1,18 +1,18 @@
 name,figure,value
 rae_part,bench_cycles,20095
 rae_part,bench_decision_cycles,3418
-rae_part,cell_area_um2,18527.8
-rae_part,core_area_um2,44778.9
-rae_part,die_area_um2,46637.2
+rae_part,cell_area_um2,16567.2
+rae_part,core_area_um2,42883
+rae_part,die_area_um2,44702.2
 rae_part,excepted_endpoints,0
 rae_part,exceptions,4
-rae_part,hold_slack_ns,-0.061383
+rae_part,hold_slack_ns,0.002271
 rae_part,period_ns,1.25
-rae_part,power_mw,44.1056
-rae_part,setup_slack_ns,-0.08166
-rae_part,synth_cells,117064
-rae_part,timed_endpoints,49022
-rae_part,wire_length_um,1.03127e+06
+rae_part,power_mw,62.6085
+rae_part,setup_slack_ns,0.00329
+rae_part,synth_cells,107688
+rae_part,timed_endpoints,48834
+rae_part,wire_length_um,885507
 rae_top,bench_cycles,20095
 rae_top,bench_decision_cycles,3418
 rae_top,cell_area_um2,4094.71
