@@ -215,7 +215,7 @@ views: views-part views-top
 	for level in rae_part:$(PART_RESULTS) rae_top:$(TOP_RESULTS); do \
 	  name=$${level%%:*}; results=$${level#*:}; \
 	  if [ $$name = rae_part ]; then cp $$results/rae_part.gds $(VIEWS)/$$name.gds; \
-	  else cp $$results/6_final.gds $(VIEWS)/$$name.gds; fi; \
+	  else $(PYTHON_EXE) scripts/gds_unique_vias.py $$results/6_final.gds $(VIEWS)/$$name.gds $${name}_; fi; \
 	  cp $$results/$$name.lef $(VIEWS)/$$name.lef; \
 	  cp $$results/$${name}_slow.lib $$results/$${name}_fast.lib $$results/$${name}_typical.lib $(VIEWS)/; \
 	  cp $$results/6_final.v $(VIEWS)/$$name.v; \

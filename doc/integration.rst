@@ -211,7 +211,13 @@ constraints    ``rae_top.func.sdc``, ``rae_top.shift.sdc``, and the same two for
 
 The corners are SS at 0.63 V and 100 C (slow), TT at 0.70 V and 25 C (typical) and FF at 0.77 V
 and 0 C (fast). ``rae_top.gds`` contains the partitions' layout, but the kit has no layout for
-the SRAM (``fakeram_256x128``), so its 32 instances are empty in it. Each corner's SPEF is
+the SRAM (``fakeram_256x128``), so its 32 instances are empty in it. In ``rae_part.gds`` every via
+cell carries the prefix ``rae_part_`` (``scripts/gds_unique_vias.py``). The power-grid generator
+names its vias by layers, cuts and pitches only, and a GDS merge joins the cells of one name: the
+top's merge with the partition's own names gave every M2-to-M5 stack of the top the partition's
+larger M4 pad, hence M4 width and spacing markers and a short from VDD to VSS (top-final-8). For
+the same reason the via cells of the hand-off ``rae_top.gds`` carry the prefix ``rae_top_``, so that
+a chip's own grid vias cannot merge with them. Each corner's SPEF is
 extracted in the session that writes that corner's Liberty. The kit has a single extraction rule
 set, so the three files of a level carry the same wires, and the corners differ only in the cells'
 Liberty. The Liberty views are written from

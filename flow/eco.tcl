@@ -141,10 +141,12 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
     lappend buffered $name
   }
   # The margin of the slew repair covers the difference between the placement's estimate and the
-  # extracted wires (see the estimate after the first global route above)
+  # extracted wires (see the estimate after the first global route above). On those estimates the
+  # setup repair with 20% of the endpoints and no last gasp stalled at -12 ps (part-route-7), so it
+  # takes every endpoint and the last gasp.
   set slew_margin [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_MARGIN] ? $::env(RAE_ECO_SLEW_MARGIN) : 10}]
   foreach repair [list [list repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose] \
-      [list repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose] \
+      [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 -verbose] \
       [list repair_timing -hold -hold_margin $hold_margin -max_iterations 400 -verbose]] {
     if {[catch {{*}$repair} message]} {
       utl::warn FLW 901 "ECO: [lindex $repair 0] [lindex $repair 1] stopped: $message"
