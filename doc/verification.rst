@@ -864,6 +864,26 @@ layouts, since ``make view-timing`` needs the views in ``build/views`` and both 
 its printed output. It fails on a missing report, a path without a slack line, and printed output
 without the slack, electrical and clock lines (seen on a five-line copy of a run's output).
 
+Layout scripts of the eighth pass
+=================================
+
+``scripts/gds_unique_vias.py`` writes the partition's GDS for the top's merge with its via cells
+renamed. ``tests/run_check_cases.sh`` runs it on four bad inputs, written at test time by
+``tests/cases/gds/gen_gds_cases.py``, and on one good one: two top cells, no via cell, a new name
+that is already taken and a missing file each fail with their own message, and the good layout
+passes with both of its via cells renamed. On part-final-8's GDS it renamed 13 via cells. In the
+top's GDS of top-final-9, merged from the renamed copy, ``VIA_VIA45_1_2_58_58`` holds its own four
+shapes and not the partition's M4 pad of 120 by 96 nm, where top-final-8's held eight (found by
+listing the shapes of every via cell in the partition's and the top's GDS).
+
+The ECO's new steps report what they find and what they change, each in the ECO's log:
+``flow/eco_clock_sinks.tcl`` (clock pins over 75 ps of slew at SS), ``flow/rae_top/port_balance.tcl``
+(port registers by chain group, with their spread from the mean) and
+``flow/rae_top/reset_drive.tcl`` (the slew at each partition's ``rst_n`` before its buffer). Each
+was run first on a copy of a routed database in a session that wrote nothing (the first two in
+report-only mode), and its figures were compared with the timer's own reports of the same pins.
+None of them is a check, and none has a bad-input case.
+
 Known weaknesses
 ================
 
