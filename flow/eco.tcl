@@ -109,14 +109,6 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
     source $::env(RAE_ECO_GRT_TCL)
   }
   global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-  # The repairs estimate the nets they change from placement. Without this, the resizer
-  # judged the nets that it inspects on wire-load models (EST-0027): on part-route-7 it found 56
-  # slew misses where the timer counted 118, and sign-off then found 53 pins over the limit at SS,
-  # at the same registers as before the ECO (part-final-8). The estimate is the placement's: from
-  # the global route, it stopped with EST-0005 inside the incremental route, and set here, the
-  # buffer insertions below crashed in legalizing their cell (signal 8, Opendp::pointOffMacro).
-  # The SPEF then stands for unchanged nets.
-  estimate_parasitics -placement
   read_spef $spef
   global_route -start_incremental
   # A level's own edits ahead of the repair (RAE_ECO_PRE_REPAIR_TCL, a list of scripts), on the
@@ -140,13 +132,8 @@ if {(![info exists ::env(RAE_ECO)] || $::env(RAE_ECO) != 0) &&
       -buffer_name eco_input_buf_[llength $buffered] -net_name eco_input_net_[llength $buffered]
     lappend buffered $name
   }
-  # The margin of the slew repair covers the difference between the placement's estimate and the
-  # extracted wires (see the estimate after the first global route above). On those estimates the
-  # setup repair with 20% of the endpoints and no last gasp stalled at -12 ps (part-route-7), so it
-  # takes every endpoint and the last gasp.
-  set slew_margin [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_MARGIN] ? $::env(RAE_ECO_SLEW_MARGIN) : 10}]
-  foreach repair [list [list repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose] \
-      [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 400 -verbose] \
+  foreach repair [list {repair_design -verbose} \
+      [list repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations 200 -skip_last_gasp -verbose] \
       [list repair_timing -hold -hold_margin $hold_margin -max_iterations 400 -verbose]] {
     if {[catch {{*}$repair} message]} {
       utl::warn FLW 901 "ECO: [lindex $repair 0] [lindex $repair 1] stopped: $message"
