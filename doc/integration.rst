@@ -242,19 +242,13 @@ will replace them.
 ========================  ==========================================================================
 row                       figure
 ========================  ==========================================================================
-``rae_top:slack``         setup -28.3 ps at SS (6 endpoints), hold -5.0 ps at FF (6), top-final-8
-``rae_top:clocks``        port-register skew 75.8 ps at SS against 62.5 ps (14 of 268), top-final-8
-``rae_top:electrical``    84 pins over the slew limit at SS, worst 0.457 ns, top-final-8
-``rae_top:lvs``           1 short, VDD to VSS to two signal nets, on M4 in a column gap, top-final-8
-``rae_top:drc``           corner spacing on M2 and M3, M4 shapes in the top strip, top-final-8
-``rae_top:mutants``       25 of 30 caught against a bar of 26, control-logic bar met (15 of 20)
-``rae_top:levels``        the partition's run on part-final-7 says FAIL
-``rae_part:slack``        setup -2.7 ps at SS (3 endpoints), hold -29.6 ps at FF (41), part-final-7
-``rae_part:electrical``   54 pins over the slew limit at SS, worst 0.385 ns; ``scan_in[2]`` unbuffered
-``rae_part:clocks``       clock slew 141.5 ps at TT against 60 ps at 13 pins, part-final-7
-``rae_part:routing``      333 rule violations from the ECO's routes, part-final-7
-``rae_part:drc``          58 corner-spacing markers on 92 of 456 windows, part-final-7
-``port_skew``             60.12 ps of spread at the partition's port registers at SS against 60 ps
-``flat_timing``           setup -84.92 ps at SS (reset path into the partitions), hold -28.33 ps at FF
+``rae_top:slack``         setup -10.7 ps at SS (2 partition reset pins), hold -17.1 ps at FF (one
+                          scan link), top-final-9
+``rae_top:electrical``    39 pins over the slew limit at SS, worst 0.494 ns, top-final-9
+``rae_top:drc``           16,351 M4.W.3 markers inside the partitions' SRAM bands, top-final-9
+``rae_top:levels``        the partition's run judges its own GDS, not the copy the top reads
+``rae_part:electrical``   53 pins over the slew limit at SS, worst 0.391 ns, part-final-8
+``flat_timing``           setup -41.60 ps at SS (reset path into the east partitions), hold
+                          -19.74 ps at SS and -17.13 ps at FF, part-final-8 with top-final-9
 ``utilization``           the partition's core is 51.7% full against 54% within two points
 ========================  ==========================================================================
