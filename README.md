@@ -44,7 +44,7 @@ Figures are sign-off's unless an own script is named.
 | partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.7% routed (open, the own check holds 54% within two points) | part-final-8, `scripts/check_outline.py` |
 | outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-8, top-final-9 |
 | channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-9 |
-| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels (partition at 62.6 mW); own split IRSPLIT | part-final-8, top-final-9 |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels (partition at 62.6 mW); own split 0.24% (VDD) in the partition and 1.58% at the top | part-final-8, top-final-9 |
 | port-register skew | within the port budgets | partition: sign-off passes, own script 58.19 ps at SS against 60; top: sign-off passes at every corner | part-final-8, top-final-9 |
 | function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at both levels; coverage passes at both | part-final-8, top-final-9; `make four-state` |
 
