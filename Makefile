@@ -161,7 +161,7 @@ ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SET
 final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
 	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
-	  flow/rae_part/grt_layers.tcl flow/eco_clock_sinks.tcl \
+	  flow/rae_part/grt_layers.tcl flow/eco_clock_sinks.tcl flow/eco_slew.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
 	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl \
@@ -171,11 +171,16 @@ final-part: route-part
 	    RUN_LOG_NAME_STEM=6_1_eco_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb scripts/gds_unique_vias.py \
-	  --outputs $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds -- \
+	  scripts/gds_same_shapes.py --outputs $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds -- \
 	  bash -c '$(ORFS_LATE) do-gds && \
-	  $(PYTHON_EXE) scripts/gds_unique_vias.py $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds rae_part_'
+	  $(PYTHON_EXE) scripts/gds_unique_vias.py $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds rae_part_ && \
+	  $(PYTHON_EXE) scripts/gds_same_shapes.py $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds'
 
 # Partition views for the top: LEF and one Liberty per corner, each corner in a session of its own
 # (with both loaded, the fast view takes the slow clock-to-output). The Liberty comes from a copy
@@ -228,7 +233,7 @@ views: views-part views-top
 CHECKS := build/checks
 PART_FINAL := $(PART_RESULTS)/6_final
 TOP_FINAL := $(TOP_RESULTS)/6_final
-OWN_CHECKS := check-vt check-outline scan-flush flat-timing port-skew ir-split
+OWN_CHECKS := check-vt check-outline scan-flush flat-timing port-skew ir-split drc-nested gds-same
 
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
@@ -253,6 +258,21 @@ scan-flush:
 	$(PYTHON) scripts/scan_flush.py --netlist $(TOP_FINAL).v --chains $(TOP_WORK)/scan_chains.txt \
 	  --part-netlist $(PART_FINAL).v --part-chains $(PART_WORK)/scan_chains.txt \
 	  --work $(CHECKS)/scan_top --jobs 4 2>&1 | tee $(CHECKS)/scan_rae_top.txt
+
+# The partition's GDS copy that the top reads against the GDS that sign-off's partition run judged
+gds-same:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/gds_same_shapes.py $(PART_FINAL).gds $(PART_RESULTS)/rae_part.gds 2>&1 | tee $(CHECKS)/gds_same.txt
+
+# The top's M4.W.3 markers against the SRAMs inside the partitions (read sign-off's top run first):
+# the top's run reads the SRAM in the partition's GDS as an empty cell, where the partition's run
+# takes it as a black box drawn as its LEF pins; every marker of the rule must lie inside an SRAM
+drc-nested:
+	mkdir -p $(CHECKS)
+	openroad -python -no_splash -exit scripts/drc_nested_blackbox.py boxes --top-odb $(TOP_FINAL).odb \
+	  --block-odb $(PART_FINAL).odb --block rae_part --macro fakeram_256x128 --out $(CHECKS)/sram_outlines.txt
+	$(PYTHON) scripts/drc_nested_blackbox.py check --markers build/signoff/rae_top/drc/violations.txt \
+	  --boxes $(CHECKS)/sram_outlines.txt --rule M4.W.3 2>&1 | tee $(CHECKS)/drc_nested.txt
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_FINAL).v --part-netlist $(PART_FINAL).v \

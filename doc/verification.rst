@@ -884,6 +884,32 @@ was run first on a copy of a routed database in a session that wrote nothing (th
 report-only mode), and its figures were compared with the timer's own reports of the same pins.
 None of them is a check, and none has a bad-input case.
 
+Own checks of the ninth pass
+============================
+
+Two items of the top cannot be judged by sign-off as the design stands, and each has a check of its
+own in their place (README, section Open):
+
+* ``scripts/drc_nested_blackbox.py`` reads the marker file of sign-off's top DRC run and the
+  outlines of the 32 SRAMs in top coordinates (its ``boxes`` step, from the top's and the
+  partition's routed databases), and fails if any marker of the rules named (M4.W.3) lies outside
+  every SRAM outline, if a line of either file does not parse, or if no marker of the rules is
+  found. ``tests/run_check_cases.sh`` runs it on hand-written files in ``tests/cases/drc``: a
+  marker between two outlines, one across an outline's edge, a line with two coordinates, a file
+  with no marker of the rule, an empty outline file and a missing file each fail, and two markers
+  inside pass. On top-final-9's markers it read 16,351 of 16,351 M4.W.3 markers inside the SRAM
+  outlines.
+* ``scripts/gds_same_shapes.py`` compares two GDS files layer by layer, flattened, by XOR, whatever
+  their cells are named, and fails on any area left, a layer drawn in one file only, a different
+  top cell, more than one top cell or an unreadable file. The partition's GDS stage runs it on the
+  copy with renamed vias against ``6_final.gds``. Its cases are written at test time by
+  ``tests/cases/gds/gen_gds_cases.py``: a via moved by 24 nm, a shape on a layer of its own, two
+  top cells and a missing file each fail, and the same layout with renamed via cells passes. On
+  part-final-8 it compared 30 layers in 67 s, with no difference.
+
+``flow/eco_slew.tcl`` is a step of the final stage, not a check: it reports the pins over its target
+and each split, and its results are judged by sign-off's electrical, slack and routing checks.
+
 Known weaknesses
 ================
 

@@ -114,5 +114,34 @@ expect fail "Unable to open file: .*no_such\.gds" gds_missing \
 expect pass "2 via cells of A renamed with prefix p_" gds_clean \
   "$python" scripts/gds_unique_vias.py "$gds/clean.gds" "$gds/out.gds" p_
 
+# gds_same_shapes: the partition's GDS copy against the GDS that sign-off judged
+expect pass "PASS, the same shapes on every layer" same_renamed \
+  "$python" scripts/gds_same_shapes.py "$gds/clean.gds" "$gds/renamed.gds"
+expect fail "layer 40/0 differs by" same_moved \
+  "$python" scripts/gds_same_shapes.py "$gds/clean.gds" "$gds/moved.gds"
+expect fail "layer 50/0 has shapes in one file only" same_extra \
+  "$python" scripts/gds_same_shapes.py "$gds/clean.gds" "$gds/extra.gds"
+expect fail "two_tops\.gds has 2 top cells" same_two_tops \
+  "$python" scripts/gds_same_shapes.py "$gds/clean.gds" "$gds/two_tops.gds"
+expect fail "FAIL, cannot read .*no_such\.gds" same_missing \
+  "$python" scripts/gds_same_shapes.py "$gds/clean.gds" "$gds/no_such.gds"
+
+# drc_nested_blackbox: markers of the top's deck against the nested SRAM outlines
+drc=tests/cases/drc
+expect fail "FAIL$" drc_outside \
+  "$python" scripts/drc_nested_blackbox.py check --markers $drc/outside.txt --boxes $drc/boxes.txt --rule M4.W.3
+expect fail "FAIL$" drc_edge \
+  "$python" scripts/drc_nested_blackbox.py check --markers $drc/edge.txt --boxes $drc/boxes.txt --rule M4.W.3
+expect fail "FAIL, line 2 of markers .* does not parse" drc_unparsed \
+  "$python" scripts/drc_nested_blackbox.py check --markers $drc/unparsed.txt --boxes $drc/boxes.txt --rule M4.W.3
+expect fail "FAIL, no marker of the rules named" drc_no_rule \
+  "$python" scripts/drc_nested_blackbox.py check --markers $drc/no_rule.txt --boxes $drc/boxes.txt --rule M4.W.3
+expect fail "FAIL, no outline in" drc_no_boxes \
+  "$python" scripts/drc_nested_blackbox.py check --markers $drc/inside.txt --boxes $drc/empty_boxes.txt --rule M4.W.3
+expect fail "No such file" drc_missing \
+  "$python" scripts/drc_nested_blackbox.py check --markers $drc/no_such.txt --boxes $drc/boxes.txt --rule M4.W.3
+expect pass "2 inside the 2 nested black-box outlines, 0 outside" drc_inside \
+  "$python" scripts/drc_nested_blackbox.py check --markers $drc/inside.txt --boxes $drc/boxes.txt --rule M4.W.3
+
 echo "check cases: $passed as expected, $failed not"
 ((failed == 0))

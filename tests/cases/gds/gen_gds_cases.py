@@ -4,6 +4,9 @@
   no_vias.gds     one top cell and no via cell
   taken.gds       a via cell whose new name is already taken
   clean.gds       one top cell with two via cells placed in it
+  renamed.gds     clean.gds with its via cells renamed (same shapes)
+  moved.gds       clean.gds with one via placed 24 nm off
+  extra.gds       clean.gds with a shape on a layer that clean.gds does not have
 """
 import argparse
 from pathlib import Path
@@ -32,6 +35,15 @@ def main():
     layout_with(["A"], []).write(str(out / "no_vias.gds"))
     layout_with(["A"], ["VIA_VIA45"], ["p_VIA_VIA45"]).write(str(out / "taken.gds"))
     layout_with(["A"], ["VIA_VIA45", "VIA_VIA45_1_2_58_58"]).write(str(out / "clean.gds"))
+    layout_with(["A"], ["p_VIA_VIA45", "p_VIA_VIA45_1_2_58_58"]).write(str(out / "renamed.gds"))
+    moved = layout_with(["A"], ["VIA_VIA45", "VIA_VIA45_1_2_58_58"])
+    top = moved.cell("A")
+    for instance in list(top.each_inst())[:1]:
+        instance.transform(db.Trans(0, 24))
+    moved.write(str(out / "moved.gds"))
+    extra = layout_with(["A"], ["VIA_VIA45", "VIA_VIA45_1_2_58_58"])
+    extra.cell("A").shapes(extra.layer(50, 0)).insert(db.Box(0, 0, 24, 24))
+    extra.write(str(out / "extra.gds"))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,333 @@
+# Slew ECO on the routed database, in a session of its own after the timing ECO's route
+#
+# On part-final-8 sign-off found 53 pins over the slew limit of 0.32 ns at SS, on 25 nets. All but
+# two are driven by buffers of the placement's repair (BUFx2 to BUFx6f), with 3 to 15 loads on
+# 150 to 280 um of routed wire. The drivers' own slew is 150 to 260 ps, and the loads see 320 to
+# 390 ps: the wire's resistance makes the miss, where the repair had judged the net on its average
+# wire estimate. The ECO's extraction reads the same 53 misses as sign-off's.
+#
+# This step reads the level's extracted parasitics and finds every load pin whose slew is over
+# RAE_ECO_SLEW_TARGET percent (default 85) of the limit at any loaded corner, clock nets left out.
+# Each such net gets a buffer (RAE_ECO_SLEW_CELL) halfway between its driver and the centre of
+# those loads, which takes them over. Only the new buffers move in legalization. The split nets and
+# the new ones lose their wires and are routed again beside every other wire, held as special
+# wiring (flow/eco_hold.tcl). Since the router applies no corner spacing against held wires (the
+# 292 corner-spacing faults of part-final-7), the rerouted nets carry a rule of double spacing on M2
+# to M5, wider than the corner spacing of each of those layers.
+# RAE_ECO_SLEW_DRY = 1 reports without changing.
+
+if {[info exists ::env(RAE_ECO)] && $::env(RAE_ECO) == 0} {
+  puts "ECO slew: the ECO is off (RAE_ECO = 0)"
+  exit
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [info script]] eco_hold.tcl]
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set threads [expr {[env_var_exists_and_non_empty NUM_CORES] ? $::env(NUM_CORES) : 4}]
+set target [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_TARGET] ? $::env(RAE_ECO_SLEW_TARGET) : 85}]
+set cell [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_CELL] ? $::env(RAE_ECO_SLEW_CELL) : "BUFx4_ASAP7_75t_R"}]
+# The libraries' max_transition, in the libraries' unit (ps), as sign-off reads it
+set limit [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_LIMIT] ? $::env(RAE_ECO_SLEW_LIMIT) : 320.0}]
+set dry [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_DRY] && $::env(RAE_ECO_SLEW_DRY)}]
+
+proc rae_slew_extract {name} {
+  set ::env(RAE_ECO_DB) $::env(RESULTS_DIR)/$name.odb
+  set ::env(RAE_ECO_SPEF) $::env(RESULTS_DIR)/$name.spef
+  write_db $::env(RAE_ECO_DB)
+  exec openroad -no_init -no_splash -exit -threads $::threads \
+    [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
+  read_spef $::env(RAE_ECO_SPEF)
+}
+
+# Load pins over the target, by net, from the timer's report at the tightened limit
+set driver_misses {}
+proc rae_slew_misses {limit} {
+  set_max_transition $limit [current_design]
+  # The report prints and returns nothing: its text is caught
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 3
+  set text [sta::redirect_string_end]
+  set misses [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name lim slew slack]} continue
+    set pin [get_pins -quiet [list $name]]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+      lappend ::driver_misses $name
+    }
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    set dbnet [$::block findNet [get_full_name $net]]
+    if {$dbnet eq "NULL" || [$dbnet getSigType] in {CLOCK POWER GROUND} || [$dbnet isSpecial]} continue
+    dict set misses [get_full_name $net] $name $slew
+  }
+  return $misses
+}
+
+rae_slew_extract 6_1_slew_before
+set before [sta::max_slew_violation_count]
+set misses [rae_slew_misses [expr {$limit * $target / 100.0}]]
+set pins [llength [concat {*}[lmap net [dict keys $misses] {dict keys [dict get $misses $net]}]]]
+utl::report [format "ECO slew: %d pins over the limit; %d load pins on %d nets over %d%% of it (%.0f ps)" \
+  $before $pins [dict size $misses] $target [expr {$limit * $target / 100.0}]]
+utl::report [format "ECO slew: before, setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+if {$dry || [dict size $misses] == 0} {
+  utl::report "ECO slew: nothing changed[expr {$dry ? { (report only)} : {}}]"
+  exit
+}
+
+# Fillers out, guides for every net, then the splits
+set fillers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers [[$inst getMaster] getName] 1
+  }
+}
+remove_fillers
+if {[env_var_exists_and_non_empty RAE_ECO_GRT_TCL]} {
+  source $::env(RAE_ECO_GRT_TCL)
+}
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_slew.rpt
+read_spef $::env(RAE_ECO_SPEF)
+global_route -start_incremental
+
+proc rae_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Masters and connections before the edits, to find what they changed (as in flow/eco.tcl):
+# insert_buffer appends a number to the names that it is given
+proc rae_connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getName] [rae_connections $net]
+}
+
+# Outlines of the macros, with a margin of 2 um, where no buffer is put (RAE_ECO_SLEW_AVOID_MACROS
+# = 1, the top, whose partitions are wider than the legalizer's reach; in the partition, the one
+# buffer of part-final-10 that fell on an SRAM was legalized beside it)
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[env_var_exists_and_non_empty RAE_ECO_SLEW_AVOID_MACROS] && $::env(RAE_ECO_SLEW_AVOID_MACROS) &&
+      [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {2 * $dbu}]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+proc rae_on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set index 0
+foreach name [lsort [dict keys $misses]] {
+  set loads [dict get $misses $name]
+  set net [get_nets [list $name]]
+  set dbnet [$block findNet $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    lassign [rae_centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
+    set driver_name [get_full_name $driver]
+  } elseif {[llength [$dbnet getBTerms]] == 1} {
+    lassign [rae_centre [lindex [[lindex [$dbnet getBTerms] 0] getBPins] 0]] dx dy
+    set driver_name [[lindex [$dbnet getBTerms] 0] getName]
+  } else {
+    utl::warn FLW 909 "ECO slew: net $name has no single driver, left as it is"
+    continue
+  }
+  set sx 0
+  set sy 0
+  set load_pins {}
+  foreach pin_name [dict keys $loads] {
+    set pin [get_pins [list $pin_name]]
+    lassign [rae_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] lx ly
+    incr sx $lx
+    incr sy $ly
+    lappend load_pins $pin
+  }
+  set count [llength $load_pins]
+  # Halfway from the driver to the loads' centre, or the point nearest to that on the way which no
+  # macro covers (at the top, halfway can fall on a partition, where there are no rows)
+  set cx [expr {$sx / $count}]
+  set cy [expr {$sy / $count}]
+  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9 0.05 0.95} {
+    set px [expr {$dx + ($cx - $dx) * $share}]
+    set py [expr {$dy + ($cy - $dy) * $share}]
+    if {![rae_on_macro $px $py]} break
+  }
+  set x [expr {double($px) / $dbu}]
+  set y [expr {double($py) / $dbu}]
+  utl::report [format "ECO slew: %s from %s, %d of %d loads over (worst %.1f ps), %s at (%.2f, %.2f) um" \
+    $name $driver_name $count [expr {[llength [$dbnet getITerms]] + [llength [$dbnet getBTerms]] - 1}] \
+    [tcl::mathfunc::max {*}[dict values $loads]] $cell $x $y]
+  insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
+    -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
+  incr index
+}
+
+# Optional (RAE_ECO_SLEW_REPAIR = 1, the top): drivers whose own output pin is over the target take
+# the smallest drive of their cell that is at least twice theirs, then setup and hold are repaired on the extracted wires with
+# the ECO's margins (RAE_ECO_SETUP_MARGIN, RAE_ECO_HOLD_MARGIN, ps)
+if {[env_var_exists_and_non_empty RAE_ECO_SLEW_REPAIR] && $::env(RAE_ECO_SLEW_REPAIR)} {
+  set upsized 0
+  foreach pin_name $driver_misses {
+    set sta_cell [get_cells -quiet -of_objects [get_pins -quiet [list $pin_name]]]
+    if {[llength $sta_cell] != 1} continue
+    set inst_name [get_full_name $sta_cell]
+    set master [get_property $sta_cell ref_name]
+    if {![regexp {^(.*)x([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem drive f vt]} continue
+    set now [string map {p .} $drive]
+    set best ""
+    set best_drive 1e9
+    foreach candidate [get_lib_cells -quiet ${stem}x*$vt] {
+      set cname [get_name $candidate]
+      if {![regexp {^.*x([0-9p]+)f?_ASAP7_75t_[A-Z]+$} $cname -> cdrive]} continue
+      set value [string map {p .} $cdrive]
+      set barred 0
+      foreach pattern [expr {[env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {}}] {
+        if {[string match $pattern $cname]} {
+          set barred 1
+        }
+      }
+      # The smallest drive of at least twice the present one
+      if {$value >= 2 * $now && $value < $best_drive && !$barred} {
+        set best $cname
+        set best_drive $value
+      }
+    }
+    if {$best eq ""} continue
+    utl::report "ECO slew: $pin_name over the target at its driver, $inst_name from $master to $best"
+    replace_cell $sta_cell $best
+    incr upsized
+  }
+  utl::report "ECO slew: $upsized drivers upsized"
+  set setup_margin [expr {[env_var_exists_and_non_empty RAE_ECO_SETUP_MARGIN] ? $::env(RAE_ECO_SETUP_MARGIN) : 0}]
+  set hold_margin [expr {[env_var_exists_and_non_empty RAE_ECO_HOLD_MARGIN] ? $::env(RAE_ECO_HOLD_MARGIN) : 0}]
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  foreach repair [list \
+      [list repair_timing -setup -setup_margin $setup_margin -max_iterations 100 -skip_last_gasp -verbose] \
+      [list repair_timing -hold -hold_margin $hold_margin -max_iterations 100 -verbose]] {
+    if {[catch {{*}$repair} message]} {
+      utl::warn FLW 911 "ECO slew: [lindex $repair 0] [lindex $repair 1] stopped: $message"
+    }
+  }
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+}
+
+# New and resized cells, and the nets that they or the edits touched
+set changed {}
+set changed_names [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    dict set changed_names $name 1
+  }
+}
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [rae_connections $net]} {
+    dict set touched $name 1
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+utl::report "ECO slew: [llength $changed] new or resized cells"
+
+# Only those cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# At the top one buffer in the strip found no site within the legalizer's default reach (DPL-0036,
+# top-final-10's first try), with free rows around it: a second try reaches further
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 912 "ECO slew: legalization stopped ($message), tried again with a wider reach"
+  detailed_placement -max_displacement {4000 800}
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The rerouted nets lose their wires
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO slew: $index buffers; [dict size $touched] nets lose their wires and take the rule rae_eco_spacing for the route"
+global_route -end_incremental -allow_congestion
+# Double spacing on M2 to M5 for the detailed route of those nets, given after the global route: on
+# the partition, the global router took the rule back from net after net to relieve congestion
+# (GRT-0273, 126 of 246 nets in 25 minutes) and had not ended after 30
+rae_spacing_rule $block [dict keys $touched]
+
+# Route of the touched nets beside held wires (as in flow/eco.tcl)
+set held [rae_hold_all $block]
+set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+file delete $drc_report
+set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
+set routing [rae_unrouted $block]
+set start [clock seconds]
+detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+set stream [open $drc_report]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+utl::report [format "ECO slew: %d nets routed in %.1f minutes, %d violations left" \
+  $routing [expr {([clock seconds] - $start) / 60.0}] $markers]
+rae_release_all $block $held
+set unrouted [rae_unrouted $block]
+if {$unrouted > 0} {
+  utl::warn FLW 910 "ECO slew: $unrouted nets left without wires"
+}
+
+filler_placement [dict keys $fillers]
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The result on its own extraction
+rae_slew_extract 6_1_slew_after
+set_max_transition $limit [current_design]
+utl::report [format "ECO slew: after, %d pins over the limit (%d before); setup %.1f ps, hold %.1f ps" \
+  [sta::max_slew_violation_count] $before \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -violators -max_count 100 -no_line_splits
