@@ -95,7 +95,9 @@ remove_fillers
 if {[env_var_exists_and_non_empty RAE_ECO_GRT_TCL]} {
   source $::env(RAE_ECO_GRT_TCL)
 }
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_slew.rpt
+# No -congestion_report_file: with an incremental route after it, the router wrote a report into the
+# working folder under a name taken from a command line (part-final-10)
+global_route -allow_congestion
 read_spef $::env(RAE_ECO_SPEF)
 global_route -start_incremental
 
