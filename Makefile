@@ -171,8 +171,10 @@ final-part: route-part
 	    RUN_LOG_NAME_STEM=6_1_eco_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'

@@ -80,8 +80,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clean$round.rpt
-# Double spacing for their route beside held wires, given after the global route (flow/eco_slew.tcl)
-rae_spacing_rule $block [dict keys $freed]
 foreach net [dict values $freed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -95,17 +95,3 @@ proc rae_unrouted {block} {
   }
   return $count
 }
-
-# Double spacing on M2 to M5 for nets that are routed beside held wires
-# The router applies no corner spacing against special wiring: 292 of the 333 faults that sign-off's
-# routing check found on part-final-7 were corner spacing on M2 to M4, where nets freed by a
-# clean-up round ran beside held wires. Twice the minimum spacing (36 nm on M2 and M3, 48 nm on M4
-# and M5) is more than each layer's corner spacing (20, 20, 40 and 40 nm in the technology LEF).
-proc rae_spacing_rule {block names} {
-  if {[$block findNonDefaultRule rae_eco_spacing] eq "NULL"} {
-    create_ndr -name rae_eco_spacing -spacing {M1 *1 M2:M5 *2 M6:M9 *1} -width {M1:M9 *1}
-  }
-  foreach name $names {
-    assign_ndr -ndr rae_eco_spacing -net $name
-  }
-}

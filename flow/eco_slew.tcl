@@ -9,11 +9,9 @@
 # This step reads the level's extracted parasitics and finds every load pin whose slew is over
 # RAE_ECO_SLEW_TARGET percent (default 85) of the limit at any loaded corner, clock nets left out.
 # Each such net gets a buffer (RAE_ECO_SLEW_CELL) halfway between its driver and the centre of
-# those loads, which takes them over. Only the new buffers move in legalization. The split nets and
-# the new ones lose their wires and are routed again beside every other wire, held as special
-# wiring (flow/eco_hold.tcl). Since the router applies no corner spacing against held wires (the
-# 292 corner-spacing faults of part-final-7), the rerouted nets carry a rule of double spacing on M2
-# to M5, wider than the corner spacing of each of those layers.
+# those loads, which takes them over. Only the new buffers move in legalization. The whole level is
+# then routed again from its guides, as after the timing ECO (RAE_ECO_ROUTE = full, the flow's
+# default), or only the touched nets beside held wires (held).
 # RAE_ECO_SLEW_DRY = 1 reports without changing.
 
 if {[info exists ::env(RAE_ECO)] && $::env(RAE_ECO) == 0} {
@@ -295,14 +293,35 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "ECO slew: $index buffers; [dict size $touched] nets lose their wires and take the rule rae_eco_spacing for the route"
+utl::report "ECO slew: $index buffers; [dict size $touched] nets touched"
 global_route -end_incremental -allow_congestion
-# Double spacing on M2 to M5 for the detailed route of those nets, given after the global route: on
-# the partition, the global router took the rule back from net after net to relieve congestion
-# (GRT-0273, 126 of 246 nets in 25 minutes) and had not ended after 30
-rae_spacing_rule $block [dict keys $touched]
 
-# Route of the touched nets beside held wires (as in flow/eco.tcl)
+set mode [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE] ? $::env(RAE_ECO_ROUTE) : "held"}]
+if {$mode eq "full"} {
+  # Full route (RAE_ECO_ROUTE = full, the default of the flow): every signal net loses its wires and
+  # keeps its guides, and flow/eco_route.tcl routes the whole level again in a session of its own,
+  # as after the timing ECO. Routes of only the changed nets beside held wires either break corner
+  # spacing, which the router does not apply against held wires (part-final-7), or, with a rule of
+  # double spacing on the changed nets, ended their first pass with 27,838 violations on the
+  # partition (part-final-10's first try, stopped).
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::report "ECO slew: $cleared nets lose their wires for the full route (flow/eco_route.tcl)"
+  filler_placement [dict keys $fillers]
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+# Route of the touched nets beside held wires (RAE_ECO_ROUTE = held, as in flow/eco.tcl)
 set held [rae_hold_all $block]
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 file delete $drc_report

@@ -118,6 +118,10 @@ TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_s
 TOP_FINAL_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
 
+# Hold margin of the top's slew step, in ps: top-final-9's full route, after a repair to 10 ps,
+# left a scan link at -17.1 ps at FF
+ECO_SLEW_HOLD_MARGIN ?= 20
+
 .PHONY: final-top
 final-top: route-top
 	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
@@ -130,8 +134,9 @@ final-top: route-top
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
-	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_SLEW_REPAIR=1 RAE_ECO_SLEW_AVOID_MACROS=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
-	    RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_HOLD_MARGIN=$(ECO_SLEW_HOLD_MARGIN) RAE_ECO_SLEW_REPAIR=1 \
+	    RAE_ECO_SLEW_AVOID_MACROS=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
