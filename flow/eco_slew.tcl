@@ -62,7 +62,14 @@ proc rae_slew_misses {limit} {
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] != 1} continue
     set dbnet [$::block findNet [get_full_name $net]]
-    if {$dbnet eq "NULL" || [$dbnet getSigType] in {CLOCK POWER GROUND} || [$dbnet isSpecial]} continue
+    if {$dbnet eq "NULL" || [$dbnet getSigType] in {POWER GROUND} || [$dbnet isSpecial]} continue
+    # A clock net only where the pin is a buffer's or an inverter's (the top's delay chains, whose
+    # first stage sits far from its tap), with RAE_ECO_SLEW_CLOCK = 1
+    if {[$dbnet getSigType] eq "CLOCK"} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {!([env_var_exists_and_non_empty RAE_ECO_SLEW_CLOCK] && $::env(RAE_ECO_SLEW_CLOCK)) ||
+          ![regexp {^(BUF|INV)} $master]} continue
+    }
     dict set misses [get_full_name $net] $name $slew
   }
   return $misses

@@ -135,7 +135,7 @@ final-top: route-top
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_HOLD_MARGIN=$(ECO_SLEW_HOLD_MARGIN) RAE_ECO_SLEW_REPAIR=1 \
-	    RAE_ECO_SLEW_AVOID_MACROS=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	    RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_CLOCK=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
