@@ -39,6 +39,15 @@ if {$setup_before >= $margin} {
   exit
 }
 
+# The resizer's cell swaps call the global router, which holds no routes on a routed database and
+# crashed without them (signal 11 in addDirtyNet, part-final-10's first try): route globally first,
+# with the level's own layer adjustments, and keep the extracted parasitics. The guides are not used.
+if {[env_var_exists_and_non_empty RAE_ECO_GRT_TCL]} {
+  source $::env(RAE_ECO_GRT_TCL)
+}
+global_route -allow_congestion
+read_spef $::env(RAE_ECO_SPEF)
+
 set places [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -50,7 +59,7 @@ if {[catch {repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_
 }
 
 # Nothing may move, change size or appear
-set swapped 0
+set swaps {}
 set faults 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -65,7 +74,7 @@ foreach inst [$block getInsts] {
     utl::warn FLW 915 "ECO threshold swap: $name moved or changed size ($master to [[$inst getMaster] getName])"
     incr faults
   } elseif {$master ne [[$inst getMaster] getName]} {
-    incr swapped
+    lappend swaps [list $name [[$inst getMaster] getName]]
   }
 }
 if {[llength [$block getInsts]] != [dict size $places]} {
@@ -76,6 +85,18 @@ if {$faults > 0} {
   utl::error FLW 917 "ECO threshold swap: $faults cells moved, changed size, appeared or went; nothing written"
 }
 utl::report [format "ECO threshold swap: %d cells swapped; after, setup %.1f ps, hold %.1f ps (before %.1f and %.1f)" \
-  $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [llength $swaps] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   $setup_before $hold_before]
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The swaps are applied to the database as it was before the repair, in a session of its own: in
+# this one the global router took the wires off every net of a swapped cell (part-final-10's second
+# try left four nets open in sign-off's LVS)
+set stream [open $::env(RESULTS_DIR)/6_1_vt_swaps.txt w]
+foreach swap $swaps {
+  puts $stream [join $swap " "]
+}
+close $stream
+set ::env(RAE_ECO_VT_SWAPS) $::env(RESULTS_DIR)/6_1_vt_swaps.txt
+set ::env(RAE_ECO_VT_OUT) $::env(RESULTS_DIR)/6_1_fill.odb
+exec openroad -no_init -no_splash -exit -threads $threads \
+  [file join [file dirname [info script]] eco_vt_apply.tcl] >@ stdout 2>@ stderr
