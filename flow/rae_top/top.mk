@@ -118,15 +118,15 @@ TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_s
 TOP_FINAL_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
 
-# Hold margin of the top's slew step, in ps: top-final-9's full route, after a repair to 10 ps,
-# left a scan link at -17.1 ps at FF
-ECO_SLEW_HOLD_MARGIN ?= 20
+# The slew step (flow/eco_slew.tcl) is not run at the top: on top-final-10 it split the strip's
+# clock trunk and repaired hold to 20 ps while the new nets had no parasitics, and the full route
+# after it read -267.7 ps of setup and -56.6 ps of hold (runs/README.rst, ninth pass)
 
 .PHONY: final-top
 final-top: route-top
 	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_RESULTS)/5_route.sdc flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl \
-	  flow/eco_route.tcl flow/rae_top/layer_rc.tcl flow/rae_top/port_balance.tcl flow/rae_top/reset_drive.tcl flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
+	  flow/eco_route.tcl flow/rae_top/layer_rc.tcl flow/rae_top/port_balance.tcl flow/rae_top/reset_drive.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/6_final.sdc -- \
 	  bash -c '$(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/rae_top/reset_drive.tcl $(CURDIR)/flow/rae_top/port_balance.tcl" \
@@ -134,11 +134,6 @@ final-top: route-top
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
-	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_HOLD_MARGIN=$(ECO_SLEW_HOLD_MARGIN) RAE_ECO_SLEW_REPAIR=1 \
-	    RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_CLOCK=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
-	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
 	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_VIEWS)/rae_part.gds \
