@@ -242,13 +242,16 @@ will replace them.
 ========================  ==========================================================================
 row                       figure
 ========================  ==========================================================================
-``rae_top:slack``         setup -10.7 ps at SS (2 partition reset pins), hold -17.1 ps at FF (one
-                          scan link), top-final-9
-``rae_top:electrical``    39 pins over the slew limit at SS, worst 0.494 ns, top-final-9
-``rae_top:drc``           16,351 M4.W.3 markers inside the partitions' SRAM bands, top-final-9
-``rae_top:levels``        the partition's run judges its own GDS, not the copy the top reads
-``rae_part:electrical``   53 pins over the slew limit at SS, worst 0.391 ns, part-final-8
-``flat_timing``           setup -41.60 ps at SS (reset path into the east partitions), hold
-                          -19.74 ps at SS and -17.13 ps at FF, part-final-8 with top-final-9
-``utilization``           the partition's core is 51.7% full against 54% within two points
+``rae_top:slack``         hold -17.1 ps at FF and -9.0 ps at TT on one scan link; setup passes,
+                          top-final-11
+``rae_top:electrical``    39 pins over the slew limit at SS, worst 0.494 ns, top-final-11
+``rae_top:drc``           tool: 16,351 M4.W.3 markers, all inside the SRAM outlines of the
+                          partitions, top-final-9 (``make drc-nested`` stands in)
+``rae_top:levels``        tool: the partition's run cannot read the GDS copy with renamed via cells
+                          that the top merges; the copy draws the same shapes as the judged GDS
+                          (``make gds-same`` stands in)
+``flat_timing``           setup -21.64 ps at SS (reset path into the east partitions), hold
+                          -20.01 ps at SS and -17.13 ps at FF, part-final-10 with top-final-11
+``utilization``           the partition's core is 51.8% full against 54% within two points,
+                          part-final-10
 ========================  ==========================================================================

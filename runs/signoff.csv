@@ -1,18 +1,18 @@
 name,figure,value
 rae_part,bench_cycles,20095
 rae_part,bench_decision_cycles,3418
-rae_part,cell_area_um2,16567.2
+rae_part,cell_area_um2,16579.8
 rae_part,core_area_um2,42883
 rae_part,die_area_um2,44702.2
 rae_part,excepted_endpoints,0
 rae_part,exceptions,4
-rae_part,hold_slack_ns,0.002271
+rae_part,hold_slack_ns,0.001449
 rae_part,period_ns,1.25
-rae_part,power_mw,62.6085
-rae_part,setup_slack_ns,0.00329
+rae_part,power_mw,62.5952
+rae_part,setup_slack_ns,0.003051
 rae_part,synth_cells,107688
 rae_part,timed_endpoints,48834
-rae_part,wire_length_um,885507
+rae_part,wire_length_um,881266
 rae_top,bench_cycles,20095
 rae_top,bench_decision_cycles,3418
 rae_top,cell_area_um2,4136.39

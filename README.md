@@ -9,23 +9,22 @@ placements of one hardened partition, `rae_part` (four 256x128 SRAMs, a Gram uni
 LDL solver, an MI table and 16 accumulators), and a top level, `rae_top`, on ASAP7 with RVT and LVT
 cells only, at 800 MHz.
 
-![the routed partition, cells coloured by unit, run part-final-8](runs/part-final-8_units.png)
+![the routed partition, cells coloured by unit, run part-final-10](runs/part-final-10_units.png)
 
-The routed top of the eighth pass, coloured by unit with its partitions, strip, channel and fan-out
-taps, is in `runs/top-final-9_units.png`.
+The routed top, coloured by unit with its partitions, strip, channel and fan-out taps, is in
+`runs/top-final-11_units.png`.
 
 **The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
-In the eighth pass the timing ECO of the final step routes the whole level again after its repairs,
-and the partition's GDS goes to the top with its via cells renamed. The partition (part-final-8,
-sign-off with `--record`) now passes everything but one item: slack (+3.3 ps of setup, +2.3 ps of
-hold), clocks, routing, DRC, LVS, IR, power, equivalence, the bench, gate simulation, coverage and
-mutants pass, and 53 pins stay over the slew limit at SS. The top (top-final-9, on part-final-8's
-views) passes LVS, clock and port-register skew, routing, IR and mutants; it misses setup by
-10.7 ps on two partition reset pins, hold by 17.1 ps on one scan link, and has 39 pins over the
-slew limit at SS; the kit's DRC deck leaves only M4.W.3 markers, inside the partitions' SRAM bands
-(not yet traced), and the levels item is open because the partition's run judges its own GDS, not
-the copy with renamed vias that the top reads. runs/README.rst, section "Eighth pass", tells the story, and
-signoff/pending lists every open item with its figure.
+In the ninth pass the final stage gained two steps after the timing ECO's route: a slew step that
+splits the nets whose loads exceed 85% of the slew limit on the extracted wires and routes the
+level again (partition only), and a threshold swap (RVT to LVT, no wire changes) that repairs
+setup on the routed level. The partition (part-final-10, sign-off with `--record`) is signed off: SIGNOFF PASS, with all 28 checks that apply passed (setup +3.1 ps, hold +1.4 ps, no pin over the slew limit). The top (top-final-11,
+on part-final-10's views and GDS) @@TOP_VERDICT@@ Two of the top's items cannot be judged by
+sign-off as the design stands, and are open with reasons that start with 'tool:': the DRC markers
+on the SRAM pins inside the partitions, and the levels item, since the partition's run cannot read
+the GDS copy with renamed via cells that the top merges. An own check stands in for each (below).
+runs/README.rst, section "Ninth pass", tells the story, and signoff/pending lists every open item
+with its figure.
 
 ## Targets and results
 
@@ -33,19 +32,19 @@ Figures are sign-off's unless an own script is named.
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.3 ps; top -10.7 ps (2 endpoints, the reset pins of two partitions, open); flat across both levels -41.6 ps on the reset path into the east partitions (open, -84.9 before) | part-final-8 / ab23933, top-final-9 / 43303c1 |
-| hold at FF | >= 0 with 8 ps uncertainty | partition +2.3 ps; top -17.1 ps (one scan link, open); flat -17.1 ps at FF and -19.7 ps at SS (open) | part-final-8, top-final-9 |
-| decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-8 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top passes (-10.7 ps on top-final-9 before the threshold swap); flat across both levels -21.6 ps on the reset path into the east partitions (open) | part-final-10, top-final-11 / a22a13f |
+| hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top -17.1 ps (one scan link, open); flat -17.1 ps at FF and -20.0 ps at SS (open) | part-final-10, top-final-11 |
+| decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-10 |
 | partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,135 placed and routed | part-final-8 / 2c6d360 |
 | top size | estimate 12,000 cells; bar 36,000 | 18,089 cells placed | top-place-6 / 2c6d360 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-8, top-final-9 |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-11 |
 | RVT share | >= 30% of cells at each level | partition 72.4% of logic cells; top 85.6% | `scripts/check_vt.py` on part-final-8, top-final-9 |
-| partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.7% routed (open, the own check holds 54% within two points) | part-final-8, `scripts/check_outline.py` |
+| partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.8% routed (open, the own check holds 54% within two points) | part-final-10, `scripts/check_outline.py` |
 | outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-8, top-final-9 |
 | channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-9 |
 | static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels (partition at 62.6 mW); own split 0.24% (VDD) in the partition and 1.58% at the top | part-final-8, top-final-9 |
-| port-register skew | within the port budgets | partition: sign-off passes, own script 58.19 ps at SS against 60; top: sign-off passes at every corner | part-final-8, top-final-9 |
+| port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner | part-final-10, top-final-11 |
 | function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at both levels; coverage passes at both | part-final-8, top-final-9; `make four-state` |
 
 ## Layout of the repository
@@ -58,7 +57,7 @@ Figures are sign-off's unless an own script is named.
 | `tests/` | vectors written by the model, inputs of the own checks and their bad cases, the four-state run, formal proofs of mutant survivors |
 | `constraints/` | `func` and `shift` SDC of both levels |
 | `flow/` | ORFS configuration and the project's Tcl and Python hooks |
-| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split; the layout pictures |
+| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split, DRC markers against the nested SRAMs, shapes of the renamed partition GDS; the layout pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interfaces, microarchitecture, verification plan, design review, integration notes |
 | `runs/` | run table, records, pictures and report excerpts |
@@ -85,17 +84,31 @@ changes.
 
 ## Open
 
-Everything open is listed in `signoff/pending` with its figure. In short: slew at both levels (53
-pins at the partition, 39 at the top, at SS), since the routed-database ECO's slew repair does not
-see the extracted wires of the nets it inspects (three runs at the partition); at the top, setup on
-the reset pins of the two east partitions (-10.7 ps) and hold on one scan link (-17.1 ps); the top's M4.W.3 markers in the partitions' SRAM bands and its levels item;
-the top's levels item, which follows the partition's; flat timing across both levels (-41.6 ps of setup on the reset path, -19.7 ps of hold at SS on `rpt_ready`); the
-partition's utilization (51.7% against 54% within two points), which needs a new placement.
+Everything open is listed in `signoff/pending` with its figure. In short: at the top, hold on one
+scan link (-17.1 ps at FF) and 39 pins over the slew limit at SS (the partition's slew step broke
+the top's timing when tried there, top-final-10); flat timing across both levels (-21.6 ps of setup
+on the reset path, -20.0 ps of hold at SS on `rpt_ready`, whose input delay counts from the mean
+clock arrival of every register, the partitions' included, when the levels are timed flat); the
+partition's utilization (51.8% against 54% within two points), which needs a new placement.
 
-Closed in the eighth pass: the partition's slack, clock slew, routing and DRC; the top's LVS short
-and port-register skew; the top's mutants bar; the own port-skew script at the partition.
+Two items stay open because the `signoff` command cannot judge them as the design stands; their
+reasons in `signoff/pending` start with 'tool:', and an own check stands in for each:
+
+- the top's DRC: the top's run reads the SRAM, which has no layout in the kit, as an empty cell
+  inside the partition's GDS, where the partition's run takes it as its LEF pins. Every M4.W.3
+  marker of the top lies inside an SRAM outline (`make drc-nested`, `scripts/drc_nested_blackbox.py`).
+- the top's levels item: the partition's GDS goes to the top with its via cells renamed, because
+  the two levels' grid vias share names with different shapes, and the partition's run does not
+  read that copy (its gds/wires item finds the vias by name). The copy draws the same shapes as the
+  judged `6_final.gds` on every layer (`make gds-same`, `scripts/gds_same_shapes.py`, also run in
+  the partition's GDS stage).
+
+Closed in the ninth pass: the partition's slew pins (53 at SS on part-final-8) and the top's setup
+on the partition reset pins.
 
 The partition's detailed router needs about 40 GB of the machine's 47, so it runs alone, on 6
-threads. The routed-database ECO (on by default, `ECO=0` turns it off) repairs on the extracted
-level and then routes the whole level again from its global-route guides: 74 minutes at the
-partition and 35 at the top on this machine, both to zero violations.
+threads. The final stage's ECO steps are on by default (`ECO=0` turns them off): the timing ECO
+repairs on the extracted level and routes the whole level again from its global-route guides; at
+the partition the slew step then splits the nets over 85% of the slew limit and routes it again;
+last, the threshold swap repairs setup without touching a wire. On this machine the partition's two
+routes take about 75 and 71 minutes, the top's one 35.
