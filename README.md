@@ -32,7 +32,7 @@ Figures are sign-off's unless an own script is named.
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top passes (-10.7 ps on top-final-9 before the threshold swap); flat across both levels -21.6 ps on the reset path into the east partitions (open) | part-final-10, top-final-11 / a22a13f |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top passes (-10.7 ps on top-final-9 before the threshold swap); flat across both levels -21.6 ps on the output `rf_rank_cap[2]`, whose delay counts from a register inside a partition when the levels are timed flat, and -16.3 ps on the reset path into the partitions (open) | part-final-10, top-final-11 / a22a13f |
 | hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top -17.1 ps (one scan link, open); flat -17.1 ps at FF and -20.0 ps at SS (open) | part-final-10, top-final-11 |
 | decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-10 |
 | partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,135 placed and routed | part-final-8 / 2c6d360 |
@@ -86,9 +86,10 @@ changes.
 
 Everything open is listed in `signoff/pending` with its figure. In short: at the top, hold on one
 scan link (-17.1 ps at FF) and 39 pins over the slew limit at SS (the partition's slew step broke
-the top's timing when tried there, top-final-10); flat timing across both levels (-21.6 ps of setup
-on the reset path, -20.0 ps of hold at SS on `rpt_ready`, whose input delay counts from the mean
-clock arrival of every register, the partitions' included, when the levels are timed flat); the
+the top's timing when tried there, top-final-10); flat timing across both levels (-16.3 ps of setup on the
+reset path into the partitions; -21.6 ps of setup on `rf_rank_cap[2]` and -20.0 ps of hold at SS on
+`rpt_ready`, port paths whose delays count from the mean clock arrival of every register, the
+partitions' included, when the levels are timed flat); the
 partition's utilization (51.8% against 54% within two points), which needs a new placement.
 
 Two items stay open because the `signoff` command cannot judge them as the design stands; their
