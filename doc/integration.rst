@@ -245,8 +245,10 @@ row                       figure
 ``rae_top:slack``         hold -17.1 ps at FF and -9.0 ps at TT on one scan link; setup passes,
                           top-final-11
 ``rae_top:electrical``    39 pins over the slew limit at SS, worst 0.494 ns, top-final-11
+``rae_top:mutants``       25 of 30 caught against 26, one survivor in ``rae_solver_cvt.sv`` to kill
+                          or prove equivalent, top-final-11
 ``rae_top:drc``           tool: 16,351 M4.W.3 markers, all inside the SRAM outlines of the
-                          partitions, top-final-9 (``make drc-nested`` stands in)
+                          partitions, top-final-11 (``make drc-nested`` stands in)
 ``rae_top:levels``        tool: the partition's run cannot read the GDS copy with renamed via cells
                           that the top merges; the copy draws the same shapes as the judged GDS
                           (``make gds-same`` stands in)

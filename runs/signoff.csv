@@ -23,8 +23,8 @@ rae_top,exceptions,20
 rae_top,hold_slack_ns,-0.017129
 rae_top,max_delays_ns,11.25
 rae_top,period_ns,1.25
-rae_top,power_mw,4.28607
-rae_top,setup_slack_ns,-0.010702
+rae_top,power_mw,4.28694
+rae_top,setup_slack_ns,0.014525
 rae_top,synth_cells,16374
 rae_top,timed_endpoints,20071
 rae_top,wire_length_um,433733

@@ -14,17 +14,19 @@ cells only, at 800 MHz.
 The routed top, coloured by unit with its partitions, strip, channel and fan-out taps, is in
 `runs/top-final-11_units.png`.
 
-**The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
-In the ninth pass the final stage gained two steps after the timing ECO's route: a slew step that
-splits the nets whose loads exceed 85% of the slew limit on the extracted wires and routes the
-level again (partition only), and a threshold swap (RVT to LVT, no wire changes) that repairs
-setup on the routed level. The partition (part-final-10, sign-off with `--record`) is signed off: SIGNOFF PASS, with all 28 checks that apply passed (setup +3.1 ps, hold +1.4 ps, no pin over the slew limit). The top (top-final-11,
-on part-final-10's views and GDS) @@TOP_VERDICT@@ Two of the top's items cannot be judged by
-sign-off as the design stands, and are open with reasons that start with 'tool:': the DRC markers
-on the SRAM pins inside the partitions, and the levels item, since the partition's run cannot read
-the GDS copy with renamed via cells that the top merges. An own check stands in for each (below).
-runs/README.rst, section "Ninth pass", tells the story, and signoff/pending lists every open item
-with its figure.
+**The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360. In
+the ninth pass the final stage gained two steps after the timing ECO's route: a slew step that
+splits the nets whose loads exceed 85% of the slew limit on the extracted wires and routes the level
+again (partition only), and a threshold swap (RVT to LVT, no wire changes) that repairs setup on the
+routed level. The partition (part-final-10, sign-off with `--record`) is signed off: SIGNOFF PASS,
+with all 28 checks that apply passed (setup +3.1 ps, hold +1.4 ps, no pin over the slew limit). The
+top (top-final-11, on part-final-10's views and GDS) gives SIGNOFF FAIL: setup now passes, and hold
+on one scan link (-17.1 ps at FF), 39 slew pins at SS and the mutants bar (25 of 30 against 26, in a
+new draw) stay open. Two of the top's items cannot be judged by sign-off as the design stands, and
+are open with reasons that start with 'tool:': the DRC markers on the SRAM pins inside the
+partitions, and the levels item, since the partition's run cannot read the GDS copy with renamed via
+cells that the top merges. An own check stands in for each (below). runs/README.rst, section "Ninth
+pass", tells the story, and signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
@@ -35,17 +37,17 @@ Figures are sign-off's unless an own script is named.
 | main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top passes (-10.7 ps on top-final-9 before the threshold swap); flat across both levels -21.6 ps on the output `rf_rank_cap[2]`, whose delay counts from a register inside a partition when the levels are timed flat, and -16.3 ps on the reset path into the partitions (open) | part-final-10, top-final-11 / a22a13f |
 | hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top -17.1 ps (one scan link, open); flat -17.1 ps at FF and -20.0 ps at SS (open) | part-final-10, top-final-11 |
 | decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-10 |
-| partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,135 placed and routed | part-final-8 / 2c6d360 |
+| partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,258 placed and routed | part-final-10 / 2c6d360 |
 | top size | estimate 12,000 cells; bar 36,000 | 18,089 cells placed | top-place-6 / 2c6d360 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
 | no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-11 |
 | RVT share | >= 30% of cells at each level | partition 72.4% of logic cells; top 85.6% | `scripts/check_vt.py` on part-final-8, top-final-9 |
 | partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.8% routed (open, the own check holds 54% within two points) | part-final-10, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-8, top-final-9 |
+| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-11 |
 | channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-9 |
-| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels (partition at 62.6 mW); own split 0.24% (VDD) in the partition and 1.58% at the top | part-final-8, top-final-9 |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels (partition 0.24% at 62.6 mW, top 0.36%); own split 0.24% (VDD) in the partition and 1.58% at the top | part-final-10, top-final-11 |
 | port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner | part-final-10, top-final-11 |
-| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at both levels; coverage passes at both | part-final-8, top-final-9; `make four-state` |
+| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30) and fails at the top (25 of 30 against 26, open); coverage passes at both | part-final-10, top-final-11; `make four-state` |
 
 ## Layout of the repository
 
