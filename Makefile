@@ -180,11 +180,12 @@ final-part: route-part
 	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_vt && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
-	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb scripts/gds_unique_vias.py \
-	  scripts/gds_same_shapes.py --outputs $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds -- \
-	  bash -c '$(ORFS_LATE) do-gds && \
-	  $(PYTHON_EXE) scripts/gds_unique_vias.py $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds rae_part_ && \
-	  $(PYTHON_EXE) scripts/gds_same_shapes.py $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds'
+# The top merges the partition's GDS as it is (rae_part.gds, a copy of 6_final.gds, the file that
+# the partition's sign-off judges); the top's own grid vias carry names of their own
+# (flow/rae_top/unique_vias.tcl), so that no cell of the two levels shares a name and a shape.
+	$(STAGE) --name gds --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_final.odb \
+	  --outputs $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds -- \
+	  bash -c '$(ORFS_LATE) do-gds && cp $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/rae_part.gds'
 
 # Partition views for the top: LEF and one Liberty per corner, each corner in a session of its own
 # (with both loaded, the fast view takes the slow clock-to-output). The Liberty comes from a copy
@@ -278,15 +279,17 @@ drc-nested:
 	$(PYTHON) scripts/drc_nested_blackbox.py check --markers build/signoff/rae_top/drc/violations.txt \
 	  --boxes $(CHECKS)/sram_outlines.txt --rule M4.W.3 2>&1 | tee $(CHECKS)/drc_nested.txt
 
+# Port delays count from the reference registers of sign-off's top run (run the top's sign-off first)
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_FINAL).v --part-netlist $(PART_FINAL).v \
-	  --top-spef $(TOP_FINAL).spef --part-spef $(PART_FINAL).spef --threads 4 --out $(CHECKS)/flat
+	  --top-spef $(TOP_FINAL).spef --part-spef $(PART_FINAL).spef --threads 4 --out $(CHECKS)/flat \
+	  --reference-run build/signoff/rae_top
 
 # The top on the partition's Liberty views, against flat timing (run flat-timing and views first)
 .PHONY: view-timing
 view-timing:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_FINAL).v --part-views $(VIEWS) \
-	  --top-spef $(TOP_FINAL).spef --threads 4 --out $(CHECKS)/views || true
+	  --top-spef $(TOP_FINAL).spef --threads 4 --out $(CHECKS)/views --reference-run build/signoff/rae_top || true
 	$(PYTHON) scripts/compare_views.py --flat $(CHECKS)/flat/flat_summary.csv \
 	  --views $(CHECKS)/views/views_summary.csv --out $(CHECKS)/views/compare.md
 
@@ -313,6 +316,11 @@ signoff: views
 .PHONY: four-state
 four-state:
 	tests/four_state/run_four_state.sh build/four_state
+
+# SymbiYosys proofs of the top's mutant survivors that the sign-off tool does not try at this size
+.PHONY: prove
+prove:
+	tests/formal/prove.sh build/formal
 
 # Unit tests: models and unit benches
 .PHONY: test

@@ -13,6 +13,8 @@
 # then routed again from its guides, as after the timing ECO (RAE_ECO_ROUTE = full, the flow's
 # default), or only the touched nets beside held wires (held).
 # RAE_ECO_SLEW_DRY = 1 reports without changing.
+#
+# At the top two more edits come first (RAE_ECO_SLEW_UPSIZE and RAE_ECO_SLEW_SCAN_HOLD): see below.
 
 if {[info exists ::env(RAE_ECO)] && $::env(RAE_ECO) == 0} {
   puts "ECO slew: the ECO is off (RAE_ECO = 0)"
@@ -56,7 +58,13 @@ proc rae_slew_misses {limit} {
     if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name lim slew slack]} continue
     set pin [get_pins -quiet [list $name]]
     if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
-      lappend ::driver_misses $name
+      # Clock drivers keep their size unless clock nets are split too (RAE_ECO_SLEW_CLOCK = 1)
+      set iterm [sta::sta_to_db_pin $pin]
+      set driven [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$driven ne "NULL" && ([$driven getSigType] ne "CLOCK" ||
+          ([env_var_exists_and_non_empty RAE_ECO_SLEW_CLOCK] && $::env(RAE_ECO_SLEW_CLOCK)))} {
+        lappend ::driver_misses $name
+      }
     }
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $pin]
@@ -84,7 +92,25 @@ utl::report [format "ECO slew: %d pins over the limit; %d load pins on %d nets o
 utl::report [format "ECO slew: before, setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-if {$dry || [dict size $misses] == 0} {
+# Scan inputs near their hold limit (RAE_ECO_SLEW_SCAN_HOLD = "LOW TARGET", ps; the top). The top's
+# scan links run between branches of its own tree, and the full route after the timing ECO moved
+# one such link by 27 ps (top-final-11: -17.1 ps at FF on g_tap[2].data[87]/SI, where the ECO had
+# left every hold path 10 ps or more above its limit). Every SI pin under LOW on the extracted level
+# gets hold cells (HB1xp67) ahead of it until it reads TARGET or four cells stand there. A scan
+# link's setup is not at risk: in shift mode it has the 10 ns cycle, and in functional mode the
+# scan multiplexer's SI arc is timed but scan_en holds it unselected.
+set scan_hold {}
+if {[env_var_exists_and_non_empty RAE_ECO_SLEW_SCAN_HOLD]} {
+  lassign $::env(RAE_ECO_SLEW_SCAN_HOLD) scan_low scan_target
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $scan_low} continue
+    lappend scan_hold [list [get_full_name $pin] $slack]
+  }
+  utl::report "ECO slew: [llength $scan_hold] scan inputs under $scan_low ps of hold slack"
+}
+
+if {$dry || ([dict size $misses] == 0 && [llength $scan_hold] == 0)} {
   utl::report "ECO slew: nothing changed[expr {$dry ? { (report only)} : {}}]"
   exit
 }
@@ -151,6 +177,28 @@ proc rae_on_macro {x y} {
   return 0
 }
 
+# Hold cells on the scan inputs, each beside its flop; the slack is read again after each cell,
+# with the new nets on no parasitics (short, beside the flop) and the old net's extracted ones
+set hold_cells 0
+if {[llength $scan_hold]} {
+  unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
+  foreach item $scan_hold {
+    lassign $item pin_name slack
+    set target_pin [get_pins [list $pin_name]]
+    for {set count 0} {$count < 4 && $slack < $scan_target} {incr count} {
+      lassign [rae_centre [sta::sta_to_db_inst [get_cells -of_objects $target_pin]]] x y
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $target_pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_scan_hold_$hold_cells -net_name eco_scan_hold_net_$hold_cells
+      incr hold_cells
+      set slack [get_property $target_pin slack_min]
+    }
+    utl::report [format "ECO slew: %s, %d hold cells, %.1f ps of hold slack (%.1f before)" \
+      $pin_name $count $slack [lindex $item 1]]
+  }
+  set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
+}
+
 set index 0
 foreach name [lsort [dict keys $misses]] {
   set loads [dict get $misses $name]
@@ -200,7 +248,11 @@ foreach name [lsort [dict keys $misses]] {
 # Optional (RAE_ECO_SLEW_REPAIR = 1, the top): drivers whose own output pin is over the target take
 # the smallest drive of their cell that is at least twice theirs, then setup and hold are repaired on the extracted wires with
 # the ECO's margins (RAE_ECO_SETUP_MARGIN, RAE_ECO_HOLD_MARGIN, ps)
-if {[env_var_exists_and_non_empty RAE_ECO_SLEW_REPAIR] && $::env(RAE_ECO_SLEW_REPAIR)} {
+# Drivers over the target alone (RAE_ECO_SLEW_UPSIZE = 1, the top: output buffers and port
+# drivers), with no repair after it; RAE_ECO_SLEW_REPAIR = 1 upsizes as well
+set upsize [expr {([env_var_exists_and_non_empty RAE_ECO_SLEW_UPSIZE] && $::env(RAE_ECO_SLEW_UPSIZE)) ||
+                  ([env_var_exists_and_non_empty RAE_ECO_SLEW_REPAIR] && $::env(RAE_ECO_SLEW_REPAIR))}]
+if {$upsize} {
   set upsized 0
   foreach pin_name $driver_misses {
     set sta_cell [get_cells -quiet -of_objects [get_pins -quiet [list $pin_name]]]
@@ -233,6 +285,8 @@ if {[env_var_exists_and_non_empty RAE_ECO_SLEW_REPAIR] && $::env(RAE_ECO_SLEW_RE
     incr upsized
   }
   utl::report "ECO slew: $upsized drivers upsized"
+}
+if {[env_var_exists_and_non_empty RAE_ECO_SLEW_REPAIR] && $::env(RAE_ECO_SLEW_REPAIR)} {
   set setup_margin [expr {[env_var_exists_and_non_empty RAE_ECO_SETUP_MARGIN] ? $::env(RAE_ECO_SETUP_MARGIN) : 0}]
   set hold_margin [expr {[env_var_exists_and_non_empty RAE_ECO_HOLD_MARGIN] ? $::env(RAE_ECO_HOLD_MARGIN) : 0}]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
@@ -300,7 +354,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::report "ECO slew: $index buffers; [dict size $touched] nets touched"
+utl::report "ECO slew: $index buffers, $hold_cells hold cells; [dict size $touched] nets touched"
 global_route -end_incremental -allow_congestion
 
 set mode [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE] ? $::env(RAE_ECO_ROUTE) : "held"}]

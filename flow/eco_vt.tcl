@@ -7,6 +7,13 @@
 # resizer's threshold swap alone (repair_timing -sequence vt_swap, footprints matched) on the
 # extracted level, to RAE_ECO_VT_MARGIN ps (default 5), and checks that no cell moved, changed size
 # or was added. Hold is reported before and after; the swap only makes cells faster.
+#
+# RAE_ECO_VT_PINS = "PATTERN MARGIN" (the top: "u_part_*/rst_n 40") asks more of the paths into the
+# pins that match: cells of the worst path into each such pin are swapped from RVT to LVT, the
+# slowest first, until the pin's setup slack reaches MARGIN ps. The top times a partition's rst_n
+# on the partition's Liberty view, whose setup arc leaves out the on-chip derate of the ~250 ps
+# data path and the ~450 ps clock insertion inside the partition: the top read +14.5 ps there and
+# flat timing across both levels -16.3 ps (top-final-11 with part-final-10).
 
 if {[info exists ::env(RAE_ECO)] && $::env(RAE_ECO) == 0} {
   puts "ECO threshold swap: the ECO is off (RAE_ECO = 0)"
@@ -34,7 +41,24 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::report [format "ECO threshold swap: before, setup %.1f ps, hold %.1f ps, target %s ps" \
   $setup_before $hold_before $margin]
-if {$setup_before >= $margin} {
+set pin_pattern ""
+set pin_margin 0
+set pin_short {}
+if {[env_var_exists_and_non_empty RAE_ECO_VT_PINS]} {
+  lassign $::env(RAE_ECO_VT_PINS) pin_pattern pin_margin
+  set matched [get_pins -quiet $pin_pattern]
+  if {[llength $matched] == 0} {
+    utl::error FLW 918 "ECO threshold swap: no pin matches $pin_pattern"
+  }
+  foreach pin $matched {
+    set slack [get_property $pin slack_max]
+    utl::report [format "ECO threshold swap: %s, setup %.1f ps (target %s ps)" [get_full_name $pin] $slack $pin_margin]
+    if {$slack < $pin_margin} {
+      lappend pin_short $pin
+    }
+  }
+}
+if {$setup_before >= $margin && [llength $pin_short] == 0} {
   utl::report "ECO threshold swap: setup meets the target, nothing changed"
   exit
 }
@@ -53,9 +77,60 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set places [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {[catch {repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $margin \
-    -max_iterations 1000 -verbose} message]} {
+if {$setup_before < $margin && [catch {repair_timing -setup -sequence vt_swap -match_cell_footprint \
+    -setup_margin $margin -max_iterations 1000 -verbose} message]} {
   utl::warn FLW 913 "ECO threshold swap: repair_timing stopped: $message"
+}
+
+# The named pins: the slowest RVT cell of the worst path into each, swapped to its LVT version of
+# the same footprint, one at a time
+proc rae_lvt_of {master} {
+  if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem]} {
+    return ""
+  }
+  set lvt [get_lib_cells -quiet ${stem}_ASAP7_75t_L]
+  if {[llength $lvt] == 0} {
+    return ""
+  }
+  set lvt_name [get_name [lindex $lvt 0]]
+  foreach pattern [expr {[env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {}}] {
+    if {[string match $pattern $lvt_name]} {
+      return ""
+    }
+  }
+  return $lvt_name
+}
+foreach pin $pin_short {
+  set name [get_full_name $pin]
+  for {set step 0} {$step < 20} {incr step} {
+    set slack [get_property $pin slack_max]
+    if {$slack >= $pin_margin} break
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    set best ""
+    set best_delay -1
+    set previous 0
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set point_pin [get_property $point pin]
+      set delay [expr {$arrival - $previous}]
+      set previous $arrival
+      if {[get_property $point_pin direction] ne "output" || [get_property $point_pin is_hierarchical]} continue
+      set cell [get_cells -of_objects $point_pin]
+      if {[rae_lvt_of [get_property $cell ref_name]] ne "" && $delay > $best_delay} {
+        set best $cell
+        set best_delay $delay
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 919 [format "ECO threshold swap: %s at %.1f ps, no RVT cell left on its worst path" $name $slack]
+      break
+    }
+    set lvt [rae_lvt_of [get_property $best ref_name]]
+    utl::report [format "ECO threshold swap: %s at %.1f ps, %s from %s to %s" $name $slack \
+      [get_full_name $best] [get_property $best ref_name] $lvt]
+    replace_cell $best $lvt
+  }
+  utl::report [format "ECO threshold swap: %s, setup %.1f ps after" $name [get_property $pin slack_max]]
 }
 
 # Nothing may move, change size or appear

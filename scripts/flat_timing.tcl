@@ -181,11 +181,15 @@ proc run_flat {} {
     if {$name eq "" || [string match "Found*" $name]} {
       continue
     }
+    # A driver is an instance pin or an input port (listed once a reference pin is set)
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      error "unannotated driver $name is not a pin of the design"
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name is not a pin or port of the design"
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads 0
     if {$net ne ""} {
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]

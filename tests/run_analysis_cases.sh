@@ -49,6 +49,18 @@ expect flat_missing_module 1 "no timing: u_part_0/u_missing \(rae_missing\)" -- 
 expect flat_good 0 "func slow: ESTIMATE" -- \
   "${flat[@]}" --part-netlist "$cases/flat/rae_part_good.v" --out "$work/flat_good"
 
+# Flat timing with the port reference of a sign-off run: one pin passes; two pins for one clock, a
+# pin that the netlist lacks and a run without constraints fail
+reference=("${flat[@]}" --part-netlist "$cases/flat/rae_part_good.v" --sdc-dir "$cases/flat/mean")
+expect flat_reference_good 0 "port reference clk u_part_3/pin_d/CLK" -- \
+  "${reference[@]}" --reference-run "$cases/flat/reference/good" --out "$work/flat_reference_good"
+expect flat_reference_two_pins 1 "clock clk has 2 reference pins" -- \
+  "${reference[@]}" --reference-run "$cases/flat/reference/two_pins" --out "$work/flat_reference_two_pins"
+expect flat_reference_bad_pin 1 "func slow: FAIL" -- \
+  "${reference[@]}" --reference-run "$cases/flat/reference/bad_pin" --out "$work/flat_reference_bad_pin"
+expect flat_reference_empty 1 "no effective constraints" -- \
+  "${reference[@]}" --reference-run "$cases/flat/reference/empty" --out "$work/flat_reference_empty"
+
 # Port skew: a limit of 0 ps
 if need skew_limit_zero "$cts_db"; then
   expect skew_limit_zero 1 "slow: FAIL, spread over 0 ps" -- \

@@ -5,9 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock tree and repair
 export RAE_TOP_SDC = $(RAE_ROOT)/constraints/rae_top.func.sdc
 
-# The partition's layout joins the top's GDS; its SRAMs have no layout in the kit. The copy's via
-# cells carry the partition's name (scripts/gds_unique_vias.py), since the merge joins cells of one
-# name and the two levels' grid vias share names with different pads.
+# The partition's layout joins the top's GDS; its SRAMs have no layout in the kit. The merge joins
+# cells of one name, and the two levels' grid generators name vias alike with different pads, so
+# the top's own vias take names of their own before the GDS (flow/rae_top/unique_vias.tcl).
 export ADDITIONAL_GDS = $(RAE_PART_VIEWS)/rae_part.gds
 
 export SKIP_REPORT_METRICS = 1

@@ -118,15 +118,26 @@ TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_s
 TOP_FINAL_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
 
-# The slew step (flow/eco_slew.tcl) is not run at the top: on top-final-10 it split the strip's
-# clock trunk and repaired hold to 20 ps while the new nets had no parasitics, and the full route
-# after it read -267.7 ps of setup and -56.6 ps of hold (runs/README.rst, ninth pass)
+# The slew step (flow/eco_slew.tcl) at the top splits no clock net and repairs no timing on the new
+# nets: on top-final-10 it split the strip's clock trunk and repaired hold to 20 ps while the new
+# nets had no parasitics, and the full route after it read -267.7 ps of setup and -56.6 ps of hold
+# (runs/README.rst, ninth pass). It upsizes drivers over the target, and gives the scan inputs
+# under 10 ps of hold slack hold cells up to 30 ps, since the full route after the timing ECO moved
+# one scan link by 27 ps (top-final-11). The threshold swap follows each full route. The last step
+# gives the top's grid vias names of their own (flow/rae_top/unique_vias.tcl), so that the GDS
+# merge reads the partition's GDS as its sign-off judged it.
+TOP_SLEW_SETTINGS = RAE_ECO_SLEW_UPSIZE=1 RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_SCAN_HOLD="10 30"
+# The last threshold swap asks 40 ps of setup at the partitions' reset pins, which the top times on
+# the partition's view without the derate inside the partition (flat timing read -16.3 ps where the
+# top read +14.5 ps on top-final-11)
+TOP_VT_PINS = u_part_*/rst_n 40
 
 .PHONY: final-top
 final-top: route-top
 	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_RESULTS)/5_route.sdc flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl \
 	  flow/eco_route.tcl flow/rae_top/layer_rc.tcl flow/rae_top/port_balance.tcl flow/rae_top/reset_drive.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
+	  flow/eco_slew.tcl flow/rae_top/unique_vias.tcl \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/6_final.sdc -- \
 	  bash -c '$(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/rae_top/reset_drive.tcl $(CURDIR)/flow/rae_top/port_balance.tcl" \
@@ -135,6 +146,13 @@ final-top: route-top
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
+	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) $(TOP_SLEW_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
+	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_slew_vt && \
+	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/unique_vias.tcl RUN_LOG_NAME_STEM=6_1_unique_vias && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_VIEWS)/rae_part.gds \
 	  --outputs $(TOP_RESULTS)/6_final.gds -- \

@@ -75,6 +75,7 @@ Python 3 with numpy and pytest.
 
     make test            # model tests, unit benches, bad cases of the own checks (the test command)
     make four-state      # four-state run of the top in Icarus: no control output unknown after reset
+    make prove           # SymbiYosys proofs of three of the top's mutant survivors
     make place-part      # partition through placement and repair
     make final-part      # partition through clock tree, routing and GDS
     make views           # hand-off views of both levels in build/views
