@@ -228,8 +228,11 @@ was run on the design, and its record names the figures.
      - Sign-off's power check averages over the first walk of the workload at both levels
        (``power.from_ns``, ``power.to_ns``). Over the walk a partition drew 66.8 mW, not the
        99 mW that the plan feared, since the SRAMs' share stays the same, and the partition's
-       drop stayed at 0.32%.
-     - ir check at the walk, run power-walk-1
+       drop stayed at 0.32%. On part-final-10 the partition reads 0.24% at 62.6 mW, and on
+       top-final-12 the top reads 1.95% at 505 mW with each partition's 62.6 mW counted; the top's
+       runs before it (top-final-9, top-final-11) counted the top's own 4.3 mW only, for a
+       reason not traced.
+     - ir check at the walk, runs power-walk-1, part-final-10 and top-final-12
    * - R-2
      - Drop grows with the square of the strap pitch, so a wider pitch in the partition saves at
        most about 12% of the straps. Fewer straps also mean fewer stacks from the top's M8, and

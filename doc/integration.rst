@@ -143,8 +143,9 @@ partitions' pins, and the partition's share the path from its pins to its cells.
 =========  =======  =======================  ====================================================
 level      share    fed at                   static drop over a walk (VDD / VSS)
 =========  =======  =======================  ====================================================
-partition  0.8%     its M5 supply pins       0.31% / 0.32% on part-final-2 (run power-walk-1)
-top        2.2%     bump feed points on M9   3.14% / 3.11% on top-final-4 (open, see rae_top:ir)
+partition  0.8%     its M5 supply pins       0.24% / 0.22% at 62.6 mW on part-final-10
+top        2.2%     bump feed points on M9   1.95% / 1.88% at 505 mW on top-final-12, each
+                                             partition counted with its 62.6 mW
 =========  =======  =======================  ====================================================
 
 The top's figure holds only for the bumps that the analysis assumes. Each supply has bumps on a
@@ -233,6 +234,16 @@ every difference over 5 ps. Sign-off's levels and macros checks at the top compa
 pins and obstructions with the partition's GDS, and its LVS at the top reads the partition's GDS
 merged into the top's.
 
+On top-final-12 with part-final-10 (port delays counted from the reference registers of the top's
+sign-off) the views read sign-off's figures, and flat timing passes at every mode and corner. Four
+differences exceed 5 ps (views minus flat): functional setup at SS +10.34 ps and hold at FF
++5.22 ps, where the flat worst paths lie inside ``u_part_1`` and read what the partition's own
+sign-off reads (+3.20 and +1.46 ps); shift hold at SS +31.78 ps and at FF +7.07 ps, where the
+flat worst path runs from the partition's register ``u_part_0/sum_hyp[1]`` into the top's
+``u_reduce/column_hyp[1]`` (+18.70 and +2.91 ps) and the views read it later. The last two are not
+traced; our reading is that the view's clock-to-output arc leaves out the early derate inside the
+partition. Hold into the top from a partition's outputs should therefore be judged flat.
+
 Open items
 ==========
 
@@ -242,18 +253,14 @@ will replace them.
 ========================  ==========================================================================
 row                       figure
 ========================  ==========================================================================
-``rae_top:slack``         hold -17.1 ps at FF and -9.0 ps at TT on one scan link; setup passes,
-                          top-final-11
-``rae_top:electrical``    39 pins over the slew limit at SS, worst 0.494 ns, top-final-11
-``rae_top:mutants``       25 of 30 caught against 26, one survivor in ``rae_solver_cvt.sv`` to kill
-                          or prove equivalent, top-final-11
-``rae_top:drc``           tool: 16,351 M4.W.3 markers, all inside the SRAM outlines of the
-                          partitions, top-final-11 (``make drc-nested`` stands in)
-``rae_top:levels``        tool: the partition's run cannot read the GDS copy with renamed via cells
-                          that the top merges; the copy draws the same shapes as the judged GDS
-                          (``make gds-same`` stands in)
-``flat_timing``           setup -21.64 ps at SS (reset path into the east partitions), hold
-                          -20.01 ps at SS and -17.13 ps at FF, part-final-10 with top-final-11
+``rae_top:electrical``    17 pins over the slew limit at SS, worst 0.403 ns: four far loads of the
+                          strip's clock net, four APB input ports on the west edge, nine first
+                          legs of split nets, top-final-12
+``rae_top:mutants``       25 of 30 caught against 26; of the five survivors two are proved
+                          equivalent by the project's own proofs (``make prove``), which the tool
+                          does not count, top-final-12
+``rae_top:drc``           tool: 16,377 M4.W.3 markers, all inside the SRAM outlines of the
+                          partitions, top-final-12 (``make drc-nested`` stands in)
 ``utilization``           the partition's core is 51.8% full against 54% within two points,
                           part-final-10
 ========================  ==========================================================================

@@ -782,7 +782,9 @@ no.    mutant                              finding
 =====  ==================================  ==============================================
 
 If the readings of nos. 0 and 3 hold, no test of the ports can meet the first bar on this draw. It
-is missed by one, and the top's mutants check fails. The bench and vectors were left as they were.
+is missed by one, and the top's mutants check fails. The sign-off of top-final-12 drew the same 30
+and caught the same 25. The three proofs run together as ``make prove`` (``tests/formal/prove.sh``),
+which CI runs as well. The bench and vectors were left as they were.
 On them the sign-off bench check passes 15 of 15 items, with 13.3 s of RTL runs summed against
 the 40 s allowed, on a machine shared with a detailed route::
 
@@ -922,7 +924,14 @@ These were found while the checks were written or run, and are open:
   mapping (ports 4p to 4p + 3 on ``u_part_p``) is assumed, not traced. Only ``ICGx1`` of the
   hand-written clock-gate models has been exercised.
 * Flat timing counts a parasitics problem only where the SPEF reader warns about it, and relies on
-  the SDC to propagate the clocks. It has not run with extracted parasitics yet.
+  the SDC to propagate the clocks (the copy that ``--reference-run`` writes propagates them at its
+  end). With ``--reference-run`` the port delays count from the reference registers that sign-off's
+  run of the top chose at the same mode and corner, read from that run's effective constraints; the
+  flat check then depends on that run, and fails without it. Timed flat with ``at_mean_arrival``
+  itself, the reference fell on a partition register whose clock arrives before the top's own
+  registers (part-final-10 with top-final-11), and the output ``rf_rank_cap[2]`` read -21.64 ps of
+  setup at SS, where the top's sign-off read +79.09 ps; with the reference of that sign-off run,
+  functional SS read only the reset path (-16.31 ps) and both shift corners passed.
 * The port-skew script takes the late arrival, not the midpoint of early and late, and finds the
   tree by its buffers' names (``clkbuf_*``).
 * The IR split feeds each partition's current in at its pins, so the SRAM bands' density inside the

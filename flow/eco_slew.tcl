@@ -67,6 +67,12 @@ proc rae_slew_misses {limit} {
       }
     }
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    # A hardened block's pin is left out with RAE_ECO_SLEW_SKIP_BLOCKS = 1 (the top): sign-off
+    # holds no slew limit there, and the block's outline is no place for the load centre (splits of
+    # nets into the partitions put their buffers up to 555 um from the driver, whose new wire then
+    # read 3 ns; top-final-12's first try)
+    if {[env_var_exists_and_non_empty RAE_ECO_SLEW_SKIP_BLOCKS] && $::env(RAE_ECO_SLEW_SKIP_BLOCKS) &&
+        [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] != 1} continue
     set dbnet [$::block findNet [get_full_name $net]]

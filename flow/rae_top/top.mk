@@ -114,19 +114,23 @@ route-top: cts-top
 # placed or clock-tree partition: the ECO then repairs against the routed partition's views.
 TOP_FINAL_VIEWS ?= $(TOP_PART_VIEWS)
 TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
-# The final step's timing ECO routes the whole top again, so it takes the router's threads
-TOP_FINAL_CORES ?= $(TOP_ROUTE_CORES)
+# The final step routes the whole top again, twice; its runs in runs/README.rst (top-final-9 to
+# top-final-12) took 8 threads, and a route repeats exactly only at the same thread count
+TOP_FINAL_CORES ?= 8
 TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
 
 # The slew step (flow/eco_slew.tcl) at the top splits no clock net and repairs no timing on the new
 # nets: on top-final-10 it split the strip's clock trunk and repaired hold to 20 ps while the new
 # nets had no parasitics, and the full route after it read -267.7 ps of setup and -56.6 ps of hold
-# (runs/README.rst, ninth pass). It upsizes drivers over the target, and gives the scan inputs
+# (runs/README.rst, ninth pass). Its target is 75% of the limit, since after the full route that
+# follows it load pins that had passed read up to 395 ps (u_fanout/wire6320/A, top-final-12's
+# first try at 85%). It upsizes drivers over the target, and gives the scan inputs
 # under 10 ps of hold slack hold cells up to 30 ps, since the full route after the timing ECO moved
 # one scan link by 27 ps (top-final-11). The threshold swap follows each full route. The last step
 # gives the top's grid vias names of their own (flow/rae_top/unique_vias.tcl), so that the GDS
 # merge reads the partition's GDS as its sign-off judged it.
-TOP_SLEW_SETTINGS = RAE_ECO_SLEW_UPSIZE=1 RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_SCAN_HOLD="10 30"
+TOP_SLEW_SETTINGS = RAE_ECO_SLEW_UPSIZE=1 RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_SCAN_HOLD="10 30" \
+  RAE_ECO_SLEW_TARGET=75 RAE_ECO_SLEW_SKIP_BLOCKS=1
 # The last threshold swap asks 40 ps of setup at the partitions' reset pins, which the top times on
 # the partition's view without the derate inside the partition (flat timing read -16.3 ps where the
 # top read +14.5 ps on top-final-11)

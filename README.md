@@ -12,21 +12,18 @@ cells only, at 800 MHz.
 ![the routed partition, cells coloured by unit, run part-final-10](runs/part-final-10_units.png)
 
 The routed top, coloured by unit with its partitions, strip, channel and fan-out taps, is in
-`runs/top-final-11_units.png`.
+`runs/top-final-12_units.png`.
 
-**The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360. In
-the ninth pass the final stage gained two steps after the timing ECO's route: a slew step that
-splits the nets whose loads exceed 85% of the slew limit on the extracted wires and routes the level
-again (partition only), and a threshold swap (RVT to LVT, no wire changes) that repairs setup on the
-routed level. The partition (part-final-10, sign-off with `--record`) is signed off: SIGNOFF PASS,
-with all 28 checks that apply passed (setup +3.1 ps, hold +1.4 ps, no pin over the slew limit). The
-top (top-final-11, on part-final-10's views and GDS) gives SIGNOFF FAIL: setup now passes, and hold
-on one scan link (-17.1 ps at FF), 39 slew pins at SS and the mutants bar (25 of 30 against 26, in a
-new draw) stay open. Two of the top's items cannot be judged by sign-off as the design stands, and
-are open with reasons that start with 'tool:': the DRC markers on the SRAM pins inside the
-partitions, and the levels item, since the partition's run cannot read the GDS copy with renamed via
-cells that the top merges. An own check stands in for each (below). runs/README.rst, section "Ninth
-pass", tells the story, and signoff/pending lists every open item with its figure.
+**The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
+The partition (part-final-10, sign-off with `--record`) is signed off: SIGNOFF PASS, with all 28
+checks that apply passed (setup +3.1 ps, hold +1.4 ps, no pin over the slew limit). The top
+(top-final-12, on part-final-10's views and GDS) gives SIGNOFF OPEN: 26 checks pass, setup
+(+13.5 ps) and hold (+6.7 ps) among them, and the levels item now passes, since the top merges the
+partition's GDS as its sign-off judged it. Three items stay open, each in `signoff/pending`: 17
+pins over the slew limit at SS (39 on top-final-11), the mutants bar (25 of 30 against 26), and
+the DRC markers on the SRAM pins inside the partitions, a row whose reason starts with 'tool:'.
+Flat timing across both levels now passes at every mode and corner. runs/README.rst, section
+"Tenth pass", tells the story.
 
 ## Targets and results
 
@@ -34,20 +31,20 @@ Figures are sign-off's unless an own script is named.
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top passes (-10.7 ps on top-final-9 before the threshold swap); flat across both levels -21.6 ps on the output `rf_rank_cap[2]`, whose delay counts from a register inside a partition when the levels are timed flat, and -16.3 ps on the reset path into the partitions (open) | part-final-10, top-final-11 / a22a13f |
-| hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top -17.1 ps (one scan link, open); flat -17.1 ps at FF and -20.0 ps at SS (open) | part-final-10, top-final-11 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top +13.5 ps; flat across both levels +3.2 ps (a path inside `u_part_1`), with the port delays counted from the top sign-off's reference registers | part-final-10, top-final-12 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top +6.7 ps; flat +1.5 ps (inside `u_part_1`) in the functional mode and +2.9 ps in shift | part-final-10, top-final-12 |
 | decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-10 |
 | partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,258 placed and routed | part-final-10 / 2c6d360 |
 | top size | estimate 12,000 cells; bar 36,000 | 18,089 cells placed | top-place-6 / 2c6d360 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-11 |
-| RVT share | >= 30% of cells at each level | partition 72.4% of logic cells; top 85.6% | `scripts/check_vt.py` on part-final-8, top-final-9 |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-12 |
+| RVT share | >= 30% of cells at each level | partition 72.5% of logic cells; top 85.8% | `scripts/check_vt.py` on part-final-10, top-final-12 |
 | partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.8% routed (open, the own check holds 54% within two points) | part-final-10, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-11 |
-| channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-9 |
-| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels (partition 0.24% at 62.6 mW, top 0.36%); own split 0.24% (VDD) in the partition and 1.58% at the top | part-final-10, top-final-11 |
-| port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner | part-final-10, top-final-11 |
-| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30) and fails at the top (25 of 30 against 26, open); coverage passes at both | part-final-10, top-final-11; `make four-state` |
+| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-12 |
+| channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-12 |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.24% at 62.6 mW; top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); earlier top runs counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% at the top (top-final-11) | part-final-10, top-final-12 |
+| port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner (39.9 ps at SS against 62.5) | part-final-10, top-final-12 |
+| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30) and fails at the top (25 of 30 against 26, open; two of the five survivors proved equivalent by `make prove`, which the tool does not count); coverage passes at both | part-final-10, top-final-12; `make four-state` |
 
 ## Layout of the repository
 
@@ -59,7 +56,7 @@ Figures are sign-off's unless an own script is named.
 | `tests/` | vectors written by the model, inputs of the own checks and their bad cases, the four-state run, formal proofs of mutant survivors |
 | `constraints/` | `func` and `shift` SDC of both levels |
 | `flow/` | ORFS configuration and the project's Tcl and Python hooks |
-| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split, DRC markers against the nested SRAMs, shapes of the renamed partition GDS; the layout pictures |
+| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split, DRC markers against the nested SRAMs, shapes of the partition GDS that the top merges against the one judged; the layout pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interfaces, microarchitecture, verification plan, design review, integration notes |
 | `runs/` | run table, records, pictures and report excerpts |
@@ -87,32 +84,31 @@ changes.
 
 ## Open
 
-Everything open is listed in `signoff/pending` with its figure. In short: at the top, hold on one
-scan link (-17.1 ps at FF) and 39 pins over the slew limit at SS (the partition's slew step broke
-the top's timing when tried there, top-final-10); flat timing across both levels (-16.3 ps of setup on the
-reset path into the partitions; -21.6 ps of setup on `rf_rank_cap[2]` and -20.0 ps of hold at SS on
-`rpt_ready`, port paths whose delays count from the mean clock arrival of every register, the
-partitions' included, when the levels are timed flat); the
-partition's utilization (51.8% against 54% within two points), which needs a new placement.
+Everything open is listed in `signoff/pending` with its figure. In short: at the top, 17 pins over
+the slew limit at SS (four far loads of the strip's clock net, four APB input ports on the die's
+west edge with no row beside them, nine first legs of nets that the slew step split); the top's
+mutants bar (25 of 30 against 26: of the five survivors, two are proved equivalent by the
+project's own proofs and three are equivalent by reading or by an exhaustive search, so no test
+of the ports is known that kills one); the partition's utilization (51.8% against 54% within two
+points), which needs a new placement.
 
-Two items stay open because the `signoff` command cannot judge them as the design stands; their
-reasons in `signoff/pending` start with 'tool:', and an own check stands in for each:
+One item stays open because the `signoff` command cannot judge it as the design stands; its reason
+in `signoff/pending` starts with 'tool:', and an own check stands in: the top's DRC. The top's run
+reads the SRAM, which has no layout in the kit, as an empty cell inside the partition's GDS, where
+the partition's run takes it as its LEF pins. Every M4.W.3 marker of the top lies inside an SRAM
+outline (`make drc-nested`, `scripts/drc_nested_blackbox.py`).
 
-- the top's DRC: the top's run reads the SRAM, which has no layout in the kit, as an empty cell
-  inside the partition's GDS, where the partition's run takes it as its LEF pins. Every M4.W.3
-  marker of the top lies inside an SRAM outline (`make drc-nested`, `scripts/drc_nested_blackbox.py`).
-- the top's levels item: the partition's GDS goes to the top with its via cells renamed, because
-  the two levels' grid vias share names with different shapes, and the partition's run does not
-  read that copy (its gds/wires item finds the vias by name). The copy draws the same shapes as the
-  judged `6_final.gds` on every layer (`make gds-same`, `scripts/gds_same_shapes.py`, also run in
-  the partition's GDS stage).
-
-Closed in the ninth pass: the partition's slew pins (53 at SS on part-final-8) and the top's setup
-on the partition reset pins.
+Closed in the tenth pass: the top's hold (scan inputs under 10 ps get hold cells before the last
+route), its setup at the partitions' reset pins in flat timing (a threshold swap asks 40 ps there),
+flat timing across both levels (the port delays now count from the top sign-off's reference
+registers), and the levels item (the top gives its own grid vias names of their own and merges
+the partition's GDS as it was judged). Closed in the ninth pass: the partition's slew pins.
 
 The partition's detailed router needs about 40 GB of the machine's 47, so it runs alone, on 6
 threads. The final stage's ECO steps are on by default (`ECO=0` turns them off): the timing ECO
-repairs on the extracted level and routes the whole level again from its global-route guides; at
-the partition the slew step then splits the nets over 85% of the slew limit and routes it again;
-last, the threshold swap repairs setup without touching a wire. On this machine the partition's two
-routes take about 75 and 71 minutes, the top's one 35.
+repairs on the extracted level and routes the whole level again from its global-route guides; the
+slew step then splits the nets over 85% of the slew limit (75% at the top, where it also gives
+scan inputs near their hold limit hold cells) and routes it again; last, the threshold swap
+repairs setup without touching a wire (at the top it also asks 40 ps at the partitions' reset
+pins), and the top renames its own grid vias. On this machine the partition's two routes take
+about 75 and 71 minutes, the top's two about 38 each.
