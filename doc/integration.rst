@@ -45,8 +45,8 @@ north  ``rpt_data[63:0]``, ``rpt_last``, ``rpt_valid``,     60% to 86% of the wi
        ``rpt_ready``
 east   ``rf_valid``, ``rf_branch_en[3:0]``,                 from 6 um below the north-east
        ``rf_rank_cap[2:0]``                                 corner, 2 um apart
-west   ``pclk``, ``presetn``, ``psel``, ``penable``,        from 4 um below the north-west
-       ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,       corner to 45% of the height
+west   ``pclk``, ``presetn``, ``psel``, ``penable``,        from 4 um to 44 um below the
+       ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,       north-west corner, beside the strip
        ``prdata[31:0]``, ``pready``, ``pslverr``
 west   ``scan_en``, ``test_mode``, ``scan_in[35:0]``,       50% of the height to 4 um above the
        ``scan_out[35:0]``                                   south-west corner

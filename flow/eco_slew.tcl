@@ -173,7 +173,16 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
+# The core, 1 um inside its edge: a point beyond it has no row (a port's driver stands on the die's
+# edge, outside the core)
+set core_box [$block getCoreArea]
+set core_bounds [list [expr {[$core_box xMin] + $dbu}] [expr {[$core_box yMin] + $dbu}] \
+  [expr {[$core_box xMax] - $dbu}] [expr {[$core_box yMax] - $dbu}]]
 proc rae_on_macro {x y} {
+  lassign $::core_bounds x0 y0 x1 y1
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    return 1
+  }
   foreach box $::macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -205,6 +214,56 @@ if {[llength $scan_hold]} {
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
 }
 
+# A place for a buffer between two points (dbu): where no macro lies and the longer of the two
+# Manhattan legs is shortest, on a 2 um grid over the two points' box and 20 um around it. At the top
+# the straight line between a strip driver and channel loads crosses a partition, and its nearest
+# free point could leave one leg at 150 um or more.
+proc rae_free_point {ax ay bx by} {
+  set dbu $::dbu
+  set step [expr {2 * $dbu}]
+  set pad [expr {20 * $dbu}]
+  set best ""
+  set best_leg -1
+  for {set x [expr {min($ax, $bx) - $pad}]} {$x <= max($ax, $bx) + $pad} {incr x $step} {
+    for {set y [expr {min($ay, $by) - $pad}]} {$y <= max($ay, $by) + $pad} {incr y $step} {
+      set leg [expr {max(abs($x - $ax) + abs($y - $ay), abs($x - $bx) + abs($y - $by))}]
+      if {$best_leg >= 0 && $leg >= $best_leg} continue
+      if {[rae_on_macro $x $y]} continue
+      set best [list $x $y]
+      set best_leg $leg
+    }
+  }
+  return $best
+}
+
+# Buffer places from a driver to its loads' centre (dbu), in that order, so that no leg is longer
+# than RAE_ECO_SLEW_MAX_LEG um (Manhattan; the top), at most three. Without it, one buffer halfway.
+# On top-final-12 every first leg of 167 um or more, from a BUFx2 or a BUFx16f, still read 0.33 to
+# 0.40 ns at its buffer: the wire, not the driver, made the slew.
+proc rae_chain_points {ax ay bx by depth} {
+  set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+  if {$depth >= 2 || $leg <= $::max_leg} {
+    return {}
+  }
+  set point [rae_free_point $ax $ay $bx $by]
+  if {$point eq ""} {
+    return {}
+  }
+  lassign $point px py
+  # No buffer where it would not shorten the longer leg by 10 um (a driver beside a partition whose
+  # only free point is the loads' own row)
+  set longer [expr {max(abs($px - $ax) + abs($py - $ay), abs($bx - $px) + abs($by - $py))}]
+  if {$longer > $leg - 10 * $::dbu} {
+    return {}
+  }
+  return [concat [rae_chain_points $ax $ay $px $py [expr {$depth + 1}]] [list $point] \
+    [rae_chain_points $px $py $bx $by [expr {$depth + 1}]]]
+}
+set max_leg 0
+if {[env_var_exists_and_non_empty RAE_ECO_SLEW_MAX_LEG]} {
+  set max_leg [expr {round($::env(RAE_ECO_SLEW_MAX_LEG) * $dbu)}]
+}
+
 set index 0
 foreach name [lsort [dict keys $misses]] {
   set loads [dict get $misses $name]
@@ -212,7 +271,12 @@ foreach name [lsort [dict keys $misses]] {
   set dbnet [$block findNet $name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] == 1} {
-    lassign [rae_centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [rae_centre $driver_inst] dx dy
+    # A hardened block drives from its pin, not from its centre
+    if {[[$driver_inst getMaster] isBlock]} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    }
     set driver_name [get_full_name $driver]
   } elseif {[llength [$dbnet getBTerms]] == 1} {
     lassign [rae_centre [lindex [[lindex [$dbnet getBTerms] 0] getBPins] 0]] dx dy
@@ -241,14 +305,34 @@ foreach name [lsort [dict keys $misses]] {
     set py [expr {$dy + ($cy - $dy) * $share}]
     if {![rae_on_macro $px $py]} break
   }
-  set x [expr {double($px) / $dbu}]
-  set y [expr {double($py) / $dbu}]
-  utl::report [format "ECO slew: %s from %s, %d of %d loads over (worst %.1f ps), %s at (%.2f, %.2f) um" \
+  set points [list [list $px $py]]
+  if {$max_leg > 0} {
+    set points [rae_chain_points $dx $dy $cx $cy 0]
+    if {![llength $points]} {
+      set points [list [list $px $py]]
+    }
+  }
+  set places [join [lmap point $points {format "(%.2f, %.2f)" [expr {double([lindex $point 0]) / $dbu}] \
+    [expr {double([lindex $point 1]) / $dbu}]}] ", "]
+  utl::report [format "ECO slew: %s from %s, %d of %d loads over (worst %.1f ps), %d %s at %s um" \
     $name $driver_name $count [expr {[llength [$dbnet getITerms]] + [llength [$dbnet getBTerms]] - 1}] \
-    [tcl::mathfunc::max {*}[dict values $loads]] $cell $x $y]
-  insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
-    -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
-  incr index
+    [tcl::mathfunc::max {*}[dict values $loads]] [llength $points] $cell $places]
+  # From the loads back to the driver: each buffer takes over the pins that the one before it drove
+  set pins $load_pins
+  foreach point [lreverse $points] {
+    lassign $point px py
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+      -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index]
+    incr index
+    if {[catch {get_full_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    set pins [get_pins [list $buffer_name/A]]
+    if {[llength $pins] != 1} {
+      utl::error FLW 913 "ECO slew: the buffer inserted on $name has no input pin to chain from"
+    }
+  }
 }
 
 # Optional (RAE_ECO_SLEW_REPAIR = 1, the top): drivers whose own output pin is over the target take

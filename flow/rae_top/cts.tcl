@@ -250,9 +250,25 @@ for {set index 1} {$index < $segments} {incr index} {
   set trunk_net $net
 }
 
-# Strip branch, taken at the top of the trunk
-set strip_net [rae_clock_net clk_strip]
-rae_buffer clkstrip $trunk_cell $pin_x $strip_y [$block findNet clk_trunk_0] $strip_net
+# Strip branches, taken at the top of the trunk: one for the strip's groups west of the clk pin and
+# one for those east of it, each buffer at the mean place of its groups. On top-final-12 one BUFx12
+# at the pin drove all 21 groups over 395 um, and its four loads 155 to 215 um east read 0.329 to
+# 0.349 ns of slew at SS (limit 0.32 ns).
+set strip_sides [dict create]
+foreach group [lsort [dict keys $groups]] {
+  if {[dict get $groups $group source] ne "strip"} continue
+  set x [lindex [dict get $groups $group place] 0]
+  dict lappend strip_sides [expr {$x < $pin_x ? "west" : "east"}] $x
+}
+set strip_nets [dict create]
+dict for {side xs} $strip_sides {
+  set net [rae_clock_net clk_strip_$side]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  rae_buffer clkstrip_$side $trunk_cell $x $strip_y [$block findNet clk_trunk_0] $net
+  dict set strip_nets $side $net
+  utl::report [format "Strip branch %s: %d groups from x %.1f to %.1f, buffer at x %.1f" $side \
+    [llength $xs] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $x]
+}
 
 # H-tree along the channel: centre, one buffer per half, one per column tap
 set htree_net [rae_clock_net clk_htree]
@@ -273,7 +289,12 @@ foreach half {west east} first {0 2} {
 set tree_nets {}
 foreach group [lsort [dict keys $groups]] {
   set source [dict get $groups $group source]
-  set source_net [expr {$source eq "strip" ? $strip_net : [lindex $tap_nets $source]}]
+  if {$source eq "strip"} {
+    set side [expr {[lindex [dict get $groups $group place] 0] < $pin_x ? "west" : "east"}]
+    set source_net [dict get $strip_nets $side]
+  } else {
+    set source_net [lindex $tap_nets $source]
+  }
   dict set groups $group source_net [$source_net getName]
   set leaf_net [rae_clock_net clk_leaf_$group]
   lassign [dict get $groups $group place] x y
@@ -465,6 +486,12 @@ estimate_parasitics -placement
 # arrival without its chain, sets a target per corner a few stages after the latest of them, and
 # gives every group the chain that minimises its worst miss over the corners. The first guess of
 # a stage (BUFx2 RVT into its twin) is then replaced by the measured one.
+# A chain goes between a head and the net that feeds the head once the tree is built: the tree
+# step's repair of long clock wires may have put buffers on a branch net, and a chain fed from the
+# branch itself left them without loads (two BUFx24 on clk_strip of top-final-12).
+foreach group [dict keys $groups] {
+  dict set groups $group source_net [[[[$block findInst clkhead_$group] findITerm A] getNet] getName]
+}
 set chains [dict create]
 set counts [dict create]
 foreach group [dict keys $groups] {
@@ -605,6 +632,34 @@ foreach group [lsort [dict keys $groups]] {
   }]
   utl::report [format "Group %-8s %2d delay stages, against the mean of the groups: %s ps" $group \
     [dict get $counts $group] [join $text ", "]]
+}
+
+# Clock buffers that drive nothing
+# The tree step's repair of long clock wires buffered the strip's branch, and the chains built after
+# it take their input from the branch net itself, so those buffers were left with no load: two
+# BUFx24 hung on clk_strip of top-final-12. They, and any chain of such buffers, are removed. The
+# tree step's dummy loads (clkload*) balance its leaves and stay.
+set removed 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+    utl::report "Clock buffer [$inst getName] on [$input getName] drives nothing, removed"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    set found 1
+  }
+}
+utl::report "Clock buffers without loads removed: $removed"
+if {$removed} {
+  estimate_parasitics -placement
 }
 
 rae_clock_report 4_1_cts_tree $insertion

@@ -59,10 +59,14 @@ rae_spread north $report [expr {0.60 * $die_width}] [expr {0.86 * $die_width}]
 set rf [list rf_valid {*}[rae_bits rf_branch_en 3 0] {*}[rae_bits rf_rank_cap 2 0]]
 rae_spread east $rf 6.0 [expr {6.0 + 2.0 * ([llength $rf] - 1)}]
 
-# West: APB beside the strip, then the test pins
+# West: APB beside the strip, then the test pins. The APB pins keep within 44 um of the north-west
+# corner, so that each reaches a row of the strip within about 40 um: beside the north row of
+# partitions no row lies, and on top-final-12, with the APB spread to 45% of the height, the input
+# pins 110 to 140 um below the strip read 0.327 to 0.387 ns of slew at their first cell (limit
+# 0.32 ns). 86 pins over 40 um stand 0.47 um apart, about ten M4 tracks.
 set apb [list pclk presetn psel penable pwrite {*}[rae_bits paddr 11 0] {*}[rae_bits pwdata 31 0] \
   {*}[rae_bits prdata 31 0] pready pslverr]
-rae_spread west $apb 4.0 [expr {0.45 * $die_height}]
+rae_spread west $apb 4.0 44.0
 set test [list scan_en test_mode {*}[rae_bits scan_in 35 0] {*}[rae_bits scan_out 35 0]]
 rae_spread west $test [expr {0.50 * $die_height}] [expr {$die_height - 4.0}]
 

@@ -126,11 +126,14 @@ TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(
 # follows it load pins that had passed read up to 395 ps (u_fanout/wire6320/A, top-final-12's
 # first try at 85%). It upsizes drivers over the target, and gives the scan inputs
 # under 10 ps of hold slack hold cells up to 30 ps, since the full route after the timing ECO moved
-# one scan link by 27 ps (top-final-11). The threshold swap follows each full route. The last step
+# one scan link by 27 ps (top-final-11). A split net gets a chain of buffers where its driver
+# lies more than 80 um from its loads, so that no leg is longer (on top-final-12 every first leg of
+# 167 um or more read 0.33 to 0.40 ns, from a BUFx2 or a BUFx16f alike), each buffer at the free
+# place that makes its longer leg shortest. The threshold swap follows each full route. The last step
 # gives the top's grid vias names of their own (flow/rae_top/unique_vias.tcl), so that the GDS
 # merge reads the partition's GDS as its sign-off judged it.
 TOP_SLEW_SETTINGS = RAE_ECO_SLEW_UPSIZE=1 RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_SCAN_HOLD="10 30" \
-  RAE_ECO_SLEW_TARGET=75 RAE_ECO_SLEW_SKIP_BLOCKS=1
+  RAE_ECO_SLEW_TARGET=75 RAE_ECO_SLEW_SKIP_BLOCKS=1 RAE_ECO_SLEW_MAX_LEG=80
 # The last threshold swap asks 40 ps of setup at the partitions' reset pins, which the top times on
 # the partition's view without the derate inside the partition (flat timing read -16.3 ps where the
 # top read +14.5 ps on top-final-11)
