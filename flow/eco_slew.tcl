@@ -92,6 +92,65 @@ proc rae_slew_misses {limit} {
 rae_slew_extract 6_1_slew_before
 set before [sta::max_slew_violation_count]
 set misses [rae_slew_misses [expr {$limit * $target / 100.0}]]
+
+# Long nets (RAE_ECO_SLEW_MAX_SPAN um, the top): every load farther than that from its driver
+# (Manhattan) is taken as a miss whatever its slew, so that its net gets a chain. On top-final-13
+# the step read wire5762/A under its target, with a BUFx10 driver 201 um away, and after the full
+# route that follows it the pin read 0.375 ns at SS, the only pin over the limit. Clock nets, and
+# loads on a hardened block with RAE_ECO_SLEW_SKIP_BLOCKS, are left out as above.
+if {[env_var_exists_and_non_empty RAE_ECO_SLEW_MAX_SPAN]} {
+  set span [expr {$::env(RAE_ECO_SLEW_MAX_SPAN) * $dbu}]
+  set skip_blocks [expr {[env_var_exists_and_non_empty RAE_ECO_SLEW_SKIP_BLOCKS] && $::env(RAE_ECO_SLEW_SKIP_BLOCKS)}]
+  set long_nets 0
+  set long_pins 0
+  foreach dbnet [$block getNets] {
+    if {[$dbnet isSpecial] || [$dbnet getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$dbnet getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver_inst [$driver getInst]
+      if {[[$driver_inst getMaster] isBlock]} {
+        lassign [$driver getAvgXY] found dx dy
+      } else {
+        set box [$driver_inst getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    } elseif {[llength [$dbnet getBTerms]] == 1} {
+      set box [[lindex [[lindex [$dbnet getBTerms] 0] getBPins] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      continue
+    }
+    set name [string map {\\ {}} [$dbnet getName]]
+    set found_long 0
+    foreach iterm [$dbnet getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$skip_blocks && [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($lx - $dx) + abs($ly - $dy) <= $span} continue
+      set pin_name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $misses $name $pin_name]} continue
+      set pin [get_pins -quiet [list $pin_name]]
+      if {[llength $pin] != 1} {
+        utl::warn FLW 914 "ECO slew: long net $name, load $pin_name not found by the timer, left out"
+        continue
+      }
+      if {[catch {get_property $pin slew_max} slew] || $slew eq ""} {
+        set slew 0.0
+      }
+      dict set misses $name $pin_name $slew
+      incr long_pins
+      set found_long 1
+    }
+    incr long_nets $found_long
+  }
+  utl::report [format "ECO slew: %d load pins on %d nets more than %.0f um from their driver, taken as misses" \
+    $long_pins $long_nets $::env(RAE_ECO_SLEW_MAX_SPAN)]
+}
 set pins [llength [concat {*}[lmap net [dict keys $misses] {dict keys [dict get $misses $net]}]]]
 utl::report [format "ECO slew: %d pins over the limit; %d load pins on %d nets over %d%% of it (%.0f ps)" \
   $before $pins [dict size $misses] $target [expr {$limit * $target / 100.0}]]
@@ -269,6 +328,14 @@ foreach name [lsort [dict keys $misses]] {
   set loads [dict get $misses $name]
   set net [get_nets [list $name]]
   set dbnet [$block findNet $name]
+  # The database escapes bus brackets in hierarchical names, the timer does not
+  if {$dbnet eq "NULL" && [llength $net] == 1} {
+    set dbnet [sta::sta_to_db_net $net]
+  }
+  if {$dbnet eq "NULL" || $dbnet eq ""} {
+    utl::warn FLW 916 "ECO slew: net $name not found in the database, left as it is"
+    continue
+  }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] == 1} {
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
@@ -325,6 +392,12 @@ foreach name [lsort [dict keys $misses]] {
       -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
       -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index]
     incr index
+    # The resizer gives NULL where it could not insert (seen on a second pass over a level that
+    # already held this step's buffers): the rest of this net's chain is left out
+    if {$buffer eq "" || $buffer eq "NULL"} {
+      utl::warn FLW 915 "ECO slew: no buffer inserted on $name, the rest of its chain left out"
+      break
+    }
     if {[catch {get_full_name $buffer} buffer_name]} {
       set buffer_name [$buffer getName]
     }

@@ -145,9 +145,14 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $places $name] master x0 y0 x1 y1
   set box [$inst getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1]} {
-    utl::warn FLW 915 "ECO threshold swap: $name moved or changed size ($master to [[$inst getMaster] getName])"
+  if {[list [$box xMin] [$box yMin]] ne [list $x0 $y0]} {
+    utl::warn FLW 915 "ECO threshold swap: $name moved ($master to [[$inst getMaster] getName])"
     incr faults
+  } elseif {[list [$box xMax] [$box yMax]] ne [list $x1 $y1]} {
+    # A change of size in place (the resizer took BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L under the
+    # threshold-swap sequence on top-final-13c's first try) is left out of the swaps, which are
+    # applied to the database as it was: the cell keeps its size and its wires
+    utl::warn FLW 920 "ECO threshold swap: $name changed size ($master to [[$inst getMaster] getName]), left out"
   } elseif {$master ne [[$inst getMaster] getName]} {
     lappend swaps [list $name [[$inst getMaster] getName]]
   }
