@@ -476,45 +476,6 @@ foreach entry $leaves {
 }
 utl::report "Leaf nets moved or split: $split_count of [llength $leaves]"
 
-# Leaves far from their feed
-# The tree step can feed a leaf buffer from a driver of its depth far away while another of the
-# same depth stands near it. On top-final-13's first tree, clkbuf_2_3__f_clk_leaf_strip at x 512 um
-# fed leaves as far west as x 344 um, whose registers' clock came about 200 ps after that of their
-# neighbours fed from x 265 um (121 ps of skew in the strip's group at SS, 48 ps on top-final-12).
-# Each leaf takes the nearest feed of its tree and depth where that driver is 40 um nearer than its
-# own, so the number of stages to every register stays the same.
-set refed 0
-foreach entry $leaves {
-  lassign $entry net root depth
-  set output [$net getFirstOutput]
-  if {$output eq "NULL"} continue
-  set leaf [$output getInst]
-  set input [$leaf findITerm A]
-  set own [$input getNet]
-  if {$own eq "NULL" || [$own getFirstOutput] eq "NULL"} continue
-  lassign [rae_centre $leaf] x y
-  lassign [rae_centre [[$own getFirstOutput] getInst]] own_x own_y
-  set own_distance [expr {abs($x - $own_x) + abs($y - $own_y)}]
-  set feed ""
-  set nearest -1.0
-  foreach candidate [dict get $feeds $root,$depth] {
-    if {[$candidate getFirstOutput] eq "NULL"} continue
-    lassign [rae_centre [[$candidate getFirstOutput] getInst]] feed_x feed_y
-    set distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
-    if {$nearest < 0 || $distance < $nearest} {
-      set nearest $distance
-      set feed $candidate
-    }
-  }
-  if {$feed eq "" || $feed eq $own || $nearest > $own_distance - 40.0} continue
-  utl::report [format "Leaf %s: fed from %s, %.1f um away, instead of %s, %.1f um away" [$leaf getName] \
-    [$feed getName] $nearest [$own getName] $own_distance]
-  $input disconnect
-  $input connect $feed
-  incr refed
-}
-utl::report "Leaves fed again from a nearer driver: $refed"
-
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -129,14 +129,15 @@ TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(
 # one scan link by 27 ps (top-final-11). A split net gets a chain of buffers where its driver
 # lies more than 80 um from its loads, so that no leg is longer (on top-final-12 every first leg of
 # 167 um or more read 0.33 to 0.40 ns, from a BUFx2 or a BUFx16f alike), each buffer at the free
-# place that makes its longer leg shortest. A load more than 150 um from its driver counts as a
-# miss whatever its slew (top-final-13: wire5762/A, 201 um from its BUFx10, read under the target
-# before the full route and 0.375 ns after it). The threshold swap follows each full route. The last step
+# place that makes its longer leg shortest. The threshold swap follows each full route. The step's
+# rule for long nets (RAE_ECO_SLEW_MAX_SPAN) is not set: at 150 um, with each clock leaf fed from its
+# nearest driver, it cleared every slew pin of top-final-13c, but the chains on the path into the
+# strip gate's enable took setup to -49.5 ps, and the port-register skew read 62.6 ps against 62.5
+# (runs/README.rst, eleventh pass). The last step
 # gives the top's grid vias names of their own (flow/rae_top/unique_vias.tcl), so that the GDS
 # merge reads the partition's GDS as its sign-off judged it.
 TOP_SLEW_SETTINGS = RAE_ECO_SLEW_UPSIZE=1 RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_SCAN_HOLD="10 30" \
-  RAE_ECO_SLEW_TARGET=75 RAE_ECO_SLEW_SKIP_BLOCKS=1 RAE_ECO_SLEW_MAX_LEG=80 \
-  RAE_ECO_SLEW_MAX_SPAN=150
+  RAE_ECO_SLEW_TARGET=75 RAE_ECO_SLEW_SKIP_BLOCKS=1 RAE_ECO_SLEW_MAX_LEG=80
 # The last threshold swap asks 40 ps of setup at the partitions' reset pins, which the top times on
 # the partition's view without the derate inside the partition (flat timing read -16.3 ps where the
 # top read +14.5 ps on top-final-11)
