@@ -142,6 +142,11 @@ TOP_SLEW_SETTINGS = RAE_ECO_SLEW_UPSIZE=1 RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SL
 # the partition's view without the derate inside the partition (flat timing read -16.3 ps where the
 # top read +14.5 ps on top-final-11)
 TOP_VT_PINS = u_part_*/rst_n 40
+# A last slew step after the grid's via names, on pins over the limit itself, whose new nets are
+# routed beside the held wires of the rest: top-final-13 left one pin (wire5762/A, 0.375 ns at SS,
+# 201 um from its driver) that the first step had read under its target
+TOP_SLEW_LAST_SETTINGS = RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_TARGET=100 RAE_ECO_SLEW_SKIP_BLOCKS=1 \
+  RAE_ECO_SLEW_MAX_LEG=80 RAE_ECO_ROUTE=held
 
 .PHONY: final-top
 final-top: route-top
@@ -164,6 +169,8 @@ final-top: route-top
 	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_slew_vt && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/unique_vias.tcl RUN_LOG_NAME_STEM=6_1_unique_vias && \
+	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) $(TOP_SLEW_LAST_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_VIEWS)/rae_part.gds \
 	  --outputs $(TOP_RESULTS)/6_final.gds -- \
