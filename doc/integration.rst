@@ -144,7 +144,7 @@ partitions' pins, and the partition's share the path from its pins to its cells.
 level      share    fed at                   static drop over a walk (VDD / VSS)
 =========  =======  =======================  ====================================================
 partition  0.8%     its M5 supply pins       0.24% / 0.22% at 62.6 mW on part-final-10
-top        2.2%     bump feed points on M9   1.95% / 1.88% at 505 mW on top-final-12, each
+top        2.2%     bump feed points on M9   1.95% / 1.88% at 505 mW on top-final-14, each
                                              partition counted with its 62.6 mW
 =========  =======  =======================  ====================================================
 
@@ -234,8 +234,14 @@ every difference over 5 ps. Sign-off's levels and macros checks at the top compa
 pins and obstructions with the partition's GDS, and its LVS at the top reads the partition's GDS
 merged into the top's.
 
-On top-final-12 with part-final-10 (port delays counted from the reference registers of the top's
-sign-off) the views read sign-off's figures, and flat timing passes at every mode and corner. Four
+On top-final-13 with part-final-10 (port delays counted from the reference registers of the top's
+sign-off) flat timing passes at every mode and corner, and two differences exceed 5 ps (views minus
+flat): functional setup at SS +6.42 ps, where the flat worst path lies inside ``u_part_1``
+(+3.20 ps), and shift hold at SS +12.63 ps, where the flat worst path lies inside ``u_part_2``,
+``u_part_3`` and ``u_part_6`` (+35.78 ps); neither can show on the views. top-final-14 differs from
+top-final-13 by one net of the top (three buffers), and its flat timing reads the same figures.
+
+On top-final-12 with part-final-10 the views read sign-off's figures, and four
 differences exceed 5 ps (views minus flat): functional setup at SS +10.34 ps and hold at FF
 +5.22 ps, where the flat worst paths lie inside ``u_part_1`` and read what the partition's own
 sign-off reads (+3.20 and +1.46 ps); shift hold at SS +31.78 ps and at FF +7.07 ps, where the
@@ -253,14 +259,11 @@ will replace them.
 ========================  ==========================================================================
 row                       figure
 ========================  ==========================================================================
-``rae_top:electrical``    17 pins over the slew limit at SS, worst 0.403 ns: four far loads of the
-                          strip's clock net, four APB input ports on the west edge, nine first
-                          legs of split nets, top-final-12
 ``rae_top:mutants``       25 of 30 caught against 26; of the five survivors two are proved
                           equivalent by the project's own proofs (``make prove``), which the tool
-                          does not count, top-final-12
-``rae_top:drc``           tool: 16,377 M4.W.3 markers, all inside the SRAM outlines of the
-                          partitions, top-final-12 (``make drc-nested`` stands in)
+                          does not count, top-final-14
+``rae_top:drc``           tool: 16,078 M4.W.3 markers, all inside the SRAM outlines of the
+                          partitions, top-final-14 (``make drc-nested`` stands in)
 ``utilization``           the partition's core is 51.8% full against 54% within two points,
                           part-final-10
 ========================  ==========================================================================

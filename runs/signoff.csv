@@ -15,16 +15,16 @@ rae_part,timed_endpoints,48834
 rae_part,wire_length_um,881266
 rae_top,bench_cycles,20095
 rae_top,bench_decision_cycles,3418
-rae_top,cell_area_um2,4167.14
+rae_top,cell_area_um2,4250.32
 rae_top,core_area_um2,392752
 rae_top,die_area_um2,398338
 rae_top,excepted_endpoints,796
 rae_top,exceptions,20
-rae_top,hold_slack_ns,0.006679
+rae_top,hold_slack_ns,0.003365
 rae_top,max_delays_ns,11.25
 rae_top,period_ns,1.25
-rae_top,power_mw,505.058
-rae_top,setup_slack_ns,0.013539
+rae_top,power_mw,505.191
+rae_top,setup_slack_ns,0.009619
 rae_top,synth_cells,16374
 rae_top,timed_endpoints,20071
-rae_top,wire_length_um,434765
+rae_top,wire_length_um,418515

@@ -12,18 +12,17 @@ cells only, at 800 MHz.
 ![the routed partition, cells coloured by unit, run part-final-10](runs/part-final-10_units.png)
 
 The routed top, coloured by unit with its partitions, strip, channel and fan-out taps, is in
-`runs/top-final-12_units.png`.
+`runs/top-final-14_units.png`.
 
 **The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
 The partition (part-final-10, sign-off with `--record`) is signed off: SIGNOFF PASS, with all 28
 checks that apply passed (setup +3.1 ps, hold +1.4 ps, no pin over the slew limit). The top
-(top-final-12, on part-final-10's views and GDS) gives SIGNOFF OPEN: 26 checks pass, setup
-(+13.5 ps) and hold (+6.7 ps) among them, and the levels item now passes, since the top merges the
-partition's GDS as its sign-off judged it. Three items stay open, each in `signoff/pending`: 17
-pins over the slew limit at SS (39 on top-final-11), the mutants bar (25 of 30 against 26), and
-the DRC markers on the SRAM pins inside the partitions, a row whose reason starts with 'tool:'.
-Flat timing across both levels now passes at every mode and corner. runs/README.rst, section
-"Tenth pass", tells the story.
+(top-final-14, flow of 2f89cb7, on part-final-10's views and GDS) gives SIGNOFF OPEN: 27 checks
+pass, setup (+9.6 ps), hold (+3.4 ps) and the electrical group among them, with no pin over the
+slew limit at any corner (17 on top-final-12). Two items stay open, each in `signoff/pending`: the
+mutants bar (25 of 30 against 26), and the DRC markers on the SRAM pins inside the partitions, a
+row whose reason starts with 'tool:'. Flat timing across both levels passes at every mode and
+corner. runs/README.rst, section "Eleventh pass", tells the story.
 
 ## Targets and results
 
@@ -31,20 +30,20 @@ Figures are sign-off's unless an own script is named.
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top +13.5 ps; flat across both levels +3.2 ps (a path inside `u_part_1`), with the port delays counted from the top sign-off's reference registers | part-final-10, top-final-12 |
-| hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top +6.7 ps; flat +1.5 ps (inside `u_part_1`) in the functional mode and +2.9 ps in shift | part-final-10, top-final-12 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top +9.6 ps; flat across both levels +3.2 ps (a path inside `u_part_1`), with the port delays counted from the top sign-off's reference registers | part-final-10, top-final-14 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top +3.4 ps; flat +1.5 ps (inside `u_part_1`) in the functional mode and +3.4 ps in shift | part-final-10, top-final-14 |
 | decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-10 |
 | partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,258 placed and routed | part-final-10 / 2c6d360 |
 | top size | estimate 12,000 cells; bar 36,000 | 18,089 cells placed | top-place-6 / 2c6d360 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-12 |
-| RVT share | >= 30% of cells at each level | partition 72.5% of logic cells; top 85.8% | `scripts/check_vt.py` on part-final-10, top-final-12 |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-14 |
+| RVT share | >= 30% of cells at each level | partition 72.5% of logic cells; top 86.4% | `scripts/check_vt.py` on part-final-10, top-final-14 |
 | partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.8% routed (open, the own check holds 54% within two points) | part-final-10, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-12 |
-| channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-12 |
-| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.24% at 62.6 mW; top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); earlier top runs counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% at the top (top-final-11) | part-final-10, top-final-12 |
-| port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner (39.9 ps at SS against 62.5) | part-final-10, top-final-12 |
-| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30) and fails at the top (25 of 30 against 26, open; two of the five survivors proved equivalent by `make prove`, which the tool does not count); coverage passes at both | part-final-10, top-final-12; `make four-state` |
+| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-14 |
+| channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-14 |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.24% at 62.6 mW; top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); runs before top-final-12 counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% (VDD) and 1.53% (VSS) at the top | part-final-10, top-final-14 |
+| port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner (57.6 ps at SS against 62.5) | part-final-10, top-final-14 |
+| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30) and fails at the top (25 of 30 against 26, open; two of the five survivors proved equivalent by `make prove`, which the tool does not count); coverage passes at both | part-final-10, top-final-14; `make four-state` |
 
 ## Layout of the repository
 
@@ -84,9 +83,7 @@ changes.
 
 ## Open
 
-Everything open is listed in `signoff/pending` with its figure. In short: at the top, 17 pins over
-the slew limit at SS (four far loads of the strip's clock net, four APB input ports on the die's
-west edge with no row beside them, nine first legs of nets that the slew step split); the top's
+Everything open is listed in `signoff/pending` with its figure. In short: the top's
 mutants bar (25 of 30 against 26: of the five survivors, two are proved equivalent by the
 project's own proofs and three are equivalent by reading or by an exhaustive search, so no test
 of the ports is known that kills one); the partition's utilization (51.8% against 54% within two
@@ -97,6 +94,12 @@ in `signoff/pending` starts with 'tool:', and an own check stands in: the top's 
 reads the SRAM, which has no layout in the kit, as an empty cell inside the partition's GDS, where
 the partition's run takes it as its LEF pins. Every M4.W.3 marker of the top lies inside an SRAM
 outline (`make drc-nested`, `scripts/drc_nested_blackbox.py`).
+
+Closed in the eleventh pass: the top's slew pins (the APB pins now stand beside the strip, the
+strip's clock has a west and an east branch, the slew step puts chains of buffers with legs of at
+most 80 um, and a last slew step with a held route takes the one pin that the full route left).
+The release run was not made: a clean `make signoff` of both levels takes longer than a working
+session (the partition's flow alone about five hours).
 
 Closed in the tenth pass: the top's hold (scan inputs under 10 ps get hold cells before the last
 route), its setup at the partitions' reset pins in flat timing (a threshold swap asks 40 ps there),
