@@ -606,30 +606,34 @@ enable, which the functional constraints hold at 0, is then buffered and its pat
 Outline
 =======
 
-The outline follows from the partition. The core is sized for 54% utilization of the finished
-partition from the synthesized area of the frozen RTL: 14,600.6 um2 of cells grown by 20% for
-repair, the tree, the scan enable's buffers and the repair at global route (the growth that run
-part-grt-2 measured), plus 5,618 um2 of SRAMs, at a width to height ratio of 0.8. That gives
-185.112 x 231.660 um (3,428 sites by 858 rows), and with its 2.16 um margin the partition measures
-189.432 x 235.980 um. Two rows of four, column gaps of 11.688 um and an interface channel of
-11.88 um (both under the 12 um limit) give partition rows of 792.792 x 483.840 um. The top strip is sized for the top's cells
-(2,690 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45% utilization), and the die
-is then set to 1.6:1 on the placement grids:
+The outline follows from the partition. The core holds the finished partition's cells and SRAMs
+at 54% within two points. It was first sized from the synthesized area of the frozen RTL: 14,600.6
+um2 of cells grown by 20% for repair, the tree, the scan enable's buffers and the repair at global
+route (the growth that run part-grt-2 measured), plus 5,618 um2 of SRAMs, at 54% and a width to
+height ratio of 0.8, which gave 185.112 x 231.660 um. The finished partition on that core (run
+part-final-10) filled only 51.8% of it: 16,579.8 um2 of cells and 5,617.9 um2 of SRAMs. The core is
+now sized from those finished figures at 53.3%: 182.628 x 228.150 um (3,382 sites by 845 rows,
+53.3% if the cells stay as they were), and with its 2.16 um margin the partition measures 186.948 x
+232.470 um. Two rows of four, column gaps of 11.664 um and an interface channel of 11.88 um (both
+under the 12 um limit) give partition rows of 787.104 x 481.140 um. The top strip is sized for the
+top's cells (2,387.7 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45%
+utilization), and the die is then set to 1.6:1 on the placement grids:
 
 ==========================  ======================  ====================================
 item                        size (um)               source
 ==========================  ======================  ====================================
-partition core              185.112 x 231.660       ``flow/rae_part/config.mk``
-partition                   189.432 x 235.980       core plus 2.16 um on each side
-partition rows              792.792 x 483.840       four columns, two rows, channels
-top strip                   11.880 high             top cells at 45%
-die                         798.336 x 498.960       1.6000:1, long edge north
+partition core              182.628 x 228.150       ``flow/rae_part/config.mk``
+partition                   186.948 x 232.470       core plus 2.16 um on each side
+partition rows              787.104 x 481.140       four columns, two rows, channels
+top strip                   11.340 high             top cells at 45%
+die                         787.968 x 492.480       1.6000:1, long edge north
 ==========================  ======================  ====================================
 
-These figures are the arithmetic of ``flow/rae_top/die.tcl``, and the top's floorplan of the
-sixth pass built exactly this die on this partition (run top-place-6; 398,338 um2 against the
-ceiling of 415,800 um2). On this core the partition placed at 50.2% and stood at 51.5% after its
-tree (runs part-place-6 and part-cts-6).
+These figures are the arithmetic of ``flow/rae_top/die.tcl`` (388,058 um2 against the ceiling of
+415,800 um2, and the partition's 43,460 um2 against 46,640 um2). The column gaps as built are those
+that placing the partitions on track leaves, and ``scripts/check_outline.py`` holds them to 12 um.
+On the first core the top's floorplan of the sixth pass built the die of that core exactly (run
+top-place-6, 798.336 x 498.960 um).
 
 RTL freeze
 ----------
@@ -637,6 +641,7 @@ RTL freeze
 The RTL is frozen at commit 2c6d360, the change that took the reset off the datapath registers.
 From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs
 sign-off's coverage check at both levels. The partition's core is sized from that commit's
-synthesis (14,600.6 um2 of cells) at 54%, as ``flow/rae_part/config.mk`` derives it: 185.112 x
+synthesis (14,600.6 um2 of cells) at 54%, as ``flow/rae_part/config.mk`` derived it: 185.112 x
 231.660 um, or 189.432 x 235.980 um with its margins (44,702 um2, under the partition's ceiling of
-46,640 um2). The table above gives the frozen outline.
+46,640 um2). After the first finished partition the core was sized again from its measured cells,
+as above; the table above gives the current outline.

@@ -8,16 +8,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The core holds the finished cells and the SRAMs at 54%. Synthesis of the frozen RTL gives
-# 14,600.6 um2 of cells, and placement repair, the clock tree, the scan enable's tree and the repair
-# at global route added about 20% on the earlier passes (part-grt-2: 15,474 to 18,526 um2), so
-# (14,600.6 * 1.20 + 5,617.9 um2) / 0.54 = 42,849 um2, at the width to height ratio of 0.8 that
-# gives the die its 1.6:1 shape with two rows of four: 3,428 sites by 858 rows. Width is a whole
+# The core holds the finished cells and the SRAMs at 54% within two points. The first sizing, from
+# the frozen RTL's synthesis (14,600.6 um2 of cells grown by 20% for repair and the tree, plus
+# 5,617.9 um2 of SRAMs, at 54%), gave 185.112 x 231.660 um, and the finished partition filled 51.8%
+# of it (part-final-10: 16,579.8 um2 of cells and 5,617.9 um2 of SRAMs in 42,883.0 um2), since
+# repair added fewer cells than allowed for. The core is now sized from those finished figures at
+# 53.3%: 22,197.7 / 0.533 = 41,647 um2 at the width to height ratio of 0.8 that gives the die its
+# 1.6:1 shape with two rows of four, or 3,382 sites by 845 rows (41,666.6 um2). Width is a whole
 # number of sites (0.054 um), height of rows (0.27 um). The margin is a multiple of both the row
 # height and the M4 pitch (0.048 um), so the SRAMs stand flush with the core and their pins on the
 # M4 tracks.
-RAE_CORE_WIDTH  ?= 185.112
-RAE_CORE_HEIGHT ?= 231.66
+RAE_CORE_WIDTH  ?= 182.628
+RAE_CORE_HEIGHT ?= 228.15
 RAE_CORE_MARGIN  = 2.16
 export DIE_AREA  = 0 0 $(shell echo "$(RAE_CORE_WIDTH) + 2 * $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + 2 * $(RAE_CORE_MARGIN)" | bc)
 export CORE_AREA = $(RAE_CORE_MARGIN) $(RAE_CORE_MARGIN) $(shell echo "$(RAE_CORE_WIDTH) + $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + $(RAE_CORE_MARGIN)" | bc)

@@ -12,6 +12,9 @@ export SKIP_LAST_GASP     = 1
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(RAE_FLOW)/grt_layers.tcl
+# Fifty rounds of rip-up and reroute in place of the stock thirty: on part-grt-11 the overflow was
+# still falling at the thirtieth (20, then 4)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # Finishing: filler cells only, since the kit gives no metal fill rules
 export SKIP_REPORT_METRICS = 1
