@@ -176,7 +176,8 @@ final-top: route-top
 	  --outputs $(TOP_RESULTS)/6_final.gds -- \
 	  $(TOP_ORFS_FINAL) do-gds
 
-# Views of the top for chip integration, each corner in a session of its own
+# Views of the top for chip integration, each corner in a session of its own, on the partition views
+# that the final step timed the top on
 TOP_VIEW_SDC := $(TOP_WORK)/views.sdc
 
 .PHONY: views-top
@@ -184,9 +185,9 @@ views-top: final-top
 	grep -v -e set_driving_cell -e set_case_analysis constraints/rae_top.func.sdc > $(TOP_VIEW_SDC)
 	for corner in slow fast typical; do \
 	  $(TOP_STAGE) --name view_$$corner --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb \
-	    $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) flow/views.tcl \
+	    $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) flow/views.tcl $(TOP_FINAL_VIEWS_FILES) \
 	    --outputs $(TOP_RESULTS)/rae_top_$$corner.lib -- \
-	    $(TOP_ORFS_LATE) run CORNERS=$$corner RAE_VIEW_CORNER=$$corner RAE_VIEW_SOURCE=6_final \
+	    $(TOP_ORFS_LATE) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) run CORNERS=$$corner RAE_VIEW_CORNER=$$corner RAE_VIEW_SOURCE=6_final \
 	    RAE_VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) RAE_VIEW_DIR=$(abspath $(TOP_RESULTS)) \
 	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_view_$$corner; \
 	done
