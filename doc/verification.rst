@@ -855,6 +855,47 @@ check              change                                result
 numerator search   the limit lowered to 2^46 - 2^14      fails (the search takes 1 s)
 =================  ====================================  =====================================
 
+Draw of the twelfth pass
+------------------------
+
+The top's mutant check was run again on commit 5dac57d (RTL of 2c6d360, bench and vectors
+unchanged), first by CI and then as run top-mut-15::
+
+   signoff run signoff/rae_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/top_mut
+
+Both caught 26 of 30 (``runs/top-mut-15_signoff.txt``) and failed only because the pending row
+for the top's mutants still stood. Their draw differs from the one above in one mutant: no. 18 is
+``rae_solver_cvt.sv:80``, bit 15 of ``mag_1`` inverted in ``mag_1 == 26'd0`` (``u_part_5``), which
+the test ``resets`` catches. That is also the no. 18 of top-final-9's draw. The draws of
+top-final-11 to top-final-14 had ``'~plus_one'`` stuck at 1 in line 45 of the same file in its
+place, which survives and which ``cvt_plus_sign`` proves equivalent.
+
+The check was then run seven times more with ``--only mutants`` (or ``lock,mutants``), in copies
+of the work tree, while the partition's flow ran beside them. No. 18 was the only mutant that moved:
+
+===================================================  =========  ==============================
+tree                                                 no. 18     first bar
+===================================================  =========  ==============================
+5dac57d (CI, and run top-mut-15)                     line 80    26 of 30, passes
+5dac57d, a clean copy, twice at once                 line 45    25 of 30, fails (both)
+5dac57d without the mutants row (twice)              line 45    25 of 30, fails (both)
+5dac57d with the mutants row's text changed          line 45    25 of 30, fails
+5dac57d with the specification edited                line 80    26 of 30, passes
+5dac57d with the utilization row removed             line 80    26 of 30, passes
+2f89cb7 (sign-off of top-final-14, same pending)     line 45    25 of 30, fails
+===================================================  =========  ==============================
+
+The same tree gave both draws, so the draw is not a function of the sources alone on a design of
+this size, whatever the help text says of each expression's own text. (One of the two runs
+without the row also carried the other edits of this pass.) Runs on a quieter machine
+gave line 80 more often, but too few runs were made to tie it to load, and the cause was not
+traced. The control draw (15 of 20) did not move.
+
+The pending row was removed, as the tool asks when nothing fails under it, and the first bar is
+met or missed by this one mutant from run to run. This is a listed weakness: a run that draws line
+45 fails the top's mutants check, since the tool does not count ``cvt_plus_sign``, and the
+survivors 0, 3, 16 and 25 stay as in the table above. The proofs stay in ``make prove`` and in CI.
+
 Views and timing excerpts
 =========================
 
