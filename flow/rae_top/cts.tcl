@@ -179,6 +179,13 @@ foreach iterm [$clk_net getITerms] {
 }
 
 # Sinks of clk by group
+# The strip's free registers form one group, or RAE_STRIP_GROUPS groups side by side. As one group,
+# 759 registers along the whole strip, the tree builder's tree spread them over 121 ps at SS
+# (top-final-14, against 48 ps on top-final-12), which leaves the port-register skew 57.6 ps against
+# 62.5. Four groups of about 200 um each are written but not yet run.
+set strip_groups [expr {[info exists ::env(RAE_STRIP_GROUPS)] ? $::env(RAE_STRIP_GROUPS) : 1}]
+set core_left [rae_um [[$block getCoreArea] xMin]]
+set core_right [rae_um [[$block getCoreArea] xMax]]
 # Each partition column, the free registers of each column and of the strip, and each clock gate
 # form a group. Every group gets a head buffer, and a delay chain ahead of it balances the groups.
 set groups {}
@@ -205,6 +212,11 @@ foreach iterm [$clk_net getITerms] {
     dict set groups $group gate [$inst getName]
   } elseif {$source eq "strip"} {
     set group strip
+    if {$strip_groups > 1} {
+      # Slices of equal width across the core, each with a head of its own
+      set slice [expr {int(($x - $core_left) / (($core_right - $core_left) / $strip_groups))}]
+      set group strip[expr {min($strip_groups - 1, max(0, $slice))}]
+    }
   } else {
     set group column$source
   }

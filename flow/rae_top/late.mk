@@ -18,3 +18,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAE_PART_VIEWS)/rae_part_typic
 # Timing ECO on the routed database, in the fill step (flow/eco.tcl); RAE_ECO = 0 skips it
 export POST_DENSITY_FILL_TCL = $(RAE_ROOT)/flow/eco.tcl
 export RAE_ECO ?= 1
+
+# Groups of the strip's free registers in the tree step (flow/rae_top/cts.tcl); 1 is the single
+# group of top-final-14
+export RAE_STRIP_GROUPS ?= 1
