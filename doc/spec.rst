@@ -612,25 +612,27 @@ um2 of cells grown by 20% for repair, the tree, the scan enable's buffers and th
 route (the growth that run part-grt-2 measured), plus 5,618 um2 of SRAMs, at 54% and a width to
 height ratio of 0.8, which gave 185.112 x 231.660 um. The finished partition on that core (run
 part-final-10) filled only 51.8% of it: 16,579.8 um2 of cells and 5,617.9 um2 of SRAMs. The core is
-now sized from those finished figures at 53.3%: 182.628 x 228.150 um (3,382 sites by 845 rows,
-53.3% if the cells stay as they were), and with its 2.16 um margin the partition measures 186.948 x
-232.470 um. Two rows of four, column gaps of 11.664 um and an interface channel of 11.88 um (both
-under the 12 um limit) give partition rows of 787.104 x 481.140 um. The top strip is sized for the
+now sized from those finished figures. At 53.3% (182.628 x 228.150 um, run part-grt-11) global
+route detoured nets and clock leaves around the solver, so the core is sized at 52.6%: 183.762 x
+229.770 um (3,403 sites by 851 rows, 52.6% if the cells stay as they were), and with its 2.16 um
+margin the partition measures 188.082 x 234.090 um. Two rows of four, column gaps of 11.664 um and
+an interface channel of 11.88 um (both under the 12 um limit) give partition rows of 791.640 x
+484.380 um. The top strip is sized for the
 top's cells (2,387.7 um2 at synthesis, grown by 1.35 for scan, tree and repair, at 45%
 utilization), and the die is then set to 1.6:1 on the placement grids:
 
 ==========================  ======================  ====================================
 item                        size (um)               source
 ==========================  ======================  ====================================
-partition core              182.628 x 228.150       ``flow/rae_part/config.mk``
-partition                   186.948 x 232.470       core plus 2.16 um on each side
-partition rows              787.104 x 481.140       four columns, two rows, channels
-top strip                   11.340 high             top cells at 45%
-die                         787.968 x 492.480       1.6000:1, long edge north
+partition core              183.762 x 229.770       ``flow/rae_part/config.mk``
+partition                   188.082 x 234.090       core plus 2.16 um on each side
+partition rows              791.640 x 484.380       four columns, two rows, channels
+top strip                   12.420 high             top cells at 45%
+die                         794.880 x 496.800       1.6000:1, long edge north
 ==========================  ======================  ====================================
 
-These figures are the arithmetic of ``flow/rae_top/die.tcl`` (388,058 um2 against the ceiling of
-415,800 um2, and the partition's 43,460 um2 against 46,640 um2). The column gaps as built are those
+These figures are the arithmetic of ``flow/rae_top/die.tcl`` (394,896 um2 against the ceiling of
+415,800 um2, and the partition's 44,028 um2 against 46,640 um2). The column gaps as built are those
 that placing the partitions on track leaves, and ``scripts/check_outline.py`` holds them to 12 um.
 On the first core the top's floorplan of the sixth pass built the die of that core exactly (run
 top-place-6, 798.336 x 498.960 um).

@@ -12,14 +12,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the frozen RTL's synthesis (14,600.6 um2 of cells grown by 20% for repair and the tree, plus
 # 5,617.9 um2 of SRAMs, at 54%), gave 185.112 x 231.660 um, and the finished partition filled 51.8%
 # of it (part-final-10: 16,579.8 um2 of cells and 5,617.9 um2 of SRAMs in 42,883.0 um2), since
-# repair added fewer cells than allowed for. The core is now sized from those finished figures at
-# 53.3%: 22,197.7 / 0.533 = 41,647 um2 at the width to height ratio of 0.8 that gives the die its
-# 1.6:1 shape with two rows of four, or 3,382 sites by 845 rows (41,666.6 um2). Width is a whole
-# number of sites (0.054 um), height of rows (0.27 um). The margin is a multiple of both the row
-# height and the M4 pitch (0.048 um), so the SRAMs stand flush with the core and their pins on the
-# M4 tracks.
-RAE_CORE_WIDTH  ?= 182.628
-RAE_CORE_HEIGHT ?= 228.15
+# repair added fewer cells than allowed for. The core is now sized from those finished figures.
+# At 53.3% (182.628 x 228.150 um, part-grt-11) global route detoured nets and clock leaves around
+# the solver at the centre: setup -394 ps and hold -92 ps after the repair, slews up to 1.2 ns. It
+# is sized at 52.6% now, the least that keeps half a point above the band's floor: 22,197.7 / 0.526
+# = 42,201 um2 at the width to height ratio of 0.8 that gives the die its 1.6:1 shape with two rows
+# of four, or 3,403 sites by 851 rows (42,223.2 um2). Width is a whole number of sites (0.054 um),
+# height of rows (0.27 um). The margin is a multiple of both the row height and the M4 pitch
+# (0.048 um), so the SRAMs stand flush with the core and their pins on the M4 tracks.
+RAE_CORE_WIDTH  ?= 183.762
+RAE_CORE_HEIGHT ?= 229.77
 RAE_CORE_MARGIN  = 2.16
 export DIE_AREA  = 0 0 $(shell echo "$(RAE_CORE_WIDTH) + 2 * $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + 2 * $(RAE_CORE_MARGIN)" | bc)
 export CORE_AREA = $(RAE_CORE_MARGIN) $(RAE_CORE_MARGIN) $(shell echo "$(RAE_CORE_WIDTH) + $(RAE_CORE_MARGIN)" | bc) $(shell echo "$(RAE_CORE_HEIGHT) + $(RAE_CORE_MARGIN)" | bc)
