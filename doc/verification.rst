@@ -871,7 +871,8 @@ top-final-11 to top-final-14 had ``'~plus_one'`` stuck at 1 in line 45 of the sa
 place, which survives and which ``cvt_plus_sign`` proves equivalent.
 
 The check was then run seven times more with ``--only mutants`` (or ``lock,mutants``), in copies
-of the work tree, while the partition's flow ran beside them. No. 18 was the only mutant that moved:
+of the work tree, while the partition's flow ran beside them, and once more by CI's script in a
+clean clone of a later commit. No. 18 was the only mutant that moved:
 
 ===================================================  =========  ==============================
 tree                                                 no. 18     first bar
@@ -883,6 +884,7 @@ tree                                                 no. 18     first bar
 5dac57d with the specification edited                line 80    26 of 30, passes
 5dac57d with the utilization row removed             line 80    26 of 30, passes
 2f89cb7 (sign-off of top-final-14, same pending)     line 45    25 of 30, fails
+7060df1, CI's script in a clean clone, no row        line 80    26 of 30, passes
 ===================================================  =========  ==============================
 
 The same tree gave both draws, so the draw is not a function of the sources alone on a design of

@@ -46,9 +46,14 @@ export IO_PLACER_V           = M5
 # side of every cell keeps room for pin access on M2 between neighbours (most of the detailed
 # router's violations on earlier passes were M2 end-of-line keep-outs between abutted cells).
 # Global placement is timing-driven in the production flow; CI turns that off for its time budget.
+# The placer packs the solver at the centre to its target density and leaves the sides sparse. With
+# an addition of 0.10 the target was 0.632 on the first core (0.644 once timing-driven placement
+# raised it), and global route was clean (part-final-10); on the 52.6% core it was 0.641 (0.662),
+# and global route detoured nets around the solver by up to eight times their half-perimeter
+# (part-grt-12: setup -328.4 ps after the repair). An addition of 0.06 gives 0.625 on this core.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PLACE_DENSITY_LB_ADDON = 0.10
+export PLACE_DENSITY_LB_ADDON = 0.06
 export GPL_TIMING_DRIVEN     ?= 1
 export POST_GLOBAL_PLACE_TCL = $(RAE_FLOW)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 0

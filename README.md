@@ -15,14 +15,23 @@ The routed top, coloured by unit with its partitions, strip, channel and fan-out
 `runs/top-final-14_units.png`.
 
 **The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
-The partition (part-final-10, sign-off with `--record`) is signed off: SIGNOFF PASS, with all 28
-checks that apply passed (setup +3.1 ps, hold +1.4 ps, no pin over the slew limit). The top
-(top-final-14, flow of 2f89cb7, on part-final-10's views and GDS) gives SIGNOFF OPEN: 27 checks
-pass, setup (+9.6 ps), hold (+3.4 ps) and the electrical group among them, with no pin over the
-slew limit at any corner (17 on top-final-12). Two items stay open, each in `signoff/pending`: the
-mutants bar (25 of 30 against 26), and the DRC markers on the SRAM pins inside the partitions, a
-row whose reason starts with 'tool:'. Flat timing across both levels passes at every mode and
-corner. runs/README.rst, section "Eleventh pass", tells the story.
+The best routed levels are part-final-10 and top-final-14. The partition (part-final-10, sign-off
+with `--record`) gives SIGNOFF PASS, with all 28 checks that apply passed (setup +3.1 ps, hold
++1.4 ps, no pin over the slew limit), but it fills only 51.8% of its core against 54% within two
+points. The top (top-final-14, flow of 2f89cb7, on part-final-10's views and GDS) gave SIGNOFF OPEN
+with 27 checks passed, setup (+9.6 ps), hold (+3.4 ps) and the electrical group among them; its
+DRC markers on the SRAM pins inside the partitions stay open in a row whose reason starts with
+'tool:'. The top's mutants check catches 26 of 30 on some runs and 25 on others on the same
+sources (the tool's draw moves by one mutant), so its pending row was removed and the item is a
+listed weakness. Flat timing across both levels passes at every mode and corner.
+
+The committed flow now builds the partition on a smaller core (183.762 x 229.770 um, sized at
+52.6% from part-final-10's cells), which has not yet been routed: two placements on smaller cores
+(part-grt-11b and part-grt-12) were judged at global route and not routed, since global route
+detoured nets round the solver (setup -394.3 and -328.4 ps after the repair), and a third with a
+lower placement density is the next run. Until a partition on the new core is routed and signed
+off, `make` does not rebuild part-final-10 or top-final-14. runs/README.rst, sections "Eleventh
+pass" and "Twelfth pass", tells the story.
 
 ## Targets and results
 
@@ -38,12 +47,12 @@ Figures are sign-off's unless an own script is named.
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
 | no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-14 |
 | RVT share | >= 30% of cells at each level | partition 72.5% of logic cells; top 86.4% | `scripts/check_vt.py` on part-final-10, top-final-14 |
-| partition utilization | 54% | core sized at 54.0% from the frozen RTL; 51.8% routed (open, the own check holds 54% within two points) | part-final-10, `scripts/check_outline.py` |
+| partition utilization | 54% | 51.8% routed on the first core (open, the own check holds 54% within two points); the flow's core is now sized at 52.6% from those cells, placed and judged at global route only | part-final-10, part-grt-12, `scripts/check_outline.py` |
 | outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-14 |
 | channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-14 |
 | static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.24% at 62.6 mW; top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); runs before top-final-12 counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% (VDD) and 1.53% (VSS) at the top | part-final-10, top-final-14 |
 | port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner (57.6 ps at SS against 62.5) | part-final-10, top-final-14 |
-| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30) and fails at the top (25 of 30 against 26, open; two of the five survivors proved equivalent by `make prove`, which the tool does not count); coverage passes at both | part-final-10, top-final-14; `make four-state` |
+| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30); at the top it caught 26 of 30 (passes) on CI's runs and on top-mut-15, and 25 on five runs of the same sources, where its no. 18 is a mutant that `make prove` proves equivalent and the tool does not count; coverage passes at both | part-final-10, top-final-14, top-mut-15; `make four-state` |
 
 ## Layout of the repository
 
@@ -83,11 +92,11 @@ changes.
 
 ## Open
 
-Everything open is listed in `signoff/pending` with its figure. In short: the top's
-mutants bar (25 of 30 against 26: of the five survivors, two are proved equivalent by the
-project's own proofs and three are equivalent by reading or by an exhaustive search, so no test
-of the ports is known that kills one); the partition's utilization (51.8% against 54% within two
-points), which needs a new placement.
+Everything open is listed in `signoff/pending` with its figure. In short: the partition's
+utilization (51.8% routed against 54% within two points; the flow's new core has been placed and
+judged at global route, and not yet routed); and, as a listed weakness without a row, the top's
+mutants bar, which the tool's draw meets or misses by one mutant from run to run on the same
+sources (verification document, section Draw of the twelfth pass).
 
 One item stays open because the `signoff` command cannot judge it as the design stands; its reason
 in `signoff/pending` starts with 'tool:', and an own check stands in: the top's DRC. The top's run
