@@ -613,7 +613,7 @@ route (the growth that run part-grt-2 measured), plus 5,618 um2 of SRAMs, at 54%
 height ratio of 0.8, which gave 185.112 x 231.660 um. The finished partition on that core (run
 part-final-10) filled only 51.8% of it: 16,579.8 um2 of cells and 5,617.9 um2 of SRAMs. The core is
 now sized from those finished figures. At 53.3% (182.628 x 228.150 um, run part-grt-11) global
-route detoured nets and clock leaves around the solver, so the core is sized at 52.6%: 183.762 x
+route overflowed, so the core is sized at 52.6%, half a point above the band's floor: 183.762 x
 229.770 um (3,403 sites by 851 rows, 52.6% if the cells stay as they were), and with its 2.16 um
 margin the partition measures 188.082 x 234.090 um. Two rows of four, column gaps of 11.664 um and
 an interface channel of 11.88 um (both under the 12 um limit) give partition rows of 791.640 x

@@ -13,13 +13,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 5,617.9 um2 of SRAMs, at 54%), gave 185.112 x 231.660 um, and the finished partition filled 51.8%
 # of it (part-final-10: 16,579.8 um2 of cells and 5,617.9 um2 of SRAMs in 42,883.0 um2), since
 # repair added fewer cells than allowed for. The core is now sized from those finished figures.
-# At 53.3% (182.628 x 228.150 um, part-grt-11) global route detoured nets and clock leaves around
-# the solver at the centre: setup -394 ps and hold -92 ps after the repair, slews up to 1.2 ns. It
-# is sized at 52.6% now, the least that keeps half a point above the band's floor: 22,197.7 / 0.526
-# = 42,201 um2 at the width to height ratio of 0.8 that gives the die its 1.6:1 shape with two rows
-# of four, or 3,403 sites by 851 rows (42,223.2 um2). Width is a whole number of sites (0.054 um),
-# height of rows (0.27 um). The margin is a multiple of both the row height and the M4 pitch
-# (0.048 um), so the SRAMs stand flush with the core and their pins on the M4 tracks.
+# At 53.3% (182.628 x 228.150 um) global route overflowed (part-grt-11) and, with M2 at 0.45,
+# detoured nets round the solver (part-grt-11b; the M2 setting was later found to be the cause,
+# see grt_layers.tcl). It is sized at 52.6%, the least that keeps half a point above the band's
+# floor: 22,197.7 / 0.526 = 42,201 um2 at the width to height ratio of 0.8 that gives the die its
+# 1.6:1 shape with two rows of four, or 3,403 sites by 851 rows (42,223.2 um2). Width is a whole
+# number of sites (0.054 um), height of rows (0.27 um). The margin is a multiple of both the row
+# height and the M4 pitch (0.048 um), so the SRAMs stand flush with the core and their pins on the
+# M4 tracks.
 RAE_CORE_WIDTH  ?= 183.762
 RAE_CORE_HEIGHT ?= 229.77
 RAE_CORE_MARGIN  = 2.16
@@ -48,9 +49,10 @@ export IO_PLACER_V           = M5
 # Global placement is timing-driven in the production flow; CI turns that off for its time budget.
 # The placer packs the solver at the centre to its target density and leaves the sides sparse. With
 # an addition of 0.10 the target was 0.632 on the first core (0.644 once timing-driven placement
-# raised it), and global route was clean (part-final-10); on the 52.6% core it was 0.641 (0.662),
-# and global route detoured nets around the solver by up to eight times their half-perimeter
-# (part-grt-12: setup -328.4 ps after the repair). An addition of 0.06 gives 0.625 on this core.
+# raised it) and 0.641 (0.662) on the 52.6% core; with 0.06 it is 0.625 (0.644) there, as on the
+# first core. On global route with M2 at 0.45 the lower density cut the hold misses at the start
+# of the repair from 1,523 to 659 (part-grt-12, part-grt-13); its effect at M2 0.50, where
+# part-grt-14 was clean, was not measured.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PLACE_DENSITY_LB_ADDON = 0.06

@@ -6,11 +6,11 @@
 # the standard cells' pins and the M1 and M2 rails take more of M2 and M3 than the global router
 # counts. Less capacity there moves the longer connections onto M4 and M5. Placement keeps the
 # platform's figures, so that the cells are not inflated.
-# M2 was at 0.50 until the core was made smaller for utilization; on the smaller core the first
-# global route (part-grt-11) ended with an overflow of 23 (17 on M4 and 6 on M5, horizontal, in the
-# solver at the centre), and M2, the other horizontal layer, takes 0.45 since then. Its pin access
-# is also helped by the one site of padding that every cell now has.
-set_global_routing_layer_adjustment M2 0.45
+# M2 stays at 0.50. At 0.45 (part-grt-11b to part-grt-13, on smaller cores) the global router
+# packed M2 and, routing again the nets that the repairs had changed, took them round the solver:
+# setup read -236.8 to -394.3 ps after the repair. The same placement at 0.50 read -2.2 ps
+# (part-grt-14).
+set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
