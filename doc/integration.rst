@@ -21,11 +21,14 @@ the partition as the specification derives it (section Outline, RTL freeze).
 ==================  =====================  =============  =====================================
 item                size (um)              ceiling (um2)  note
 ==================  =====================  =============  =====================================
-partition           189.432 x 235.980      46,640         44,702 um2, RTL of 2c6d360
+partition           189.432 x 235.980      46,640         44,702 um2, part-final-10 and
+                                                          top-final-14; the flow's new core
+                                                          gives 188.082 x 234.090 (44,028 um2)
 channel             11.880                                between the rows
 column gaps         11.664                                12 um at most
 core margin         2.16                                  on every side of the die
-die (``rae_top``)   [release run]          415,800        815.616 x 509.760 on top-final-4
+die (``rae_top``)   [release run]          415,800        798.336 x 498.960 on top-final-14;
+                                                          794.880 x 496.800 on the new core
 ==================  =====================  =============  =====================================
 
 Pins
@@ -272,5 +275,6 @@ row                       figure
 ``rae_top:drc``           tool: 16,078 M4.W.3 markers, all inside the SRAM outlines of the
                           partitions, top-final-14 (``make drc-nested`` stands in)
 ``utilization``           the partition's core is 51.8% full against 54% within two points,
-                          part-final-10; a smaller core is being placed and routed (part-final-11)
+                          part-final-10; the flow's core is now sized at 52.6% and its partition
+                          is not yet finished (runs/README.rst, Twelfth pass)
 ========================  ==========================================================================

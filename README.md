@@ -26,12 +26,13 @@ sources (the tool's draw moves by one mutant), so its pending row was removed an
 listed weakness. Flat timing across both levels passes at every mode and corner.
 
 The committed flow now builds the partition on a smaller core (183.762 x 229.770 um, sized at
-52.6% from part-final-10's cells), which has not yet been routed: two placements on smaller cores
-(part-grt-11b and part-grt-12) were judged at global route and not routed, since global route
-detoured nets round the solver (setup -394.3 and -328.4 ps after the repair), and a third with a
-lower placement density is the next run. Until a partition on the new core is routed and signed
-off, `make` does not rebuild part-final-10 or top-final-14. runs/README.rst, sections "Eleventh
-pass" and "Twelfth pass", tells the story.
+52.6% from part-final-10's cells), which has been placed, globally routed and detail-routed
+(part-grt-14: setup -2.2 ps and hold -52.2 ps after the repair at global route, no overflow) but
+has not been through its final stage or sign-off. Placements on that core and on a 53.3% core
+were first spoilt by a global-route setting (M2 at 0.45), now reverted. Until the partition on the
+new core is finished and signed off, and the top rebuilt on it, `make` does not rebuild
+part-final-10 or top-final-14. runs/README.rst, sections "Eleventh pass" and "Twelfth pass", tells
+the story.
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ Figures are sign-off's unless an own script is named.
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
 | no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-14 |
 | RVT share | >= 30% of cells at each level | partition 72.5% of logic cells; top 86.4% | `scripts/check_vt.py` on part-final-10, top-final-14 |
-| partition utilization | 54% | 51.8% routed on the first core (open, the own check holds 54% within two points); the flow's core is now sized at 52.6% from those cells, placed and judged at global route only | part-final-10, part-grt-12, `scripts/check_outline.py` |
+| partition utilization | 54% | 51.8% routed on the first core (open, the own check holds 54% within two points); the flow's core is now sized at 52.6% from those cells, routed but not finished | part-final-10, part-grt-14, `scripts/check_outline.py` |
 | outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-14 |
 | channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-14 |
 | static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.24% at 62.6 mW; top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); runs before top-final-12 counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% (VDD) and 1.53% (VSS) at the top | part-final-10, top-final-14 |
@@ -93,8 +94,8 @@ changes.
 ## Open
 
 Everything open is listed in `signoff/pending` with its figure. In short: the partition's
-utilization (51.8% routed against 54% within two points; the flow's new core has been placed and
-judged at global route, and not yet routed); and, as a listed weakness without a row, the top's
+utilization (51.8% routed against 54% within two points; the flow's new core of 52.6% has been
+routed, and its final stage, sign-off and the top on it are still to run); and, as a listed weakness without a row, the top's
 mutants bar, which the tool's draw meets or misses by one mutant from run to run on the same
 sources (verification document, section Draw of the twelfth pass).
 
