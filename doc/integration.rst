@@ -265,15 +265,18 @@ Open items
 ==========
 
 These are the rows of ``signoff/pending`` with the figures of the runs named. The release run
-will replace them. The top's mutants check is no longer a row: on the same sources it caught 26 of
-30 on some runs and 25 on others (verification document, section Draw of the twelfth pass), and
-the row was removed where it caught 26.
+will replace them. The top's mutants row is back, as a 'tool:' row: on the same sources the check
+caught 26 of 30 on some runs and 25 on others (verification document, sections Draw of the twelfth
+pass and Draw of the thirteenth pass).
 
 ========================  ==========================================================================
 row                       figure
 ========================  ==========================================================================
 ``rae_top:drc``           tool: 16,078 M4.W.3 markers, all inside the SRAM outlines of the
                           partitions, top-final-14 (``make drc-nested`` stands in)
+``rae_top:mutants``       tool: 25 of 30 caught (bar 26) on the draws that take no. 18 from
+                          line 45 of ``rae_solver_cvt.sv``, 26 on those that take line 80; the
+                          line-45 mutant is proved equivalent (``make prove`` stands in)
 ``utilization``           the partition's core is 51.8% full against 54% within two points,
                           part-final-10; the flow's core is now sized at 52.6% and its partition
                           is not yet finished (runs/README.rst, Twelfth pass)

@@ -898,6 +898,33 @@ met or missed by this one mutant from run to run. This is a listed weakness: a r
 45 fails the top's mutants check, since the tool does not count ``cvt_plus_sign``, and the
 survivors 0, 3, 16 and 25 stay as in the table above. The proofs stay in ``make prove`` and in CI.
 
+Draw of the thirteenth pass
+---------------------------
+
+CI's run of a3dc5b2, the commit that followed the removal of the row, drew line 45 for no. 18 and
+failed the top's mutants check with 25 of 30 caught. Its survivors were nos. 0, 3, 16, 18 and 25,
+as in the table of Survivors of the last draw. The same commit had passed in a clean clone on this
+machine (line 80).
+
+Five more runs of the top's check were started on one tree (commit a3dc5b2) and stopped once the
+mutated netlist was written, which is enough to read the draw. The draw was read from the gate that
+mutant 18 enables in ``mutants/mutated.v``: an exclusive-or with bit 15 of the converter's
+magnitude for line 80, an or into the sign term for line 45. Four of the five drew line 45, and one
+drew line 80. Each run was given a different ``PYTHONHASHSEED``, but the sign-off command starts its
+interpreter in isolated mode, which ignores that variable (seen in the process list), so the seeds
+had no effect and the five runs are five draws of one tree. The cause inside the tool was not
+traced, since the tool is not the project's to read or test.
+
+The draw does not depend on the sources alone, against the help text, and in the draw that fails
+the one mutant between the bar and the count is one that ``cvt_plus_sign`` proves equivalent and
+the tool does not try to prove on a design of this size. The item now has a row in
+``signoff/pending`` whose reason starts with 'tool:', and ``make prove`` stands in for it. A trial
+row on an item that passes (the partition's design group, in a scratch copy of the tree) gave
+PASS with the note "nothing fails under the pending row ... remove the row if its fault is
+mended", so a run that draws line 80 passes under the row and one that draws line 45 is open.
+No test of the ports is known that catches nos. 0, 3, 16 or 25, so the bar is met only on the
+draws that leave line 45 out. This stays a listed weakness.
+
 Views and timing excerpts
 =========================
 

@@ -22,8 +22,8 @@ points. The top (top-final-14, flow of 2f89cb7, on part-final-10's views and GDS
 with 27 checks passed, setup (+9.6 ps), hold (+3.4 ps) and the electrical group among them; its
 DRC markers on the SRAM pins inside the partitions stay open in a row whose reason starts with
 'tool:'. The top's mutants check catches 26 of 30 on some runs and 25 on others on the same
-sources (the tool's draw moves by one mutant), so its pending row was removed and the item is a
-listed weakness. Flat timing across both levels passes at every mode and corner.
+sources, since the tool's draw moves by one mutant from run to run; it stays open in a second
+'tool:' row. Flat timing across both levels passes at every mode and corner.
 
 The committed flow now builds the partition on a smaller core (183.762 x 229.770 um, sized at
 52.6% from part-final-10's cells), which has been placed, globally routed and detail-routed
@@ -53,7 +53,7 @@ Figures are sign-off's unless an own script is named.
 | channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-14 |
 | static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.24% at 62.6 mW; top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); runs before top-final-12 counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% (VDD) and 1.53% (VSS) at the top | part-final-10, top-final-14 |
 | port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner (57.6 ps at SS against 62.5) | part-final-10, top-final-14 |
-| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30); at the top it caught 26 of 30 (passes) on CI's runs and on top-mut-15, and 25 on five runs of the same sources, where its no. 18 is a mutant that `make prove` proves equivalent and the tool does not count; coverage passes at both | part-final-10, top-final-14, top-mut-15; `make four-state` |
+| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30); at the top it caught 26 of 30 (passes) on two CI runs and on top-mut-15, and 25 on CI's run of a3dc5b2 and on other runs of the same sources, where its no. 18 is a mutant that `make prove` proves equivalent and the tool does not count (open, 'tool:' row); coverage passes at both | part-final-10, top-final-14, top-mut-15; `make four-state` |
 
 ## Layout of the repository
 
@@ -95,12 +95,19 @@ changes.
 
 Everything open is listed in `signoff/pending` with its figure. In short: the partition's
 utilization (51.8% routed against 54% within two points; the flow's new core of 52.6% has been
-routed, and its final stage, sign-off and the top on it are still to run); and, as a listed weakness without a row, the top's
-mutants bar, which the tool's draw meets or misses by one mutant from run to run on the same
-sources (verification document, section Draw of the twelfth pass).
+routed, and its final stage, sign-off and the top on it are still to run).
 
-One item stays open because the `signoff` command cannot judge it as the design stands; its reason
-in `signoff/pending` starts with 'tool:', and an own check stands in: the top's DRC. The top's run
+Two items stay open because the `signoff` command cannot judge them as the design stands; their
+reasons in `signoff/pending` start with 'tool:', and an own check stands in for each.
+
+The top's mutants: the tool's draw is not a function of the sources. On one tree it takes the
+first group's no. 18 from line 80 of `rtl/rae_solver_cvt.sv` (caught, 26 of 30, passes) or from line
+45 (25 of 30, against 26), and CI's run of a3dc5b2 drew line 45. That mutant is proved equivalent
+by `make prove` (`cvt_plus_sign`), which stands in; the tool does not try proofs on a design of this
+size. No test of the ports is known for the other four survivors (verification document, sections
+Survivors of the last draw and Draw of the thirteenth pass).
+
+The top's DRC. The top's run
 reads the SRAM, which has no layout in the kit, as an empty cell inside the partition's GDS, where
 the partition's run takes it as its LEF pins. Every M4.W.3 marker of the top lies inside an SRAM
 outline (`make drc-nested`, `scripts/drc_nested_blackbox.py`).
