@@ -182,7 +182,9 @@ foreach iterm [$clk_net getITerms] {
 # The strip's free registers form one group, or RAE_STRIP_GROUPS groups side by side. As one group,
 # 759 registers along the whole strip, the tree builder's tree spread them over 121 ps at SS
 # (top-final-14, against 48 ps on top-final-12), which leaves the port-register skew 57.6 ps against
-# 62.5. Four groups of about 200 um each are written but not yet run.
+# 62.5. Four groups of about 200 um each (the flow's default, flow/rae_top/late.mk) spread the top's
+# registers over 66.0 ps after the tree on the 52.6% partition (top-cts-15), where one group spread
+# them over 168.9 ps (top-cts-15a). The groups differ in size: most strip registers sit mid-strip.
 set strip_groups [expr {[info exists ::env(RAE_STRIP_GROUPS)] ? $::env(RAE_STRIP_GROUPS) : 1}]
 set core_left [rae_um [[$block getCoreArea] xMin]]
 set core_right [rae_um [[$block getCoreArea] xMax]]

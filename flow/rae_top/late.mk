@@ -19,6 +19,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAE_PART_VIEWS)/rae_part_typic
 export POST_DENSITY_FILL_TCL = $(RAE_ROOT)/flow/eco.tcl
 export RAE_ECO ?= 1
 
-# Groups of the strip's free registers in the tree step (flow/rae_top/cts.tcl); 1 is the single
-# group of top-final-14
-export RAE_STRIP_GROUPS ?= 1
+# Groups of the strip's free registers in the tree step (flow/rae_top/cts.tcl). One group (as
+# top-final-14) spread the top's registers over 168.9 ps at SS after the tree on the 52.6% partition's
+# early views (top-cts-15a); four groups side by side spread them over 66.0 ps (top-cts-15)
+export RAE_STRIP_GROUPS ?= 4
