@@ -157,11 +157,24 @@ ECO_SETUP_MARGIN ?= 5
 ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   RAE_ECO_ROUTE=$(ECO_ROUTE)
 
+# After the threshold swap, two last steps route only the nets that they change, beside the held
+# wires of the rest: a slew step on pins over the limit itself, and the timing ECO again
+# (flow/eco_last.tcl), with the clock sinks' buffers first, one for each group of sinks within
+# 30 um. The full route after the slew step left 6 pins over the slew limit (up to 424 ps), two
+# SRAM clock pins at 320 and 330 ps, the scan outputs 3 and 2 at 614 and 459 ps, and hold at
+# -5.1 ps at FF (part-final-15a).
+# The timing ECO runs twice, since its repair judges the nets that it adds on estimates
+PART_LAST_ECO_ROUNDS ?= 1 2
+PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=held
+PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held \
+  RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl RAE_ECO_CLOCK_CLUSTER=30
+
 .PHONY: final-part
 final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
 	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
 	  flow/rae_part/grt_layers.tcl flow/eco_clock_sinks.tcl flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
+	  flow/eco_last.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
 	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl \
@@ -179,6 +192,15 @@ final-part: route-part
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
 	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_vt && \
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(PART_LAST_SLEW_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last_clean$$round || exit 1; done && \
+	  for last in $(PART_LAST_ECO_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(PART_LAST_ECO_SETTINGS) \
+	    RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
+	    for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 # The top merges the partition's GDS as it is (rae_part.gds, a copy of 6_final.gds, the file that
 # the partition's sign-off judges); the top's own grid vias carry names of their own
