@@ -163,10 +163,17 @@ ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SET
 # 30 um. The full route after the slew step left 6 pins over the slew limit (up to 424 ps), two
 # SRAM clock pins at 320 and 330 ps, the scan outputs 3 and 2 at 614 and 459 ps, and hold at
 # -5.1 ps at FF (part-final-15a).
+# Pairs of nets that sign-off's routing check named on part-final-15e (nine corner-to-corner faults
+# on M2 and M3 that the detailed router did not count), written by scripts/free_nets.py: the last
+# clean-up routes one net of each pair again beside the held wires of the rest
+PART_FREE_NETS = flow/rae_part/free_nets.txt
 # The timing ECO runs twice, since its repair judges the nets that it adds on estimates
 PART_LAST_ECO_ROUNDS ?= 1 2
-PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=held
-PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held \
+# Nets routed beside held wires keep 20 nm from other wires on M2 and M3 (flow/eco_hold.tcl): the
+# held routes without it left nine corner-to-corner faults (part-final-15d)
+PART_LAST_NDR = RAE_ECO_NDR_SPACING=0.020
+PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=held $(PART_LAST_NDR)
+PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held $(PART_LAST_NDR) \
   RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl RAE_ECO_CLOCK_CLUSTER=30
 
 .PHONY: final-part
@@ -174,7 +181,7 @@ final-part: route-part
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
 	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
 	  flow/rae_part/grt_layers.tcl flow/eco_clock_sinks.tcl flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
-	  flow/eco_last.tcl \
+	  flow/eco_last.tcl $(PART_FREE_NETS) \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
 	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl \
@@ -194,13 +201,17 @@ final-part: route-part
 	    RUN_LOG_NAME_STEM=6_1_eco_vt && \
 	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(PART_LAST_SLEW_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last_clean$$round || exit 1; done && \
 	  for last in $(PART_LAST_ECO_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(PART_LAST_ECO_SETTINGS) \
 	    RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
-	    for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) \
+	    RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free && \
+	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free_clean2 && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 # The top merges the partition's GDS as it is (rae_part.gds, a copy of 6_final.gds, the file that
 # the partition's sign-off judges); the top's own grid vias carry names of their own

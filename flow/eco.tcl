@@ -240,6 +240,7 @@ if {[info exists touched] && $eco_route eq "full"} {
   }
   set routing [rae_unrouted $block]
   set start [clock seconds]
+  rae_space_unrouted $block
   detailed_route {*}$arguments
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   set stream [open $drc_report]

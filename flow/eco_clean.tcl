@@ -18,13 +18,49 @@ if {$round == 1} {
 } else {
   set report $::env(REPORTS_DIR)/5_route_eco_clean[expr {$round - 1}]_drc.rpt
 }
-if {![env_var_exists_and_non_empty RAE_ECO] || $::env(RAE_ECO) == 0 || ![file exists $report]} {
+# With RAE_ECO_FREE_NETS (a file of net pairs, scripts/free_nets.py), the first round frees the
+# nets that the file names in place of the route's markers
+set free_file [expr {[env_var_exists_and_non_empty RAE_ECO_FREE_NETS] ? $::env(RAE_ECO_FREE_NETS) : ""}]
+if {$free_file ne "" && (![env_var_exists_and_non_empty RAE_ECO] || $::env(RAE_ECO) != 0)} {
+  if {![file exists $free_file]} {
+    utl::error FLW 911 "ECO clean-up: no file $free_file"
+  }
+  set stream [open $free_file]
+  set text {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    if {[llength $line] != 2} {
+      utl::error FLW 912 "ECO clean-up: a line of $free_file is not a pair of nets: $line"
+    }
+    # The check writes names plain; the database keeps brackets, and the slashes of flat names
+    # such as the clock tree's, escaped
+    if {![info exists plain_names]} {
+      set plain_names [dict create]
+      foreach net [$block getNets] {
+        dict set plain_names [string map {\\ {}} [$net getName]] [$net getName]
+      }
+    }
+    set names {}
+    foreach name $line {
+      if {![dict exists $plain_names $name]} {
+        utl::error FLW 913 "ECO clean-up: net $name of $free_file is not in the database"
+      }
+      lappend names [dict get $plain_names $name]
+    }
+    append text "violation type: pair\n\tsrcs: net:[lindex $names 0] net:[lindex $names 1]\n"
+  }
+  close $stream
+  set report $free_file
+} elseif {![env_var_exists_and_non_empty RAE_ECO] || $::env(RAE_ECO) == 0 || ![file exists $report]} {
   utl::report "ECO clean-up round $round: no route before it in this run"
   exit
 }
-set stream [open $report]
-set text [read $stream]
-close $stream
+if {$free_file eq ""} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+}
 set markers [regexp -all {violation type:} $text]
 if {$markers == 0} {
   utl::report "ECO clean-up round $round: no violation in $report"
@@ -92,6 +128,7 @@ set routing [rae_unrouted $block]
 set drc_report $::env(REPORTS_DIR)/5_route_eco_clean${round}_drc.rpt
 set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
 set start [clock seconds]
+rae_space_unrouted $block
 detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 set stream [open $drc_report]
 set left [regexp -all {violation type:} [read $stream]]

@@ -95,3 +95,33 @@ proc rae_unrouted {block} {
   }
   return $count
 }
+
+# Extra spacing for the nets that a held route routes (RAE_ECO_NDR_SPACING, um, on M2 and M3)
+# Routes beside held wires broke the corner rule on part-final-7, and part-final-15d carried nine
+# corner-to-corner faults on M2 and M3 (sign-off's routing check; M2.S.6 and M3.S.6 of the deck).
+# With this rule on the last steps' nets (part-final-15e) the same nine faults stood at the same
+# places, so those came from the full routes before; the rule stays as a guard on the held routes,
+# and no fault of its own has been seen. A spacing of 20 nm keeps a net off the tracks beside other
+# wires, where such corners lie. Returns the number of nets given the rule.
+proc rae_space_unrouted {block} {
+  if {![env_var_exists_and_non_empty RAE_ECO_NDR_SPACING]} {
+    return 0
+  }
+  set name RAE_ECO_SPACE
+  set rule [$block findNonDefaultRule $name]
+  if {$rule eq "NULL"} {
+    set spacing $::env(RAE_ECO_NDR_SPACING)
+    create_ndr -name $name -spacing [list M2:$spacing M3:$spacing]
+    set rule [$block findNonDefaultRule $name]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  utl::report "ECO: $count nets to route with $name ($::env(RAE_ECO_NDR_SPACING) um on M2 and M3)"
+  return $count
+}

@@ -552,6 +552,7 @@ file delete $drc_report
 set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
 set routing [rae_unrouted $block]
 set start [clock seconds]
+rae_space_unrouted $block
 detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
 set stream [open $drc_report]
 set markers [regexp -all {violation type:} [read $stream]]

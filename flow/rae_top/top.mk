@@ -147,13 +147,20 @@ TOP_VT_PINS = u_part_*/rst_n 40
 # 201 um from its driver) that the first step had read under its target
 TOP_SLEW_LAST_SETTINGS = RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_TARGET=100 RAE_ECO_SLEW_SKIP_BLOCKS=1 \
   RAE_ECO_SLEW_MAX_LEG=80 RAE_ECO_ROUTE=held
+# A last timing ECO (flow/eco_last.tcl) routes only the nets that it changes, and a threshold swap
+# follows it: after the full routes the swap left setup at -48.1 ps, since it drops the resizes of
+# its repair (u_ingress/place3893), and hold at -3.8 ps (top-final-15a); the last ECO alone read
+# -15.2 ps and +6.6 ps (top-final-15b). It runs twice, with 5 ps of setup margin, since its repair
+# judges the nets that it changes on estimates.
+TOP_LAST_ECO_ROUNDS ?= 1 2
+TOP_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=5 RAE_ECO_ROUTE=held
 
 .PHONY: final-top
 final-top: route-top
 	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_RESULTS)/5_route.sdc flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl \
 	  flow/eco_route.tcl flow/rae_top/layer_rc.tcl flow/rae_top/port_balance.tcl flow/rae_top/reset_drive.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
-	  flow/eco_slew.tcl flow/rae_top/unique_vias.tcl \
+	  flow/eco_slew.tcl flow/rae_top/unique_vias.tcl flow/eco_last.tcl \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/6_final.sdc -- \
 	  bash -c '$(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/rae_top/reset_drive.tcl $(CURDIR)/flow/rae_top/port_balance.tcl" \
@@ -171,6 +178,12 @@ final-top: route-top
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/unique_vias.tcl RUN_LOG_NAME_STEM=6_1_unique_vias && \
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) $(TOP_SLEW_LAST_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
+	  for last in $(TOP_LAST_ECO_ROUNDS); do $(TOP_ORFS_FINAL) $(TOP_LAST_ECO_SETTINGS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
+	    for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
+	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_last_vt && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_VIEWS)/rae_part.gds \
 	  --outputs $(TOP_RESULTS)/6_final.gds -- \
