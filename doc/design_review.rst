@@ -254,8 +254,12 @@ was run on the design, and its record names the figures.
        outline drawn on it would leave the partition under its utilization band.
      - minor
      - The core is sized from the synthesis of the frozen RTL (107,688 cells and 14,600.6 um2,
-       from 117,064 cells and 15,474 um2 before the change).
-     - synthesis counts before and after, and the placement check on the new core
+       from 117,064 cells and 15,474 um2 before the change). That core came out at 51.8% on
+       part-final-10, since placement and repair added fewer cells than the sizing allowed for;
+       the core is now sized at 52.6% from part-final-10's finished cells, and part-final-15
+       fills 52.6% of it.
+     - synthesis counts before and after, and the outline check (``scripts/check_outline.py``) on
+       the routed partition
    * - R-5
      - A ``DECISION`` read after power-up returns random bits if ``winner`` loses its reset, and
        ``rpt_data`` without a reset would put unknown data on the report port.

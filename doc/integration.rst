@@ -21,14 +21,14 @@ the partition as the specification derives it (section Outline, RTL freeze).
 ==================  =====================  =============  =====================================
 item                size (um)              ceiling (um2)  note
 ==================  =====================  =============  =====================================
-partition           189.432 x 235.980      46,640         44,702 um2, part-final-10 and
-                                                          top-final-14; the flow's new core
-                                                          gives 188.082 x 234.090 (44,028 um2)
+partition           188.082 x 234.090      46,640         44,028 um2, part-final-15 and
+                                                          top-final-15b; part-final-10 and
+                                                          top-final-14: 189.432 x 235.980
 channel             11.880                                between the rows
 column gaps         11.664                                12 um at most
 core margin         2.16                                  on every side of the die
-die (``rae_top``)   [release run]          415,800        798.336 x 498.960 on top-final-14;
-                                                          794.880 x 496.800 on the new core
+die (``rae_top``)   [release run]          415,800        794.880 x 496.800 on top-final-15b;
+                                                          798.336 x 498.960 on top-final-14
 ==================  =====================  =============  =====================================
 
 Pins
@@ -146,7 +146,8 @@ partitions' pins, and the partition's share the path from its pins to its cells.
 =========  =======  =======================  ====================================================
 level      share    fed at                   static drop over a walk (VDD / VSS)
 =========  =======  =======================  ====================================================
-partition  0.8%     its M5 supply pins       0.24% / 0.22% at 62.6 mW on part-final-10
+partition  0.8%     its M5 supply pins       0.14% (sign-off's worst rail) at 62.6 mW on
+                                             part-final-15; 0.24% / 0.22% on part-final-10
 top        2.2%     bump feed points on M9   1.95% / 1.88% at 505 mW on top-final-14, each
                                              partition counted with its 62.6 mW
 =========  =======  =======================  ====================================================
@@ -277,7 +278,11 @@ row                       figure
 ``rae_top:mutants``       tool: 25 of 30 caught (bar 26) on the draws that take no. 18 from
                           line 45 of ``rae_solver_cvt.sv``, 26 on those that take line 80; the
                           line-45 mutant is proved equivalent (``make prove`` stands in)
-``utilization``           the partition's core is 51.8% full against 54% within two points,
-                          part-final-10; the flow's core is now sized at 52.6% and its partition
-                          is not yet finished (runs/README.rst, Twelfth pass)
 ========================  ==========================================================================
+
+The utilization row is closed: part-final-15 fills 52.6% of its core. Open on the levels and not
+in the list: the partition's routing check (nine faults on part-final-15) and the top's setup on
+the new partition (-15.2 ps in the flow on top-final-15b); runs/README.rst, Thirteenth pass. The
+views in ``build/views`` are part-final-15's for the partition and still top-final-14's for the
+top, which was not written again on the new partition; the view-timing check was not run on the
+new levels.

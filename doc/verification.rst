@@ -956,6 +956,19 @@ was run first on a copy of a routed database in a session that wrote nothing (th
 report-only mode), and its figures were compared with the timer's own reports of the same pins.
 None of them is a check, and none has a bad-input case.
 
+Scripts of the thirteenth pass
+==============================
+
+``scripts/free_nets.py`` writes ``flow/rae_part/free_nets.txt``, the pairs of nets that a routing
+check names, for the partition's last clean-up. It is a generator, not a check. It stops on a line
+that does not parse and on a file with no violation; it was seen to stop on a file whose one line
+read ``garbage line``. ``flow/eco_clean.tcl`` stops when the file is missing, when a line is not a
+pair of nets, or when a net is not in the database; the last stopped its first run on
+part-final-15e, since the database escapes the brackets of bus bits and the slashes of flat names
+such as the clock tree's, and the step now compares names with the escapes taken out. The branch
+of ``flow/eco.tcl`` that skips the route when the repair changed nothing was added after it was
+needed on top-final-15c and has not run.
+
 Own checks of the ninth pass
 ============================
 

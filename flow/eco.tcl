@@ -220,6 +220,12 @@ if {[info exists touched] && $eco_route eq "full"} {
   filler_placement [dict keys $fillers]
   global_connect
   check_placement -verbose
+} elseif {[info exists touched] && [dict size $touched] == 0} {
+  # A repair that changed nothing leaves nothing to route: a route of no net stopped with DRT-0626
+  # (guide loading failed) on top-final-15b, after the setup repair had stopped on RSZ-0074
+  utl::report "ECO: the repair changed no cell and no net, nothing to route"
+  filler_placement [dict keys $fillers]
+  global_connect
 } elseif {[info exists touched]} {
 
   # Held nets (flow/eco_hold.tcl)

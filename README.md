@@ -9,30 +9,33 @@ placements of one hardened partition, `rae_part` (four 256x128 SRAMs, a Gram uni
 LDL solver, an MI table and 16 accumulators), and a top level, `rae_top`, on ASAP7 with RVT and LVT
 cells only, at 800 MHz.
 
-![the routed partition, cells coloured by unit, run part-final-10](runs/part-final-10_units.png)
+![the routed partition, cells coloured by unit, run part-final-15](runs/part-final-15_units.png)
 
 The routed top, coloured by unit with its partitions, strip, channel and fan-out taps, is in
 `runs/top-final-14_units.png`.
 
 **The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
-The best routed levels are part-final-10 and top-final-14. The partition (part-final-10, sign-off
-with `--record`) gives SIGNOFF PASS, with all 28 checks that apply passed (setup +3.1 ps, hold
-+1.4 ps, no pin over the slew limit), but it fills only 51.8% of its core against 54% within two
-points. The top (top-final-14, flow of 2f89cb7, on part-final-10's views and GDS) gave SIGNOFF OPEN
-with 27 checks passed, setup (+9.6 ps), hold (+3.4 ps) and the electrical group among them; its
-DRC markers on the SRAM pins inside the partitions stay open in a row whose reason starts with
-'tool:'. The top's mutants check catches 26 of 30 on some runs and 25 on others on the same
-sources, since the tool's draw moves by one mutant from run to run; it stays open in a second
-'tool:' row. Flat timing across both levels passes at every mode and corner.
 
-The committed flow now builds the partition on a smaller core (183.762 x 229.770 um, sized at
-52.6% from part-final-10's cells), which has been placed, globally routed and detail-routed
-(part-grt-14: setup -2.2 ps and hold -52.2 ps after the repair at global route, no overflow) but
-has not been through its final stage or sign-off. Placements on that core and on a 53.3% core
-were first spoilt by a global-route setting (M2 at 0.45), now reverted. Until the partition on the
-new core is finished and signed off, and the top rebuilt on it, `make` does not rebuild
-part-final-10 or top-final-14. runs/README.rst, sections "Eleventh pass" and "Twelfth pass", tells
-the story.
+The partition on its new core (183.762 x 229.770 um), part-final-15, gives SIGNOFF FAIL with 27
+checks passed and only the routing check failed: nine corner-to-corner and end-of-line faults on
+M2 to M4 that the detailed router does not count (runs/README.rst, Thirteenth pass). Setup is
++7.1 ps, hold +4.6 ps, IR drop 0.14% at a walk's 62.6 mW, and it fills 52.6% of its core, inside
+54% within two points, so the utilization item is closed. The earlier partition, part-final-10,
+gave SIGNOFF PASS on a core that it filled only 51.8%.
+
+The top was rebuilt on the new partition (die 794.880 x 496.800 um, the strip's registers in four
+clock groups), as top-final-15b: setup -15.2 ps and hold +6.0 ps in the flow, on a path into
+`u_ingress` that the last repair could not mend (RSZ-0074). Its sign-off had not finished when this was written. The last finished top,
+top-final-14 on part-final-10, gave SIGNOFF OPEN with 27 checks passed. Two items stay open under
+rows whose reasons start with 'tool:': the top's DRC markers on the SRAM pins inside the
+partitions, and the top's mutants check, which catches 26 of 30 on some runs and 25 on others on
+the same sources. Flat timing across both levels passed on top-final-14 and was not run on the
+new levels.
+
+The final stages of both levels were changed in this pass and their last steps run by hand on
+saved databases, so `make` does not yet rebuild part-final-15 or top-final-15b from a clean
+checkout exactly: the list of nets that the partition's last clean-up routes again
+(`flow/rae_part/free_nets.txt`) was written from part-final-15e's routing check.
 
 ## Targets and results
 
@@ -40,19 +43,19 @@ Figures are sign-off's unless an own script is named.
 
 | target | specification | measured | run / commit |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +3.1 ps; top +9.6 ps; flat across both levels +3.2 ps (a path inside `u_part_1`), with the port delays counted from the top sign-off's reference registers | part-final-10, top-final-14 |
-| hold at FF | >= 0 with 8 ps uncertainty | partition +1.4 ps; top +3.4 ps; flat +1.5 ps (inside `u_part_1`) in the functional mode and +3.4 ps in shift | part-final-10, top-final-14 |
+| main clock at SS, 0.63 V, 100 C | 800 MHz, WNS >= 0 | partition +7.1 ps on the new core (+3.1 ps on part-final-10); top on the new partition -15.2 ps in the flow (open), +9.6 ps on top-final-14; flat across both levels +3.2 ps on top-final-14 (a path inside `u_part_1`), not run on the new levels | part-final-15, top-final-15b, top-final-14 |
+| hold at FF | >= 0 with 8 ps uncertainty | partition +4.6 ps (+1.4 ps on part-final-10); top +6.0 ps in the flow on the new partition, +3.4 ps on top-final-14; flat +1.5 ps and +3.4 ps in shift on top-final-14 | part-final-15, top-final-15b, top-final-14 |
 | decision latency | walk + 320 cycles: at most 3,600 at GRAM_MULTS 8 | 3,418 cycles | sign-off bench, part-final-10 |
-| partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,258 placed and routed | part-final-10 / 2c6d360 |
+| partition size | 200,000 cells planned; sign-off bar 300,000 | 107,688 cells at synthesis, 120,277 placed and routed | part-final-15 / 2c6d360 |
 | top size | estimate 12,000 cells; bar 36,000 | 18,089 cells placed | top-place-6 / 2c6d360 |
 | GRAM_MULTS | 8 to 12, nearest the estimate | 8 | a6403f6 |
-| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-10, top-final-14 |
-| RVT share | >= 30% of cells at each level | partition 72.5% of logic cells; top 86.4% | `scripts/check_vt.py` on part-final-10, top-final-14 |
-| partition utilization | 54% | 51.8% routed on the first core (open, the own check holds 54% within two points); the flow's core is now sized at 52.6% from those cells, routed but not finished | part-final-10, part-grt-14, `scripts/check_outline.py` |
-| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 189.432 x 235.980 um, 44,702 um2; top 798.336 x 498.960 um, 398,338 um2, 1.6000:1 | part-final-10, top-final-14 |
-| channels | at most 12 um | 11.880 um channel, 11.640 to 11.688 um column gaps | `scripts/check_outline.py` on top-final-14 |
-| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.24% at 62.6 mW; top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); runs before top-final-12 counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% (VDD) and 1.53% (VSS) at the top | part-final-10, top-final-14 |
-| port-register skew | within the port budgets | partition: sign-off passes, own script 58.81 ps at SS and 49.58 ps at FF against 60; top: sign-off passes at every corner (57.6 ps at SS against 62.5) | part-final-10, top-final-14 |
+| no SLVT | none in any netlist or GDS | none in the final netlists and GDS of both levels | `scripts/check_vt.py` on part-final-15, top-final-14 |
+| RVT share | >= 30% of cells at each level | partition 72.4% of logic cells; top 86.4% on top-final-14 (not run on the new top) | `scripts/check_vt.py` on part-final-15, top-final-14 |
+| partition utilization | 54% | 52.6% on the new core, inside 54% within two points (51.8% on part-final-10's core) | part-final-15, `scripts/check_outline.py` |
+| outline | 1.6:1, fixed at RTL freeze; die at most 46,640 um2 (partition) and 415,800 um2 (top) | partition 188.082 x 234.090 um, 44,028 um2; top 794.880 x 496.800 um, 394,896 um2, 1.6000:1 | part-final-15, top-final-15b |
+| channels | at most 12 um | 11.880 um channel, 11.646 to 11.694 um column gaps | `scripts/check_outline.py` on part-final-15 and top-final-15b |
+| static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.14% at 62.6 mW on part-final-15 (0.24% on part-final-10); on top-final-14: top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); runs before top-final-12 counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% (VDD) and 1.53% (VSS) at the top, on part-final-10 and top-final-14 | part-final-15, part-final-10, top-final-14 |
+| port-register skew | within the port budgets | partition: sign-off passes, 48.8 ps on part-final-15; own script 58.81 ps at SS and 49.58 ps at FF against 60 on part-final-10 (not run on part-final-15); top: sign-off passes at every corner on top-final-14 (57.6 ps at SS against 62.5) | part-final-15, part-final-10, top-final-14 |
 | function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30); at the top it caught 26 of 30 (passes) on two CI runs and on top-mut-15, and 25 on CI's run of a3dc5b2 and on other runs of the same sources, where its no. 18 is a mutant that `make prove` proves equivalent and the tool does not count (open, 'tool:' row); coverage passes at both | part-final-10, top-final-14, top-mut-15; `make four-state` |
 
 ## Layout of the repository
@@ -93,9 +96,19 @@ changes.
 
 ## Open
 
-Everything open is listed in `signoff/pending` with its figure. In short: the partition's
-utilization (51.8% routed against 54% within two points; the flow's new core of 52.6% has been
-routed, and its final stage, sign-off and the top on it are still to run).
+Everything that the pending list holds is listed in `signoff/pending` with its figure; the rest
+is open on the levels themselves, each with its run:
+
+- the partition's routing: nine faults on part-final-15 (corner spacing on M2 to M4, end-of-line
+  rules on M3) that the detailed router does not count, left by its full routes and by routes
+  beside held wires. The flow's last clean-up frees one net of each pair and routes it beside the
+  held wires of the rest; that closed some faults and made others. Next: free both nets of each
+  pair, the clock nets among them, and the nets close to the fault, so that no new wire lies beside
+  a held one.
+- the top on the new partition: setup -15.2 ps in the flow (top-final-15b), on a path into
+  `u_ingress` whose repair stops on RSZ-0074 (no global-route tree for `u_ingress/_255_`).
+- the release run, `signoff run --release`, the top's views on the new partition and flat timing
+  across the new levels were not run.
 
 Two items stay open because the `signoff` command cannot judge them as the design stands; their
 reasons in `signoff/pending` start with 'tool:', and an own check stands in for each.
@@ -128,7 +141,10 @@ The partition's detailed router needs about 40 GB of the machine's 47, so it run
 threads. The final stage's ECO steps are on by default (`ECO=0` turns them off): the timing ECO
 repairs on the extracted level and routes the whole level again from its global-route guides; the
 slew step then splits the nets over 85% of the slew limit (75% at the top, where it also gives
-scan inputs near their hold limit hold cells) and routes it again; last, the threshold swap
-repairs setup without touching a wire (at the top it also asks 40 ps at the partitions' reset
-pins), and the top renames its own grid vias. On this machine the partition's two routes take
-about 75 and 71 minutes, the top's two about 38 each.
+scan inputs near their hold limit hold cells) and routes it again; the threshold swap repairs
+setup without touching a wire (at the top it also asks 40 ps at the partitions' reset pins), and
+the top renames its own grid vias. Last come steps that route only the nets that they change,
+beside the held wires of the rest: a slew step on pins over the limit, the timing ECO twice (with
+the clock sinks' buffers first at the partition, one among each group of sinks), at the partition
+a clean-up of the nets in `flow/rae_part/free_nets.txt`, and at the top a threshold swap. On this
+machine the partition's two full routes take about 58 and 61 minutes, the top's about 28 each.
