@@ -25,7 +25,9 @@ gave SIGNOFF PASS on a core that it filled only 51.8%.
 
 The top was rebuilt on the new partition (die 794.880 x 496.800 um, the strip's registers in four
 clock groups), as top-final-15b: setup -15.2 ps and hold +6.0 ps in the flow, on a path into
-`u_ingress` that the last repair could not mend (RSZ-0074). Its sign-off had not finished when this was written. The last finished top,
+`u_ingress` that the last repair could not mend (RSZ-0074). Its sign-off, stopped before the DRC check ended, failed slack (setup -50.4 ps at SS
+from the input `est_valid` into `u_ingress`) and routing (two corner faults), and passed LVS, IR,
+electrical, clocks and the function checks (runs/README.rst, Thirteenth pass). The last finished top,
 top-final-14 on part-final-10, gave SIGNOFF OPEN with 27 checks passed. Two items stay open under
 rows whose reasons start with 'tool:': the top's DRC markers on the SRAM pins inside the
 partitions, and the top's mutants check, which catches 26 of 30 on some runs and 25 on others on
@@ -106,7 +108,8 @@ is open on the levels themselves, each with its run:
   pair, the clock nets among them, and the nets close to the fault, so that no new wire lies beside
   a held one.
 - the top on the new partition: setup -15.2 ps in the flow (top-final-15b), on a path into
-  `u_ingress` whose repair stops on RSZ-0074 (no global-route tree for `u_ingress/_255_`).
+  `u_ingress` whose repair stops on RSZ-0074 (no global-route tree for `u_ingress/_255_`); sign-off
+  read -50.4 ps there and two corner faults on M2 and M3.
 - the release run, `signoff run --release`, the top's views on the new partition and flat timing
   across the new levels were not run.
 
