@@ -47,6 +47,7 @@
    "+test=stalls",
    "+test=resets",
    "+test=reset_sweep",
+   "+test=reset_entry",
    "+test=ranks",
    "+test=correlated",
    "+test=apb"

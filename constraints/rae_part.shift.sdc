@@ -15,8 +15,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Test pins held in shift mode: scan shift on, reset bypass on
-set_case_analysis 1 [get_ports scan_en]
+# Reset bypass held on in shift mode. scan_en is not held: it has an input delay with the other
+# scan inputs below, so that its paths to the scan flops' and clock gates' SE pins are timed at the
+# shift clock's 10 ns, for setup and for hold.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads of the top's channel

@@ -51,7 +51,7 @@ set_output_delay {*}$pclk_outside -max 4000 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
 # Resets
-# rst_n and presetn are asynchronous at the pins and reach only the two flops of their own
+# rst_n and presetn are asynchronous at the pins and reach only the first flop of their own
 # rae_reset_sync in this mode. Both are bounded to one period of their own clock and have no
 # hold check, since the synchronizer takes the edge in any cycle.
 # Their input delays name the clock alone: with a reference pin, the max_delay below would count

@@ -10,10 +10,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# Shift mode holds scan_en and test_mode high for the whole pattern load, and both resets
-# inactive: a pattern load never resets the registers that it shifts through (the scan flush
-# simulation ties rst_n and presetn to 1 the same way).
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test_mode high for the whole pattern load, and both resets inactive: a pattern
+# load never resets the registers that it shifts through (the scan flush simulation ties rst_n and
+# presetn to 1 the same way). scan_en is not held: it has an input delay against both clocks below,
+# so that its paths to the SE pins of the scan flops and clock gates are timed at 10 ns, for setup
+# and for hold.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
@@ -38,6 +39,12 @@ set_input_delay {*}$clk_outside -max 4000 $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max 4000 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+
+# Scan enable: it reaches the scan flops and clock gates of both domains
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 
 # clk: functional ports
 set clk_inputs [get_ports {est_valid est_data[*] est_side[*] rpt_ready}]

@@ -174,8 +174,10 @@ findings above taken as known.
        synchronizer flops.
      - minor
      - The specification gives the third edge after the pin falls, and what happens to a beat
-       before it.
-     - run ``resets``
+       up to and at it. The first synchronizer flop alone samples the pin, so entry as well as
+       release passes both flops (the synchronizer first took the pin into both, and the ports
+       closed at the second edge).
+     - runs ``resets`` and ``reset_entry``
    * - SR-4
      - The interface said the status registers read reset values during ``rst_n``, which the
        ``pclk`` side cannot know within a 10 ns reset.

@@ -87,7 +87,8 @@ pclk    10,000 to sync  held at 1   ``presetn``
 none    held at 0       held at 1   ``scan_en``, ``test_mode``
 ======  ==============  ==========  ============================================================
 
-The resets are bounded from the pin to the two flops of their synchronizer and have no hold check.
+The resets are bounded from the pin to the first flop of their synchronizer, the only one that
+samples the pin, and have no hold check.
 Note that ``prdata`` and ``pslverr`` are decoded from the APB inputs without a register in between,
 so the APB input and output budgets share one ``pclk`` period. The same budgets are locked in
 the top's sign-off limits.
@@ -113,8 +114,10 @@ Resets
 ======
 
 Both resets are active low and asynchronous at the pins. Each passes a two-flop synchronizer, so
-the block takes the reset at the third clock edge after the pin falls. The full behaviour is in the
-specification (section Resets).
+the top's logic takes the reset at the third clock edge after the pin falls and the logic inside the
+partitions at the fifth. Up to and at the third edge the links can still move a beat, and the APB
+port can complete a transfer at the first two edges. The full behaviour is in the specification
+(section Resets).
 
 ===========  ======  ==================  ==========================================================
 reset        clock   minimum length      alone

@@ -127,8 +127,10 @@ walk read against an SRAM write               cannot occur: writes stop before t
                                               and resume after the decision; asserted
 next decision against the report buffer       the new report is dropped and counted while the
                                               buffer is busy; the RF command is always sent
-``rst_n`` during a report                     report abandoned, ``rpt_valid`` low from the third
-                                              clock edge after ``rst_n`` falls
+``rst_n`` during a report                     report abandoned at the third clock edge after
+                                              ``rst_n`` falls, with ``rpt_valid`` low after it.
+                                              A beat accepted up to and at that edge is
+                                              delivered
 decision in the cycle of the last beat's      buffer still busy, new report dropped and counted
 handshake
 grid start word during a grid                 old grid counted as rejected, new grid begins

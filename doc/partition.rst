@@ -62,12 +62,16 @@ solver's first strobe. The clock gates of the Gram pipeline, the sum registers, 
 registers and the MI map have no reset term in their enables. The gates of the accumulators and of
 the SRAM hold registers keep ``~rst_n``.
 
-With the two synchronizer flops of the top, the partition's registers take ``rst_n`` at the fourth
-clock edge after the pin falls and leave it four edges after the pin rises. That is within the
-specification's minimum reset length of 8 cycles. The top's ports take the reset at the third edge
-as before, and from then on ``est_ready`` and ``rpt_valid`` are low, so nothing reaches a partition
-in the cycle in between. Leaving reset, the partitions are one cycle behind the top, which starts no
-walk and accepts no estimate before its first configuration snapshot, several ``pclk`` cycles later.
+The top's logic takes ``rst_n`` at the third clock edge after the pin falls (specification, section
+Resets). The partition's pin register takes it at that same edge, the copies at the fourth, and the
+registers behind them are cleared at the fifth. That is within the specification's minimum reset
+length of 8 cycles. Release passes the same registers, so the partition's logic runs again from the
+fifth edge after the pin rises, while the top's runs from the third. The third edge also clears the
+top's strobes to the partitions (the fan-out's valid and walk strobes and ``sum_read``), so they are
+low from then on. Whatever the pin registers take at the third edge itself belongs to the grid that
+the reset abandons, and the fifth edge clears the control state it set. Leaving reset, the
+partitions are two cycles behind the top, which starts no walk and accepts no estimate before its
+first configuration snapshot, several ``pclk`` cycles later.
 The top testbench's reset runs (``resets``, ``reset_sweep``) pass with the extra copy.
 
 Walk and frame timing

@@ -535,14 +535,15 @@ reset         minimum length         effect alone
 
 The lengths cover the two synchronizer flops, and the pin register and the reset copy of each unit
 at each partition. The handshake in ``rae_cfg_cdc`` needs no reset of the other side (see
-Configuration snapshot). A reset reaches the logic through its synchronizer, so the block takes it
-at the third clock edge after the pin falls, and the logic inside the partitions at the fourth.
-Until then the ports work as before: a beat that moves at those edges is delivered (report link) or
-lost with the grid (estimate link). From that edge on, ``est_ready`` and ``rpt_valid`` are low, and
-``pready`` is low while the ``pclk`` side is in reset, so no port accepts a transfer while the logic
-behind it is in reset. ``est_ready`` returns only after the first snapshot after ``rst_n``. A status
-read over APB during or just after ``rst_n`` shows the old values until the next status copy crosses.
-A grid start word accepted just before ``rst_n`` is lost, and the estimator must send the grid again.
+Configuration snapshot). A reset reaches the logic through its synchronizer, so the top's logic
+takes it at the third clock edge after the pin falls, and the logic inside the partitions at the
+fifth. A beat that moves at one of the first three edges is delivered (report link) or lost with the
+grid (estimate link), and ``est_ready`` and ``rpt_valid`` are low after the third edge. ``pready``
+is low from the third ``pclk`` edge on, so an APB transfer can complete at the first two at most. A
+write that completes at one of them is undone when the registers are cleared at the third edge.
+``est_ready`` returns only after the first snapshot after ``rst_n``. A status read over APB during
+or just after ``rst_n`` shows the old values until the next status copy crosses. A grid start word
+accepted just before ``rst_n`` is lost, and the estimator must send the grid again.
 
 Scan and test
 =============
@@ -642,7 +643,10 @@ RTL freeze
 
 The RTL is frozen at commit 2c6d360, the change that took the reset off the datapath registers.
 From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs
-sign-off's coverage check at both levels. The partition's core is sized from that commit's
+sign-off's coverage check at both levels. One such change followed: the second flop of
+``rae_reset_sync`` no longer samples the raw reset, since the bench's ``reset_entry`` run found the
+ports closed at the second edge (section Resets). It changes the top only, and both levels were laid
+out again from synthesis after it. The partition's core is sized from that commit's
 synthesis (14,600.6 um2 of cells) at 54%, as ``flow/rae_part/config.mk`` derived it: 185.112 x
 231.660 um, or 189.432 x 235.980 um with its margins (44,702 um2, under the partition's ceiling of
 46,640 um2). After the first finished partition the core was sized again from its measured cells,

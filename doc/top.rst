@@ -155,15 +155,25 @@ older than its replacement.
 Resets
 ======
 
-``rae_reset_sync`` takes the raw pin as the synchronous reset of both of its flops, so its output
-falls after the first clock edge with the pin low and rises two edges after the pin is released. The
-domain's control registers are cleared at the second edge, so ``est_ready``, ``rpt_valid`` and
-``rf_valid`` are low and the RF command is 1111 at rank 4 from the third edge on. ``test_mode``
-passes the pin straight through. The partitions take the synchronized ``clk`` reset.
+Only the first flop of ``rae_reset_sync`` samples the raw pin, and the second flop samples the
+first. The synchronized reset therefore falls after the second clock edge with the pin low and rises
+after the second edge with the pin high. A pin that changes inside the first flop's setup and hold
+window gets a full cycle to settle before the domain sees it, on entry as on release. Every ``clk``
+register of the top that takes the synchronized reset is cleared at the third edge after the pin
+falls. A beat that moves at one of the first three edges is delivered (report link) or lost with the
+grid (estimate link). After the third edge ``est_ready``, ``rpt_valid`` and ``rf_valid`` are low and
+the RF command is 1111 at rank 4. ``test_mode`` passes the pin straight through, and the registers
+are then cleared at the first edge. The partitions take the synchronized ``clk`` reset, and their
+logic is cleared two edges after the top's (partition microarchitecture, section Resets).
 
 ``pready`` is the synchronized ``presetn`` itself, so an APB access waits while the registers are in
-reset and completes once they are out of it. With ``presetn`` low for 4 cycles, ``pready`` is low for
-5.
+reset and completes once they are out of it. It reads 1 at the first two ``pclk`` edges after
+``presetn`` falls and 0 from the third on, so a transfer can complete at the first two edges at
+most. The registers are cleared at the third edge, which undoes a write that completed before it.
+As an example, take ``presetn`` low for exactly 4 ``pclk`` cycles, so that the first flop reads it
+as 0 at edges 1 to 4. That flop is low after edges 1 to 4 and the second after edges 2 to 5.
+``pready`` then reads 0 at edges 3 to 6 and 1 again from edge 7, which makes it low for 4 cycles,
+as long as the reset.
 
 Latency
 =======

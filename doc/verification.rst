@@ -115,11 +115,12 @@ grid end                      ``est_ready`` is low from the cycle after a comple
 grid start                    ``est_ready`` is low in the cycle after a grid's first word and back
                               within 64 cycles while ``presetn`` stays high.
 failed grid                   ``est_ready`` stays high after the failing word.
-``rst_n``                     From the third rising edge with ``rst_n`` low (the second with
+``rst_n``                     After the third rising edge with ``rst_n`` low (the first with
                               ``test_mode`` high, which bypasses the synchronizers), ``est_ready``,
                               ``rpt_valid`` and ``rf_valid`` are low, the RF command is 1111 at rank
                               4 and ``rpt_data`` and ``rpt_last`` are 0, since the report buffer is
-                              cleared. This holds at power-up too. What was expected is given up.
+                              cleared. This holds at power-up too. What was expected is given up at
+                              the third edge. Up to and at that edge the ports are checked as usual.
 ``presetn``                   From the third ``pclk`` edge with ``presetn`` low, ``pready`` is low and
                               ``prdata`` and ``pslverr`` are known.
 APB                           ``pready`` is low for at most 6 cycles, and only after ``presetn``. Read
@@ -127,15 +128,20 @@ APB                           ``pready`` is low for at most 6 cycles, and only a
 status                        ``DECISION`` and the counts are read 20 ``pclk`` cycles after the event.
 status after a reset          See below. It runs after power-up and after every reset that a run
                               applies.
-unknown outputs               No ``clk`` output is X from the edge that takes ``rst_n``, and no other
+unknown outputs               No ``clk`` output is X after the edge that takes ``rst_n``, and no other
                               output once both resets have acted.
 decision latency              The cycles from the last word's handshake to ``rf_valid`` are counted,
                               and the worst case is printed as ``FIGURE decision_cycles``.
 ============================  =========================================================================
 
-At the first two rising edges with ``rst_n`` low the ports may either go on as before or close at
-once, as the specification only fixes the third edge. A beat that moves at those edges is checked
-as usual.
+The ports work as before at the first three rising edges with ``rst_n`` low, and a beat that moves
+at them is checked as usual. The ``reset_entry`` run checks the entry itself: a one-carrier,
+one-port grid with ``CFG_MARGIN`` 0xFFFFFFFF and ``CFG_HYST`` 1 is decided (RF command 1100 at rank
+1), ``rst_n`` falls a quarter period after a rising edge, and the RF command and ``est_ready`` are
+sampled a quarter period before each of the next three edges. All three samples must show the
+decided command with ``est_ready`` high. ``presetn`` then falls the same way, and ``pready`` must be
+high at the first two ``pclk`` edges after it. The run ends by releasing both resets and checking
+that the block comes back with its reset configuration.
 
 Status after a reset
 --------------------
@@ -246,6 +252,11 @@ run               what it does                                                  
                   24th is decided and checked in full. Those grids decide for a
                   pair, which the status read after the next reset must see
                   cleared.
+``reset_entry``   A one-carrier, one-port grid is decided (RF command 1100 at rank 1),   SR-3
+                  then ``rst_n`` falls between two edges and the RF command and
+                  ``est_ready`` are sampled before each of the next three edges.
+                  ``presetn`` falls the same way and ``pready`` is sampled at the next
+                  two ``pclk`` edges. Both resets are then released.
 ``ranks``         2, 3 and 1 ports, with ranks above the port count reported as zero.    PR-3
                   Identical branches with a silent port 1 make all pairs tie and rank
                   2 tie rank 1. A scale of 0 makes every throughput tie. A last
@@ -338,7 +349,7 @@ Added stimulus
 
 The last item needed a new check. With ``test_mode`` high the reset reaches the registers without
 the two synchronizer stages, so the bench expects the links closed and the RF command at 1111/4
-from the second rising edge with ``rst_n`` low, one edge earlier than in functional mode.
+after the first rising edge with ``rst_n`` low, two edges earlier than in functional mode.
 
 Each addition was seen to catch a fault planted in a copy of the RTL. The faults are kept in
 ``tests/cases/top/faults/`` and are run with::
@@ -348,19 +359,28 @@ Each addition was seen to catch a fault planted in a copy of the RTL. The faults
 which builds the bench once on the RTL as it stands (every named run must pass) and once for each
 fault, with 2 compile jobs. It takes about 11 minutes.
 
-========================================  ==================================  =========  =============================
-fault                                     change                              run        first failure
-========================================  ==================================  =========  =============================
-``reset_bypass_lost``                     ``test_mode`` ignored by            resets     ``est_ready`` high during
-                                          ``rae_reset_sync``                             ``rst_n``
-``first_word_last_ignored``               first word checked without          sideband   ``REJECT_COUNT`` 8, expected 9
+========================================  ==================================  ===========  =============================
+fault                                     change                              run          first failure
+========================================  ==================================  ===========  =============================
+``reset_bypass_lost``                     ``test_mode`` ignored by            resets       ``est_ready`` high during
+                                          ``rae_reset_sync``                               ``rst_n``
+``first_word_last_ignored``               first word checked without          sideband     ``REJECT_COUNT`` 8, expected 9
                                           ``last``
-``first_word_carrier_ignored``            first word checked without its      sideband   ``GRID_COUNT`` 4, expected 3
+``first_word_carrier_ignored``            first word checked without its      sideband     ``GRID_COUNT`` 4, expected 3
                                           carrier
-``lost_carry_tree``                       every float product loses the       resets     report 5 beat 15 (the grid
-                                          carry of tree rows 9 and 11 at bit              with the lost-carry samples)
+``lost_carry_tree``                       every float product loses the       resets       report 5 beat 15 (the grid
+                                          carry of tree rows 9 and 11 at bit                with the lost-carry samples)
                                           13 when row 10 is clear
-========================================  ==================================  =========  =============================
+``reset_entry_early``                     the second synchronizer flop        reset_entry  RF command 1111/4 and
+                                          samples the raw reset too                        ``est_ready`` low at
+                                                                                           ``clk`` edge 3
+========================================  ==================================  ===========  =============================
+
+The ``lost_carry_tree`` case no longer runs: the line that it replaces was rewritten in
+``rae_solver_fmul`` when the datapath registers lost their reset, so the runner reports that the
+text occurs 0 times and counts the case as an unexpected result. That is a listed miss until the
+case is written again for the present multiplier. The other five cases were caught on the present
+RTL, and the old two-flop-reset synchronizer was caught by ``reset_entry``.
 
 What stays uncovered
 --------------------

@@ -41,13 +41,18 @@ if {$free_file ne "" && (![env_var_exists_and_non_empty RAE_ECO] || $::env(RAE_E
         dict set plain_names [string map {\\ {}} [$net getName]] [$net getName]
       }
     }
+    # The list names nets of the run that it was written from. A pair that this database lacks
+    # is left out with a warning, since a run whose earlier steps differ has other faults.
     set names {}
     foreach name $line {
       if {![dict exists $plain_names $name]} {
-        utl::error FLW 913 "ECO clean-up: net $name of $free_file is not in the database"
+        utl::warn FLW 913 "ECO clean-up: net $name of $free_file is not in the database, pair left out"
+        set names {}
+        break
       }
       lappend names [dict get $plain_names $name]
     }
+    if {$names eq ""} continue
     append text "violation type: pair\n\tsrcs: net:[lindex $names 0] net:[lindex $names 1]\n"
   }
   close $stream

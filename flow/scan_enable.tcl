@@ -12,9 +12,11 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# The enable changes only between shift and capture, and its setup is timed at the shift clock's
-# 10 ns in the shift mode's own constraints. Against the 800 MHz clock the repair would chase it
-# for nothing, so the flow drops its setup check and keeps its hold check.
+# The enable changes only between shift and capture. The shift constraints give scan_en an input
+# delay like the other scan inputs, so its paths to the SE pins are timed there at the shift
+# clock's 10 ns, for setup and hold; sign-off times them in that mode. Against the 800 MHz clock
+# of the functional constraints the repair would chase the enable's setup for nothing,
+# so the flow drops only that check and keeps its hold check.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 

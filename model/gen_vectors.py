@@ -401,6 +401,14 @@ def reset_sweep(rng):
     return run
 
 
+def reset_entry(rng):
+    # Pair (2,3) decided at one port, so that the RF command differs from its reset value in every field
+    run = Run("reset_entry")
+    config = Config(1, 1, 0x100, 0xFFFF_FFFF, 1)
+    run.add(grid(rng, config, (0.3, 0.3, 5, 5)), config, winner=10)
+    return run
+
+
 def ranks(rng):
     run = Run("ranks")
     two_ports = Config(1, 2, 0x100, 0, 1)
@@ -461,8 +469,9 @@ def apb(rng):
     return Run("apb")
 
 
+# Each run draws from a seed given by its place here, so a new run goes last
 RUNS = (workload, small_grids, sideband, back_to_back, config_changes, stalls, resets, reset_sweep, ranks,
-        correlated, apb)
+        correlated, apb, reset_entry)
 
 
 def main():

@@ -48,16 +48,16 @@ reason = "levels of the four-phase handshakes of the configuration and status co
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clk_reset.stage1", "u_clk_reset.stage2"]
+to = ["u_clk_reset.stage1"]
 modes = ["func"]
-reason = "the main reset input, asserted asynchronously and released through the two-flop reset synchronizer of clk"
+reason = "the main reset input, sampled only by the first flop of the two-flop reset synchronizer of clk, so that its assertion and its release both pass two flops before the domain sees them"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+to = ["u_apb_reset.stage1"]
 modes = ["func"]
-reason = "the APB reset input, asserted asynchronously and released through the two-flop reset synchronizer of pclk"
+reason = "the APB reset input, sampled only by the first flop of the two-flop reset synchronizer of pclk, so that its assertion and its release both pass two flops before the domain sees them"
 
 [[crossing]]
 scheme = "qualified"

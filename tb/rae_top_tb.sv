@@ -197,11 +197,12 @@ module rae_top_tb;
   logic est_final = 1'b0;
   logic est_no_stall = 1'b0;
 
-  // The block takes rst_n at the third rising edge after the pin falls. At the first two the ports
-  // either work as before or are closed already, and a beat that moves is checked as usual. With
-  // test_mode high the synchronizer is bypassed, and the reset shows one edge earlier.
+  // The top takes rst_n at the third rising edge after the pin falls. Up to and at that edge the
+  // ports work as before, and a beat that moves is checked as usual; the closed links and the RF
+  // command's reset value show from the next edge. With test_mode high the synchronizer is bypassed,
+  // and the reset is taken at the first edge.
   localparam int RESET_TAKEN = 3;
-  localparam int RESET_TAKEN_TEST = 2;
+  localparam int RESET_TAKEN_TEST = 1;
   localparam int SNAPSHOT_CYCLES = 64;
   localparam int REPORT_LATENCY = 4;
 
@@ -225,7 +226,7 @@ module rae_top_tb;
       reset_age++;
     end
 
-    if (judged && reset_age < reset_taken) begin
+    if (judged && reset_age <= reset_taken) begin
       // Estimate link
       if (walk_pending && est_ready) begin
         fail("est_ready high after the last word of a grid, before its RF command");
@@ -322,8 +323,8 @@ module rae_top_tb;
       rpt_held = {rpt_last, rpt_data};
     end
 
-    // From the edge that takes the reset, the links are closed and the RF command is at its reset
-    // value. What was expected is given up.
+    // What was expected is given up at the edge that takes the reset. From the next edge on, the
+    // links are closed and the RF command is at its reset value.
     if (reset_age == reset_taken) begin
       rf_expected.delete();
       with_report.delete();
@@ -337,9 +338,9 @@ module rae_top_tb;
       rf_branch_hold = 4'hF;
       rf_rank_hold = 3'd4;
     end
-    // These hold at power-up too, from the edge that takes rst_n. The report buffer is cleared, so
-    // rpt_data reads 0 even though rpt_valid is low.
-    if (reset_age >= reset_taken) begin
+    // These hold at power-up too. The report buffer is cleared, so rpt_data reads 0 even though
+    // rpt_valid is low.
+    if (reset_age > reset_taken) begin
       if (est_ready !== 1'b0) fail("est_ready not low during rst_n");
       if (rpt_valid !== 1'b0) fail("rpt_valid not low during rst_n");
       if (rf_valid !== 1'b0) fail("rf_valid not low during rst_n");
@@ -351,7 +352,7 @@ module rae_top_tb;
       end
     end
 
-    if ((judged || reset_age >= reset_taken)
+    if ((judged || reset_age > reset_taken)
         && $isunknown({est_ready, rpt_valid, rpt_data, rpt_last, rf_valid, rf_branch_en, rf_rank_cap})) begin
       fail($sformatf("a clk-domain output is unknown: est_ready %b rpt_valid %b rpt_data %h rpt_last %b rf %b %b/%0d",
                      est_ready, rpt_valid, rpt_data, rpt_last, rf_valid, rf_branch_en, rf_rank_cap));
@@ -361,7 +362,8 @@ module rae_top_tb;
     end
   end
 
-  // Monitor of the pclk domain
+  // Monitor of the pclk domain. pready is the synchronized presetn itself, so the edge that takes the
+  // reset already sees it low.
   longint pclk_cycle = 0;
   int apb_reset_age = 0;
 
@@ -1042,6 +1044,85 @@ module rae_top_tb;
     wait_idle();
   endtask
 
+  // The first edges of each reset against a decided, idle block. Each pin falls a quarter period
+  // after a rising edge of its clock, away from both edges, and each port is sampled a quarter
+  // period before the rising edges that follow, which is the value those edges see.
+  task automatic run_reset_entry();
+    logic [31:0] decided;
+    logic [3:0] branches;
+    logic [2:0] rank;
+    logic ready;
+
+    // Pair (2,3) decided at one port
+    configure(0);
+    send_segment(0);
+    wait_idle();
+    expect_segment_status(0);
+    decided = field(0, F_RF);
+    if (decided[3:0] == 4'hF || decided[6:4] == 3'd4) begin
+      fail($sformatf("decided RF command %b/%0d shares a field with the reset value 1111/4", decided[3:0],
+                     decided[6:4]));
+    end
+    @(negedge clk);
+    if (rf_branch_en !== decided[3:0] || rf_rank_cap !== decided[6:4] || est_ready !== 1'b1) begin
+      fail($sformatf("before rst_n: RF command %b/%0d, est_ready %b, expected %b/%0d and est_ready high",
+                     rf_branch_en, rf_rank_cap, est_ready, decided[3:0], decided[6:4]));
+    end
+
+    // rst_n falls, and the decision holds up to the edge that takes it
+    @(posedge clk);
+    #(clk_half_ns / 2.0);
+    rst_n = 1'b0;
+    for (int edge_number = 1; edge_number <= RESET_TAKEN; edge_number++) begin
+      @(negedge clk);
+      #(clk_half_ns / 2.0);
+      branches = rf_branch_en;
+      rank = rf_rank_cap;
+      ready = est_ready;
+      if (branches !== decided[3:0] || rank !== decided[6:4] || ready !== 1'b1) begin
+        fail($sformatf("clk edge %0d after rst_n fell sees RF command %b/%0d, est_ready %b; expected %b/%0d, high",
+                       edge_number, branches, rank, ready, decided[3:0], decided[6:4]));
+      end
+      @(posedge clk);
+    end
+
+    // presetn falls, and pready stays high at the two edges before the one that takes it
+    @(posedge pclk);
+    #(pclk_half_ns / 2.0);
+    presetn = 1'b0;
+    for (int edge_number = 1; edge_number < RESET_TAKEN; edge_number++) begin
+      @(negedge pclk);
+      #(pclk_half_ns / 2.0);
+      ready = pready;
+      if (ready !== 1'b1) begin
+        fail($sformatf("pclk edge %0d after presetn fell sees pready %b, expected high", edge_number, ready));
+      end
+      @(posedge pclk);
+    end
+
+    // Both released
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_presetn(PRESETN_CYCLES, 1'b0);
+
+    // pready back two edges after presetn, est_ready after the first snapshot
+    repeat (2) @(posedge pclk);
+    @(negedge pclk);
+    if (pready !== 1'b1) fail($sformatf("pready %b two pclk edges after presetn rose", pready));
+    fork
+      watch_status(CLK_RESET);
+      wait_ready();
+    join
+    @(negedge clk);
+    if (est_ready !== 1'b1 || rf_branch_en !== 4'hF || rf_rank_cap !== 3'd4) begin
+      fail($sformatf("after both resets: est_ready %b, RF command %b/%0d, expected est_ready high and 1111/4",
+                     est_ready, rf_branch_en, rf_rank_cap));
+    end
+    expect_read(A_ACT_GRID, RESET_GRID);
+    expect_read(A_ACT_MARGIN, RESET_MARGIN);
+    expect_read(A_ACT_HYST, RESET_HYST);
+  endtask
+
   // Register map
   task automatic run_apb();
     logic [11:0] unmapped [12];
@@ -1227,6 +1308,7 @@ module rae_top_tb;
       "stalls": run_stalls();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
+      "reset_entry": run_reset_entry();
       "ranks": run_one_by_one();
       "correlated": run_one_by_one();
       "apb": run_apb();

@@ -44,13 +44,9 @@ if {[catch {read_sdc $sdc} message]} {
   rae_fail "reading $sdc: $message"
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated
-# register unclocked in shift mode. For this check the shift enable is held at the scan flops
-# instead, which gives them the same SI paths and leaves the clock gates free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-}
+# The shift constraints hold test_mode only; scan_en has an input delay there, so that both the
+# D and the SI paths of the scan flops and the enable's own paths to the SE pins are timed, and the
+# clock gates pass their clock.
 
 # Unconstrained endpoints and other gaps in the constraints
 estimate_parasitics -placement

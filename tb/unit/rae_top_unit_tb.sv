@@ -259,14 +259,14 @@ module rae_top_unit_tb;
     $finish;
   end
 
-  // Ports closed and the RF command at its reset value from the third edge of rst_n
+  // Ports closed and the RF command at its reset value after the third edge of rst_n
   int reset_edges = 0;
 
   always @(posedge clk) begin
     reset_edges <= rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= 2) begin
+    if (reset_edges >= 3) begin
       assert (!est_ready && !rpt_valid && !rf_valid && rf_branch_en == 4'b1111 && rf_rank_cap == 3'd4)
-        else $error("ports open at the third edge of rst_n");
+        else $error("ports open after the third edge of rst_n");
     end
   end
 
