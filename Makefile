@@ -176,42 +176,79 @@ PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=h
 PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held $(PART_LAST_NDR) \
   RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl RAE_ECO_CLOCK_CLUSTER=30
 
+# The final stage runs as six stages, each restoring the database that the stage before it saved,
+# so that a stopped run goes on from the last one that ended. Each stage names only the scripts
+# that it runs, so that a change to a later step keeps the earlier stages.
+PART_ECO_SCRIPTS = flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl \
+  flow/eco_clock_sinks.tcl flow/eco_route.tcl flow/eco_clean.tcl
+PART_SLEW_SCRIPTS = flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl \
+  flow/eco_route.tcl flow/eco_clean.tcl
+PART_VT_SCRIPTS = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl
+PART_LAST_SCRIPTS = $(PART_ECO_SCRIPTS) flow/eco_slew.tcl flow/eco_last.tcl
+PART_CHECK_SCRIPTS = flow/eco_check.tcl flow/eco_pairs.tcl flow/eco_clean.tcl flow/eco_hold.tcl
+PART_GRT = RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl
+PART_RUN = $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES)
+PART_FILL = $(PART_RESULTS)/6_1_fill.odb
+# Rounds of the router's check of the whole level after the held routes (flow/eco_check.tcl), each
+# followed by a clean-up that frees both nets of every marker and the signal nets within half a
+# micron of it (flow/eco_pairs.tcl). Off by default: the check in boxes reported 204 markers in one
+# quarter of part-final-16's clean route, the checker's own false markers at the edges of its
+# tiles, which a round would take for faults.
+PART_CHECK_ROUNDS ?=
+PART_CHECK_CLEAN = RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_CLEAN_RADIUS=0.5
+
 .PHONY: final-part
 final-part: route-part
-	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
-	  flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
-	  flow/rae_part/grt_layers.tcl flow/eco_clock_sinks.tcl flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
-	  flow/eco_last.tcl $(PART_FREE_NETS) \
+	$(STAGE) --name final_eco --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
+	  $(PART_ECO_SCRIPTS) --outputs $(PART_RESULTS)/6_1_eco.odb $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc -- \
+	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) $(PART_GRT) RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  $(PART_RUN) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
+	  cp $(PART_FILL) $(PART_RESULTS)/6_1_eco.odb'
+	$(STAGE) --name final_slew --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_1_eco.odb $(PART_SLEW_SCRIPTS) \
+	  --outputs $(PART_RESULTS)/6_2_slew.odb -- \
+	  bash -c 'cp $(PART_RESULTS)/6_1_eco.odb $(PART_FILL) && \
+	  $(PART_RUN) $(ECO_SETTINGS) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	  $(PART_RUN) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
+	  cp $(PART_FILL) $(PART_RESULTS)/6_2_slew.odb'
+	$(STAGE) --name final_vt --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_2_slew.odb $(PART_VT_SCRIPTS) \
+	  --outputs $(PART_RESULTS)/6_3_vt.odb -- \
+	  bash -c 'cp $(PART_RESULTS)/6_2_slew.odb $(PART_FILL) && \
+	  $(PART_RUN) RAE_ECO=$(ECO) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
+	  cp $(PART_FILL) $(PART_RESULTS)/6_3_vt.odb'
+	$(STAGE) --name final_last --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_3_vt.odb $(PART_LAST_SCRIPTS) $(PART_FREE_NETS) \
+	  --outputs $(PART_RESULTS)/6_4_last.odb -- \
+	  bash -c 'cp $(PART_RESULTS)/6_3_vt.odb $(PART_FILL) && \
+	  $(PART_RUN) $(PART_LAST_SLEW_SETTINGS) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last_clean$$round || exit 1; done && \
+	  for last in $(PART_LAST_ECO_ROUNDS); do $(PART_RUN) $(PART_LAST_ECO_SETTINGS) $(PART_GRT) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
+	    for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
+	  $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free && \
+	  $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free_clean2 && \
+	  cp $(PART_FILL) $(PART_RESULTS)/6_4_last.odb'
+	$(STAGE) --name final_check --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_4_last.odb $(PART_CHECK_SCRIPTS) \
+	  --outputs $(PART_RESULTS)/6_5_check.odb -- \
+	  bash -c 'cp $(PART_RESULTS)/6_4_last.odb $(PART_FILL) && \
+	  for check in $(PART_CHECK_ROUNDS); do \
+	    $(PART_RUN) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check$$check || exit 1; \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) $(PART_CHECK_CLEAN) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean || exit 1; \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean2 || exit 1; done && \
+	  cp $(PART_FILL) $(PART_RESULTS)/6_5_check.odb'
+	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_5_check.odb flow/final.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
 	  $(PART_RESULTS)/6_final.sdc -- \
-	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl \
-	    RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl \
-	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_1_eco_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(ECO_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
-	    RUN_LOG_NAME_STEM=6_1_eco_vt && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(PART_LAST_SLEW_SETTINGS) RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last_clean$$round || exit 1; done && \
-	  for last in $(PART_LAST_ECO_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) $(PART_LAST_ECO_SETTINGS) \
-	    RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
-	    for round in $(ECO_CLEAN_ROUNDS); do $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
-	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) \
-	    RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free && \
-	  $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free_clean2 && \
+	  bash -c 'cp $(PART_RESULTS)/6_5_check.odb $(PART_FILL) && \
 	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 # The top merges the partition's GDS as it is (rae_part.gds, a copy of 6_final.gds, the file that
 # the partition's sign-off judges); the top's own grid vias carry names of their own

@@ -101,13 +101,23 @@ proc rae_marker_nets {block sources} {
   }
   return [expr {[llength $signal] ? $signal : $clock}]
 }
+# RAE_ECO_CLEAN_PICK_TCL names a script that picks the nets to free from the markers in place of
+# the rule below (flow/eco_pairs.tcl)
 set freed [dict create]
-foreach sources [regexp -all -inline {srcs:[^\n]*} $text] {
-  foreach net [rae_marker_nets $block $sources] {
-    dict set freed [$net getName] $net
+if {[env_var_exists_and_non_empty RAE_ECO_CLEAN_PICK_TCL]} {
+  source $::env(RAE_ECO_CLEAN_PICK_TCL)
+} else {
+  foreach sources [regexp -all -inline {srcs:[^\n]*} $text] {
+    foreach net [rae_marker_nets $block $sources] {
+      dict set freed [$net getName] $net
+    }
   }
 }
 if {[dict size $freed] == 0} {
+  if {[env_var_exists_and_non_empty RAE_ECO_CLEAN_PICK_TCL]} {
+    utl::warn FLW 905 "ECO clean-up round $round: $markers markers in $report name no net that may be freed"
+    exit
+  }
   utl::error FLW 903 "ECO clean-up: $markers violations in $report name no signal net"
 }
 utl::report "ECO clean-up round $round: $markers violations, [dict size $freed] nets freed"

@@ -80,7 +80,9 @@ proc rae_cs_clusters {sinks radius} {
   return $groups
 }
 
-set rae_cs_radius [expr {[env_var_exists_and_non_empty RAE_ECO_CLOCK_CLUSTER] ? $::env(RAE_ECO_CLOCK_CLUSTER) : 0.0}]
+# ORFS sources this hook inside a procedure, and the grouping procedure reads the radius as a
+# global
+set ::rae_cs_radius [expr {[env_var_exists_and_non_empty RAE_ECO_CLOCK_CLUSTER] ? $::env(RAE_ECO_CLOCK_CLUSTER) : 0.0}]
 set rae_cs_index 0
 set rae_cs_groups 0
 foreach name [lsort [dict keys $rae_cs_nets]] {
@@ -93,7 +95,7 @@ foreach name [lsort [dict keys $rae_cs_nets]] {
   set cell [[$driver_inst getMaster] getName]
   set box [$driver_inst getBBox]
   set dbu [$rae_cs_block getDbUnitsPerMicron]
-  foreach sinks [rae_cs_clusters [dict get $rae_cs_nets $name] [expr {$rae_cs_radius * $dbu}]] {
+  foreach sinks [rae_cs_clusters [dict get $rae_cs_nets $name] [expr {$::rae_cs_radius * $dbu}]] {
     incr rae_cs_groups
     set sx 0
     set sy 0
@@ -106,7 +108,7 @@ foreach name [lsort [dict keys $rae_cs_nets]] {
       lappend pins $pin
     }
     set count [llength $pins]
-    if {$rae_cs_radius > 0} {
+    if {$::rae_cs_radius > 0} {
       set x [expr {$sx / $count}]
       set y [expr {$sy / $count}]
     } else {

@@ -155,20 +155,34 @@ TOP_SLEW_LAST_SETTINGS = RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_TARGET=100 RAE
 TOP_LAST_ECO_ROUNDS ?= 1 2
 TOP_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=5 RAE_ECO_ROUTE=held
 
+# The final stage runs as five stages, each restoring the database that the stage before it saved,
+# so that a stopped run goes on from the last one that ended. Each stage names only the scripts
+# that it runs. The router's check of the whole level and its clean-up rounds (as at the partition,
+# PART_CHECK_ROUNDS) are off by default.
+TOP_ECO_SCRIPTS = flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
+  flow/rae_top/layer_rc.tcl flow/rae_top/port_balance.tcl flow/rae_top/reset_drive.tcl flow/eco_vt.tcl \
+  flow/eco_vt_apply.tcl
+TOP_SLEW_SCRIPTS = $(TOP_ECO_SCRIPTS) flow/eco_slew.tcl flow/rae_top/unique_vias.tcl
+TOP_LAST_SCRIPTS = $(TOP_ECO_SCRIPTS) flow/eco_slew.tcl flow/eco_last.tcl
+TOP_CHECK_SCRIPTS = flow/eco_check.tcl flow/eco_pairs.tcl flow/eco_clean.tcl flow/eco_hold.tcl
+TOP_FILL = $(TOP_RESULTS)/6_1_fill.odb
+TOP_CHECK_ROUNDS ?=
+
 .PHONY: final-top
 final-top: route-top
-	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
-	  $(TOP_RESULTS)/5_route.sdc flow/final.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl \
-	  flow/eco_route.tcl flow/rae_top/layer_rc.tcl flow/rae_top/port_balance.tcl flow/rae_top/reset_drive.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl \
-	  flow/eco_slew.tcl flow/rae_top/unique_vias.tcl flow/eco_last.tcl \
-	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc -- \
+	$(TOP_STAGE) --name final_eco --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SCRIPTS) \
+	  --outputs $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc -- \
 	  bash -c '$(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/rae_top/reset_drive.tcl $(CURDIR)/flow/rae_top/port_balance.tcl" \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
+	  cp $(TOP_FILL) $(TOP_RESULTS)/6_1_eco.odb'
+	$(TOP_STAGE) --name final_slew --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/6_1_eco.odb \
+	  $(TOP_SLEW_SCRIPTS) --outputs $(TOP_RESULTS)/6_2_slew.odb -- \
+	  bash -c 'cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_FILL) && \
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) $(TOP_SLEW_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
@@ -176,6 +190,10 @@ final-top: route-top
 	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_slew_vt && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/unique_vias.tcl RUN_LOG_NAME_STEM=6_1_unique_vias && \
+	  cp $(TOP_FILL) $(TOP_RESULTS)/6_2_slew.odb'
+	$(TOP_STAGE) --name final_last --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/6_2_slew.odb \
+	  $(TOP_LAST_SCRIPTS) --outputs $(TOP_RESULTS)/6_3_last.odb -- \
+	  bash -c 'cp $(TOP_RESULTS)/6_2_slew.odb $(TOP_FILL) && \
 	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) $(TOP_SLEW_LAST_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
 	  for last in $(TOP_LAST_ECO_ROUNDS); do $(TOP_ORFS_FINAL) $(TOP_LAST_ECO_SETTINGS) run \
@@ -184,6 +202,21 @@ final-top: route-top
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
 	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_last_vt && \
+	  cp $(TOP_FILL) $(TOP_RESULTS)/6_3_last.odb'
+	$(TOP_STAGE) --name final_check --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/6_3_last.odb \
+	  $(TOP_CHECK_SCRIPTS) --outputs $(TOP_RESULTS)/6_4_check.odb -- \
+	  bash -c 'cp $(TOP_RESULTS)/6_3_last.odb $(TOP_FILL) && \
+	  for check in $(TOP_CHECK_ROUNDS); do \
+	    $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check$$check || exit 1; \
+	    $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_CLEAN_RADIUS=0.5 run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean || exit 1; \
+	    $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean2 || exit 1; done && \
+	  cp $(TOP_FILL) $(TOP_RESULTS)/6_4_check.odb'
+	$(TOP_STAGE) --name final --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/6_4_check.odb \
+	  flow/final.tcl --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc -- \
+	  bash -c 'cp $(TOP_RESULTS)/6_4_check.odb $(TOP_FILL) && \
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report'
 	$(TOP_STAGE) --name gds --inputs $(TOP_LATE_SETUP) $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_VIEWS)/rae_part.gds \
 	  --outputs $(TOP_RESULTS)/6_final.gds -- \
