@@ -376,11 +376,10 @@ fault                                     change                              ru
                                                                                            ``clk`` edge 3
 ========================================  ==================================  ===========  =============================
 
-The ``lost_carry_tree`` case no longer runs: the line that it replaces was rewritten in
-``rae_solver_fmul`` when the datapath registers lost their reset, so the runner reports that the
-text occurs 0 times and counts the case as an unexpected result. That is a listed miss until the
-case is written again for the present multiplier. The other five cases were caught on the present
-RTL, and the old two-flop-reset synchronizer was caught by ``reset_entry``.
+The ``lost_carry_tree`` case had stopped running when the datapath registers lost their reset,
+since the line that it replaces moved to another indent and the runner found it 0 times. It now
+names the line as it stands and is caught again by ``resets`` (report 5 beat 15). All six cases
+were caught on the present RTL, and the old two-flop-reset synchronizer by ``reset_entry``.
 
 What stays uncovered
 --------------------
