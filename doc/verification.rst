@@ -378,7 +378,7 @@ fault                                     change                              ru
 
 The ``lost_carry_tree`` case had stopped running when the datapath registers lost their reset,
 since the line that it replaces moved to another indent and the runner found it 0 times. It now
-names the line as it stands and is caught again by ``resets`` (report 5 beat 15). All six cases
+names the line as it stands and is caught again by ``resets`` (report 5 beat 15). All five cases
 were caught on the present RTL, and the old two-flop-reset synchronizer by ``reset_entry``.
 
 What stays uncovered
