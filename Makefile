@@ -192,8 +192,8 @@ PART_FILL = $(PART_RESULTS)/6_1_fill.odb
 # Rounds of the router's check of the whole level after the held routes (flow/eco_check.tcl), each
 # followed by a clean-up that frees both nets of every marker and the signal nets within half a
 # micron of it (flow/eco_pairs.tcl). Off by default: the check in boxes reported 204 markers in one
-# quarter of part-final-16's clean route, the checker's own false markers at the edges of its
-# tiles, which a round would take for faults.
+# quarter of part-route-16's route, which the router had left with none; we take them for the
+# checker's false markers at its tiles' edges, which a round would take for faults.
 PART_CHECK_ROUNDS ?=
 PART_CHECK_CLEAN = RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_CLEAN_RADIUS=0.5
 

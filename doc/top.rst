@@ -210,21 +210,21 @@ Mapped with ABC to the RVT cells at the slow corner, without buffering or placem
 cells, 4,303 of them flip-flops and 11 clock gates. These are estimates until the flow's own
 synthesis.
 
-===================  =========  ================================================================
+===================  ==========  ================================================================
 module               flip-flops  largest parts
-===================  =========  ================================================================
-``rae_est_ingress``  191        hold register 128
-``rae_est_fanout``   728        strip data 128, four tap data registers 512
-``rae_grid_ctrl``    115        three counters 96
-``rae_reduce``       194        column sums 100, halves 52, total 27
-``rae_tput_map``     350        slice products 91, pair sums 51, product 35
-``rae_decide``       135        two bests 72, pair plus margin 33
-``rae_report``       1,991      staging 960, send slots 960, output register 64
-``rae_apb_regs``     114        staging set 57, active set 57
-``rae_cfg_cdc``      484        snapshot 57, hold 57, status hold, sample and copy 348
+===================  ==========  ================================================================
+``rae_est_ingress``  191         hold register 128
+``rae_est_fanout``   728         strip data 128, four tap data registers 512
+``rae_grid_ctrl``    115         three counters 96
+``rae_reduce``       194         column sums 100, halves 52, total 27
+``rae_tput_map``     350         slice products 91, pair sums 51, product 35
+``rae_decide``       135         two bests 72, pair plus margin 33
+``rae_report``       1,991       staging 960, send slots 960, output register 64
+``rae_apb_regs``     114         staging set 57, active set 57
+``rae_cfg_cdc``      484         snapshot 57, hold 57, status hold, sample and copy 348
 reset synchronizers  4
 total                4,306
-===================  =========  ================================================================
+===================  ==========  ================================================================
 
 A timing check of that netlist in OpenSTA, with ideal clocks, no wires and the link budgets of the
 specification, met 800 MHz with 71 ps of slack on the worst path (a slice product of the throughput

@@ -5,7 +5,7 @@
 # where the next clean-up round reads the route's markers.
 #
 # The check of the whole partition at once passed 44 GB while loading and was stopped by the
-# memory limit; one of four boxes took 28 GB and 102 s (5_route of part-final-16). The level is
+# memory limit; one of four boxes took 28 GB and 102 s (part-route-16). The level is
 # therefore checked in RAE_ECO_CHECK_TILES x RAE_ECO_CHECK_TILES boxes, one after the other.
 
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -14,30 +14,35 @@ cells only, at 800 MHz.
 The routed top, coloured by unit with its partitions, strip, channel and fan-out taps, is in
 `runs/top-final-14_units.png`.
 
-**The design is not signed off, and release 1.0 has not been cut.** The RTL is frozen at 2c6d360.
+**The design is not signed off, and release 1.0 has not been cut.** The RTL was frozen at 2c6d360;
+one change followed at 80c0682, where the reset synchronizer's second flop stopped sampling the
+raw reset, so that the top takes `rst_n` and `presetn` at the third edge as specified (new bench
+run `reset_entry`). It changes the top only. The shift constraints of both levels now time
+`scan_en` by an input delay in place of holding it at 1.
 
-The partition on its new core (183.762 x 229.770 um), part-final-15, gives SIGNOFF FAIL with 27
+The build of the last pass did not survive, so both levels are being laid out again from
+synthesis with `make` (runs/README.rst, Fourteenth pass). The partition's flow repeated
+part-route-14's route exactly by its figures and its final stage's first timing ECO gave
+part-final-15a's figures; the final stage was still running when this pass closed. The top was
+built on early views of the new partition through global routing (top-grt-16b: setup +0.2 ps,
+hold +10.0 ps, the path from `est_valid` into `u_ingress` at +81.8 ps after its clock gate's
+enable got a driver of its own). Neither level has a finished layout from this pass, so the
+figures below are those of the last pass's layouts, on the RTL before 80c0682.
+
+The last partition, part-final-15 on its 183.762 x 229.770 um core, gave SIGNOFF FAIL with 27
 checks passed and only the routing check failed: nine corner-to-corner and end-of-line faults on
-M2 to M4 that the detailed router does not count (runs/README.rst, Thirteenth pass). Setup is
-+7.1 ps, hold +4.6 ps, IR drop 0.14% at a walk's 62.6 mW, and it fills 52.6% of its core, inside
-54% within two points, so the utilization item is closed. The earlier partition, part-final-10,
-gave SIGNOFF PASS on a core that it filled only 51.8%.
+M2 to M4 that the detailed router does not count. Setup was +7.1 ps, hold +4.6 ps, IR drop 0.14%
+at a walk's 62.6 mW, and it filled 52.6% of its core. The earlier partition, part-final-10, gave
+SIGNOFF PASS on a core that it filled only 51.8%.
 
-The top was rebuilt on the new partition (die 794.880 x 496.800 um, the strip's registers in four
-clock groups), as top-final-15b: setup -15.2 ps and hold +6.0 ps in the flow, on a path into
-`u_ingress` that the last repair could not mend (RSZ-0074). Its sign-off, stopped before the DRC check ended, failed slack (setup -50.4 ps at SS
-from the input `est_valid` into `u_ingress`) and routing (two corner faults), and passed LVS, IR,
-electrical, clocks and the function checks (runs/README.rst, Thirteenth pass). The last finished top,
-top-final-14 on part-final-10, gave SIGNOFF OPEN with 27 checks passed. Two items stay open under
-rows whose reasons start with 'tool:': the top's DRC markers on the SRAM pins inside the
-partitions, and the top's mutants check, which catches 26 of 30 on some runs and 25 on others on
-the same sources. Flat timing across both levels passed on top-final-14 and was not run on the
-new levels.
-
-The final stages of both levels were changed in this pass and their last steps run by hand on
-saved databases, so `make` does not yet rebuild part-final-15 or top-final-15b from a clean
-checkout exactly: the list of nets that the partition's last clean-up routes again
-(`flow/rae_part/free_nets.txt`) was written from part-final-15e's routing check.
+The last top, top-final-15b on part-final-15, failed sign-off's slack (setup -50.4 ps at SS from
+`est_valid` into `u_ingress`) and routing (two corner faults), and passed LVS, IR, electrical,
+clocks and the function checks; its sign-off was stopped before the DRC check ended. The last
+finished top, top-final-14 on part-final-10, gave SIGNOFF OPEN with 27 checks passed. Two items
+stay open under rows whose reasons start with 'tool:': the top's DRC markers on the SRAM pins
+inside the partitions, and the top's mutants check, which catches 26 of 30 on some runs and 25 on
+others on the same sources. Flat timing across both levels passed on top-final-14 and was not run
+on the new levels.
 
 ## Targets and results
 
@@ -58,7 +63,7 @@ Figures are sign-off's unless an own script is named.
 | channels | at most 12 um | 11.880 um channel, 11.646 to 11.694 um column gaps | `scripts/check_outline.py` on part-final-15 and top-final-15b |
 | static IR drop | 0.8% partition, 2.2% top, at a walk's power | sign-off's ir check passes at both levels: partition 0.14% at 62.6 mW on part-final-15 (0.24% on part-final-10); on top-final-14: top 1.95% (VDD) and 1.88% (VSS) with the eight partitions' 62.6 mW each counted (505 mW); runs before top-final-12 counted the top's own 4.3 mW only; own split 0.24% (VDD) in the partition and 1.58% (VDD) and 1.53% (VSS) at the top, on part-final-10 and top-final-14 | part-final-15, part-final-10, top-final-14 |
 | port-register skew | within the port budgets | partition: sign-off passes, 48.8 ps on part-final-15; own script 58.81 ps at SS and 49.58 ps at FF against 60 on part-final-10 (not run on part-final-15); top: sign-off passes at every corner on top-final-14 (57.6 ps at SS against 62.5) | part-final-15, part-final-10, top-final-14 |
-| function | testbench against the model | sign-off bench 15 of 15 at the top and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30); at the top it caught 26 of 30 (passes) on two CI runs and on top-mut-15, and 25 on CI's run of a3dc5b2 and on other runs of the same sources, where its no. 18 is a mutant that `make prove` proves equivalent and the tool does not count (open, 'tool:' row); coverage passes at both | part-final-10, top-final-14, top-mut-15; `make four-state` |
+| function | testbench against the model | sign-off bench 16 of 16 at the top (twelve runs, `reset_entry` among them, on 80c0682) and 14 of 14 at the partition; gate simulation passes at both; four-state run passes; scan flush 36 of 36 chains at the top and 4 of 4 at the partition; sign-off's mutants check passes at the partition (28 of 30); at the top it caught 26 of 30 (passes) on two CI runs and on top-mut-15, and 25 on CI's run of a3dc5b2 and on other runs of the same sources, where its no. 18 is a mutant that `make prove` proves equivalent and the tool does not count (open, 'tool:' row); coverage passes at both | part-final-10, top-final-14, top-mut-15; `make four-state` |
 
 ## Layout of the repository
 
@@ -101,15 +106,21 @@ changes.
 Everything that the pending list holds is listed in `signoff/pending` with its figure; the rest
 is open on the levels themselves, each with its run:
 
+- both levels' layouts on 80c0682: the partition's final stage and the top from its detailed route
+  on were not run to the end in this pass.
 - the partition's routing: nine faults on part-final-15 (corner spacing on M2 to M4, end-of-line
-  rules on M3) that the detailed router does not count, left by its full routes and by routes
-  beside held wires. The flow's last clean-up frees one net of each pair and routes it beside the
-  held wires of the rest; that closed some faults and made others. Next: free both nets of each
-  pair, the clock nets among them, and the nets close to the fault, so that no new wire lies beside
-  a held one.
-- the top on the new partition: setup -15.2 ps in the flow (top-final-15b), on a path into
-  `u_ingress` whose repair stops on RSZ-0074 (no global-route tree for `u_ingress/_255_`); sign-off
-  read -50.4 ps there and two corner faults on M2 and M3.
+  rules on M3) that the detailed router does not count, left by routes beside held wires. A
+  check of the whole level with the router's checker, feeding clean-up rounds that free both
+  nets of each marker and the nets beside it, is in the flow but off: the checker reported 204 markers in a
+  quarter of a route that the router had left clean, which we take for its false markers at the
+  edges of its tiles, and the check of the whole partition at once passed the machine's memory. Next: take the pairs from sign-off's
+  routing check of the rebuilt partition, which repeats part-final-15 if the flow repeats, and
+  free both nets of each pair with their neighbours.
+- the top on the new partition: sign-off read setup -50.4 ps on top-final-15b from `est_valid`
+  into `u_ingress/u_data_gate`, and two corner faults on M2 and M3. The gate's enable now has a
+  driver of its own (+81.8 ps at global route on top-grt-16b); not yet judged by sign-off.
+- the shift mode's timing of `scan_en` into the SE pins, now constrained, has not been judged by
+  sign-off on a layout.
 - the release run, `signoff run --release`, the top's views on the new partition and flat timing
   across the new levels were not run.
 
@@ -141,7 +152,8 @@ registers), and the levels item (the top gives its own grid vias names of their 
 the partition's GDS as it was judged). Closed in the ninth pass: the partition's slew pins.
 
 The partition's detailed router needs about 40 GB of the machine's 47, so it runs alone, on 6
-threads. The final stage's ECO steps are on by default (`ECO=0` turns them off): the timing ECO
+threads. The final stage of each level is a chain of stages that each save their database, so
+that a stopped run goes on from the last stage that ended. The final stage's ECO steps are on by default (`ECO=0` turns them off): the timing ECO
 repairs on the extracted level and routes the whole level again from its global-route guides; the
 slew step then splits the nets over 85% of the slew limit (75% at the top, where it also gives
 scan inputs near their hold limit hold cells) and routes it again; the threshold swap repairs
