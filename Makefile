@@ -196,6 +196,11 @@ PART_FILL = $(PART_RESULTS)/6_1_fill.odb
 # checker's false markers at its tiles' edges, which a round would take for faults.
 PART_CHECK_ROUNDS ?=
 PART_CHECK_CLEAN = RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_CLEAN_RADIUS=0.5
+# Pairs that sign-off's routing check named on the run before, as markers (scripts/free_nets.py
+# --markers): one clean-up round frees both nets of each and the signal nets beside it. The flow
+# repeats at a fixed thread count, so the pairs stand in the same places on the next run.
+PART_CHECK_MARKERS ?= $(wildcard flow/rae_part/check_markers.rpt)
+PART_REPORTS = $(PART_WORK)/reports/asap7/rae_part/base
 
 .PHONY: final-part
 final-part: route-part
@@ -235,7 +240,7 @@ final-part: route-part
 	  $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free_clean2 && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_4_last.odb'
-	$(STAGE) --name final_check --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_4_last.odb $(PART_CHECK_SCRIPTS) \
+	$(STAGE) --name final_check --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_4_last.odb $(PART_CHECK_SCRIPTS) $(PART_CHECK_MARKERS) \
 	  --outputs $(PART_RESULTS)/6_5_check.odb -- \
 	  bash -c 'cp $(PART_RESULTS)/6_4_last.odb $(PART_FILL) && \
 	  for check in $(PART_CHECK_ROUNDS); do \
@@ -244,6 +249,11 @@ final-part: route-part
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean || exit 1; \
 	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean2 || exit 1; done && \
+	  if [ -n "$(PART_CHECK_MARKERS)" ]; then cp $(PART_CHECK_MARKERS) $(PART_REPORTS)/5_route_eco_drc.rpt && \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) $(PART_CHECK_CLEAN) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_markers_clean && \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_markers_clean2; fi && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_5_check.odb'
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_5_check.odb flow/final.tcl \
 	  --outputs $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \

@@ -11,6 +11,18 @@ set boxes {}
 foreach chunk [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
   foreach {all kind name} [regexp -all -inline {(net):(\S+)} $chunk] {
     set net [$block findNet $name]
+    # Sign-off writes names plain; the database keeps the escapes of brackets and slashes
+    if {$net eq "NULL"} {
+      if {![info exists pair_plain_names]} {
+        set pair_plain_names [dict create]
+        foreach candidate [$block getNets] {
+          dict set pair_plain_names [string map {\\ {}} [$candidate getName]] $candidate
+        }
+      }
+      if {[dict exists $pair_plain_names $name]} {
+        set net [dict get $pair_plain_names $name]
+      }
+    }
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set on_macro 0
     foreach iterm [$net getITerms] {
