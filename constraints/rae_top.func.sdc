@@ -92,3 +92,12 @@ set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[35]}]
 # the last flop of each chain, which nothing reads outside shift. The shift constraints time both.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# Scan enable
+# The case analysis above holds it at 0 in this mode. The flow's scan-enable step lifts that case
+# analysis and repairs the enable's hold against these delays, the shift mode's own, as the
+# partition's constraints already let it do there.
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]

@@ -33,7 +33,7 @@ synth-top: platform
 
 .PHONY: floorplan-top
 floorplan-top: synth-top
-	$(TOP_STAGE) --name floorplan --inputs $(TOP_SETUP) $(TOP_VIEWS) $(TOP_RESULTS)/1_2_yosys.v \
+	$(TOP_STAGE) --name floorplan --inputs $(TOP_SETUP) $(TOP_VIEWS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 	  flow/rae_top/plan.tcl flow/rae_top/die.tcl flow/rae_top/pins.tcl flow/rae_part/scan_swap.tcl \
 	  --outputs $(TOP_RESULTS)/2_1_floorplan.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-1_synth do-2_1_floorplan do-2_floorplan.sdc
