@@ -84,7 +84,8 @@ clk     not timed       4,000       ``scan_in[34:0]``, ``scan_out[34:0]``
 pclk    not timed       4,000       ``scan_in[35]``, ``scan_out[35]``
 clk     1,250 to sync   held at 1   ``rst_n``
 pclk    10,000 to sync  held at 1   ``presetn``
-none    held at 0       held at 1   ``scan_en``, ``test_mode``
+both    held at 0       4,000       ``scan_en``
+none    held at 0       held at 1   ``test_mode``
 ======  ==============  ==========  ============================================================
 
 The resets are bounded from the pin to the first flop of their synchronizer, the only one that

@@ -551,7 +551,9 @@ Scan and test
 Every flip-flop is a scan flop. ``shift`` mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
 clocks at 10 ns. The resets ``rst_n`` and ``presetn`` stay inactive (1) through a pattern load, since
 ``test_mode`` takes each straight to its domain's registers and a reset during shift would clear the
-chains; the shift constraints hold them there by case analysis. Each partition has four chains with their own pins, and each partition chain has its
+chains; the shift constraints hold them and ``test_mode`` there by case analysis. ``scan_en`` is
+not held in those constraints. It has the 4,000 ps input budget of the other scan inputs, so that
+its paths to the scan flops' and clock gates' enables are timed for setup and hold at 10 ns. Each partition has four chains with their own pins, and each partition chain has its
 own top-level ``scan_in`` and ``scan_out`` pair. The top's ``clk`` registers form further chains, and its
 ``pclk`` registers one chain of their own. No chain ends on a synchronizer's first stage.
 
