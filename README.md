@@ -23,7 +23,7 @@ run `reset_entry`). It changes the top only. The shift constraints of both level
 The build of the last pass did not survive, so both levels are being laid out again from
 synthesis with `make` (runs/README.rst, Fourteenth pass). The partition's flow repeated
 part-route-14's route exactly by its figures and its final stage's first timing ECO gave
-part-final-15a's figures; the final stage was still running when this pass closed. The top was
+part-final-15a's figures; the first of its six final stages ended, and the rest were not run. The top was
 built on early views of the new partition through global routing (top-grt-16b: setup +0.2 ps,
 hold +10.0 ps, the path from `est_valid` into `u_ingress` at +81.8 ps after its clock gate's
 enable got a driver of its own). Neither level has a finished layout from this pass, so the
