@@ -274,15 +274,17 @@ will replace them. The top's mutants row is back, as a 'tool:' row: on the same 
 caught 26 of 30 on some runs and 25 on others (verification document, sections Draw of the twelfth
 pass and Draw of the thirteenth pass).
 
-========================  ==========================================================================
-row                       figure
-========================  ==========================================================================
-``rae_top:drc``           tool: 16,078 M4.W.3 markers, all inside the SRAM outlines of the
-                          partitions, top-final-14 (``make drc-nested`` stands in)
-``rae_top:mutants``       tool: 25 of 30 caught (bar 26) on the draws that take no. 18 from
-                          line 45 of ``rae_solver_cvt.sv``, 26 on those that take line 80; the
-                          line-45 mutant is proved equivalent (``make prove`` stands in)
-========================  ==========================================================================
+============================  ======================================================================
+row                           figure
+============================  ======================================================================
+``rae_top:drc:rule/M4.W.3``   tool: 16,078 M4.W.3 markers, all inside the SRAM outlines of the
+                              partitions, top-final-14 (``make drc-nested`` stands in); the row
+                              covers that rule alone, so any other DRC rule class fails
+``rae_top:mutants:all``       tool: 25 of 30 caught (bar 26) on the draws that take no. 18 from
+                              line 45 of ``rae_solver_cvt.sv``, 26 on those that take line 80; the
+                              line-45 mutant is proved equivalent (``make prove`` stands in); the
+                              row covers the draw of all mutants alone, not the control mutants
+============================  ======================================================================
 
 The utilization row is closed: part-final-15 fills 52.6% of its core. Open on the levels and not
 in the list: the partition's routing check (nine faults on part-final-15) and the top's setup on

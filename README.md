@@ -124,8 +124,10 @@ is open on the levels themselves, each with its run:
 - the release run, `signoff run --release`, the top's views on the new partition and flat timing
   across the new levels were not run.
 
-Two items stay open because the `signoff` command cannot judge them as the design stands; their
-reasons in `signoff/pending` start with 'tool:', and an own check stands in for each.
+Two items stay open because the `signoff` command cannot judge them as the design stands. Their
+rows in `signoff/pending`, `rae_top:drc:rule/M4.W.3` and `rae_top:mutants:all`, cover only those
+items, their reasons start with 'tool:', and an own check stands in for each. Any other failing
+item of the top's DRC or mutants check fails sign-off.
 
 The top's mutants: the tool's draw is not a function of the sources. On one tree it takes the
 first group's no. 18 from line 80 of `rtl/rae_solver_cvt.sv` (caught, 26 of 30, passes) or from line
