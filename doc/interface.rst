@@ -84,6 +84,7 @@ APB3. ``pready`` is high except while the ``pclk`` side is in reset, so an acces
 reset. An access to an address not listed or not word-aligned, a write to a read-only register or a
 write of an illegal value (carriers 0, ports 0 or above 4) sets ``pslverr`` and changes nothing.
 Reserved bits are ignored on writes and read as 0. Writing 0 to ``COMMIT`` does nothing.
+``COMMIT`` reads as 0.
 ``CFG_HYST`` and ``ACT_HYST`` read back a written 0 as 0.
 
 =======  ================  ====  ===========  =======================================================
@@ -93,7 +94,9 @@ offset   name              type  reset        fields
 0x004    ``DECISION``      RO    0x0000_4FFF  ``[3:0]`` decided hypothesis, ``[7:4]`` winner of the
                                               last complete grid, ``[11:8]`` branch enables,
                                               ``[14:12]`` rank cap, ``[19:16]`` hysteresis count
-0x008    ``GRID_COUNT``    RO    0            complete grids since ``rst_n``, 32 bits, wraps
+0x008    ``GRID_COUNT``    RO    0            complete grids since ``rst_n``, 32 bits, wraps;
+                                              counted at the grid's last word; ``DECISION``
+                                              shows its outcome from its decision on
 0x00C    ``REJECT_COUNT``  RO    0            rejected grids since ``rst_n``, 32 bits, wraps
 0x010    ``DROP_COUNT``    RO    0            dropped reports since ``rst_n``, 32 bits, wraps
 0x020    ``CFG_GRID``      RW    0x0000_0043  staging: ``[1:0]`` carriers, 1 to 3; ``[6:4]`` ports,
@@ -111,7 +114,9 @@ offset   name              type  reset        fields
 
 The status registers at 0x004 to 0x010 are copied together from the ``clk`` domain by a handshake
 that repeats continuously, so a read returns one coherent copy at most 16 ``pclk`` cycles old. After
-``rst_n`` they show the old values until the first copy after it crosses.
+``rst_n`` they show the old values until the first copy after it crosses. After ``presetn`` they read
+their reset values until the first copy after it crosses, at most 16 ``pclk`` cycles after
+``presetn`` rises; the ``clk`` side keeps its values.
 
 Requests that meet
 ------------------

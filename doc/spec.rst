@@ -484,9 +484,11 @@ until its acknowledge synchronizer has refilled and reads low before it raises a
 takes an answer to a request from before the reset. ``presetn`` clears the acknowledge and sets the
 holding register to the active set's reset values, so a request outstanding across ``presetn`` is
 answered with the reset values. The status registers (``DECISION`` and the three counts) cross the
-other way in one handshake of the same kind, which repeats continuously, so they are always read as
-one coherent copy at most 16 ``pclk`` cycles old. So software changes a configuration coherently by writing the staging set and then ``COMMIT``,
-and a grid never sees part of a change. A write during a grid takes effect at the next grid.
+other way in one handshake of the same kind, which repeats continuously, so they are read as one
+coherent copy at most 16 ``pclk`` cycles old (after ``presetn``, see Resets). So software changes a
+configuration coherently by writing the staging set and then ``COMMIT``, and a grid never sees part
+of a change. A ``COMMIT`` reaches a grid if it comes before that grid's snapshot capture, which can
+be up to 64 ``clk`` cycles after its first word. A later one takes effect at the next grid.
 
 Size and the choice of GRAM_MULTS
 =================================
@@ -530,7 +532,10 @@ reset         minimum length         effect alone
                                      uses the active set as written.
 ``presetn``   4 ``pclk`` cycles      Clears the APB registers, both sets, to their reset values.
                                      The ``clk`` domain keeps running; a grid in progress keeps its
-                                     snapshot, and the next grid takes the reset values.
+                                     snapshot, and the next grid takes the reset values. The status
+                                     registers read their reset values until the first copy after
+                                     ``presetn`` crosses, at most 16 ``pclk`` cycles after
+                                     ``presetn`` rises.
 ============  =====================  ================================================================
 
 The lengths cover the two synchronizer flops, and the pin register and the reset copy of each unit
