@@ -202,8 +202,9 @@ PART_CHECK_CLEAN = RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_C
 PART_CHECK_MARKERS ?= $(wildcard flow/rae_part/check_markers.rpt)
 PART_REPORTS = $(PART_WORK)/reports/asap7/rae_part/base
 
-.PHONY: final-part
-final-part: route-part
+# The first of the final stages is a target of its own, so that the early views below can follow it
+.PHONY: final-eco-part final-part
+final-eco-part: route-part
 	$(STAGE) --name final_eco --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc \
 	  $(PART_ECO_SCRIPTS) --outputs $(PART_RESULTS)/6_1_eco.odb $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc -- \
 	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) $(PART_GRT) RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl \
@@ -212,6 +213,8 @@ final-part: route-part
 	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_1_eco.odb'
+
+final-part: final-eco-part
 	$(STAGE) --name final_slew --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_1_eco.odb $(PART_SLEW_SCRIPTS) \
 	  --outputs $(PART_RESULTS)/6_2_slew.odb -- \
 	  bash -c 'cp $(PART_RESULTS)/6_1_eco.odb $(PART_FILL) && \
@@ -278,15 +281,30 @@ PART_VIEW_SOURCE ?= 6_final
 views-part: final-part
 	$(MAKE) --no-print-directory write-views-part
 
+# The folder and stage names of the views that write-views-part writes
+PART_VIEW_DIR ?= $(PART_RESULTS)
+PART_VIEW_STAGE ?= view
+
 write-views-part:
 	grep -v -e set_driving_cell -e set_case_analysis constraints/rae_part.func.sdc > $(PART_VIEW_SDC)
+	mkdir -p $(PART_VIEW_DIR)
 	for corner in slow fast typical; do \
-	  $(STAGE) --name view_$$corner --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb \
-	    $(PART_VIEW_SDC) flow/views.tcl --outputs $(PART_RESULTS)/rae_part_$$corner.lib -- \
+	  $(STAGE) --name $(PART_VIEW_STAGE)_$$corner --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb \
+	    $(PART_VIEW_SDC) flow/views.tcl --outputs $(PART_VIEW_DIR)/rae_part_$$corner.lib -- \
 	    $(ORFS_LATE) run CORNERS=$$corner RAE_VIEW_CORNER=$$corner RAE_VIEW_SOURCE=$(PART_VIEW_SOURCE) \
-	    RAE_VIEW_SDC=$(abspath $(PART_VIEW_SDC)) RAE_VIEW_DIR=$(abspath $(PART_RESULTS)) \
-	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_view_$$corner; \
+	    RAE_VIEW_SDC=$(abspath $(PART_VIEW_SDC)) RAE_VIEW_DIR=$(abspath $(PART_VIEW_DIR)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_$(PART_VIEW_STAGE)_$$corner || exit 1; \
 	done
+
+# Views of the routed partition after its first timing ECO (6_1_eco), from which the top is built
+# to its route while the partition's last final stages run; the top's final stage reads the final
+# views. The routed block's clock latency is in them, which views of the placed or clock-tree block
+# lack (a top balanced to views of the tree missed hold on the final views).
+PART_ECO_VIEWS := $(PART_WORK)/views_eco
+.PHONY: eco-views-part
+eco-views-part: final-eco-part
+	$(MAKE) --no-print-directory write-views-part PART_VIEW_SOURCE=6_1_eco PART_VIEW_DIR=$(PART_ECO_VIEWS) \
+	  PART_VIEW_STAGE=eco_view
 
 # Early views from the placed database, so that the top can be placed before the partition is routed
 .PHONY: abstract-part

@@ -11,8 +11,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built [expr {![string match 3_* $source]}]
 set name $::env(DESIGN_NAME)
 set corner $::env(RAE_VIEW_CORNER)
-if {$source eq "6_final"} {
-  # SPEF of this corner. The kit has one extraction rule set, so the three corners' files carry the
+if {[string match 6_* $source]} {
+  # A routed database (the final one, or the partition's after its first timing ECO): SPEF of this
+  # corner. The kit has one extraction rule set, so the three corners' files carry the
   # same wires and differ only in their header.
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(RCX_RULES)

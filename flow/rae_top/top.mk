@@ -12,8 +12,11 @@ TOP_CORES   ?= 4
 # The detailed router runs alone once the partition's router is done, so it may take more threads
 TOP_ROUTE_CORES ?= $(TOP_CORES)
 
-# The partition's abstract, where its flow writes it
-TOP_PART_VIEWS ?= $(PART_RESULTS)
+# The partition's views that the top is built on to its route: those of the routed partition after
+# its first timing ECO (eco-views-part), so that the top can be built while the partition's last
+# final stages run. TOP_PART_VIEWS_TARGET is the target that writes them.
+TOP_PART_VIEWS ?= $(PART_ECO_VIEWS)
+TOP_PART_VIEWS_TARGET ?= eco-views-part
 TOP_VIEWS = $(addprefix $(TOP_PART_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -32,7 +35,7 @@ synth-top: platform
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
 .PHONY: floorplan-top
-floorplan-top: synth-top
+floorplan-top: synth-top $(TOP_PART_VIEWS_TARGET)
 	$(TOP_STAGE) --name floorplan --inputs $(TOP_SETUP) $(TOP_VIEWS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 	  flow/rae_top/plan.tcl flow/rae_top/die.tcl flow/rae_top/pins.tcl flow/rae_part/scan_swap.tcl \
 	  --outputs $(TOP_RESULTS)/2_1_floorplan.odb -- \
@@ -109,10 +112,11 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final step (the timing ECO and the report) and the GDS read the partition's views from
-# TOP_FINAL_VIEWS. It is the same folder unless the top was built to the tree on early views, from a
-# placed or clock-tree partition: the ECO then repairs against the routed partition's views.
-TOP_FINAL_VIEWS ?= $(TOP_PART_VIEWS)
+# The final step (the timing ECO and the report) and the GDS read the partition's final views and
+# GDS from TOP_FINAL_VIEWS, which TOP_FINAL_VIEWS_TARGET writes: the ECO repairs against the views
+# of the partition as it is signed off.
+TOP_FINAL_VIEWS ?= $(PART_RESULTS)
+TOP_FINAL_VIEWS_TARGET ?= views-part
 TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
 # The final step routes the whole top again, twice; its runs in runs/README.rst (top-final-9 to
 # top-final-12) took 8 threads, and a route repeats exactly only at the same thread count
@@ -169,7 +173,7 @@ TOP_FILL = $(TOP_RESULTS)/6_1_fill.odb
 TOP_CHECK_ROUNDS ?=
 
 .PHONY: final-top
-final-top: route-top
+final-top: route-top $(TOP_FINAL_VIEWS_TARGET)
 	$(TOP_STAGE) --name final_eco --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SCRIPTS) \
 	  --outputs $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc -- \

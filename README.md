@@ -94,6 +94,8 @@ Python 3 with numpy and pytest.
     make prove           # SymbiYosys proofs of three of the top's mutant survivors
     make place-part      # partition through placement and repair
     make final-part      # partition through clock tree, routing and GDS
+    make eco-views-part  # partition's views after its first timing ECO, on which the top is built to its route
+    make final-top       # top through routing and GDS; its final stage reads the partition's final views
     make views           # hand-off views of both levels in build/views
     make signoff         # every level to GDS, signoff on each, then the own checks
     signoff run signoff/rae_top.toml --only lock,design,bench,mutants
