@@ -112,9 +112,13 @@ route-top: cts-top
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final step (the timing ECO and the report) and the GDS read the partition's final views and
-# GDS from TOP_FINAL_VIEWS, which TOP_FINAL_VIEWS_TARGET writes: the ECO repairs against the views
-# of the partition as it is signed off.
+# The final step's two stages with full routes (final_eco and final_slew) time the partitions on the
+# views that the top was built on, so that they can run while the partition's last final stages
+# run. The stages after them (the last timing ECO with held routes, the report and the GDS) read the
+# partition's final views and GDS from TOP_FINAL_VIEWS, which TOP_FINAL_VIEWS_TARGET writes: the
+# last ECO repairs against the views of the partition as it is signed off.
+TOP_ROUTE_VIEWS ?= $(TOP_PART_VIEWS)
+TOP_ROUTE_VIEWS_FILES = $(addprefix $(TOP_ROUTE_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
 TOP_FINAL_VIEWS ?= $(PART_RESULTS)
 TOP_FINAL_VIEWS_TARGET ?= views-part
 TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_slow.lib rae_part_fast.lib rae_part_typical.lib)
@@ -122,6 +126,7 @@ TOP_FINAL_VIEWS_FILES = $(addprefix $(TOP_FINAL_VIEWS)/, rae_part.lef rae_part_s
 # top-final-12) took 8 threads, and a route repeats exactly only at the same thread count
 TOP_FINAL_CORES ?= 8
 TOP_ORFS_FINAL = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(abspath $(TOP_FINAL_VIEWS))
+TOP_ORFS_ROUTE = $(TOP_ORFS_LATE) NUM_CORES=$(TOP_FINAL_CORES) RAE_PART_VIEWS=$(abspath $(TOP_ROUTE_VIEWS))
 
 # The slew step (flow/eco_slew.tcl) at the top splits no clock net and repairs no timing on the new
 # nets: on top-final-10 it split the strip's clock trunk and repaired hold to 20 ps while the new
@@ -172,29 +177,31 @@ TOP_CHECK_SCRIPTS = flow/eco_check.tcl flow/eco_pairs.tcl flow/eco_clean.tcl flo
 TOP_FILL = $(TOP_RESULTS)/6_1_fill.odb
 TOP_CHECK_ROUNDS ?=
 
-.PHONY: final-top
-final-top: route-top $(TOP_FINAL_VIEWS_TARGET)
-	$(TOP_STAGE) --name final_eco --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
+.PHONY: final-route-top final-top
+final-route-top: route-top
+	$(TOP_STAGE) --name final_eco --inputs $(TOP_LATE_SETUP) $(TOP_ROUTE_VIEWS_FILES) $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_SCRIPTS) \
 	  --outputs $(TOP_RESULTS)/6_1_eco.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc -- \
-	  bash -c '$(TOP_ORFS_FINAL) $(ECO_SETTINGS) RAE_ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/rae_top/reset_drive.tcl $(CURDIR)/flow/rae_top/port_balance.tcl" \
+	  bash -c '$(TOP_ORFS_ROUTE) $(ECO_SETTINGS) RAE_ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/rae_top/reset_drive.tcl $(CURDIR)/flow/rae_top/port_balance.tcl" \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
-	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
+	  $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
 	  cp $(TOP_FILL) $(TOP_RESULTS)/6_1_eco.odb'
-	$(TOP_STAGE) --name final_slew --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/6_1_eco.odb \
+	$(TOP_STAGE) --name final_slew --inputs $(TOP_LATE_SETUP) $(TOP_ROUTE_VIEWS_FILES) $(TOP_RESULTS)/6_1_eco.odb \
 	  $(TOP_SLEW_SCRIPTS) --outputs $(TOP_RESULTS)/6_2_slew.odb -- \
 	  bash -c 'cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_FILL) && \
-	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) $(TOP_SLEW_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
-	  $(TOP_ORFS_FINAL) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) $(TOP_SLEW_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
+	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
-	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+	  $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_slew_vt && \
-	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/unique_vias.tcl RUN_LOG_NAME_STEM=6_1_unique_vias && \
+	  $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/rae_top/unique_vias.tcl RUN_LOG_NAME_STEM=6_1_unique_vias && \
 	  cp $(TOP_FILL) $(TOP_RESULTS)/6_2_slew.odb'
+
+final-top: final-route-top $(TOP_FINAL_VIEWS_TARGET)
 	$(TOP_STAGE) --name final_last --inputs $(TOP_LATE_SETUP) $(TOP_FINAL_VIEWS_FILES) $(TOP_RESULTS)/6_2_slew.odb \
 	  $(TOP_LAST_SCRIPTS) --outputs $(TOP_RESULTS)/6_3_last.odb -- \
 	  bash -c 'cp $(TOP_RESULTS)/6_2_slew.odb $(TOP_FILL) && \
