@@ -13,13 +13,21 @@ module rae_reduce (
 );
 
   // The eight partitions answer in the same cycles, so partition 0 carries the beat framing.
-  // The check starts once the domain has been in reset: before the first edge under the pin's
-  // reset, rst_n and the partitions' outputs hold whatever their flops powered up with.
+  // The check starts once rst_n has been low at three edges in a row. Before the pin's reset has
+  // passed the two synchronizer flops, rst_n shows what they powered up with, which can be low for
+  // an edge and high again; three low edges in a row include at least one that the pin drove, and
+  // the pin's reset then lasts long enough to reach every partition.
+  logic [1:0] reset_edges = 2'd0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_edges <= (reset_edges == 2'd3) ? 2'd3 : reset_edges + 2'd1;
+      if (reset_edges == 2'd2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 2'd0;
     end
     if (rst_n && reset_seen) begin
       assert (sum_valid == 8'h00 || sum_valid == 8'hff)

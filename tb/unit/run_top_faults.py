@@ -47,7 +47,7 @@ def run(folder, test, timeout):
     except subprocess.TimeoutExpired:
         return "timed out"
     (folder / f"{test}.log").write_text(result.stdout + result.stderr)
-    return result.stdout
+    return result.stdout + result.stderr
 
 
 def main():
@@ -98,7 +98,8 @@ def main():
             failures += 1
             continue
         output = run(folder, case["run"], arguments.timeout)
-        lines = [line for line in output.splitlines() if line.startswith("BENCH FAIL")]
+        # A fault is caught by a failing check of the bench or by an assertion of the RTL
+        lines = [line for line in output.splitlines() if line.startswith("BENCH FAIL") or "Assertion failed" in line]
         caught = bool(lines) and any(case["says"] in line for line in lines)
         print(f"{name}: {'caught' if caught else 'MISSED'} by {case['run']}: {lines[0] if lines else output[-200:]}")
         failures += not caught
