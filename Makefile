@@ -200,6 +200,11 @@ PART_CHECK_CLEAN = RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_C
 # --markers): one clean-up round frees both nets of each and the signal nets beside it. The flow
 # repeats at a fixed thread count, so the pairs stand in the same places on the next run.
 PART_CHECK_MARKERS ?= $(wildcard flow/rae_part/check_markers.rpt)
+# The pairs' clean-up frees the signal nets whose wires touch a marker's box (20 nm round it), not
+# those within half a micron: on part-final-16 the half micron freed 231 nets beside the nine
+# markers, and the route of the 241 nets beside the held wires stood at 691 violations (250 M2
+# shorts) after its third pass, when it was stopped
+PART_MARKERS_CLEAN = RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_CLEAN_RADIUS=0
 PART_REPORTS = $(PART_WORK)/reports/asap7/rae_part/base
 
 # The first of the final stages is a target of its own, so that the early views below can follow it
@@ -253,7 +258,7 @@ final-part: final-eco-part
 	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean2 || exit 1; done && \
 	  if [ -n "$(PART_CHECK_MARKERS)" ]; then cp $(PART_CHECK_MARKERS) $(PART_REPORTS)/5_route_eco_drc.rpt && \
-	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) $(PART_CHECK_CLEAN) run \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) $(PART_MARKERS_CLEAN) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_markers_clean && \
 	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_markers_clean2; fi && \
@@ -299,7 +304,7 @@ write-views-part:
 # Views of the routed partition after its first timing ECO (6_1_eco), from which the top is built
 # to its route while the partition's last final stages run; the top's final stage reads the final
 # views. The routed block's clock latency is in them, which views of the placed or clock-tree block
-# lack (a top balanced to views of the tree missed hold on the final views).
+# lack.
 PART_ECO_VIEWS := $(PART_WORK)/views_eco
 .PHONY: eco-views-part
 eco-views-part: final-eco-part
