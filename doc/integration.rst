@@ -286,9 +286,8 @@ row                           figure
                               row covers the draw of all mutants alone, not the control mutants
 ============================  ======================================================================
 
-The utilization row is closed: part-final-15 fills 52.6% of its core. Open on the levels and not
-in the list: the partition's routing check (nine faults on part-final-15) and the top's setup on
-the new partition (-15.2 ps in the flow on top-final-15b); runs/README.rst, Thirteenth pass. The
-views in ``build/views`` are part-final-15's for the partition and still top-final-14's for the
-top, which was not written again on the new partition; the view-timing check was not run on the
-new levels.
+Open on the levels and not in the list (runs/README.rst, Fifteenth pass): the partition's sign-off
+after its routing pairs' clean-up (part-final-16c), which gave no verdict before the pass closed,
+and the whole top on 6324269, which was not finished. The hand-off views (``make views``, into
+``build/views``) were not written on the new levels, and the view-timing check was not run on
+them.

@@ -9,40 +9,39 @@ placements of one hardened partition, `rae_part` (four 256x128 SRAMs, a Gram uni
 LDL solver, an MI table and 16 accumulators), and a top level, `rae_top`, on ASAP7 with RVT and LVT
 cells only, at 800 MHz.
 
-![the routed partition, cells coloured by unit, run part-final-15](runs/part-final-15_units.png)
+![the routed partition, cells coloured by unit, run part-final-16c](runs/part-final-16_units.png)
 
 The routed top, coloured by unit with its partitions, strip, channel and fan-out taps, is in
 `runs/top-final-14_units.png`.
 
-**The design is not signed off, and release 1.0 has not been cut.** The RTL was frozen at 2c6d360;
-one change followed at 80c0682, where the reset synchronizer's second flop stopped sampling the
-raw reset, so that the top takes `rst_n` and `presetn` at the third edge as specified (new bench
-run `reset_entry`). It changes the top only. The shift constraints of both levels now time
-`scan_en` by an input delay in place of holding it at 1.
+**The design is not signed off, and release 1.0 has not been cut.** The RTL was frozen at 2c6d360.
+Two changes followed. At 80c0682 the reset synchronizer's second flop stopped sampling the raw
+reset, so that the top takes `rst_n` and `presetn` at the third edge as specified (bench run
+`reset_entry`), and the shift constraints of both levels time `scan_en` by an input delay in place
+of holding it at 1. At 6324269 the reduction's out-of-step assertion (simulation only) arms after
+three low edges of `rst_n`, since the mended synchronizer can show its power-up state for two
+edges; sign-off's gate simulation had failed on it from one seed. Neither change alters the
+partition's netlist: its synthesis on 6324269 wrote the same netlist byte for byte.
 
-The build of the last pass did not survive, so both levels are being laid out again from
-synthesis with `make` (runs/README.rst, Fourteenth pass). The partition's flow repeated
-part-route-14's route exactly by its figures and its final stage's first timing ECO gave
-part-final-15a's figures; the first of its six final stages ended, and the rest were not run. The top was
-built on early views of the new partition through global routing (top-grt-16b: setup +0.2 ps,
-hold +10.0 ps, the path from `est_valid` into `u_ingress` at +81.8 ps after its clock gate's
-enable got a driver of its own). Neither level has a finished layout from this pass, so the
-figures below are those of the last pass's layouts, on the RTL before 80c0682.
+The partition, part-final-16c on 6324269, was built by `make` from synthesis on 80c0682. Its
+first sign-off (part-final-16a) repeats part-final-15's figures: setup +7.1 ps at SS, hold +4.6 ps
+at FF, IR drop 0.14% at a walk's 62.6 mW, 52.9% of its core filled by sign-off's count. Its first sign-off (part-final-16a) failed two checks:
+routing, on the nine corner and end-of-line faults of part-final-15 at the same places, and gate
+simulation from one seed, on the reduction's assertion. The flow's last stage now frees both nets
+of each pair that the routing check named, with the signal nets touching the fault, and routes
+them again (16 nets, no violation left); gate simulation passes 22 of 22 with the mended
+assertion. Its sign-off after those fixes had passed 24 checks when this pass closed, with the
+power, IR, DRC, routing and mutants checks still running, so it gave no verdict.
 
-The last partition, part-final-15 on its 183.762 x 229.770 um core, gave SIGNOFF FAIL with 27
-checks passed and only the routing check failed: nine corner-to-corner and end-of-line faults on
-M2 to M4 that the detailed router does not count. Setup was +7.1 ps, hold +4.6 ps, IR drop 0.14%
-at a walk's 62.6 mW, and it filled 52.6% of its core. The earlier partition, part-final-10, gave
-SIGNOFF PASS on a core that it filled only 51.8%.
-
-The last top, top-final-15b on part-final-15, failed sign-off's slack (setup -50.4 ps at SS from
-`est_valid` into `u_ingress`) and routing (two corner faults), and passed LVS, IR, electrical,
-clocks and the function checks; its sign-off was stopped before the DRC check ended. The last
-finished top, top-final-14 on part-final-10, gave SIGNOFF OPEN with 27 checks passed. Two items
-stay open under rows whose reasons start with 'tool:': the top's DRC markers on the SRAM pins
-inside the partitions, and the top's mutants check, which catches 26 of 30 on some runs and 25 on
-others on the same sources. Flat timing across both levels passed on top-final-14 and was not run
-on the new levels.
+The top is being laid out again from its floorplan on 6324269, on views of the partition after its
+first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); it was not routed to
+the end, finished or signed off in this pass. The last top with a sign-off run, top-final-15b on
+part-final-15, failed slack (setup -50.4 ps at SS from `est_valid` into `u_ingress`) and routing
+(two corner faults); the last finished one, top-final-14 on part-final-10, gave SIGNOFF OPEN with
+27 checks passed. Two items stay open at the top under rows whose reasons start with 'tool:':
+the DRC markers of rule M4.W.3 on the SRAM pins inside the partitions, and the draw of the top's
+mutants, which catches 26 of 30 on some runs and 25 on others on the same sources. Flat timing
+across both levels passed on top-final-14 and was not run on the new levels.
 
 ## Targets and results
 
@@ -108,23 +107,16 @@ changes.
 Everything that the pending list holds is listed in `signoff/pending` with its figure; the rest
 is open on the levels themselves, each with its run:
 
-- both levels' layouts on 80c0682: the partition's final stage and the top from its detailed route
-  on were not run to the end in this pass.
-- the partition's routing: nine faults on part-final-15 (corner spacing on M2 to M4, end-of-line
-  rules on M3) that the detailed router does not count, left by routes beside held wires. A
-  check of the whole level with the router's checker, feeding clean-up rounds that free both
-  nets of each marker and the nets beside it, is in the flow but off: the checker reported 204 markers in a
-  quarter of a route that the router had left clean, which we take for its false markers at the
-  edges of its tiles, and the check of the whole partition at once passed the machine's memory. Next: take the pairs from sign-off's
-  routing check of the rebuilt partition, which repeats part-final-15 if the flow repeats, and
-  free both nets of each pair with their neighbours.
-- the top on the new partition: sign-off read setup -50.4 ps on top-final-15b from `est_valid`
-  into `u_ingress/u_data_gate`, and two corner faults on M2 and M3. The gate's enable now has a
-  driver of its own (+81.8 ps at global route on top-grt-16b); not yet judged by sign-off.
-- the shift mode's timing of `scan_en` into the SE pins, now constrained, has not been judged by
-  sign-off on a layout.
-- the release run, `signoff run --release`, the top's views on the new partition and flat timing
-  across the new levels were not run.
+- the partition's sign-off after the routing pairs' clean-up (part-final-16c) gave no verdict
+  before this pass closed: the routing, DRC, IR, power and mutants checks had not ended.
+- the top on 6324269: built from its floorplan to its detailed route (top-grt-17b: setup
+  +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off. The path that failed
+  on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
+  not been judged on the new layout.
+- the shift mode's timing of `scan_en` into the SE pins passes sign-off at the partition (setup
+  +4,989.5 ps, hold +28.9 ps at SS and +4.6 ps at FF); at the top it has not been judged.
+- the release run, `signoff run --release`, the top's views, flat timing across the new levels
+  and the own checks on them were not run.
 
 Two items stay open because the `signoff` command cannot judge them as the design stands. Their
 rows in `signoff/pending`, `rae_top:drc:rule/M4.W.3` and `rae_top:mutants:all`, cover only those
