@@ -287,8 +287,8 @@ row                           figure
 ============================  ======================================================================
 
 Open on the levels and not in the list (runs/README.rst, Fifteenth pass): the partition's sign-off
-after its routing pairs' clean-up (part-final-16c), whose DRC deck failed on three spacing markers
-and which gave no verdict before the pass closed,
+after its routing pairs' clean-up (part-final-16c), which failed routing (18 faults) and the DRC deck
+(three markers) beside the re-routed nets,
 and the whole top on 6324269, which was not finished. The hand-off views (``make views``, into
 ``build/views``) were not written on the new levels, and the view-timing check was not run on
 them.

@@ -5,14 +5,14 @@ rae_part,cell_area_um2,16579.2
 rae_part,core_area_um2,42223
 rae_part,die_area_um2,44028.1
 rae_part,excepted_endpoints,0
-rae_part,exceptions,4
+rae_part,exceptions,3
 rae_part,hold_slack_ns,0.004566
 rae_part,period_ns,1.25
-rae_part,power_mw,62.6451
+rae_part,power_mw,62.6458
 rae_part,setup_slack_ns,0.007118
 rae_part,synth_cells,107688
-rae_part,timed_endpoints,48834
-rae_part,wire_length_um,884040
+rae_part,timed_endpoints,60864
+rae_part,wire_length_um,884055
 rae_top,bench_cycles,20095
 rae_top,bench_decision_cycles,3418
 rae_top,cell_area_um2,4250.32

@@ -30,9 +30,9 @@ routing, on the nine corner and end-of-line faults of part-final-15 at the same 
 simulation from one seed, on the reduction's assertion. The flow's last stage now frees both nets
 of each pair that the routing check named, with the signal nets touching the fault, and routes
 them again (16 nets, no violation left); gate simulation passes 22 of 22 with the mended
-assertion. Its sign-off after those fixes had passed 26 checks when this pass closed, and failed
-the DRC deck on three new spacing markers on M3 and M4 (M3.S.6, M4.S.2) near the nets that the
-clean-up routed again; the routing and mutants checks had not ended, so it gave no verdict.
+assertion. Its sign-off after those fixes gave SIGNOFF FAIL with 26 checks passed: routing named 18
+faults at new places beside the re-routed nets, and the DRC deck three spacing markers there
+(M3.S.6, M4.S.2).
 
 The top is being laid out again from its floorplan on 6324269, on views of the partition after its
 first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); it was not routed to
@@ -108,9 +108,9 @@ changes.
 Everything that the pending list holds is listed in `signoff/pending` with its figure; the rest
 is open on the levels themselves, each with its run:
 
-- the partition's sign-off after the routing pairs' clean-up (part-final-16c): the DRC deck
-  failed on one M3.S.6 and two M4.S.2 markers near the nets that the clean-up routed beside
-  held wires; the routing and mutants checks had not ended when this pass closed.
+- the partition's routing: after the pairs' clean-up (part-final-16c) sign-off's routing
+  check named 18 faults and the DRC deck three markers beside the 16 re-routed nets, so routes
+  beside held wires still break corner and end-of-line rules.
 - the top on 6324269: built from its floorplan to its detailed route (top-grt-17b: setup
   +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off. The path that failed
   on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
