@@ -163,14 +163,17 @@ ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SET
 # 30 um. The full route after the slew step left 6 pins over the slew limit (up to 424 ps), two
 # SRAM clock pins at 320 and 330 ps, the scan outputs 3 and 2 at 614 and 459 ps, and hold at
 # -5.1 ps at FF (part-final-15a).
-# Pairs of nets that sign-off's routing check named on part-final-15e (nine corner-to-corner faults
-# on M2 and M3 that the detailed router did not count), written by scripts/free_nets.py: the last
-# clean-up routes one net of each pair again beside the held wires of the rest
-PART_FREE_NETS = flow/rae_part/free_nets.txt
+# Held wires are copies of the wires with the router's patches (flow/eco_hold.tcl). The copies
+# lacked the patches up to 2e69781, and the routes beside them broke corner and end-of-line rules
+# against the patches once the wires came back: nine faults on part-final-15e and 16a, 18 on
+# part-final-16c, which the router had not seen. The clean-ups of those runs' pairs
+# (flow/rae_part/free_nets.txt, which PART_FREE_NETS names, and flow/rae_part/check_markers.rpt)
+# ran in final_last and final_check up to 2e69781 and are off: the pairs belong to those layouts.
+PART_FREE_NETS ?=
 # The timing ECO runs twice, since its repair judges the nets that it adds on estimates
 PART_LAST_ECO_ROUNDS ?= 1 2
-# Nets routed beside held wires keep 20 nm from other wires on M2 and M3 (flow/eco_hold.tcl): the
-# held routes without it left nine corner-to-corner faults (part-final-15d)
+# Nets routed beside held wires keep 20 nm from other wires on M2 and M3 (flow/eco_hold.tcl), a
+# guard set on part-final-15e before the patches were found missing from the held copies
 PART_LAST_NDR = RAE_ECO_NDR_SPACING=0.020
 PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=held $(PART_LAST_NDR)
 PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held $(PART_LAST_NDR) \
@@ -196,10 +199,10 @@ PART_FILL = $(PART_RESULTS)/6_1_fill.odb
 # checker's false markers at its tiles' edges, which a round would take for faults.
 PART_CHECK_ROUNDS ?=
 PART_CHECK_CLEAN = RAE_ECO_CLEAN_PICK_TCL=$(CURDIR)/flow/eco_pairs.tcl RAE_ECO_CLEAN_RADIUS=0.5
-# Pairs that sign-off's routing check named on the run before, as markers (scripts/free_nets.py
-# --markers): one clean-up round frees both nets of each and the signal nets beside it. The flow
-# repeats at a fixed thread count, so the pairs stand in the same places on the next run.
-PART_CHECK_MARKERS ?= $(wildcard flow/rae_part/check_markers.rpt)
+# Pairs that sign-off's routing check named on a run before, as markers (scripts/free_nets.py
+# --markers): one clean-up round frees both nets of each and the signal nets beside it. Off; see
+# PART_FREE_NETS above for the file of part-final-16a that it read up to 2e69781.
+PART_CHECK_MARKERS ?=
 # The pairs' clean-up frees the signal nets whose wires touch a marker's box (20 nm round it), not
 # those within half a micron: on part-final-16 the half micron freed 231 nets beside the nine
 # markers, and the route of the 241 nets beside the held wires stood at 691 violations (250 M2
@@ -243,10 +246,11 @@ final-part: final-eco-part
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
 	    for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
-	  $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free && \
-	  $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free_clean2 && \
+	  if [ -n "$(PART_FREE_NETS)" ]; then \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free && \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free_clean2; fi && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_4_last.odb'
 	$(STAGE) --name final_check --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_4_last.odb $(PART_CHECK_SCRIPTS) $(PART_CHECK_MARKERS) \
 	  --outputs $(PART_RESULTS)/6_5_check.odb -- \
@@ -381,6 +385,18 @@ drc-nested:
 	  --block-odb $(PART_FINAL).odb --block rae_part --macro fakeram_256x128 --out $(CHECKS)/sram_outlines.txt
 	$(PYTHON) scripts/drc_nested_blackbox.py check --markers build/signoff/rae_top/drc/violations.txt \
 	  --boxes $(CHECKS)/sram_outlines.txt --rule M4.W.3 2>&1 | tee $(CHECKS)/drc_nested.txt
+
+# The held routes' copy of the wires (flow/eco_hold.tcl) against the wires, on a routed database:
+# every routing and cut layer must come out the same. RAE_HOLD_SCRIPT names another copy to try.
+HOLD_CHECK_DB ?= $(PART_RESULTS)/5_route.odb
+.PHONY: hold-copy-check
+hold-copy-check:
+	mkdir -p $(CHECKS)/hold_copy
+	RAE_HOLD_DB=$(HOLD_CHECK_DB) RAE_HOLD_OUT=$(CHECKS)/hold_copy/level \
+	  openroad -no_init -no_splash -exit scripts/hold_copy.tcl
+	$(PYTHON_EXE) scripts/hold_copy_check.py $(CHECKS)/hold_copy/level_wired.def $(CHECKS)/hold_copy/level_held.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 | grep -v '^Warning' | tee $(CHECKS)/hold_copy.txt
+	grep -q 'hold copy check: PASS' $(CHECKS)/hold_copy.txt
 
 # Port delays count from the reference registers of sign-off's top run (run the top's sign-off first)
 flat-timing:

@@ -6,6 +6,41 @@
 # copied into special wires, which the router only avoids. Its pins are disconnected meanwhile,
 # because the router crashes when it writes access points to a special net's pins
 # (dbITerm::setAccessPoint). Ports stay connected, since it crashes reading them without a net.
+# The copy takes the router's patches too (rectangles that it adds at line ends and via landings),
+# which the wire's path iterator does not return: held without them, a net's patches were hidden
+# from the router and came back beside the new routes when the wires were restored.
+
+# The router's patches of a wire as boxes {layer x0 y0 x1 y1}, in database units
+# Each patch is coded as RECT (14) with its first offset, and three operands with the rest, from
+# the point before it, which the wire's decoder gives with its layer (its code 8 for a patch).
+proc rae_wire_patches {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set patches {}
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set count 0
+  while {[set code [$decoder next]] != 12} {
+    if {$code == 8} {
+      lassign [$decoder getPoint] x y
+      lassign [lindex $offsets $count] dx0 dy0 dx1 dy1
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+        [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      incr count
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {$count != [llength $offsets]} {
+    utl::error FLW 914 "hold: [llength $offsets] patches in the wire's codes, $count read by its decoder"
+  }
+  return $patches
+}
 
 proc rae_hold {net} {
   set wire [$net getWire]
@@ -33,6 +68,11 @@ proc rae_hold {net} {
   odb::delete_dbWirePathItr $paths
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $step
+  foreach patch [rae_wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    odb::dbSBox_create $swire $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+      [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] NONE
+  }
 
   set guides {}
   foreach guide [$net getGuides] {
