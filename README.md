@@ -25,14 +25,21 @@ partition's netlist: its synthesis on 6324269 wrote the same netlist byte for by
 
 The partition, part-final-16c on 6324269, was built by `make` from synthesis on 80c0682. Its
 first sign-off (part-final-16a) repeats part-final-15's figures: setup +7.1 ps at SS, hold +4.6 ps
-at FF, IR drop 0.14% at a walk's 62.6 mW, 52.9% of its core filled by sign-off's count. Its first sign-off (part-final-16a) failed two checks:
-routing, on the nine corner and end-of-line faults of part-final-15 at the same places, and gate
-simulation from one seed, on the reduction's assertion. The flow's last stage now frees both nets
-of each pair that the routing check named, with the signal nets touching the fault, and routes
-them again (16 nets, no violation left); gate simulation passes 22 of 22 with the mended
-assertion. Its sign-off after those fixes gave SIGNOFF FAIL with 26 checks passed: routing named 18
-faults at new places beside the re-routed nets, and the DRC deck three spacing markers there
-(M3.S.6, M4.S.2).
+at FF, IR drop 0.14% at a walk's 62.6 mW, 52.9% of its core filled by sign-off's count. Its
+sign-off after the pairs' clean-up (part-final-16c) gave SIGNOFF FAIL with 26 checks passed:
+routing named 18 corner and end-of-line faults beside the 16 nets that the clean-up had routed
+again, and the DRC deck three spacing markers there (M3.S.6, M4.S.2); gate simulation passed 22 of
+22 with the mended assertion.
+
+The routes beside held wires, which the final stage's last steps and clean-ups use, routed against
+copies of the held wires that lacked the router's patches, the small rectangles that it adds at
+line ends and via landings; the patches came back beside the new routes when the wires were
+restored. From 8f4c558 the copy takes the patches (`flow/eco_hold.tcl`), and `make
+hold-copy-check` compares the copy with the wires on every layer: on the flow's example design it
+fails on the old copy (384 polygons) and passes on the new one (`runs/hold-gcd-1_check.txt`). We
+take the missing patches for the cause of the routing faults of part-final-15 to 16c; no level
+built with the new copy has been signed off yet. The build folder of the last pass was gone, so
+the partition is being laid out again from synthesis.
 
 The top is being laid out again from its floorplan on 6324269, on views of the partition after its
 first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); it was not routed to
@@ -75,7 +82,7 @@ Figures are sign-off's unless an own script is named.
 | `tests/` | vectors written by the model, inputs of the own checks and their bad cases, the four-state run, formal proofs of mutant survivors |
 | `constraints/` | `func` and `shift` SDC of both levels |
 | `flow/` | ORFS configuration and the project's Tcl and Python hooks |
-| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split, DRC markers against the nested SRAMs, shapes of the partition GDS that the top merges against the one judged; the layout pictures |
+| `scripts/` | the project's own checks: threshold mix, outline, scan flush, flat timing, port skew, IR split, DRC markers against the nested SRAMs, shapes of the partition GDS that the top merges against the one judged, the held routes' copy of the wires, and a probe of the held routes; the layout pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interfaces, microarchitecture, verification plan, design review, integration notes |
 | `runs/` | run table, records, pictures and report excerpts |
@@ -98,6 +105,7 @@ Python 3 with numpy and pytest.
     make final-top       # top through routing and GDS; its final stage reads the partition's final views
     make views           # hand-off views of both levels in build/views
     make signoff         # every level to GDS, signoff on each, then the own checks
+    make hold-copy-check # the held routes' copy of the wires against the wires (HOLD_CHECK_DB, a routed database)
     signoff run signoff/rae_top.toml --only lock,design,bench,mutants
 
 `build/` is where every result goes; the flow reruns a stage only when the content of its inputs
@@ -109,8 +117,8 @@ Everything that the pending list holds is listed in `signoff/pending` with its f
 is open on the levels themselves, each with its run:
 
 - the partition's routing: after the pairs' clean-up (part-final-16c) sign-off's routing
-  check named 18 faults and the DRC deck three markers beside the 16 re-routed nets, so routes
-  beside held wires still break corner and end-of-line rules.
+  check named 18 faults and the DRC deck three markers beside the 16 re-routed nets. The held
+  copies now take the router's patches; a level built so has not been signed off.
 - the top on 6324269: built from its floorplan to its detailed route (top-grt-17b: setup
   +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off. The path that failed
   on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
@@ -158,6 +166,8 @@ scan inputs near their hold limit hold cells) and routes it again; the threshold
 setup without touching a wire (at the top it also asks 40 ps at the partitions' reset pins), and
 the top renames its own grid vias. Last come steps that route only the nets that they change,
 beside the held wires of the rest: a slew step on pins over the limit, the timing ECO twice (with
-the clock sinks' buffers first at the partition, one among each group of sinks), at the partition
-a clean-up of the nets in `flow/rae_part/free_nets.txt`, and at the top a threshold swap. On this
+the clock sinks' buffers first at the partition, one among each group of sinks), and at the top a
+threshold swap. The clean-ups of the fault pairs of part-final-15e and 16a
+(`flow/rae_part/free_nets.txt`, `flow/rae_part/check_markers.rpt`) ran in the partition's final
+stage up to 2e69781 and are off (`PART_FREE_NETS`, `PART_CHECK_MARKERS`). On this
 machine the partition's two full routes take about 58 and 61 minutes, the top's about 28 each.
