@@ -172,11 +172,15 @@ ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SET
 PART_FREE_NETS ?=
 # The timing ECO runs twice, since its repair judges the nets that it adds on estimates
 PART_LAST_ECO_ROUNDS ?= 1 2
-# Nets routed beside held wires keep 20 nm from other wires on M2 and M3 (flow/eco_hold.tcl), a
-# guard set on part-final-15e before the patches were found missing from the held copies
-PART_LAST_NDR = RAE_ECO_NDR_SPACING=0.020
-PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=held $(PART_LAST_NDR)
-PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held $(PART_LAST_NDR) \
+# The last steps route the nets that they change incrementally, beside the other nets' wires as
+# regular wiring (RAE_ECO_HOLD=0, flow/eco_hold.tcl): routed beside wires held as special wiring,
+# which the router only avoids, they left corner and end-of-line faults that it did not count.
+# A spacing rule for the routed nets (RAE_ECO_NDR_SPACING) was set up to 8f4c558 as a guard
+# against those faults, but create_ndr refused its list (ODB-1009) and it never applied; it is off.
+PART_LAST_NDR ?=
+PART_LAST_ROUTE = RAE_ECO_HOLD=0 $(PART_LAST_NDR)
+PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=held $(PART_LAST_ROUTE)
+PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held $(PART_LAST_ROUTE) \
   RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl RAE_ECO_CLOCK_CLUSTER=30
 
 # The final stage runs as six stages, each restoring the database that the stage before it saved,
@@ -240,16 +244,16 @@ final-part: final-eco-part
 	  --outputs $(PART_RESULTS)/6_4_last.odb -- \
 	  bash -c 'cp $(PART_RESULTS)/6_3_vt.odb $(PART_FILL) && \
 	  $(PART_RUN) $(PART_LAST_SLEW_SETTINGS) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_ROUTE) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last_clean$$round || exit 1; done && \
 	  for last in $(PART_LAST_ECO_ROUNDS); do $(PART_RUN) $(PART_LAST_ECO_SETTINGS) $(PART_GRT) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
-	    for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_NDR) run \
+	    for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_ROUTE) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
 	  if [ -n "$(PART_FREE_NETS)" ]; then \
-	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_ROUTE) RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free && \
-	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_ROUTE) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free_clean2; fi && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_4_last.odb'
 	$(STAGE) --name final_check --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_4_last.odb $(PART_CHECK_SCRIPTS) $(PART_CHECK_MARKERS) \
@@ -257,14 +261,14 @@ final-part: final-eco-part
 	  bash -c 'cp $(PART_RESULTS)/6_4_last.odb $(PART_FILL) && \
 	  for check in $(PART_CHECK_ROUNDS); do \
 	    $(PART_RUN) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check$$check || exit 1; \
-	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) $(PART_CHECK_CLEAN) run \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_ROUTE) $(PART_CHECK_CLEAN) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean || exit 1; \
-	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_ROUTE) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_check$${check}_clean2 || exit 1; done && \
 	  if [ -n "$(PART_CHECK_MARKERS)" ]; then cp $(PART_CHECK_MARKERS) $(PART_REPORTS)/5_route_eco_drc.rpt && \
-	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_NDR) $(PART_MARKERS_CLEAN) run \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_ROUTE) $(PART_MARKERS_CLEAN) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_markers_clean && \
-	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_NDR) run \
+	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=2 $(PART_LAST_ROUTE) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_markers_clean2; fi && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_5_check.odb'
 	$(STAGE) --name final --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_5_check.odb flow/final.tcl \

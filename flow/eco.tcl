@@ -239,7 +239,7 @@ if {[info exists touched] && $eco_route eq "full"} {
   # time in this session to free the held nets that the violations name: that route stopped with
   # DRT-0218 on every released net, although the same nets route from a fresh session.
   set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-  set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
+  set iterations [rae_route_iterations]
   set arguments [list -output_drc $drc_report -droute_end_iter $iterations -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
@@ -247,7 +247,7 @@ if {[info exists touched] && $eco_route eq "full"} {
   set routing [rae_unrouted $block]
   set start [clock seconds]
   rae_space_unrouted $block
-  detailed_route {*}$arguments
+  rae_detailed_route $block $arguments
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   set stream [open $drc_report]
   set markers [regexp -all {violation type:} [read $stream]]

@@ -549,11 +549,11 @@ if {$mode eq "full"} {
 set held [rae_hold_all $block]
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 file delete $drc_report
-set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
+set iterations [rae_route_iterations]
 set routing [rae_unrouted $block]
 set start [clock seconds]
 rae_space_unrouted $block
-detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+rae_detailed_route $block [list -output_drc $drc_report -droute_end_iter $iterations -verbose 1]
 set stream [open $drc_report]
 set markers [regexp -all {violation type:} [read $stream]]
 close $stream

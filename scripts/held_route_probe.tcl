@@ -6,12 +6,15 @@
 # checker reports false markers at its box's edges. Run through ORFS's 'run' target with the late
 # settings, so that the level loads as the final stages load it; writes nothing to the results.
 #   RAE_PROBE_WINDOW  "x0 y0 x1 y1" in um;  RAE_PROBE_EVERY  default 4;  RAE_PROBE_OUT  report prefix
-#   RAE_PROBE_SOURCE  the database in RESULTS_DIR, default 5_route
+#   RAE_PROBE_SOURCE  the database in RESULTS_DIR, default 5_route;  RAE_PROBE_HOLD  0 holds nothing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set source [expr {[env_var_exists_and_non_empty RAE_PROBE_SOURCE] ? $::env(RAE_PROBE_SOURCE) : "5_route"}]
 load_design $source.odb $source.sdc
 source $::env(RAE_HOLD_SCRIPT)
+# RAE_PROBE_HOLD = 0 holds nothing: the freed nets are routed beside the other nets' wires as
+# they are, which the router keeps where it finds no fault (an incremental route)
+set hold [expr {[env_var_exists_and_non_empty RAE_PROBE_HOLD] ? $::env(RAE_PROBE_HOLD) : 1}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::env(RAE_PROBE_WINDOW) wx0 wy0 wx1 wy1
@@ -84,16 +87,58 @@ global_route -allow_congestion
 foreach name $freed {
   odb::dbWire_destroy [[$block findNet $name] getWire]
 }
-set held [rae_hold_all $block]
-utl::report "probe: [dict size $held] nets held by $::env(RAE_HOLD_SCRIPT)"
+# A sum over each wired net's segments and vias, to count the nets that the route changes
+proc probe_wire_sum {wire} {
+  set count 0
+  set sum 0
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set step [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set box [[$step cget -shape] getBox]
+      incr count
+      incr sum [expr {[$box xMin] + 3 * [$box yMin] + 7 * [$box xMax] + 11 * [$box yMax]}]
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $step
+  return [list $count $sum]
+}
+set wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set wires [$net getName] [probe_wire_sum [$net getWire]]
+}
+if {$hold} {
+  set held [rae_hold_all $block]
+  utl::report "probe: [dict size $held] nets held by $::env(RAE_HOLD_SCRIPT)"
+} else {
+  utl::report "probe: no net held"
+}
+rae_space_unrouted $block
 set start [clock seconds]
-detailed_route -output_drc ${out}_route.rpt -droute_end_iter 6 -verbose 1
+set iterations [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE_ITERATIONS] ? $::env(RAE_ECO_ROUTE_ITERATIONS) : 6}]
+if {!$hold} { set ::env(RAE_ECO_HOLD) 0 }
+rae_detailed_route $block [list -output_drc ${out}_route.rpt -droute_end_iter $iterations -verbose 1]
 set stream [open ${out}_route.rpt]
 set left [regexp -all {violation type:} [read $stream]]
 close $stream
 utl::report [format "probe: %d nets routed in %.1f minutes, %d violations left by the router" \
   [llength $freed] [expr {([clock seconds] - $start) / 60.0}] $left]
-rae_release_all $block $held
+if {$hold} {
+  rae_release_all $block $held
+}
+set changed 0
+dict for {name figures} $wires {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [probe_wire_sum $wire] ne $figures} {
+    incr changed
+  }
+}
+utl::report "probe: [dict size $wires] other wired nets, $changed of them with other wires after the route"
 filler_placement [dict keys $fillers]
 set after [probe_check after]
 utl::report "probe: $before markers before, $after after"

@@ -155,14 +155,17 @@ TOP_VT_PINS = u_part_*/rst_n 40
 # routed beside the held wires of the rest: top-final-13 left one pin (wire5762/A, 0.375 ns at SS,
 # 201 um from its driver) that the first step had read under its target
 TOP_SLEW_LAST_SETTINGS = RAE_ECO_SLEW_AVOID_MACROS=1 RAE_ECO_SLEW_TARGET=100 RAE_ECO_SLEW_SKIP_BLOCKS=1 \
-  RAE_ECO_SLEW_MAX_LEG=80 RAE_ECO_ROUTE=held
+  RAE_ECO_SLEW_MAX_LEG=80 RAE_ECO_ROUTE=held RAE_ECO_HOLD=0
 # A last timing ECO (flow/eco_last.tcl) routes only the nets that it changes, and a threshold swap
 # follows it: after the full routes the swap left setup at -48.1 ps, since it drops the resizes of
 # its repair (u_ingress/place3893), and hold at -3.8 ps (top-final-15a); the last ECO alone read
 # -15.2 ps and +6.6 ps (top-final-15b). It runs twice, with 5 ps of setup margin, since its repair
-# judges the nets that it changes on estimates.
+# judges the nets that it changes on estimates. The last steps and their clean-up rounds route the
+# nets that they change incrementally, beside the other wires as regular wiring (RAE_ECO_HOLD=0,
+# flow/eco_hold.tcl): beside wires held as special wiring they left corner faults that the router
+# did not count (top-final-15b: two).
 TOP_LAST_ECO_ROUNDS ?= 1 2
-TOP_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=5 RAE_ECO_ROUTE=held
+TOP_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=5 RAE_ECO_ROUTE=held RAE_ECO_HOLD=0
 
 # The final stage runs as five stages, each restoring the database that the stage before it saved,
 # so that a stopped run goes on from the last one that ended. Each stage names only the scripts
@@ -209,7 +212,7 @@ final-top: final-route-top $(TOP_FINAL_VIEWS_TARGET)
 	    RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
 	  for last in $(TOP_LAST_ECO_ROUNDS); do $(TOP_ORFS_FINAL) $(TOP_LAST_ECO_SETTINGS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
-	    for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	    for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round RAE_ECO_HOLD=0 run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
 	  $(TOP_ORFS_FINAL) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_last_vt && \
