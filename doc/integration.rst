@@ -288,8 +288,8 @@ row                           figure
 
 Open on the levels and not in the list (runs/README.rst, Fifteenth and Sixteenth passes): the
 partition's sign-off after its routing pairs' clean-up (part-final-16c), which failed routing (18
-faults) and the DRC deck (three markers) beside the re-routed nets, whose routes had been made
-beside copies of the held wires without the router's patches (the copies now take them; no level
-built so has been signed off), and the whole top on 6324269, which was not finished. The hand-off views (``make views``, into
+faults) and the DRC deck (three markers) beside nets routed beside held wires (the last steps
+now route incrementally; no level has been built so), and the whole top on 6324269, which was not
+finished. The hand-off views (``make views``, into
 ``build/views``) were not written on the new levels, and the view-timing check was not run on
 them.

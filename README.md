@@ -31,15 +31,19 @@ routing named 18 corner and end-of-line faults beside the 16 nets that the clean
 again, and the DRC deck three spacing markers there (M3.S.6, M4.S.2); gate simulation passed 22 of
 22 with the mended assertion.
 
-The routes beside held wires, which the final stage's last steps and clean-ups use, routed against
-copies of the held wires that lacked the router's patches, the small rectangles that it adds at
-line ends and via landings; the patches came back beside the new routes when the wires were
-restored. From 8f4c558 the copy takes the patches (`flow/eco_hold.tcl`), and `make
-hold-copy-check` compares the copy with the wires on every layer: on the flow's example design it
-fails on the old copy (384 polygons) and passes on the new one (`runs/hold-gcd-1_check.txt`). We
-take the missing patches for the cause of the routing faults of part-final-15 to 16c; no level
-built with the new copy has been signed off yet. The build folder of the last pass was gone, so
-the partition is being laid out again from synthesis.
+The final stage's last steps routed the nets that they change beside the other wires held as
+special wiring, which the router only avoids. On the flow's example design gcd at 70% utilization
+such a route left three end-of-line keep-out faults against a held wire once the wires were
+restored, while an incremental route of the same 184 nets, beside the other wires as regular
+wiring, left none and moved 3 of the 244 other nets (`runs/hold-gcd-2_probe.txt`). The last steps
+and their clean-ups at both levels now route incrementally (`RAE_ECO_HOLD=0`, from 3be681b). An
+incremental route of a level of the partition's size has not run on this flow yet; on an earlier
+flow one stopped twice at the top on DRT-1231 (a pin without an access point), which the route
+now catches by freeing that cell's nets and routing again. Two faults of the held routes were
+found and mended on the way: the held copies lacked the router's patches (`make hold-copy-check`
+fails on the old copy, `runs/hold-gcd-1_check.txt`), and the spacing rule meant to keep the
+routed nets off held wires had never applied (`create_ndr` refused its list). The build folder of
+the last pass was gone, so the partition is being laid out again from synthesis (part-grt-17).
 
 The top is being laid out again from its floorplan on 6324269, on views of the partition after its
 first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); it was not routed to
@@ -117,8 +121,8 @@ Everything that the pending list holds is listed in `signoff/pending` with its f
 is open on the levels themselves, each with its run:
 
 - the partition's routing: after the pairs' clean-up (part-final-16c) sign-off's routing
-  check named 18 faults and the DRC deck three markers beside the 16 re-routed nets. The held
-  copies now take the router's patches; a level built so has not been signed off.
+  check named 18 faults and the DRC deck three markers beside the 16 nets that it had routed
+  beside held wires. The last steps now route incrementally; no level has been built so.
 - the top on 6324269: built from its floorplan to its detailed route (top-grt-17b: setup
   +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off. The path that failed
   on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
@@ -165,9 +169,9 @@ slew step then splits the nets over 85% of the slew limit (75% at the top, where
 scan inputs near their hold limit hold cells) and routes it again; the threshold swap repairs
 setup without touching a wire (at the top it also asks 40 ps at the partitions' reset pins), and
 the top renames its own grid vias. Last come steps that route only the nets that they change,
-beside the held wires of the rest: a slew step on pins over the limit, the timing ECO twice (with
+incrementally, beside the other wires as they are: a slew step on pins over the limit, the timing ECO twice (with
 the clock sinks' buffers first at the partition, one among each group of sinks), and at the top a
 threshold swap. The clean-ups of the fault pairs of part-final-15e and 16a
 (`flow/rae_part/free_nets.txt`, `flow/rae_part/check_markers.rpt`) ran in the partition's final
 stage up to 2e69781 and are off (`PART_FREE_NETS`, `PART_CHECK_MARKERS`). On this
-machine the partition's two full routes take about 58 and 61 minutes, the top's about 28 each.
+machine the partition's two full routes take 58 to 120 minutes each, the top's about 28 each.
