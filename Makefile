@@ -148,14 +148,19 @@ ECO ?= 1
 ECO_HOLD_MARGIN ?= 10
 # Rounds that route the nets named by the ECO route's violations again (flow/eco_clean.tcl)
 ECO_CLEAN_ROUNDS ?= 1 2
-# How the ECO routes: 'held' routes only the nets that it changed, beside every other wire held as
-# special wiring; 'full' clears every signal wire after the repair and routes the whole level again
-# from its guides (flow/eco_route.tcl), on the route step's threads.
+# How the timing ECO and the slew step of the final stage route: 'full' clears every signal wire
+# after the repair and routes the whole level again from its guides (flow/eco_route.tcl), on the
+# route step's threads; 'incremental' routes only the nets that they changed, beside the other
+# wires as they are (RAE_ECO_ROUTE=held RAE_ECO_HOLD=0, as the last steps do); 'held' routes those
+# nets beside every other wire held as special wiring, which breaks end-of-line and corner rules
+# against them. 'incremental' has not run on the partition or the top.
 ECO_ROUTE ?= full
 # Setup margin of the ECO's repair in ps, since a full route moves every wire
 ECO_SETUP_MARGIN ?= 5
 ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  RAE_ECO_ROUTE=$(ECO_ROUTE)
+  RAE_ECO_ROUTE=$(if $(filter incremental,$(ECO_ROUTE)),held RAE_ECO_HOLD=0,$(ECO_ROUTE))
+# The clean-up rounds after the ECO's and the slew step's routes hold nothing either, with 'incremental'
+ECO_CLEAN_SETTINGS = RAE_ECO=$(ECO) $(if $(filter incremental,$(ECO_ROUTE)),RAE_ECO_HOLD=0)
 
 # After the threshold swap, two last steps route only the nets that they change, beside the held
 # wires of the rest: a slew step on pins over the limit itself, and the timing ECO again
@@ -222,7 +227,7 @@ final-eco-part: route-part
 	  bash -c '$(ORFS_LATE) $(ECO_SETTINGS) $(PART_GRT) RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
 	  $(PART_RUN) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) $(ECO_CLEAN_SETTINGS) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_1_eco.odb'
 
@@ -232,7 +237,7 @@ final-part: final-eco-part
 	  bash -c 'cp $(PART_RESULTS)/6_1_eco.odb $(PART_FILL) && \
 	  $(PART_RUN) $(ECO_SETTINGS) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
 	  $(PART_RUN) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) $(ECO_CLEAN_SETTINGS) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_2_slew.odb'
 	$(STAGE) --name final_vt --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_2_slew.odb $(PART_VT_SCRIPTS) \

@@ -188,7 +188,7 @@ final-route-top: route-top
 	  bash -c '$(TOP_ORFS_ROUTE) $(ECO_SETTINGS) RAE_ECO_PRE_REPAIR_TCL="$(CURDIR)/flow/rae_top/reset_drive.tcl $(CURDIR)/flow/rae_top/port_balance.tcl" \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
 	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_ROUTE) $(ECO_CLEAN_SETTINGS) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_clean$$round || exit 1; done && \
 	  $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
 	  cp $(TOP_FILL) $(TOP_RESULTS)/6_1_eco.odb'
@@ -197,7 +197,7 @@ final-route-top: route-top
 	  bash -c 'cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_FILL) && \
 	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) $(TOP_SLEW_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
 	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
-	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round run \
+	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_ROUTE) $(ECO_CLEAN_SETTINGS) RAE_ECO_CLEAN_ROUND=$$round run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_clean$$round || exit 1; done && \
 	  $(TOP_ORFS_ROUTE) RAE_ECO=$(ECO) RAE_ECO_VT_PINS="$(TOP_VT_PINS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_1_eco_slew_vt && \
