@@ -407,6 +407,22 @@ hold-copy-check:
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef 2>&1 | grep -v '^Warning' | tee $(CHECKS)/hold_copy.txt
 	grep -q 'hold copy check: PASS' $(CHECKS)/hold_copy.txt
 
+# Probe of the routes of changed nets on the routed partition (scripts/held_route_probe.tcl): every
+# PROBE_EVERY-th signal net inside PROBE_WINDOW (um) is routed again, beside the rest held
+# (PROBE_HOLD=1) or incrementally (PROBE_HOLD=0), and the router's checker reads the window
+# before and after; reports in build/checks, the log in the partition's logs (probe_PROBE_NAME)
+PROBE_WINDOW ?= 90 130 118 150
+PROBE_EVERY ?= 4
+PROBE_HOLD ?= 0
+PROBE_NAME ?= hold$(PROBE_HOLD)
+.PHONY: probe-part
+probe-part:
+	mkdir -p $(CHECKS)
+	$(PART_RUN) RAE_HOLD_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RAE_PROBE_HOLD=$(PROBE_HOLD) \
+	  RAE_PROBE_WINDOW="$(PROBE_WINDOW)" RAE_PROBE_EVERY=$(PROBE_EVERY) \
+	  RAE_PROBE_OUT=$(abspath $(CHECKS))/probe_$(PROBE_NAME) \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/held_route_probe.tcl RUN_LOG_NAME_STEM=probe_$(PROBE_NAME)
+
 # Port delays count from the reference registers of sign-off's top run (run the top's sign-off first)
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_FINAL).v --part-netlist $(PART_FINAL).v \
