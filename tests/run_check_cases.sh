@@ -143,5 +143,15 @@ expect fail "No such file" drc_missing \
 expect pass "2 inside the 2 nested black-box outlines, 0 outside" drc_inside \
   "$python" scripts/drc_nested_blackbox.py check --markers $drc/inside.txt --boxes $drc/boxes.txt --rule M4.W.3
 
+# hold_copy_check: a wire with one patch against its held copies, with and without the patch
+hold=tests/cases/hold_copy
+tech_lef="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+expect fail "FAIL, 1 polygons differ" hold_copy_no_patch \
+  "$python" scripts/hold_copy_check.py $hold/wired.def $hold/held_no_patch.def --lef "$tech_lef"
+expect fail "FAIL, no file" hold_copy_no_lef \
+  "$python" scripts/hold_copy_check.py $hold/wired.def $hold/held_same.def --lef $hold/no_such.lef
+expect pass "PASS, the held copy has the wires' shapes" hold_copy_same \
+  "$python" scripts/hold_copy_check.py $hold/wired.def $hold/held_same.def --lef "$tech_lef"
+
 echo "check cases: $passed as expected, $failed not"
 ((failed == 0))
