@@ -110,6 +110,7 @@ Python 3 with numpy and pytest.
     make views           # hand-off views of both levels in build/views
     make signoff         # every level to GDS, signoff on each, then the own checks
     make hold-copy-check # the held routes' copy of the wires against the wires (HOLD_CHECK_DB, a routed database)
+    make probe-part      # routes of changed nets on the routed partition, held (PROBE_HOLD=1) or incremental
     signoff run signoff/rae_top.toml --only lock,design,bench,mutants
 
 `build/` is where every result goes; the flow reruns a stage only when the content of its inputs
