@@ -43,11 +43,12 @@ now catches by freeing that cell's nets and routing again. Two faults of the hel
 found and mended on the way: the held copies lacked the router's patches (`make hold-copy-check`
 fails on the old copy, `runs/hold-gcd-1_check.txt`), and the spacing rule meant to keep the
 routed nets off held wires had never applied (`create_ndr` refused its list). The build folder of
-the last pass was gone, so the partition is being laid out again from synthesis (part-grt-17).
+the last pass was gone, so the partition was laid out again from synthesis, to its global route
+(part-grt-17) in this pass.
 
-The top is being laid out again from its floorplan on 6324269, on views of the partition after its
-first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); it was not routed to
-the end, finished or signed off in this pass. The last top with a sign-off run, top-final-15b on
+The top was laid out from its floorplan on 6324269 to its global route, on views of the partition
+after its first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); that build is
+gone, and the top waits for the new partition's views. The last top with a sign-off run, top-final-15b on
 part-final-15, failed slack (setup -50.4 ps at SS from `est_valid` into `u_ingress`) and routing
 (two corner faults); the last finished one, top-final-14 on part-final-10, gave SIGNOFF OPEN with
 27 checks passed. Two items stay open at the top under rows whose reasons start with 'tool:':
@@ -124,8 +125,8 @@ is open on the levels themselves, each with its run:
 - the partition's routing: after the pairs' clean-up (part-final-16c) sign-off's routing
   check named 18 faults and the DRC deck three markers beside the 16 nets that it had routed
   beside held wires. The last steps now route incrementally; no level has been built so.
-- the top on 6324269: built from its floorplan to its detailed route (top-grt-17b: setup
-  +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off. The path that failed
+- the top on 6324269: built from its floorplan to its global route (top-grt-17b: setup
+  +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off, and that build is gone. The path that failed
   on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
   not been judged on the new layout.
 - the shift mode's timing of `scan_en` into the SE pins passes sign-off at the partition (setup
