@@ -153,8 +153,11 @@ ECO_CLEAN_ROUNDS ?= 1 2
 # route step's threads; 'incremental' routes only the nets that they changed, beside the other
 # wires as they are (RAE_ECO_ROUTE=held RAE_ECO_HOLD=0, as the last steps do); 'held' routes those
 # nets beside every other wire held as special wiring, which breaks end-of-line and corner rules
-# against them. 'incremental' has not run on the partition or the top.
-ECO_ROUTE ?= full
+# against them. The flow takes 'incremental': on the flow's example design it routed the changed
+# nets beside the others with no fault, where the route beside held wires broke the end-of-line
+# keep-out (runs/README.rst, sixteenth pass), and it saves the two full routes of about two hours
+# each at the partition. The partition and the top ran 'full' up to the sixteenth pass.
+ECO_ROUTE ?= incremental
 # Setup margin of the ECO's repair in ps, since a full route moves every wire
 ECO_SETUP_MARGIN ?= 5
 ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \

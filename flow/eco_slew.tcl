@@ -9,9 +9,11 @@
 # This step reads the level's extracted parasitics and finds every load pin whose slew is over
 # RAE_ECO_SLEW_TARGET percent (default 85) of the limit at any loaded corner, clock nets left out.
 # Each such net gets a buffer (RAE_ECO_SLEW_CELL) halfway between its driver and the centre of
-# those loads, which takes them over. Only the new buffers move in legalization. The whole level is
-# then routed again from its guides, as after the timing ECO (RAE_ECO_ROUTE = full, the flow's
-# default), or only the touched nets beside held wires (held).
+# those loads, which takes them over. Only the new buffers move in legalization. The touched nets
+# are then routed beside the wires of the rest (RAE_ECO_ROUTE = held): as regular wiring with
+# RAE_ECO_HOLD = 0, an incremental route (the flow's default, ECO_ROUTE = incremental in the
+# Makefile), or held as special wiring. RAE_ECO_ROUTE = full routes the whole level again from its
+# guides, as after the timing ECO.
 # RAE_ECO_SLEW_DRY = 1 reports without changing.
 #
 # At the top two more edits come first (RAE_ECO_SLEW_UPSIZE and RAE_ECO_SLEW_SCAN_HOLD): see below.
@@ -522,7 +524,7 @@ global_route -end_incremental -allow_congestion
 
 set mode [expr {[env_var_exists_and_non_empty RAE_ECO_ROUTE] ? $::env(RAE_ECO_ROUTE) : "held"}]
 if {$mode eq "full"} {
-  # Full route (RAE_ECO_ROUTE = full, the default of the flow): every signal net loses its wires and
+  # Full route (RAE_ECO_ROUTE = full, ECO_ROUTE = full in the Makefile): every signal net loses its wires and
   # keeps its guides, and flow/eco_route.tcl routes the whole level again in a session of its own,
   # as after the timing ECO. Routes of only the changed nets beside held wires either break corner
   # spacing, which the router does not apply against held wires (part-final-7), or, with a rule of
@@ -545,7 +547,8 @@ if {$mode eq "full"} {
   exit
 }
 
-# Route of the touched nets beside held wires (RAE_ECO_ROUTE = held, as in flow/eco.tcl)
+# Route of the touched nets beside the other wires (RAE_ECO_ROUTE = held, as in flow/eco.tcl),
+# held as special wiring unless RAE_ECO_HOLD = 0
 set held [rae_hold_all $block]
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 file delete $drc_report
