@@ -36,19 +36,24 @@ special wiring, which the router only avoids. On the flow's example design gcd a
 such a route left three end-of-line keep-out faults against a held wire once the wires were
 restored, while an incremental route of the same 184 nets, beside the other wires as regular
 wiring, left none and moved 3 of the 244 other nets (`runs/hold-gcd-2_probe.txt`). The last steps
-and their clean-ups at both levels now route incrementally (`RAE_ECO_HOLD=0`, from 3be681b). An
-incremental route of a level of the partition's size has not run on this flow yet; on an earlier
-flow one stopped twice at the top on DRT-1231 (a pin without an access point), which the route
-now catches by freeing that cell's nets and routing again. Two faults of the held routes were
+and their clean-ups at both levels now route incrementally (`RAE_ECO_HOLD=0`, from 3be681b), and
+so do the timing ECO and the slew step of the final stage (`ECO_ROUTE=incremental`, from
+a7d93a2), in place of two full routes. On an earlier flow an incremental route stopped twice at
+the top on DRT-1231 (a pin without an access point), which the route now catches by freeing that
+cell's nets and routing again. At the partition's size the timing ECO's incremental route
+(part-final-17a) took its 506 nets to no router violation in 82.9 minutes at 42.9 GB, with no
+DRT-1231 stop, where the full route before it took 203 minutes on this host; the flow then read
+setup +10.9 ps and hold -17.0 ps, with slew misses that the next stage's slew step takes. Two faults of the held routes were
 found and mended on the way: the held copies lacked the router's patches (`make hold-copy-check`
 fails on the old copy, `runs/hold-gcd-1_check.txt`), and the spacing rule meant to keep the
 routed nets off held wires had never applied (`create_ndr` refused its list). The build folder of
-the last pass was gone, so the partition was laid out again from synthesis, to its global route
-(part-grt-17) in this pass.
+an earlier pass was gone, so the partition was laid out again from synthesis; it stands at its
+first final stage (part-final-17a), and its later final stages and sign-off have not run.
 
 The top was laid out from its floorplan on 6324269 to its global route, on views of the partition
 after its first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); that build is
-gone, and the top waits for the new partition's views. The last top with a sign-off run, top-final-15b on
+gone. The new partition's views after its first timing ECO are written (part-final-17a), and the
+top's floorplan and placement on them were started at the close of the seventeenth pass. The last top with a sign-off run, top-final-15b on
 part-final-15, failed slack (setup -50.4 ps at SS from `est_valid` into `u_ingress`) and routing
 (two corner faults); the last finished one, top-final-14 on part-final-10, gave SIGNOFF OPEN with
 27 checks passed. Two items stay open at the top under rows whose reasons start with 'tool:':
@@ -124,7 +129,9 @@ is open on the levels themselves, each with its run:
 
 - the partition's routing: after the pairs' clean-up (part-final-16c) sign-off's routing
   check named 18 faults and the DRC deck three markers beside the 16 nets that it had routed
-  beside held wires. The last steps now route incrementally; no level has been built so.
+  beside held wires. The final stage's routes are now incremental. On part-final-17a the timing
+  ECO's 506 nets routed so to no router violation in 82.9 minutes (peak 42.9 GB); the partition's
+  later final stages and its sign-off have not run on this flow, so no routing check has judged it.
 - the top on 6324269: built from its floorplan to its global route (top-grt-17b: setup
   +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off, and that build is gone. The path that failed
   on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
@@ -166,9 +173,11 @@ the partition's GDS as it was judged). Closed in the ninth pass: the partition's
 The partition's detailed router needs about 40 GB of the machine's 47, so it runs alone, on 6
 threads. The final stage of each level is a chain of stages that each save their database, so
 that a stopped run goes on from the last stage that ended. The final stage's ECO steps are on by default (`ECO=0` turns them off): the timing ECO
-repairs on the extracted level and routes the whole level again from its global-route guides; the
-slew step then splits the nets over 85% of the slew limit (75% at the top, where it also gives
-scan inputs near their hold limit hold cells) and routes it again; the threshold swap repairs
+repairs on the extracted level and routes the nets that it changed incrementally, beside the
+other wires as they are (`ECO_ROUTE=incremental`; `ECO_ROUTE=full` routes the whole level again
+from its global-route guides, as every run up to the sixteenth pass did); the slew step then splits
+the nets over 85% of the slew limit (75% at the top, where it also gives scan inputs near their
+hold limit hold cells) and routes them the same way; the threshold swap repairs
 setup without touching a wire (at the top it also asks 40 ps at the partitions' reset pins), and
 the top renames its own grid vias. Last come steps that route only the nets that they change,
 incrementally, beside the other wires as they are: a slew step on pins over the limit, the timing ECO twice (with
@@ -176,4 +185,5 @@ the clock sinks' buffers first at the partition, one among each group of sinks),
 threshold swap. The clean-ups of the fault pairs of part-final-15e and 16a
 (`flow/rae_part/free_nets.txt`, `flow/rae_part/check_markers.rpt`) ran in the partition's final
 stage up to 2e69781 and are off (`PART_FREE_NETS`, `PART_CHECK_MARKERS`). On this
-machine the partition's two full routes take 58 to 120 minutes each, the top's about 28 each.
+machine the partition's full routes took 58 to 203 minutes each and its incremental route of the
+timing ECO 83 minutes (part-final-17a), the top's full routes about 28 each.
