@@ -52,8 +52,9 @@ first final stage (part-final-17a), and its later final stages and sign-off have
 
 The top was laid out from its floorplan on 6324269 to its global route, on views of the partition
 after its first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); that build is
-gone. The new partition's views after its first timing ECO are written (part-final-17a), and the
-top's floorplan and placement on them were started at the close of the seventeenth pass. The last top with a sign-off run, top-final-15b on
+gone. On the new partition's views after its first timing ECO (part-final-17a) the top was built
+again from its floorplan to its global route (top-grt-18: setup +0.5 ps, hold +8.0 ps, no
+overflow); its detailed route has not run to its end. The last top with a sign-off run, top-final-15b on
 part-final-15, failed slack (setup -50.4 ps at SS from `est_valid` into `u_ingress`) and routing
 (two corner faults); the last finished one, top-final-14 on part-final-10, gave SIGNOFF OPEN with
 27 checks passed. Two items stay open at the top under rows whose reasons start with 'tool:':
