@@ -191,15 +191,20 @@ PART_LAST_SLEW_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_SLEW_TARGET=100 RAE_ECO_ROUTE=h
 PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGIN=0 RAE_ECO_ROUTE=held $(PART_LAST_ROUTE) \
   RAE_ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/eco_clock_sinks.tcl RAE_ECO_CLOCK_CLUSTER=30
 
-# The final stage runs as six stages, each restoring the database that the stage before it saved,
-# so that a stopped run goes on from the last one that ended. Each stage names only the scripts
-# that it runs, so that a change to a later step keeps the earlier stages.
+# The final stage runs as a chain of stages, each restoring the database that the stage before it
+# saved, so that a stopped run goes on from the last one that ended. Each stage names only the
+# scripts that it runs, so that a change to a later step keeps the earlier stages. The last steps
+# are a stage each (final_last_slew, then final_last_eco1 and 2, one for each of
+# PART_LAST_ECO_ROUNDS, which count from 1), since each incremental route of the partition takes
+# about 85 minutes; final_last runs the clean-up of PART_FREE_NETS when it is set.
 PART_ECO_SCRIPTS = flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl \
   flow/eco_clock_sinks.tcl flow/eco_route.tcl flow/eco_clean.tcl
 PART_SLEW_SCRIPTS = flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl \
   flow/eco_route.tcl flow/eco_clean.tcl
 PART_VT_SCRIPTS = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl
-PART_LAST_SCRIPTS = $(PART_ECO_SCRIPTS) flow/eco_slew.tcl flow/eco_last.tcl
+PART_LAST_SCRIPTS = $(PART_ECO_SCRIPTS) flow/eco_last.tcl
+PART_LAST_SLEW_SCRIPTS = flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl \
+  flow/eco_clean.tcl
 PART_CHECK_SCRIPTS = flow/eco_check.tcl flow/eco_pairs.tcl flow/eco_clean.tcl flow/eco_hold.tcl
 PART_GRT = RAE_ECO_GRT_TCL=$(CURDIR)/flow/rae_part/grt_layers.tcl
 PART_RUN = $(ORFS_LATE) NUM_CORES=$(PART_ROUTE_CORES)
@@ -248,16 +253,24 @@ final-part: final-eco-part
 	  bash -c 'cp $(PART_RESULTS)/6_2_slew.odb $(PART_FILL) && \
 	  $(PART_RUN) RAE_ECO=$(ECO) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
 	  cp $(PART_FILL) $(PART_RESULTS)/6_3_vt.odb'
-	$(STAGE) --name final_last --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_3_vt.odb $(PART_LAST_SCRIPTS) $(PART_FREE_NETS) \
-	  --outputs $(PART_RESULTS)/6_4_last.odb -- \
+	$(STAGE) --name final_last_slew --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_3_vt.odb $(PART_LAST_SLEW_SCRIPTS) \
+	  --outputs $(PART_RESULTS)/6_4_0_last.odb -- \
 	  bash -c 'cp $(PART_RESULTS)/6_3_vt.odb $(PART_FILL) && \
 	  $(PART_RUN) $(PART_LAST_SLEW_SETTINGS) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_ROUTE) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last_clean$$round || exit 1; done && \
-	  for last in $(PART_LAST_ECO_ROUNDS); do $(PART_RUN) $(PART_LAST_ECO_SETTINGS) $(PART_GRT) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last$$last || exit 1; \
+	  cp $(PART_FILL) $(PART_RESULTS)/6_4_0_last.odb'
+	previous=0; for last in $(PART_LAST_ECO_ROUNDS); do \
+	  $(STAGE) --name final_last_eco$$last --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_4_$${previous}_last.odb $(PART_LAST_SCRIPTS) \
+	    --outputs $(PART_RESULTS)/6_4_$${last}_last.odb -- \
+	    bash -c 'cp $(PART_RESULTS)/6_4_'$$previous'_last.odb $(PART_FILL) && \
+	    $(PART_RUN) $(PART_LAST_ECO_SETTINGS) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=6_1_eco_last'$$last' && \
 	    for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_ROUTE) run \
-	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last$${last}_clean$$round || exit 1; done; done && \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_last'$$last'_clean$$round || exit 1; done && \
+	    cp $(PART_FILL) $(PART_RESULTS)/6_4_'$$last'_last.odb' || exit 1; previous=$$last; done
+	$(STAGE) --name final_last --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_4_$(lastword 0 $(PART_LAST_ECO_ROUNDS))_last.odb \
+	  $(PART_LAST_SCRIPTS) $(PART_FREE_NETS) --outputs $(PART_RESULTS)/6_4_last.odb -- \
+	  bash -c 'cp $(PART_RESULTS)/6_4_$(lastword 0 $(PART_LAST_ECO_ROUNDS))_last.odb $(PART_FILL) && \
 	  if [ -n "$(PART_FREE_NETS)" ]; then \
 	    $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=1 $(PART_LAST_ROUTE) RAE_ECO_FREE_NETS=$(CURDIR)/$(PART_FREE_NETS) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_free && \
