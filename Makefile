@@ -197,6 +197,10 @@ PART_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARG
 # are a stage each (final_last_slew, then final_last_eco1 and 2, one for each of
 # PART_LAST_ECO_ROUNDS, which count from 1), since each incremental route of the partition takes
 # about 85 minutes; final_last runs the clean-up of PART_FREE_NETS when it is set.
+# final_last_slew removes the route markers of the stages before it first: a slew step that changes
+# nothing exits before it clears them, and its clean-up rounds then took the 685 markers of
+# final_slew's first route, which that stage's clean-up had mended, and freed their 546 nets
+# again (part-final-18, stopped).
 PART_ECO_SCRIPTS = flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl \
   flow/eco_clock_sinks.tcl flow/eco_route.tcl flow/eco_clean.tcl
 PART_SLEW_SCRIPTS = flow/eco_slew.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/rae_part/grt_layers.tcl \
@@ -255,7 +259,7 @@ final-part: final-eco-part
 	  cp $(PART_FILL) $(PART_RESULTS)/6_3_vt.odb'
 	$(STAGE) --name final_last_slew --inputs $(PART_LATE_SETUP) $(PART_RESULTS)/6_3_vt.odb $(PART_LAST_SLEW_SCRIPTS) \
 	  --outputs $(PART_RESULTS)/6_4_0_last.odb -- \
-	  bash -c 'cp $(PART_RESULTS)/6_3_vt.odb $(PART_FILL) && \
+	  bash -c 'cp $(PART_RESULTS)/6_3_vt.odb $(PART_FILL) && rm -f $(PART_REPORTS)/5_route_eco_drc.rpt && \
 	  $(PART_RUN) $(PART_LAST_SLEW_SETTINGS) $(PART_GRT) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(PART_RUN) RAE_ECO=$(ECO) RAE_ECO_CLEAN_ROUND=$$round $(PART_LAST_ROUTE) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_last_clean$$round || exit 1; done && \
