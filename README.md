@@ -47,8 +47,13 @@ setup +10.9 ps and hold -17.0 ps, with slew misses that the next stage's slew st
 found and mended on the way: the held copies lacked the router's patches (`make hold-copy-check`
 fails on the old copy, `runs/hold-gcd-1_check.txt`), and the spacing rule meant to keep the
 routed nets off held wires had never applied (`create_ndr` refused its list). The build folder of
-an earlier pass was gone, so the partition was laid out again from synthesis; it stands at its
-first final stage (part-final-17a), and its later final stages and sign-off have not run.
+an earlier pass was gone, so the partition was laid out again from synthesis. Its slew step
+(part-final-18) split 154 nets and routed them incrementally; that route stopped once on
+DRT-1231, and its retry in the same session left 685 violations that the router no longer took
+up, which the clean-up round, routed in a session of its own, took to none (the stage took 302
+minutes). The threshold swap then read setup +10.5 ps and hold -19.1 ps and changed nothing, and
+the last slew step found no signal net over the limit. The last timing ECO, the partition's
+final database, GDS and views and its sign-off have not run on this flow.
 
 The top was laid out from its floorplan on 6324269 to its global route, on views of the partition
 after its first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); that build is
@@ -131,8 +136,15 @@ is open on the levels themselves, each with its run:
 - the partition's routing: after the pairs' clean-up (part-final-16c) sign-off's routing
   check named 18 faults and the DRC deck three markers beside the 16 nets that it had routed
   beside held wires. The final stage's routes are now incremental. On part-final-17a the timing
-  ECO's 506 nets routed so to no router violation in 82.9 minutes (peak 42.9 GB); the partition's
-  later final stages and its sign-off have not run on this flow, so no routing check has judged it.
+  ECO's 506 nets routed so to no router violation in 82.9 minutes (peak 42.9 GB), and on
+  part-final-18 the slew step's 308 nets, after a clean-up round, in 302 minutes; the last timing
+  ECO, the final database and the sign-off have not run on this flow, so no routing check has
+  judged it.
+- the final stage's DRT-1231 retry (`rae_detailed_route` in `flow/eco_hold.tcl`) routes again in
+  the same session, where on part-final-18 the router left 685 violations untouched; a retry in
+  a new session is not written, since every final stage reads that file. The slew stage's
+  clean-up rounds can read an earlier stage's route markers when the slew step changes nothing
+  (mended in `final_last_slew`, not in `final_slew`).
 - the top on 6324269: built from its floorplan to its global route (top-grt-17b: setup
   +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off, and that build is gone. The path that failed
   on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
@@ -187,4 +199,6 @@ threshold swap. The clean-ups of the fault pairs of part-final-15e and 16a
 (`flow/rae_part/free_nets.txt`, `flow/rae_part/check_markers.rpt`) ran in the partition's final
 stage up to 2e69781 and are off (`PART_FREE_NETS`, `PART_CHECK_MARKERS`). On this
 machine the partition's full routes took 58 to 203 minutes each and its incremental route of the
-timing ECO 83 minutes (part-final-17a), the top's full routes about 28 each.
+timing ECO 83 minutes (part-final-17a) and of the slew step 100 to 194 (part-final-18), the top's
+full routes about 28 each. The last steps of the partition save a stage each (`final_last_slew`,
+`final_last_eco1` and 2).
