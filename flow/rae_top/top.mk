@@ -5,6 +5,7 @@
 TOP_CONFIG  := flow/rae_top/config.mk
 TOP_WORK    := build/rae_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rae_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/rae_top/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_SDC     := constraints/rae_top.func.sdc constraints/rae_top.shift.sdc
 TOP_RTL     ?= $(sort $(wildcard rtl/*.sv))
@@ -169,7 +170,9 @@ TOP_LAST_ECO_SETTINGS = RAE_ECO=$(ECO) RAE_ECO_HOLD_MARGIN=5 RAE_ECO_SETUP_MARGI
 
 # The final stage runs as five stages, each restoring the database that the stage before it saved,
 # so that a stopped run goes on from the last one that ended. Each stage names only the scripts
-# that it runs. The router's check of the whole level and its clean-up rounds (as at the partition,
+# that it runs. final_slew removes the timing ECO's route markers first, since a slew step that
+# changes nothing leaves them, and its clean-up rounds would free their nets again (as at the
+# partition's last slew step on part-final-18). The router's check of the whole level and its clean-up rounds (as at the partition,
 # PART_CHECK_ROUNDS) are off by default.
 TOP_ECO_SCRIPTS = flow/eco.tcl flow/eco_hold.tcl flow/eco_clean.tcl flow/eco_extract.tcl flow/eco_route.tcl \
   flow/rae_top/layer_rc.tcl flow/rae_top/port_balance.tcl flow/rae_top/reset_drive.tcl flow/eco_vt.tcl \
@@ -194,7 +197,7 @@ final-route-top: route-top
 	  cp $(TOP_FILL) $(TOP_RESULTS)/6_1_eco.odb'
 	$(TOP_STAGE) --name final_slew --inputs $(TOP_LATE_SETUP) $(TOP_ROUTE_VIEWS_FILES) $(TOP_RESULTS)/6_1_eco.odb \
 	  $(TOP_SLEW_SCRIPTS) --outputs $(TOP_RESULTS)/6_2_slew.odb -- \
-	  bash -c 'cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_FILL) && \
+	  bash -c 'cp $(TOP_RESULTS)/6_1_eco.odb $(TOP_FILL) && rm -f $(TOP_REPORTS)/5_route_eco_drc.rpt && \
 	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) $(TOP_SLEW_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_1_eco_slew && \
 	  $(TOP_ORFS_ROUTE) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_slew_route && \
 	  for round in $(ECO_CLEAN_ROUNDS); do $(TOP_ORFS_ROUTE) $(ECO_CLEAN_SETTINGS) RAE_ECO_CLEAN_ROUND=$$round run \
