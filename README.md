@@ -144,7 +144,8 @@ is open on the levels themselves, each with its run:
   the same session, where on part-final-18 the router left 685 violations untouched; a retry in
   a new session is not written, since every final stage reads that file. The slew stage's
   clean-up rounds can read an earlier stage's route markers when the slew step changes nothing
-  (mended in `final_last_slew`, not in `final_slew`).
+  (mended in the partition's `final_last_slew` and the top's `final_slew`, not in the
+  partition's `final_slew`, whose finished stage it would start again).
 - the top on 6324269: built from its floorplan to its global route (top-grt-17b: setup
   +0.6 ps, hold +10.0 ps); not routed to the end, finished or signed off, and that build is gone. The path that failed
   on top-final-15b (`est_valid` into `u_ingress/u_data_gate`) and the top's routing faults have
