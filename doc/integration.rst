@@ -289,7 +289,7 @@ row                           figure
 Open on the levels and not in the list (runs/README.rst, Fifteenth to Eighteenth passes): the
 partition's sign-off after its routing pairs' clean-up (part-final-16c), which failed routing (18
 faults) and the DRC deck (three markers) beside nets routed beside held wires (the final stage's
-routes are now incremental; the partition built so stands after its slew step, threshold swap
-and last slew step, part-final-18, not signed off), and the whole top on 6324269, which was not finished. The hand-off views (``make views``, into
+routes are now incremental; the partition built so stands after the first round of its last
+timing ECO, part-final-18, not signed off), and the whole top on 6324269, which was not finished. The hand-off views (``make views``, into
 ``build/views``) were not written on the new levels, and the view-timing check was not run on
 them.

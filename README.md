@@ -52,8 +52,12 @@ an earlier pass was gone, so the partition was laid out again from synthesis. It
 DRT-1231, and its retry in the same session left 685 violations that the router no longer took
 up, which the clean-up round, routed in a session of its own, took to none (the stage took 302
 minutes). The threshold swap then read setup +10.5 ps and hold -19.1 ps and changed nothing, and
-the last slew step found no signal net over the limit. The last timing ECO, the partition's
-final database, GDS and views and its sign-off have not run on this flow.
+the last slew step found no signal net over the limit. The first round of the last timing ECO
+buffered the SRAM clock pins and added 13 hold buffers, routed incrementally to no violation in
+97 minutes, and read setup +9.6 ps and hold +3.6 ps, with three clock buffer inputs of one tree
+net (`load_clk_15`) at 322 to 329 ps against the 320 ps slew limit, which no step of the flow
+repairs. The second round, the partition's final database, GDS and views and its sign-off have
+not run to their end on this flow.
 
 The top was laid out from its floorplan on 6324269 to its global route, on views of the partition
 after its first timing ECO (top-grt-17b: setup +0.6 ps, hold +10.0 ps, no overflow); that build is
@@ -140,6 +144,9 @@ is open on the levels themselves, each with its run:
   part-final-18 the slew step's 308 nets, after a clean-up round, in 302 minutes; the last timing
   ECO, the final database and the sign-off have not run on this flow, so no routing check has
   judged it.
+- the partition's slew on three clock buffer inputs of `load_clk_15` (322 to 329 ps at SS against
+  320 ps after `final_last_eco1`): the slew steps leave clock nets out, and the clock sinks' step
+  buffers sink pins only.
 - the final stage's DRT-1231 retry (`rae_detailed_route` in `flow/eco_hold.tcl`) routes again in
   the same session, where on part-final-18 the router left 685 violations untouched; a retry in
   a new session is not written, since every final stage reads that file. The slew stage's
